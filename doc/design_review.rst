@@ -1,0 +1,160 @@
+=========================
+Winneba-ZTU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had taken no part in it and had only the statement of
+work and the plan. They worked concrete cases through it (area and pins against the floorplan, timing budgets,
+the clock and power plans, and the design's own hazards) and reported only faults they could show. A second review
+of the fixed plan found six more cases. Every finding below is fixed in the specification, and each names the
+testbench run or layout check that covers it. Later changes to the architecture get the same review.
+
+Testbench runs are named by their ``+test`` argument. Layout checks are the floorplan check script, the sign-off
+grid and macro checks, and placed timing.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At ``k = 1``, clearing run closes both gates while ``seg_valid`` is high, so the east neighbour takes the
+       frozen record every cycle. A readback in stop clocks ``clk_seg`` and writes that record into the history
+       being read. On restart the stored sample 100 against a new 900 with a level of 500 gives a false crossing.
+     - high
+     - Ordered stop: the front end stops first and ``clk_seg`` runs until the history write and the segment buffer
+       are empty with ``seg_valid`` low. A run flag on the free branch qualifies capture, and restart starts the
+       decimator and the crossing units empty.
+     - decimation (stop and restart at ``k = 1`` with a readback during stop), idle
+   * - 2
+     - With ``rst_seg_n`` alone, the readback port accepts channel 2 address 100 and never answers. A template write
+       acknowledged during the reset is lost. With ``rst_q_n`` alone, the queue's read pointer returns to 0 with the
+       write pointer at 37, and 35 delivered records go out again.
+     - high
+     - A port refuses every transfer that would reach logic in reset, whatever its own clock. State shared by two
+       domains is cleared by either reset.
+     - resets
+   * - 3
+     - At ``k = 1`` with a must-not zone 100 to 10 segments before the trigger, a candidate 5 segments after idle
+       exit is judged on segments from before idle. After ``rst_n`` the history holds power-up data. After ``k``
+       changes from 15 to 1 while armed, the window spans about 18 ms instead of 1.1 us.
+     - high
+     - The history counts segments written since the last reset or gap, and a candidate is ignored until the count
+       covers the deepest window before the trigger. Decimation and levels change only while stopped.
+     - mixed, resets (a candidate just before and just after the count is reached)
+   * - 4
+     - Windows on the segment grid: a one-segment must-not window after the trigger covers samples 30 to 61 after a
+       crossing at sample 2 of its segment, but 1 to 32 after one at sample 31. The same glitch passes or fails by
+       where the edge fell.
+     - high
+     - Windows count in samples from the trigger's crossing sample, which alone decides the covered pieces and is
+       known one stage after the input register. The latency budget is unchanged.
+     - decimation (one waveform shifted a sample at a time across a segment edge), latency
+   * - 5
+     - Rotated upright, the history banks turn their Metal4 supply pins horizontal, parallel to the Metal5 stripes,
+       which then cross none of them. The banks have no supply.
+     - high
+     - Every macro is unrotated (R0 or MX) in an east column of back-to-back pairs facing shared pin channels.
+     - floorplan check script, sign-off grid and macro checks
+   * - 6
+     - A 500-segment pass at ``k = 1`` starts 12 entries ahead of the writer. If readback takes port B every second
+       cycle, the writer reaches the pass after about 24 cycles. Reads then return segments 512 newer with good
+       parity, and ports A and B meet on one address, which the macro does not handle.
+     - medium
+     - The pass has strict priority on port B and ``rb_req_ready`` stays low while it runs. A readback of the
+       address written in the same cycle waits one cycle.
+     - readback_pass (the design asserts that the pass and write addresses never meet)
+   * - 7
+     - A must-not zone 500 to 401 segments before the trigger with a must zone 0 to 3 after it: the pass reads 100
+       segments after the trigger, so the qualifier comes about 97 cycles after the last window closes.
+     - medium
+     - The 78 ns bound applies to zones after the trigger. With windows before it, the qualifier comes at most 7
+       ``clk_seg`` cycles after the later of the last window's close and the end of the pass. A live intersect
+       store (4,096 flops, about 260,000 um2) would remove the condition and is not built.
+     - mixed (``mixed_latency_margin``), latency
+   * - 8
+     - At ``k = 1`` a segment has 2,048 positions at 1/64 sample, which needs 11 bits, and ``fine`` has 10.
+     - medium
+     - ``fine`` is the position at 1/64 sample shifted right by ``k``.
+     - decimation (readback of crossings at known positions, ``k = 1`` and larger)
+   * - 9
+     - A falling trigger with a 5-sample positive glitch in one block: the encoder reports the rising crossing at
+       sample 4, the trigger rejects it by slope, and the falling edge at sample 9 is never a candidate.
+     - medium
+     - Transitions are masked by the level's slope before the priority encoder. The history records level 0 with
+       its slope.
+     - latency (falling slope with a pulse shorter than a block)
+   * - 10
+     - 5,600 scan flops at 63.5 um2 already take 355,600 um2, and the other cells bring the total to about 616,000
+       um2, above the first estimate of 470,000.
+     - medium
+     - The core estimate becomes about 1346 by 2018 um, and the floorplan is given in fractions of the width.
+     - first synthesis (outline recomputed), floorplan check script (utilization and aspect)
+   * - 11
+     - The clock root between two upright banks had at most 72 um, all inside the banks' 40 um halos.
+     - medium
+     - The root sits in the hub at mid-height near the ``clk_smp`` pin.
+     - floorplan check script, placed timing (insertion delay and skew)
+   * - 12
+     - One restoring step takes about 1.5 ns and a ``clk_smp`` stage leaves about 4.45 ns, so three stages hold
+       five steps with the pair select and subtractions, one short.
+     - medium
+     - The fraction arrives four stages after the sample position, off the qualifier's path. History and timestamp
+       take it one cycle later.
+     - placed timing (slow corner), latency
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A domain reset asserted alone near a ``clk_smp`` edge clears the run state inside a root gate's setup window,
+       so the gate can clip a pulse. ``rst_seg_n`` changes SRAM controls at an edge of a running domain.
+     - high
+     - Domain resets assert and release synchronously on the free branch. Only ``rst_n`` asserts asynchronously.
+     - resets
+   * - 2
+     - At ``k = 3`` a window ending inside a segment waits for the segment to close, and the qualifier comes after
+       100.5 ns, above 78 ns.
+     - high
+     - The live zone compare works on granules of two blocks at every ``k``, so latency does not depend on ``k``.
+     - latency (``k = 3``, window ending in a segment's first cycle)
+   * - 3
+     - With ``seg_ready`` low, segments are lost with no defined outcome and no way to find them.
+     - medium
+     - The newest whole segment is dropped with a sticky error, and the new port ``seg_num`` (counted like
+       ``trig_seg``) shows the gap.
+     - backpressure
+   * - 4
+     - A stop in mid-evaluation or ``rst_smp_n`` leaves a gap in the samples, and a trigger is qualified on windows
+       that span it.
+     - high
+     - Any invalid granule cancels the candidate with its zone, envelope and pass state and restarts the history
+       fill. ``rst_smp_n`` makes a gap.
+     - resets, decimation (stop)
+   * - 5
+     - The front-end clock stops with samples still in its pipeline.
+     - medium
+     - Each block carries a valid bit, the front-end gate closes only after a drain of 15 cycles, and restart
+       starts empty.
+     - decimation (stop and restart), idle
+   * - 6
+     - A crossing between two blocks (at ``i = 0``) has no consistent time or segment.
+     - medium
+     - ``T = (p - 1) * 64 + frac`` with ``p = 16*B + i``, borrowing from the block number. Every unit places the
+       crossing in the segment of its later sample, and ``fine`` counts from the sample before the segment.
+     - decimation, latency

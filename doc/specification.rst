@@ -1,0 +1,710 @@
+==========================
+Winneba-ZTU specification
+==========================
+
+Winneba-ZTU is the zone and envelope trigger unit of a four-channel oscilloscope acquisition chip. At every cycle
+of the 180 MHz sample clock it takes sixteen 10-bit samples per channel from the ADC capture block, reduces them
+to min/max segments for the acquisition memory, finds level crossings to 1/64 sample, and qualifies trigger
+candidates against eight time-voltage zones and a stored envelope. Qualified triggers leave as a pulse on the
+east edge and as timestamp records on the north edge, where the host can also read the history and set up the
+block through a register port.
+
+The block is one flat level (top module ``ztu``) in IHP SG13G2, signed off at the slow corner (1.08 V, 125 C)
+with 5% OCV, and at the fast corner for hold. It holds about 33,000 placed cells and six SRAM macros. A single
+level keeps the three functional clocks in one tree and every crossing between them in one timing run.
+
+The ports, registers and transfer rules are given in the Winneba-ZTU interface specification. This document
+gives the design behind them.
+
+
+Function
+========
+
+Time and numbering
+------------------
+
+A 38-bit count ``C`` of ``clk_smp`` cycles runs from the block reset on and never stops. Its two low bits are the
+clock divider and the rest is the 36-bit timebase on ``clk_q``. Everything the block reports is placed on this
+count:
+
+- A *block* is the 16 samples of one channel that enter in one ``clk_smp`` cycle. Its number ``B`` is the value of
+  ``C`` while it is held in the input register.
+- Sample ``i`` of block ``B`` has the position ``p = 16*B + i``.
+- A *granule* is the two blocks ``2m`` and ``2m + 1``. The live trigger path works on one granule per ``clk_seg``
+  cycle at every decimation.
+- With decimation ``k`` (1 to 15) segment ``j`` holds blocks ``j*2^k`` to ``(j + 1)*2^k - 1``, so ``j = B >> k``.
+  Segments are aligned to the count and close at a fixed ``clk_seg`` phase. At ``k = 1`` a segment is one granule,
+  which gives one segment per channel per ``clk_seg`` cycle.
+
+Each block carries a valid bit. A block is valid when the front end was running and out of reset as it took the
+block. An invalid block is a gap. Only complete segments (every block valid) become records, and the first
+complete segment after a gap is marked as the first.
+
+Front end
+---------
+
+Each channel (``ztu_channel``) holds an input register, a min-max tree, ``LEVELS`` crossing units and a
+decimator. ``ztu_sample_ctrl`` carries the valid bit, the block number and the granule and segment position flags
+once for all four channels.
+
+The min-max tree (``ztu_minmax_tree``) reduces the 16 samples to one min/max pair in two pipeline stages of two
+compare levels each (16 samples to 4 pairs to 1 pair).
+
+A crossing unit (``ztu_crossing``) compares one level ``L`` against all 16 samples and the previous block's last
+sample. Between positions ``p - 1`` and ``p`` a rising crossing has ``s[p-1] < L`` and ``s[p] >= L``, and a
+falling crossing has ``s[p-1] >= L`` and ``s[p] < L``. The transitions are masked by the level's selected slope
+before a priority encoder takes the first one (smallest ``p``), so a short pulse of the other slope cannot hide the
+edge that matters. The previous block's last sample takes part only when that block is valid, so no crossing is
+ever found across a gap. The unit then selects the pair ``s[p-1]``, ``s[p]`` and divides:
+
+``frac = min(63, floor(64 * num / den))``
+
+with ``num = L - s[p-1]``, ``den = s[p] - s[p-1]`` for rising and ``num = s[p-1] - L``, ``den = s[p-1] - s[p]``
+for falling. ``den`` is never 0. The saturation covers ``s[p] = L`` on a rising edge, where the quotient would be
+64. The crossing time in 1/64 sample is ``T = (p - 1) * 64 + frac``, which borrows from the block number when
+``i = 0``. A crossing belongs to the block, granule and segment of its later sample ``p`` in every unit.
+
+The first stage (comparators, slope mask, priority encoder and pair select) is registered at the second edge after
+the sample. The subtractions, six restoring divide steps and the saturation are spread over the next four stages,
+so the fraction is registered at the sixth edge. It goes only to the timestamp and the history, never to the
+qualifier's path.
+
+The decimator (``ztu_decimator``) merges the tree output of ``2^k`` blocks into a segment's min and max. Its input
+is delayed to line up with the fraction, so that a record carries the segment's min and max, the level-0 crossing
+flag and the fine position together. A record is emitted as a single pulse when a complete segment closes.
+
+The front end presents three groups of outputs, all ``clk_fe`` registers read by ``clk_seg`` flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Content
+     - Taken by ``clk_seg``
+   * - Live
+     - Per granule: valid, granule number, min and max per channel, first and last granule of its segment, min and
+       max of the segment's earlier granules, first masked crossing and its position ``16*b + i`` per channel and
+       level
+     - At the fourth edge after the granule's second block was on the pins
+   * - Late
+     - The same granule's crossings with their fraction
+     - Exactly two ``clk_seg`` edges after the live outputs
+   * - Record
+     - Per complete segment: first flag, segment number, min and max, level-0 crossing flag and fine position per
+       channel
+     - One ``clk_seg`` edge per record
+
+A ``clk_seg`` edge comes every second ``clk_smp`` edge, so each value is held through the ``clk_smp`` cycle that
+ends at the ``clk_seg`` edge meant to take it, and a record pulse is seen by exactly one ``clk_seg`` edge.
+
+History
+-------
+
+``ztu_history`` holds four two-port banks, one per channel, each keeping the last 512 complete segments at
+address ``j mod 512``. Port A writes every record. Port B serves the history pass and the readback port. The word
+is ``{parity, fine[9:0], cross, max[9:0], min[9:0]}``:
+
+- ``cross`` is set when the segment holds a level-0 crossing of level 0's slope.
+- ``fine = ((p - 16*j*2^k) * 64 + frac) >> k`` for the first such crossing. It counts from the last sample before
+  the segment. A segment at ``k = 1`` is 32 samples, or 2,048 positions at 1/64 sample, which would need 11 bits.
+  The shift by ``k`` keeps the field at 10 bits for every ``k``, with a unit of ``2^k / 64`` sample.
+- ``parity`` is the XOR of the other 31 bits, inverted while ``CTRL.parity_invert`` is 1 so that the checks can be
+  tested.
+
+The history counts the segments written since the last gap or ``clk_seg`` reset (the *fill*, saturating at 512).
+It restarts at 1 on a record marked first and at 0 on a gap or reset. Decimation and level settings can change
+only while the front end is stopped, and every restart is a gap, so the fill also restarts after every such
+change.
+
+Trigger
+-------
+
+``ztu_trigger`` arms when ``CTRL.run`` and ``CTRL.trig_en`` are 1, the history fill covers ``need`` (below),
+``need`` is at most 500, the timestamp queue is not full, the holdoff has elapsed and no evaluation is
+running. In single mode it also waits until ``trig_en`` is written 0 and then 1 after a qualified trigger. While
+armed, the first crossing in a valid granule of the channel and level selected in ``TRIG_SRC`` is a candidate.
+Its granule ``m_t``, position ``p_t``, segment ``j_t = (p_t >> 4) >> k`` and, two cycles later, its fraction are
+kept. One evaluation runs at a time.
+
+Each zone of ``ztu_zone_eval`` has an enable, a must or must-not mode, a channel, a band ``low`` to ``high`` and
+a window from ``start`` to ``end``, signed offsets in samples from ``p_t``. Because the window counts from the
+crossing's sample and not from the segment grid, the same waveform passes or fails the same way wherever its edge
+falls within a segment. Segment and granule edges lie on whole samples, so ``p_t`` alone decides which pieces a
+window covers, and ``p_t`` is known one stage after the input register. The window is split into three parts:
+
+- Live granules ``m_t + r`` for ``r >= 0``. With ``q_t = p_t mod 32``, ``r_s = (q_t + start) >>> 5`` and
+  ``r_e = (q_t + end) >>> 5``, granule ``r`` is in the window for ``r_s <= r <= r_e``.
+- The earlier granules of the trigger segment (``k > 1`` only). With ``g`` the trigger granule's index in its
+  segment, they are compared as one piece, with the min and max the front end keeps for them, when the window
+  meets granules ``-g`` to ``-1``.
+- Segments before the trigger segment. With ``phase = p_t - 16*2^k*j_t``, ``h_s = (phase + start) >>> (k + 4)``
+  and ``h_e = min((phase + end) >>> (k + 4), -1)``, segments ``j_t + h`` for ``h_s <= h <= h_e`` are read from
+  the history.
+
+A piece hits when ``min <= high`` and ``max >= low`` on the zone's channel. A zone is done when its live window
+has passed (``r > r_e``, or at once when ``r_e < 0``) and the pass has finished. Disabled zones are done and
+satisfied. Working on granules keeps the decision independent of ``k``. A zone compare that waited for the whole
+segment would give, at ``k = 3`` with a window ending in a segment's first block, about 100 ns of latency.
+
+The history pass reads all four banks at one address per ``clk_seg`` cycle, oldest first, from ``j_t + h_min`` to
+``j_t - 1``, where ``h_min`` is the smallest ``h_s`` of the enabled zones. It starts only after the trigger, has
+strict priority on port B, and holds the readback port off while it runs. Each zone compares its channel's word
+whenever ``h`` lies in its own range. Every word the pass reads is checked for parity, and an error rejects the
+candidate. The history must hold the pass's segments, so the trigger arms only when the fill reaches
+
+``need = max over enabled zones with start < 0 of ((-start + 16*2^k - 1) >> (k + 4)) + 1``
+
+and refuses to arm (with a sticky error) when ``need`` exceeds 500. The limit keeps the pass ahead of the writer,
+as derived under sizes and margins.
+
+``ztu_envelope`` checks the segments ``j_t`` to ``j_t + len - 1`` from the record outputs against template entries
+0 to ``len - 1`` in the channels of its mask. Entry ``e`` holds an 8-bit upper and lower limit per channel, and a
+segment violates when ``max[9:2] > upper`` or ``min[9:2] < lower``. The template is single-port, so each entry is
+prefetched one cycle ahead and read once per ``clk_seg`` cycle.
+
+The decision is made when every zone is done and the envelope (when enabled) has checked its last segment. The
+trigger qualifies when every zone is satisfied (a must zone hit, a must-not zone not hit), the envelope saw no
+violation and the pass found no parity error. It then pulses ``trig_valid`` with ``trig_seg = j_t``, pushes the
+timestamp into the queue and counts the trigger. A rejected candidate is counted as rejected. The holdoff then
+runs for ``HOLDOFF`` ``clk_seg`` cycles before the trigger arms again.
+
+Any gap during the evaluation cancels the candidate with its zone, envelope and pass state, and restarts the
+history fill, so no trigger is qualified on windows that span missing samples. Writing ``trig_en`` or ``run`` to 0
+and a ``clk_seg`` reset cancel it too.
+
+Timestamps and queue
+--------------------
+
+The timestamp is ``T mod 2^48`` of the candidate's crossing, which is ``B*1024 + (i - 1)*64 + frac`` and fills
+the queue's 48-bit width exactly. ``ztu_ts_queue`` keeps the timestamps in a single-port memory of 256 entries on
+``clk_seg``. A trigger write wins the port, and the read that refills the ``clk_q`` output register waits for a free cycle.
+The output register adds a 16-bit sequence number, counted from 0 since the queue was last cleared, and offers
+``{sequence, timestamp}`` on the timestamp port. The queue holds at most 256 undelivered records, the one offered
+on the port included, and the trigger does not arm while 256 wait, so every qualified trigger has its entry.
+
+Other units
+-----------
+
+``ztu_seg_stream`` sends each record with its segment number through a two-entry buffer. When the buffer is full
+and nothing leaves, the newest record is dropped with a sticky error, and the gap in ``seg_num`` shows where.
+``ztu_readback`` serves one history read at a time on ``clk_q``. A read of the address that port A writes in the
+same cycle waits one cycle, because the macro has no conflict handling. ``ztu_regfile`` holds the configuration,
+the timebase and the status, refuses writes that would change the configuration of running logic, and reaches
+the template through the envelope.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ztu_front_end``
+     - ``clk_fe``
+     - ``ztu_sample_ctrl`` and four ``ztu_channel`` (input register, ``ztu_minmax_tree``, ``LEVELS`` ×
+       ``ztu_crossing``, ``ztu_decimator``)
+   * - ``ztu_history``
+     - ``clk_seg``
+     - Four banks, write address, parity, fill, port B arbitration
+   * - ``ztu_zone_eval``
+     - ``clk_seg``
+     - Eight zones, window bounds, live and history compare, history pass, intersect state
+   * - ``ztu_envelope``
+     - ``clk_seg``
+     - Template, prefetch and compare, template access for the register port
+   * - ``ztu_trigger``
+     - ``clk_seg``
+     - Arming, candidate, holdoff, decision, qualifier, timestamp
+   * - ``ztu_ts_queue``
+     - ``clk_seg``, ``clk_q``
+     - Timestamp queue and record port
+   * - ``ztu_seg_stream``
+     - ``clk_seg``
+     - Segment stream with its two-entry buffer
+   * - ``ztu_readback``
+     - ``clk_q``
+     - History readback port
+   * - ``ztu_regfile``
+     - ``clk_q``
+     - Register port, configuration, status, timebase
+   * - ``ztu_clock_gen``, ``ztu_reset_sync``
+     - free branch
+     - Clock mux, divider, root gates, phase ports, run control, reset synchronizers
+
+SRAMs, clock gates, the clock mux and the synchronizers sit behind wrappers (``ztu_sram_2p_512x32``,
+``ztu_sram_1p_512x64``, ``ztu_sram_1p_256x48``, ``ztu_clock_gate``, ``ztu_clock_mux``, ``ztu_sync``).
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Use
+   * - History banks 0 to 3
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - Port A writes, port B reads, both on ``clk_seg``
+   * - Template
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - Envelope limits
+   * - Timestamp queue
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - Qualified trigger timestamps
+
+A read takes 6.4 to 6.7 ns at the slow corner, longer than a ``clk_smp`` period, so every SRAM is clocked by
+``clk_seg`` and its read data goes straight into a register. ``A_DLY`` and ``B_DLY`` are tied high and the BIST
+inputs are inactive.
+
+
+Pipeline and latency
+====================
+
+Edges are counted in ``clk_smp`` periods from the start of the cycle that carries a sample on the pins, so edge 1
+is the input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Front end
+     - ``clk_seg`` side
+   * - 1
+     - Input register, valid bit, block number
+     -
+   * - 2
+     - Tree stage 1, crossing stage 1 (position known)
+     -
+   * - 3
+     - Tree stage 2, divide stage 1
+     -
+   * - 4
+     - Divide stage 2
+     - Live granule captured (second block)
+   * - 5
+     - Divide stage 3
+     -
+   * - 6
+     - Fraction registered
+     - Zone compare registered
+   * - 8
+     -
+     - Intersect state and decision, late outputs captured
+   * - 10
+     -
+     - ``trig_valid`` launched
+
+When the last window sample lies in a granule's first block, the granule is captured one period later and
+``trig_valid`` launches at edge 11. The statement of work allows 78 ns from the cycle carrying that sample to the
+qualifier at the port. The 5.0 ns output budget leaves ``11.11 - 5.0 = 6.11`` ns from a ``clk_seg`` launch to
+the pin, so a launch at edge ``n`` reaches the port at ``5.555 * n + 6.11`` ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch edge
+     - At the port
+     - Margin to 77.78 ns
+   * - 10 (second block)
+     - 61.7 ns
+     - 16.1 ns
+   * - 11 (first block)
+     - 67.2 ns
+     - 10.5 ns
+   * - 12 (locked limit)
+     - 72.8 ns
+     - 5.0 ns
+   * - 13
+     - 78.3 ns
+     - exceeded
+
+The bound holds at every ``k``, because the zone compare works on granules. It covers zones after the trigger
+point, as the statement of work does. Windows before the trigger are served by the history pass, which cannot
+start before the trigger and reads one segment per ``clk_seg`` cycle. With such windows the qualifier comes at
+most 7 ``clk_seg`` cycles after the later of the last window's close and the end of the pass, so the 78 ns bound
+holds whenever the last window closes at least as many segments after the trigger as the pass is long. A live
+store of every zone's intersect bit for 512 segments would remove this condition, but it takes 4,096 flops (about
+260,000 um2, over 40% of the logic), so it is not built.
+
+
+Clocking
+========
+
+``clk_smp`` enters on the west edge and passes the test clock mux (``ztu_clock_mux``, ``test_mode`` selects
+``scan_clk``) to the clock root. Four root gates (``ztu_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
+``scan_en``) sit together at the root in ``u_clock_gen`` and drive four branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Loads
+   * - ``u_gate_fe``
+     - ``clk_fe`` (gated ``clk_smp``)
+     - ``fe_on``
+     - Front end
+   * - ``u_gate_seg``
+     - ``clk_seg``
+     - ``div[0]`` and ``seg_on``
+     - Zone, envelope, trigger, history, segment stream, queue pointers, all six SRAMs
+   * - ``u_gate_q``
+     - ``clk_q``
+     - ``div == 3``
+     - Register file, timebase, readback, queue output register
+   * - ``u_gate_free``
+     - ``clk_free``
+     - tied on, kept by the flow
+     - Divider, phase ports, run control, reset synchronizers
+
+The divider ``div`` is a 2-bit counter on ``clk_free``, reset only by the block reset, so the divided clocks keep
+their phase to ``clk_smp`` through idle and through every domain reset. ``clk_seg`` rises at the ``clk_smp`` edge
+that ends a cycle with ``div`` odd, and ``clk_q`` at the edge that ends a cycle with ``div = 3``. Each is a pulse
+of one ``clk_smp`` high phase, described as generated clocks on the gate outputs with ``-edges {1 2 5}``
+(``clk_seg``) and ``-edges {1 2 9}`` (``clk_q``). ``clk_fe`` is ``clk_smp`` propagated through its gate.
+
+Every branch passes exactly one gate of the same cell, so the tree builder balances the four branches as one tree
+and the divided clocks match ``clk_smp`` at every crossing. All paths among the three functional clocks are timed
+as synchronous, with no exception. A path that ends on a ``clk_smp`` register, or starts on one, has one
+``clk_smp`` period whichever clock is at the other end. Paths between ``clk_seg`` and ``clk_q`` have 11.11 ns.
+
+A ``clk_q`` register is seen by two ``clk_seg`` edges. Requests from ``clk_q`` to ``clk_seg`` (template access,
+readback) are therefore held levels with a four-phase handshake, and the queue's ``clk_seg`` side takes each
+``clk_q`` event once.
+
+The phase ports ``seg_phase`` (east) and ``reg_phase`` (north) are separate flops on ``clk_free`` loaded with the
+next value of ``div``, so each shows the phase of the current cycle. The neighbours on the east and north edges
+use them to align their own enables to ``clk_seg`` and ``clk_q``. Two copies let each sit next to its pins.
+
+
+Resets
+======
+
+``ztu_reset_sync`` runs on ``clk_free`` and holds four two-flop chains (``ztu_sync``), all cleared asynchronously
+by the ``rst_n`` pin. The block chain has its input tied high. The front-end, ``clk_seg`` and ``clk_q`` chains
+sample ``rst_smp_n``, ``rst_seg_n`` and ``rst_q_n``. So ``rst_n`` asserts everything at once, and every domain
+reset asserts and releases synchronously to ``clk_smp``. The ``clk_seg`` and ``clk_q`` resets are further
+registered at ``clk_q`` edges only, so that the port flops they clear change right after a ``clk_q`` edge, within
+their budgets, and a ``clk_q`` port drops its ready at the same edge as the domain behind it enters reset. An asynchronous domain reset near a ``clk_smp`` edge could
+clear the run state inside a root gate's setup window and clip a clock pulse, or change SRAM controls at an edge
+of a domain that keeps running. In test mode a bypass mux replaces each output with the ``rst_n`` pin.
+
+.. list-table:: What a domain reset alone does
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Effect on the rest
+   * - ``rst_smp_n``
+     - Front end
+     - A gap: a running evaluation is cancelled and the history fill restarts
+   * - ``rst_seg_n``
+     - History pointers and fill, zones, envelope, trigger, segment stream, queue
+     - Records and queued timestamps are lost, readback and template access are refused
+   * - ``rst_q_n``
+     - Configuration (to reset values, so ``run = 0`` and the block stops in order), readback, queue
+     - Timebase and divider keep running
+   * - ``rst_n``
+     - Everything, divider and timebase included
+     -
+
+State shared by ``clk_seg`` and ``clk_q`` (the queue, a readback in flight) is cleared by either reset. A unit
+that must know another domain is in reset reads that domain's synchronized reset as a level, which is timed like
+any ``clk_smp`` signal. No port accepts a transfer that would reach logic in reset. The interface specification
+gives what each port does during and after each reset.
+
+
+Idle entry and exit
+===================
+
+Idle means ``clk_smp`` running, the trigger disarmed and the ports quiet. The run control sits on ``clk_free``:
+
+- ``run_sync`` takes ``CTRL.run`` and tags blocks as valid as they enter the input register.
+- ``fe_on`` is ``run_sync`` or a drain counter that loads 15 when ``run_sync`` falls and counts down. It enables
+  the front-end gate.
+- ``seg_on`` (a flop) is ``fe_on``, or front-end work in flight, or ``clk_seg`` work in flight (a record, the
+  segment buffer, ``seg_valid`` high, a history or queue write), or a memory request from ``clk_q`` (a readback, a
+  template access, a queue refill, an error clear). ``clk_seg`` is enabled by ``div[0]`` and ``seg_on``.
+
+Stopping is ordered. When ``run`` clears, blocks become invalid, the segment being built is abandoned, and the
+front end runs 15 more cycles, which is longer than its pipeline, so that it holds no valid block when its gate
+closes. ``clk_seg`` then runs until the last record has been written to the history and has left the segment
+buffer with ``seg_valid`` low. If the clocks stopped together, ``seg_valid`` would stay high with a frozen record,
+and a neighbour following ``seg_phase`` would take it again every cycle.
+
+On restart the front end starts empty. The first blocks are valid, the previous sample is marked invalid so that
+no crossing is taken across the gap, and the first complete segment holds only new samples. A ``clk_seg`` clock
+started for a readback in idle sees no record, so nothing is written into the history that is being read.
+
+In idle only the clock root, ``clk_free`` with the divider, the phase ports and the synchronizers, and the
+``clk_q`` branch (register file and timebase) toggle. Standard-cell power in idle must be at most 15% of the
+workload's. ``clk_q`` keeps running so that the timebase never stops and the host can always reach the block.
+
+
+Floorplan
+=========
+
+The outline follows from a starting utilization of 53% (cells and macros over the core) and a height of 1.5 times
+the width. The floorplan script computes it from the synthesized netlist, each flop counted at its scan twin's
+size:
+
+``width = sqrt((cell area + macro area) / 0.53 / 1.5)``, ``height = 1.5 * width``
+
+The plan's estimate is 616,000 um2 of cells and 823,600 um2 of macros, which gives a core of about 1346 by 2018
+um. These figures are estimates until the first synthesis, after which the measured outline replaces them.
+Positions are given as fractions of the width so that they follow the outline.
+
+Regions
+-------
+
+- The four channel lanes fill a west band about a quarter of the width, channel 0 at the north, each beside its
+  160 sample pins. The front end's 640-bit bus and 128 level comparators stay inside this band.
+- The six macros stand unrotated (R0 or MX) in one column flush with the east edge, from about half the width
+  eastward (the template, the widest, from 0.42 of the width).
+- The hub between the band and the column holds the zone, envelope, trigger, history and register logic. Each
+  macro's interface registers sit in its pin channel.
+- The clock root (the mux and the four root gates) sits in the hub's west part at mid-height, near the
+  ``clk_smp`` pin and clear of every halo.
+
+.. list-table:: Macro column, north to south
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Orientation
+     - Signal pins face
+   * - Timestamp queue
+     - 596.48 × 118.78
+     - R0
+     - south
+   * - Pin channel 1
+     -
+     -
+     - queue, bank 0
+   * - History bank 0
+     - 685.49 × 219.77
+     - MX
+     - north
+   * - History bank 1
+     - 685.49 × 219.77
+     - R0
+     - south
+   * - Pin channel 2
+     -
+     -
+     - bank 1, bank 2
+   * - History bank 2
+     - 685.49 × 219.77
+     - MX
+     - north
+   * - History bank 3
+     - 685.49 × 219.77
+     - R0
+     - south
+   * - Pin channel 3
+     -
+     -
+     - bank 3, template
+   * - Template
+     - 784.48 × 191.34
+     - MX
+     - north
+
+The macros stack to 1189 um and the back-to-back pairs keep two rows between them, so at the planned outline the
+three pin channels share about 814 um and are about 270 um tall each, above the 250 um the plan asks for. Each
+channel serves the two macros that face it. Every macro keeps a halo of 40 um, and a soft blockage keeps cells out
+of each channel's mouth. The macros keep their Metal4 supply pins upright, so the horizontal Metal5 stripes cross
+every one of them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Place
+   * - West
+     - ``smp_data``, ``clk_smp``
+     - 641
+     - Channel ``c`` in the ``c``-th quarter of the height from the north, ``clk_smp`` at mid-height. Pitch about
+       3.1 um.
+   * - East
+     - ``seg_*``, ``trig_*``, ``seg_phase``
+     - 117
+     - At the mouth of pin channel 2, where the segment buffer and trigger outputs sit
+   * - North
+     - ``reg_*``, ``reg_phase``, ``ts_*``, ``rb_*``
+     - 199
+     - West of the queue
+   * - South
+     - ``scan_*``, ``test_mode``, ``rst_*``
+     - 23
+     - West of the template
+
+The standard cells take about 33% of the area the macros leave, so the hub and pin channels have room for the
+interface registers and for the buffering that the long hub-to-east paths need.
+
+
+Power grid
+==========
+
+The grid uses Metal1 rails along the cell rows, horizontal Metal5 stripes and vertical TopMetal1 stripes. The
+TopMetal1 stripes are the block's supply pins (``VDD`` and ``VSS``). A macro grid of Metal5 stripes over each
+SRAM connects to its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, the first two on ``VDD``). Signals
+use Metal1 to Metal5, and TopMetal2 stays empty for the chip.
+
+Static IR drop is at most 2.5% per rail. The chip's grid feeds the block's TopMetal1 pins, and its drop to them
+adds to the block's own, so the 2.5% is the block's share, counted from its pins. At the typical 1.2 V supply at
+which the drop is checked it is 30 mV on ``VDD`` and 30 mV on ``VSS``.
+
+
+Test
+====
+
+Full scan replaces every flop with its scan twin (the ``sg13g2_sdfrbp_1`` family). After global placement the
+flops are stitched by location into eight chains of about 700 flops, with lengths within one flop of each other,
+from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` is buffered as a tree. No chain ends on a synchronizer's first
+stage, so that stage keeps a single short load. The SRAMs are not in the chains.
+
+``test_mode`` selects ``scan_clk`` at the clock mux and bypasses the reset synchronizers, so that ``rst_n`` reaches
+every flop directly. The root gates take ``scan_en`` as test enable, so every branch shifts. Synthesis infers leaf
+clock gates for every multi-bit enabled register, all with ``scan_en`` as test enable. At 25 MHz a chain of 700
+flops shifts in 28 us. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 63.5 um2
+     - 5,600
+     - 355,600
+   * - Other cells at about 9.5 um2
+     - 27,400
+     - 260,300
+   * - History banks (685.49 × 219.77)
+     - 4
+     - 602,600
+   * - Template (784.48 × 191.34)
+     - 1
+     - 150,100
+   * - Queue (596.48 × 118.78)
+     - 1
+     - 70,900
+   * - Total
+     -
+     - 1,439,500
+
+At 53% the core is 2,716,000 um2, which with a height of 1.5 times the width gives the planned 1346 by 2018 um. All
+these figures are the plan's estimate.
+
+History pass lead
+-----------------
+
+At ``k = 1`` the writer moves one address per ``clk_seg`` cycle, as the pass does. With ``need`` at most 500, the
+oldest segment a pass reads lies no more than 499 segments before the trigger segment. Its address is at least
+``512 - 500 = 12`` addresses ahead of the trigger segment's, less the few records written between the trigger
+segment and the pass's first read. The writer reaches that address only after the pass has left it, so port A
+and port B never meet on one address. A pass lasts at most about 500 cycles (5.6 us), during which readback waits.
+At larger ``k`` the writer is slower and the lead grows.
+
+Latency
+-------
+
+The budget is derived under pipeline and latency: 10 periods (11 for a window ending in a granule's first block)
+against a limit of 12, which with the output budget keeps the qualifier at the port within 78 ns.
+
+Clock budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Insertion delay
+     - Skew
+   * - ``clk_smp``
+     - 5.555 ns
+     - 150 ps
+     - at most 2.7 ns
+     - at most 0.6 ns
+   * - ``clk_seg``
+     - 11.11 ns
+     - 300 ps
+     - at most 3.2 ns
+     - at most 0.6 ns
+   * - ``clk_q``
+     - 22.22 ns
+     - 600 ps
+     - at most 3.2 ns
+     - at most 0.6 ns
+   * - ``scan_clk``
+     - 40 ns
+     - 500 ps
+     -
+     -
+
+Insertion delay is measured from the ``clk_smp`` pin, and skew holds within each domain and between domains at
+crossing flops. Hold uncertainty is 50 ps on every clock. The divided clocks reach the SRAMs at the far east edge,
+so they get the larger insertion budget. A ``clk_smp`` stage leaves about 4.45 ns for logic after clock-to-output,
+setup, uncertainty and OCV. A restoring divide step (11-bit compare, select fanned out to 11 muxes, mux) takes
+about 1.5 ns, so the subtractions, six steps and the saturation need four stages, and three would be one step
+short.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, so the tree's insertion delay does not eat into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``smp_data`` in
+     - ``clk_smp``
+     - 2.0 ns
+     - 3.4 ns to the input register
+   * - ``seg_phase``, ``reg_phase`` out
+     - ``clk_smp``
+     - 2.0 ns
+     - 3.4 ns from the flop
+   * - ``seg_*``, ``trig_*``
+     - ``clk_seg``
+     - 5.0 ns
+     - 5.8 ns
+   * - ``ts_*``, ``rb_*``
+     - ``clk_q``
+     - 10 ns
+     - 11.6 ns
+   * - ``reg_*``
+     - ``clk_q``
+     - 12 ns
+     - 9.6 ns
+
+Each figure is the period less the external delay and the setup uncertainty. The input registers of each channel
+sit beside their pins, and the phase flops beside theirs.
+
+
+Verification
+============
+
+The self-checking testbench and its reference model are written from the interface specification. Its sustained
+workload at ``k = 1`` prints ``FIGURE segment_rate``, the segments per channel per ``clk_seg`` cycle with
+``seg_ready`` high, which must be at least 1.0, and gives the activity for the power figures. Every run that
+measures latency for zone sets after the trigger prints ``FIGURE trigger_latency``, the largest latency it saw in
+``clk_smp`` periods, which must be at most 12. The mixed set of windows before and after the trigger is reported
+separately as ``FIGURE mixed_latency_margin`` against the rule for such sets.
