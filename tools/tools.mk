@@ -1,0 +1,76 @@
+# Tool invocations of the flow
+
+TOOLS_DIR := tools
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MACRO_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Synthesis
+# Inferred clock gates come out with their test enable tied low, so a hook ties it to the scan enable.
+define synthesize
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	@echo "synthesis: $(TOP) from $(words $(RTL)) RTL files"
+	ZTU_SYNTH_DIR=$(SYNTH_DIR) ZTU_MACROS="$(MACROS)" ZTU_TOP=$(TOP) ZTU_RTL="$(RTL)" ZTU_SDC=$(FUNC_SDC) \
+	    ZTU_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl > $(LOG_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011|PROOF-001' $(LOG_DIR)/synth.log || true
+	@! grep -E 'SDC-00[24]' $(LOG_DIR)/synth.log
+	python3 $(TOOLS_DIR)/hooks/gate_test_enable.py $(SYNTH_DIR)/gates.v $(SYNTH_NETLIST) $(SCAN_ENABLE)
+endef
+
+# Layout stage: flow/STAGE.tcl reads the previous stage and writes its own
+# Names that the constraints miss show as STA-0363 to STA-0366, and an exception left empty as STA-0473.
+define layout_stage
+	@mkdir -p $(BUILD) $(LOG_DIR)
+	@echo "layout: $(1)"
+	ZTU_BUILD=$(BUILD) ZTU_THREADS=$(THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_NETLIST=$(SYNTH_NETLIST) \
+	    laypnr -threads $(THREADS) -exit $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@! grep -E 'STA-036[3-6]|STA-0473' $(LOG_DIR)/$(1).log
+endef
+
+# Layout checks: constraints, macros, legality and supplies
+define check_layout
+	@echo "layout checks: $(1)"
+	ZTU_BUILD=$(BUILD) ZTU_THREADS=$(THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_NETLIST=$(SYNTH_NETLIST) \
+	    ZTU_CHECK_STAGE=$(1) ZTU_FLOW_DIR=$(FLOW_DIR) \
+	    laypnr -threads $(THREADS) -exit $(TOOLS_DIR)/hooks/check_place.tcl > $(LOG_DIR)/check_$(1).log 2>&1 \
+	    || { grep -E 'FAIL|ERROR' $(LOG_DIR)/check_$(1).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_$(1).log
+	@! grep -E 'STA-036[3-6]|STA-0473' $(LOG_DIR)/check_$(1).log
+endef
+
+# Netlist of a layout database
+define layout_netlist
+	ZTU_LAYOUT_DB=$(1) ZTU_LAYOUT_NETLIST=$(2) \
+	    laypnr -exit $(TOOLS_DIR)/hooks/write_netlist.tcl > $(LOG_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
+endef
+
+# Equivalence of a netlist with the RTL
+define equivalence
+	@mkdir -p $(LOG_DIR)
+	ZTU_TOP=$(TOP) ZTU_CELL_LIB=$(CELL_LIB_SLOW) ZTU_MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
+	    ZTU_RTL_ABS="$(abspath $(RTL))" ZTU_SCAN_OUT=$(SCAN_OUT) ZTU_SCAN_ENABLE=$(SCAN_ENABLE) \
+	    ZTU_CLOCK_PORTS="$(CLOCK_PORTS)" ZTU_EQUIV_BUDGET=$(EQUIV_BUDGET_S) ZTU_THREADS=$(THREADS) \
+	    $(TOOLS_DIR)/hooks/equivalence.sh $(1) $(SYNTH_DIR)/hints $(realpath $(BUILD))/equivalence \
+	    > $(LOG_DIR)/equivalence.log 2>&1 || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
+	@tail -2 $(LOG_DIR)/equivalence.log
+endef
+
+# Simulation of a bench on RTL in four states, one run for each plusargs entry
+define simulate
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(RTL) $(2) > $(SIM_DIR)/$(1).f
+	@failed=0; for run in $(3); do \
+	    log=$(SIM_DIR)/$(1)_$${run#+test=}.log; \
+	    poppy sim -f $(SIM_DIR)/$(1).f $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),-v $(model)) -nospecify \
+	        --top $(1) --seed $(SEED) $$run +period_ns=$(CLK_SMP_PERIOD) > $$log 2>&1; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	    else echo "FAIL $$run, see $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+endef
