@@ -1,0 +1,161 @@
+# Winneba-ZTU build
+
+THREADS ?= 8
+SEED ?= 1
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+BUILD ?= build
+LOG_DIR := $(BUILD)/logs
+STAMP_DIR := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+SIM_DIR := $(BUILD)/sim
+FLOW_DIR := flow
+SYNTH_NETLIST := $(SYNTH_DIR)/ztu.v
+FUNC_SDC := constraints/ztu_func.sdc
+SHIFT_SDC := constraints/ztu_shift.sdc
+SIGNOFF_CONFIG := signoff/ztu.toml
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+
+# Design description
+design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+TOP := $(call design,d['top'])
+RTL := $(call design,' '.join(d['files']))
+MACROS := $(call design,' '.join(d['macros']))
+BENCH_TOP := $(call design,d['bench']['top'])
+BENCH_FILES := $(call design,' '.join(d['bench']['files']))
+BENCH_PLUSARGS := $(call design,' '.join(d['bench']['plusargs']))
+CLK_SMP_PERIOD := $(call design,d['clocks'][0]['period_ns'])
+CLOCK_PORTS := $(call design,' '.join(c['port'] for c in d['clocks']))
+SCAN_ENABLE := scan_en
+SCAN_OUT := scan_out
+EQUIV_BUDGET_S := 900
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: all synth floorplan pdn place layout-check netlist equiv early floorplan-check picture \
+        bench four-state signoff-ci signoff ci clean FORCE
+
+all: place layout-check equiv early
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage
+# reruns on new content and never on a new date alone.
+$(STAMP_DIR)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $* changed"; fi
+
+FORCE:
+
+# Synthesis
+INPUTS_synth := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
+	$(synthesize)
+
+# Layout through global placement
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FUNC_SDC)
+
+INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call layout_stage,floorplan)
+
+INPUTS_pdn := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(call layout_stage,pdn)
+
+INPUTS_place := $(BUILD)/pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb $(BUILD)/place.def &: $(STAMP_DIR)/place.sum
+	$(call layout_stage,place)
+
+# Checks of the placed block
+INPUTS_layout-check := $(BUILD)/place.odb $(FLOW_COMMON) tools/hooks/check_place.tcl
+layout-check: $(BUILD)/place.checked
+$(BUILD)/place.checked: $(STAMP_DIR)/layout-check.sum
+	$(call check_layout,place)
+	@touch $@
+
+# Equivalence of the placed netlist with the RTL
+INPUTS_netlist := $(BUILD)/place.odb tools/hooks/write_netlist.tcl
+netlist: $(BUILD)/place.v
+$(BUILD)/place.v: $(STAMP_DIR)/netlist.sum
+	$(call layout_netlist,$(BUILD)/place.odb,$@)
+
+INPUTS_equiv := $(BUILD)/place.v $(RTL) tools/equivalence.yaml.in tools/hooks/equivalence.sh \
+                tools/hooks/remove_ports.py
+equiv: $(BUILD)/place.equivalent
+$(BUILD)/place.equivalent: $(STAMP_DIR)/equiv.sum
+	$(call equivalence,$(BUILD)/place.v)
+	@touch $@
+
+# Constraints and taps on the placed block
+INPUTS_early := $(BUILD)/place.def $(SIGNOFF_CONFIG) signoff/ztu.limits.toml $(FUNC_SDC) $(SHIFT_SDC) design.json
+early: $(BUILD)/place.early
+$(BUILD)/place.early: $(STAMP_DIR)/early.sum
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.def
+	@touch $@
+
+# Floorplan and scan targets on the placed block
+floorplan-check: $(BUILD)/floorplan.odb $(BUILD)/place.odb
+	python3 $(FLOORPLAN_CHECK) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
+
+# Layout picture
+INPUTS_picture := $(BUILD)/place.def scripts/layout_picture.tcl
+picture: $(BUILD)/place.png
+$(BUILD)/place.png: $(STAMP_DIR)/picture.sum
+	QT_QPA_PLATFORM=offscreen ZTU_DEF=$(BUILD)/place.def ZTU_PICTURE=$@ \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# Bench on RTL
+bench:
+	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(BENCH_PLUSARGS))
+
+# Four-state reset check
+# The reset run checks every port in the first cycles after each reset, and here starts from unknown state.
+FOUR_STATE_RUN := +test=resets
+four-state:
+	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(FOUR_STATE_RUN))
+
+# Sign-off
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Continuous integration
+# The bench of sign-off runs in the background while the layout is built, since it mostly waits for one
+# compiler job. Steps after a failed layout step are counted as failed without running, since each needs
+# the one before. The early sign-off run waits for the bench, so that only one sign-off run is active.
+CI_FLOW := synth floorplan pdn place layout-check equiv
+CI_AFTER := early floorplan-check
+ci:
+	@mkdir -p $(LOG_DIR); \
+	passed=0; failed=0; broken=""; \
+	step() { \
+	    if [ -n "$$broken" ]; then echo "== $$1: not run after $$broken failed"; failed=$$((failed + 1)); return; fi; \
+	    echo "== $$1"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$1; then \
+	        passed=$$((passed + 1)); echo "== $$1 passed in $$(($$(date +%s) - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); broken=$$1; echo "== $$1 FAILED in $$(($$(date +%s) - start)) s"; \
+	    fi; \
+	}; \
+	echo "== signoff-ci, in the background"; checks_start=$$(date +%s); \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-ci > $(LOG_DIR)/signoff-ci.log 2>&1 & checks=$$!; \
+	for name in $(CI_FLOW); do step $$name; done; \
+	if wait $$checks; then passed=$$((passed + 1)); verdict=passed; else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	cat $(LOG_DIR)/signoff-ci.log; \
+	echo "== signoff-ci $$verdict in $$(($$(date +%s) - checks_start)) s"; \
+	for name in $(CI_AFTER); do step $$name; done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/*

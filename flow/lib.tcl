@@ -1,0 +1,40 @@
+# Shared procedures
+
+# Convert between microns and database units
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Round down to a multiple of a pitch
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Find instances by master name pattern and instance name pattern
+proc find_insts {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] &&
+        [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Write the stage database, and its DEF where asked
+proc write_stage {stage {with_def 0}} {
+  write_db [file join $::env(ZTU_BUILD) $stage.odb]
+  if {$with_def} {
+    write_def [file join $::env(ZTU_BUILD) $stage.def]
+  }
+  puts "stage $stage written to $::env(ZTU_BUILD)"
+}

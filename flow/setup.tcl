@@ -1,0 +1,60 @@
+# Libraries, corners and layers
+
+source [file join [file dirname [info script]] lib.tcl]
+
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set platform_dir [file join $flow_home platforms ihp-sg13g2]
+set sram_dir [file join $pdk_root ihp-sg13g2 libs.ref sg13g2_sram]
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+set_thread_count $::env(ZTU_THREADS)
+
+# Read timing views by corner
+define_corners slow fast
+foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_liberty -corner $corner [file join $platform_dir lib sg13g2_stdcell_$suffix.lib]
+}
+foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m55C} {
+  foreach master $sram_masters {
+    read_liberty -corner $corner [file join $sram_dir lib ${master}_$suffix.lib]
+  }
+}
+
+# Read the netlist or the previous stage
+if {$input_stage eq "netlist"} {
+  read_lef [file join $platform_dir lef sg13g2_tech.lef]
+  read_lef [file join $platform_dir lef sg13g2_stdcell.lef]
+  foreach master $sram_masters {
+    read_lef [file join $sram_dir lef $master.lef]
+  }
+  read_verilog $::env(ZTU_NETLIST)
+  link_design ztu
+} else {
+  read_db [file join $::env(ZTU_BUILD) $input_stage.odb]
+}
+read_sdc $::env(ZTU_SDC)
+
+# Set wire parasitics from the kit
+source [file join $platform_dir setRC.tcl]
+
+# Keep signals on Metal2 to Metal5
+# The limits need tracks, so the floorplan applies them once it has made its own.
+proc apply_layer_settings {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+  # Derate routing capacity where cell pins crowd the lower layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+if {$input_stage ne "netlist"} {
+  apply_layer_settings
+}
+
+# Keep clock gates, the bus holder and dfrbp_2 out of repairs, as the kit's flow does
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

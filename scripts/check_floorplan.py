@@ -1,0 +1,427 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+TARGET_UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 1.0
+TARGET_ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+MIN_HALO = 40.0
+CHAIN_COUNT = 8
+ROW_HEIGHT = 3.78
+CHANNEL_RANGE = (200.0, 320.0)
+TOP_SIGNAL_LAYER = "Metal5"
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# Macro column from north to south: master, DEF orientation, name pattern
+COLUMN = [
+    ("RM_IHPSG13_1P_256x48_c2_bm_bist", "N", None),
+    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "FS", "bank0"),
+    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "N", "bank1"),
+    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "FS", "bank2"),
+    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "N", "bank3"),
+    ("RM_IHPSG13_1P_512x64_c2_bm_bist", "FS", None),
+]
+
+# Port edges by name
+PIN_EDGES = [
+    (r"smp_data\[\d+\]|clk_smp", "west"),
+    (r"seg_.*|trig_.*", "east"),
+    (r"reg_.*|ts_.*|rb_.*", "north"),
+    (r"scan_.*|test_mode|rst_.*", "south"),
+]
+
+SYNC_PATTERN = "u_reset_sync"
+
+
+class CheckFailed(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            block = re.search(r"CLASS\s+BLOCK", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), bool(block))
+    return sizes
+
+
+def statements(body):
+    return [s.strip() for s in body.split(";") if s.strip()]
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+class Def:
+    def __init__(self, path, sizes):
+        text = Path(path).read_text()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not units or not die:
+            raise CheckFailed(f"{path} has no UNITS or DIEAREA")
+        self.scale = float(units.group(1))
+        self.die = [int(v) / self.scale for v in die.groups()]
+
+        self.rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                                 text, re.M):
+            x, y, count_x, count_y, step_x, step_y = [int(v) for v in match.groups()]
+            self.rows.append((x / self.scale, y / self.scale, (x + count_x * step_x) / self.scale,
+                              y / self.scale + ROW_HEIGHT))
+        if not self.rows:
+            raise CheckFailed(f"{path} has no rows")
+        self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                     max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+
+        self.components = {}
+        for stmt in statements(section(text, "COMPONENTS")):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", stmt, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            if master not in sizes:
+                raise CheckFailed(f"{path}: master {master} is in no LEF")
+            width, height, block = sizes[master]
+            entry = {"master": master, "block": block, "width": width, "height": height}
+            if place:
+                x, y = int(place.group(2)) / self.scale, int(place.group(3)) / self.scale
+                orient = place.group(4)
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                entry.update(orient=orient, box=(x, y, x + width, y + height))
+            self.components[plain(name)] = entry
+
+        self.pins = {}
+        for stmt in statements(section(text, "PINS")):
+            match = re.match(r"-\s+(\S+)", stmt)
+            if not match:
+                continue
+            use = re.search(r"\+\s+USE\s+(\S+)", stmt)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", stmt)
+            place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stmt)
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", stmt)
+            self.pins[plain(match.group(1))] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "layer": layer.group(1) if layer else None,
+                "direction": direction.group(1) if direction else None,
+                "at": (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None,
+            }
+
+        self.nets = {}
+        for stmt in statements(section(text, "NETS")):
+            match = re.match(r"-\s+(\S+)(.*)", stmt, re.S)
+            if not match:
+                continue
+            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
+            self.nets[plain(match.group(1))] = [(plain(a), plain(b)) for a, b in terms]
+
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", section(text, "SPECIALNETS")))
+        self.net_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", section(text, "NETS")))
+
+        self.blockages = []
+        for stmt in statements(section(text, "BLOCKAGES")):
+            if stmt.startswith("- PLACEMENT"):
+                box = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stmt)
+                if box:
+                    self.blockages.append([int(v) / self.scale for v in box.groups()])
+
+
+def gap(a, b):
+    """Distance between two boxes, 0 where they touch or overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    return max(dx, dy) if dx == 0 or dy == 0 else (dx * dx + dy * dy) ** 0.5
+
+
+def check_settings(report, flow):
+    setup = (flow / "setup.tcl").read_text()
+    floorplan = (flow / "floorplan.tcl").read_text()
+    place = (flow / "place.tcl").read_text()
+    pdn = (flow / "pdn.tcl").read_text()
+
+    def value(text, name):
+        match = re.search(rf"^\s*set\s+{name}\s+([\d.]+)", text, re.M)
+        if not match:
+            raise CheckFailed(f"the flow sets no {name}")
+        return float(match.group(1))
+
+    utilization = 100 * value(floorplan, "target_utilization")
+    report.check("settings utilization", abs(utilization - TARGET_UTILIZATION) < 1e-6,
+                 f"floorplan aims at {utilization:g} %")
+    aspect = value(floorplan, "aspect_ratio")
+    report.check("settings aspect", abs(aspect - TARGET_ASPECT) < 1e-6, f"floorplan aims at {aspect:g}")
+    halo = value(floorplan, "macro_halo")
+    report.check("settings halo", halo >= MIN_HALO, f"macro halo {halo:g} um")
+    chains = re.search(r"stitch_scan_chains\s+(\d+)", place)
+    report.check("settings chains", bool(chains) and int(chains.group(1)) == CHAIN_COUNT,
+                 f"placement stitches {chains.group(1) if chains else 'no'} chains")
+
+    limit = LAYER_ORDER.index(TOP_SIGNAL_LAYER)
+    ranges = re.findall(r"-(signal|clock)\s+(\w+)-(\w+)", " ".join(re.findall(r"set_routing_layers.*", setup)))
+    bad = [f"{kind} {low}-{high}" for kind, low, high in ranges if LAYER_ORDER.index(high) > limit]
+    report.check("settings routing layers", bool(ranges) and not bad,
+                 "signal and clock routing end at Metal5" if ranges and not bad else f"out of range: {bad or 'none set'}")
+    pin_layers = re.findall(r"-(?:hor|ver)_layers\s+(\w+)", floorplan)
+    report.check("settings pin layers", bool(pin_layers) and all(LAYER_ORDER.index(l) <= limit for l in pin_layers),
+                 f"pins on {', '.join(pin_layers) or 'no layer'}")
+    report.check("settings grid layers", "TopMetal2" not in re.sub(r"#.*", "", pdn), "the power grid leaves TopMetal2 empty"
+                 if "TopMetal2" not in re.sub(r"#.*", "", pdn) else "the power grid names TopMetal2")
+
+
+def check_floorplan(report, layout, label):
+    core = layout.core
+    width, height = core[2] - core[0], core[3] - core[1]
+    area = sum(c["width"] * c["height"] for c in layout.components.values())
+    utilization = 100 * area / (width * height)
+    if label == "floorplan":
+        report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.2f} % of a {width:.2f} x {height:.2f} um core "
+                     f"(target {TARGET_UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
+    else:
+        print(f"INFO {label} utilization {utilization:.2f} %")
+    aspect = height / width
+    report.check(f"{label} aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE, f"height / width = {aspect:.4f}")
+
+    # Macro column
+    macros = sorted(((name, c) for name, c in layout.components.items() if c["block"]),
+                    key=lambda item: -item[1]["box"][1] if "box" in item[1] else 0)
+    unplaced = [name for name, c in macros if "box" not in c]
+    report.check(f"{label} macros placed", not unplaced and len(macros) == len(COLUMN),
+                 f"{len(macros)} macros, unplaced: {unplaced or 'none'}")
+    if unplaced or len(macros) != len(COLUMN):
+        return
+    for (name, macro), (master, orient, pattern) in zip(macros, COLUMN):
+        box = macro["box"]
+        faults = []
+        if macro["master"] != master or (pattern and pattern not in name):
+            faults.append(f"expected {master}{' ' + pattern if pattern else ''} here")
+        if macro["orient"] != orient:
+            faults.append(f"orientation {macro['orient']}, planned {orient}")
+        if core[2] - box[2] > 1.0 or box[2] > core[2] + 1e-6:
+            faults.append(f"east edge {box[2]:.2f} not flush with the core at {core[2]:.2f}")
+        if box[0] - core[0] < 0.35 * width:
+            faults.append(f"west edge {box[0]:.2f} is west of the column")
+        report.check(f"{label} macro {name}", not faults,
+                     "; ".join(faults) or f"{macro['orient']} at {box[0]:.2f} {box[1]:.2f}")
+    boxes = [c["box"] for _, c in macros]
+    report.check(f"{label} queue on the north edge", core[3] - boxes[0][3] <= 3.79,
+                 f"{core[3] - boxes[0][3]:.2f} um below the core edge")
+    report.check(f"{label} template on the south edge", boxes[-1][1] - core[1] <= 0.01,
+                 f"{boxes[-1][1] - core[1]:.2f} um above the core edge")
+    channels = [(boxes[i + 1][3], boxes[i][1]) for i in (0, 2, 4)]
+    for index, (low, high) in enumerate(channels):
+        report.check(f"{label} pin channel {index}", CHANNEL_RANGE[0] <= high - low <= CHANNEL_RANGE[1],
+                     f"{high - low:.1f} um tall")
+
+    # Halos: no rows and no cells within the halo
+    for name, macro in macros:
+        box = macro["box"]
+        rows = min((gap(box, row) for row in layout.rows), default=1e9)
+        cells = min((gap(box, c["box"]) for c in layout.components.values()
+                     if not c["block"] and "box" in c), default=1e9)
+        halo = min(rows, cells)
+        report.check(f"{label} halo {name}", halo >= MIN_HALO - 1e-6, f"nearest row or cell {halo:.2f} um away")
+
+    # Keep-outs at the pin channels' mouths
+    for index, (low, high) in enumerate(channels):
+        west = min(boxes[2 * index][0], boxes[2 * index + 1][0])
+        found = [b for b in layout.blockages if b[1] >= low - 1e-6 and b[3] <= high + 1e-6 and b[2] <= west + 1e-6
+                 and b[2] >= west - 2 * MIN_HALO]
+        report.check(f"{label} keep-out channel {index}", bool(found),
+                     f"{len(found)} placement blockage(s) at the mouth" if found else "no blockage at the mouth")
+
+    # Pin edges
+    die = layout.die
+    wrong, unknown, layers = [], [], []
+    edges = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] == "TopMetal2":
+                layers.append(name)
+            continue
+        if pin["at"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["at"]
+        edge = ("west" if abs(x - die[0]) < 1 else "east" if abs(x - die[2]) < 1 else
+                "south" if abs(y - die[1]) < 1 else "north" if abs(y - die[3]) < 1 else "inside")
+        rule = next((e for pattern, e in PIN_EDGES if re.fullmatch(pattern, name)), None)
+        if rule is None:
+            unknown.append(name)
+        elif rule != edge:
+            wrong.append(f"{name} on {edge}, planned {rule}")
+        edges.setdefault(rule, []).append((name, x, y))
+        if pin["layer"] not in LAYER_ORDER[1:LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1]:
+            layers.append(name)
+    report.check(f"{label} pin edges", not wrong and not unknown,
+                 f"{sum(len(v) for v in edges.values())} signal pins on their edges" if not wrong and not unknown
+                 else "; ".join(wrong[:8] + [f"{n} has no planned edge" for n in unknown[:4]]))
+    report.check(f"{label} pin layers", not layers, "signal pins on Metal2 to Metal5, no TopMetal2"
+                 if not layers else f"on other layers: {layers[:8]}")
+    stray = []
+    for name, x, y in edges.get("east", []):
+        if not channels[1][0] <= y <= channels[1][1]:
+            stray.append(f"{name} outside the middle channel")
+    for name, x, y in edges.get("north", []):
+        if x >= boxes[0][0]:
+            stray.append(f"{name} not west of the queue")
+    for name, x, y in edges.get("south", []):
+        if x >= boxes[-1][0]:
+            stray.append(f"{name} not west of the template")
+    mean = []
+    for channel in range(4):
+        ys = [y for name, x, y in edges.get("west", [])
+              if name.startswith("smp_data[") and int(name[9:-1]) // 160 == channel]
+        mean.append(sum(ys) / len(ys) if ys else 0)
+    if mean != sorted(mean, reverse=True):
+        stray.append("sample channels not in order from north to south")
+    report.check(f"{label} pin positions", not stray, "; ".join(stray[:8]) or
+                 "east pins at the middle channel, north and south pins west of the column, channel 0 at the north")
+    report.check(f"{label} TopMetal2 empty", "TopMetal2" not in layout.special_layers | layout.net_layers,
+                 "no wire on TopMetal2" if "TopMetal2" not in layout.special_layers | layout.net_layers
+                 else "wires on TopMetal2")
+
+
+def check_chains(report, layout):
+    flops = {n: c for n, c in layout.components.items() if re.match(r"sg13g2_s?df", c["master"])}
+    plain_flops = [n for n, c in flops.items() if not c["master"].startswith("sg13g2_sdf")]
+    report.check("every flop scanned", not plain_flops,
+                 f"{len(flops)} scan flops" if not plain_flops else f"{len(plain_flops)} flops without scan")
+
+    # Index loads and drivers by net
+    loads = {}
+    net_of = {}
+    for net, terms in layout.nets.items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+
+    def next_stage(net):
+        """Follow a net through buffers to scan data pins or a scan output."""
+        found, seen, todo = [], set(), [net]
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN" and pin.startswith("scan_out["):
+                    found.append(("PIN", pin))
+                elif pin == "SCD":
+                    found.append((inst, pin))
+                elif pin == "A" and inst in layout.components and \
+                        re.match(r"sg13g2_buf", layout.components[inst]["master"]):
+                    out = net_of.get((inst, "X"))
+                    if out:
+                        todo.append(out)
+        return found
+
+    def first_sync_stage(flop):
+        q_net = net_of.get((flop, "Q"))
+        if not q_net or (SYNC_PATTERN not in flop and SYNC_PATTERN not in q_net):
+            return False
+        return any(pin == "D" and inst in flops for inst, pin in loads.get(q_net, []))
+
+    lengths, ends, faults, chained = [], [], [], set()
+    for chain in range(CHAIN_COUNT):
+        start = net_of.get(("PIN", f"scan_in[{chain}]"))
+        if start is None:
+            faults.append(f"scan_in[{chain}] missing")
+            continue
+        net, length, last = start, 0, None
+        while True:
+            targets = next_stage(net)
+            if len(targets) != 1:
+                faults.append(f"chain {chain} forks or breaks after {length} flops")
+                break
+            inst, pin = targets[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    faults.append(f"chain {chain} ends on {pin}")
+                break
+            if inst in chained or inst not in flops:
+                faults.append(f"chain {chain} loops or enters {inst}")
+                break
+            chained.add(inst)
+            length += 1
+            last = inst
+            net = net_of.get((inst, "Q"))
+            if net is None:
+                faults.append(f"{inst} has no Q net")
+                break
+        lengths.append(length)
+        if last and first_sync_stage(last):
+            ends.append(f"chain {chain} ends on synchronizer first stage {last}")
+    report.check("chain count", len(lengths) == CHAIN_COUNT and not faults,
+                 f"{len(lengths)} chains traced from scan_in to scan_out" if not faults else "; ".join(faults[:8]))
+    report.check("chain balance", bool(lengths) and max(lengths) - min(lengths) <= 1,
+                 f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+    missing = len(flops) - len(chained)
+    report.check("chain coverage", missing == 0, f"{len(chained)} of {len(flops)} flops in chains")
+    report.check("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else "; ".join(ends))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--placed", help="DEF written by the placement stage, with stitched chains")
+    parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"),
+                        help="folder of the flow scripts")
+    args = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    sram = Path(pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    lefs = [Path(flow_home) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] + \
+        [sram / f"{master}.lef" for master in sorted({m for m, _, _ in COLUMN})]
+
+    report = Report()
+    try:
+        print("checking the flow settings", flush=True)
+        check_settings(report, Path(args.flow))
+        sizes = read_lef_sizes(lefs)
+        print(f"checking {args.floorplan}", flush=True)
+        check_floorplan(report, Def(args.floorplan, sizes), "floorplan")
+        if args.placed:
+            print(f"checking {args.placed}", flush=True)
+            placed = Def(args.placed, sizes)
+            check_floorplan(report, placed, "placed")
+            check_chains(report, placed)
+    except (OSError, CheckFailed, ValueError, IndexError, UnicodeDecodeError) as error:
+        report.check("input", False, str(error))
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed or report.passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

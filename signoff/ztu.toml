@@ -1,0 +1,58 @@
+# Winneba-ZTU sign-off
+
+include = "signoff/ztu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ztu.v"
+def = "build/final.def"
+gds = "build/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ztu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ztu_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset clears every synchronizer chain at once and is released through them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_smp_n", "rst_seg_n", "rst_q_n"]
+modes = ["func"]
+reason = "each domain reset enters a two-flop synchronizer on the free branch"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_smp_n", "rst_seg_n", "rst_q_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass the synchronizers and are timed against scan_clk"
+
+# Power
+[power]
+workload = "test=workload"
