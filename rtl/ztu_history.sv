@@ -1,0 +1,201 @@
+// Segment history
+
+module ztu_history (
+  input  logic         clk_seg,
+  input  logic         rst_seg_sync_n,
+  input  logic         rst_q_sync_n,
+  input  logic         cfg_parity_invert,
+  input  logic         live_valid,
+  input  logic         rec_valid,
+  input  logic         rec_first,
+  input  logic [8:0]   rec_num,
+  input  logic [39:0]  rec_min,
+  input  logic [39:0]  rec_max,
+  input  logic [3:0]   rec_cross,
+  input  logic [39:0]  rec_fine,
+  input  logic         pass_rd_en,
+  input  logic [8:0]   pass_rd_addr,
+  output logic [127:0] pass_word,
+  output logic [3:0]   pass_parity_ok,
+  input  logic         rb_pending,
+  input  logic [1:0]   rb_chan,
+  input  logic [8:0]   rb_addr,
+  output logic         rb_done,
+  output logic [31:0]  rb_word,
+  output logic [9:0]   hist_fill,
+  output logic [8:0]   hist_wr_addr,
+  output logic         hist_busy
+);
+
+  typedef enum logic [1:0] {
+    RB_IDLE,
+    RB_READ,
+    RB_LOAD,
+    RB_DONE
+  } rb_state_t;
+
+  logic         clear_n;
+  logic         write_en;
+  logic [8:0]   write_addr;
+  logic [123:0] write_fields;
+  logic         wait_first;
+  logic         rb_issue;
+  logic [3:0]   bank_rd_en;
+  logic [8:0]   bank_rd_addr;
+  logic [3:0]   bank_loaded;
+  logic [127:0] bank_rd_data;
+  rb_state_t    rb_state;
+
+  // Clear readback state on either domain reset
+  assign clear_n = rst_seg_sync_n & rst_q_sync_n;
+
+  // Write each record as it arrives
+  // The record fields come straight from clk_fe registers, so the parity tree and the macro inputs
+  // share one clk_smp period. Writing at once lets a pass read the segment before the trigger early.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      write_fields[c*31 +: 31] = {rec_fine[c*10 +: 10], rec_cross[c], rec_max[c*10 +: 10], rec_min[c*10 +: 10]};
+    end
+  end
+
+  assign write_en   = rec_valid;
+  assign write_addr = rec_num;
+
+  // Track the next write address
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      hist_wr_addr <= '0;
+    end else if (write_en) begin
+      hist_wr_addr <= write_addr + 9'd1;
+    end
+  end
+
+  // Count contiguous segments
+  // Records that were still in flight when a live gap was seen belong to the old data, so they are
+  // written but not counted until the record marked first after the gap arrives.
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      hist_fill  <= '0;
+      wait_first <= 1'b0;
+    end else if (!live_valid) begin
+      hist_fill  <= '0;
+      wait_first <= 1'b1;
+    end else if (rec_valid && rec_first) begin
+      hist_fill  <= 10'd1;
+      wait_first <= 1'b0;
+    end else if (rec_valid && !wait_first && hist_fill != 10'd512) begin
+      hist_fill <= hist_fill + 10'd1;
+    end
+  end
+
+  // Give port B to the pass first, then to a readback clear of the write address
+  assign rb_issue     = rb_state == RB_IDLE && rb_pending && !pass_rd_en && !(write_en && rb_addr == write_addr);
+  assign bank_rd_addr = pass_rd_en ? pass_rd_addr : rb_addr;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      bank_rd_en[c] = pass_rd_en || (rb_issue && rb_chan == c[1:0]);
+    end
+  end
+
+  // Instantiate the banks
+  ztu_sram_2p_512x32 u_bank0 (
+    .clk     (clk_seg),
+    .wr_en   (write_en),
+    .wr_addr (write_addr),
+    .wr_data ({^write_fields[0 +: 31] ^ cfg_parity_invert, write_fields[0 +: 31]}),
+    .rd_en   (bank_rd_en[0]),
+    .rd_addr (bank_rd_addr),
+    .rd_data (bank_rd_data[0 +: 32])
+  );
+
+  ztu_sram_2p_512x32 u_bank1 (
+    .clk     (clk_seg),
+    .wr_en   (write_en),
+    .wr_addr (write_addr),
+    .wr_data ({^write_fields[31 +: 31] ^ cfg_parity_invert, write_fields[31 +: 31]}),
+    .rd_en   (bank_rd_en[1]),
+    .rd_addr (bank_rd_addr),
+    .rd_data (bank_rd_data[32 +: 32])
+  );
+
+  ztu_sram_2p_512x32 u_bank2 (
+    .clk     (clk_seg),
+    .wr_en   (write_en),
+    .wr_addr (write_addr),
+    .wr_data ({^write_fields[62 +: 31] ^ cfg_parity_invert, write_fields[62 +: 31]}),
+    .rd_en   (bank_rd_en[2]),
+    .rd_addr (bank_rd_addr),
+    .rd_data (bank_rd_data[64 +: 32])
+  );
+
+  ztu_sram_2p_512x32 u_bank3 (
+    .clk     (clk_seg),
+    .wr_en   (write_en),
+    .wr_addr (write_addr),
+    .wr_data ({^write_fields[93 +: 31] ^ cfg_parity_invert, write_fields[93 +: 31]}),
+    .rd_en   (bank_rd_en[3]),
+    .rd_addr (bank_rd_addr),
+    .rd_data (bank_rd_data[96 +: 32])
+  );
+
+  // Register the read data of each bank that was read
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      bank_loaded <= '0;
+      pass_word   <= '0;
+    end else begin
+      bank_loaded <= bank_rd_en;
+      for (int c = 0; c < 4; c++) begin
+        if (bank_loaded[c]) begin
+          pass_word[c*32 +: 32] <= bank_rd_data[c*32 +: 32];
+        end
+      end
+    end
+  end
+
+  // Check even parity
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      pass_parity_ok[c] = ~^pass_word[c*32 +: 32];
+    end
+  end
+
+  // Serve one readback
+  always_ff @(posedge clk_seg or negedge clear_n) begin
+    if (!clear_n) begin
+      rb_state <= RB_IDLE;
+      rb_done  <= 1'b0;
+      rb_word  <= '0;
+    end else begin
+      case (rb_state)
+        RB_IDLE: begin
+          if (rb_issue) begin
+            rb_state <= RB_READ;
+          end
+        end
+        RB_READ: begin
+          rb_state <= RB_LOAD;
+        end
+        RB_LOAD: begin
+          rb_word  <= pass_word[rb_chan*32 +: 32];
+          rb_done  <= 1'b1;
+          rb_state <= RB_DONE;
+        end
+        default: begin
+          if (!rb_pending) begin
+            rb_done  <= 1'b0;
+            rb_state <= RB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign hist_busy = rb_state != RB_IDLE;
+
+  // Check that a pass read never meets the write address
+  assert property (@(posedge clk_seg) disable iff (!rst_seg_sync_n)
+    !(pass_rd_en && write_en && pass_rd_addr == write_addr));
+
+endmodule

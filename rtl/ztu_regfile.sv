@@ -1,0 +1,410 @@
+// Register file
+
+module ztu_regfile #(
+  parameter int LEVELS = 2
+) (
+  input  logic                     clk_q,
+  input  logic                     rst_q_sync_n,
+  input  logic                     rst_free_sync_n,
+  input  logic                     rst_seg_sync_n,
+
+  // Register port
+  input  logic                     reg_req,
+  input  logic                     reg_we,
+  input  logic [15:0]              reg_addr,
+  input  logic [31:0]              reg_wdata,
+  output logic                     reg_ack,
+  output logic                     reg_err,
+  output logic [31:0]              reg_rdata,
+
+  // Configuration
+  output logic                     cfg_run,
+  output logic                     cfg_trig_en,
+  output logic                     cfg_single,
+  output logic                     cfg_parity_invert,
+  output logic [3:0]               cfg_k,
+  output logic [15:0]              cfg_holdoff,
+  output logic [1:0]               cfg_trig_chan,
+  output logic [1:0]               cfg_trig_level,
+  output logic [4*LEVELS*10-1:0]   cfg_level,
+  output logic [4*LEVELS-1:0]      cfg_slope,
+  output logic [7:0]               cfg_zone_enable,
+  output logic [7:0]               cfg_zone_must_not,
+  output logic [15:0]              cfg_zone_chan,
+  output logic [79:0]              cfg_zone_low,
+  output logic [79:0]              cfg_zone_high,
+  output logic [255:0]             cfg_zone_start,
+  output logic [255:0]             cfg_zone_end,
+  output logic                     cfg_env_enable,
+  output logic [3:0]               cfg_env_mask,
+  output logic [8:0]               cfg_env_len_m1,
+  output logic                     cfg_wake,
+
+  // Status
+  input  logic                     fe_on,
+  input  logic                     seg_on,
+  input  logic                     trig_armed,
+  input  logic                     trig_evaluating,
+  input  logic                     trig_single_done,
+  input  logic [31:0]              trig_qualified_count,
+  input  logic [31:0]              trig_rejected_count,
+  input  logic [9:0]               hist_fill,
+  input  logic [8:0]               hist_wr_addr,
+  input  logic                     pass_active,
+  input  logic                     q_full,
+  input  logic                     q_empty,
+
+  // Sticky errors
+  input  logic                     err_seg_drop,
+  input  logic                     err_pass_parity,
+  input  logic                     err_rb_parity,
+  input  logic                     err_arm,
+  output logic [3:0]               err_clear,
+
+  // Template access
+  output logic                     tmpl_req,
+  output logic                     tmpl_we,
+  output logic [8:0]               tmpl_addr,
+  output logic [63:0]              tmpl_wdata,
+  input  logic                     tmpl_ack,
+  input  logic [63:0]              tmpl_rdata,
+
+  // Timebase
+  output logic [35:0]              timebase
+);
+
+  localparam int CHANNEL_LEVELS = 4 * LEVELS;
+
+  localparam logic [15:0] ADDR_ID        = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL      = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS    = 16'h0002;
+  localparam logic [15:0] ADDR_ERROR     = 16'h0003;
+  localparam logic [15:0] ADDR_DECIM     = 16'h0004;
+  localparam logic [15:0] ADDR_HOLDOFF   = 16'h0005;
+  localparam logic [15:0] ADDR_TRIG_SRC  = 16'h0006;
+  localparam logic [15:0] ADDR_HIST      = 16'h0007;
+  localparam logic [15:0] ADDR_QUALIFIED = 16'h0008;
+  localparam logic [15:0] ADDR_REJECTED  = 16'h0009;
+  localparam logic [15:0] ADDR_TIME_LO   = 16'h000A;
+  localparam logic [15:0] ADDR_TIME_HI   = 16'h000B;
+  localparam logic [15:0] ADDR_ENV_CTRL  = 16'h000C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5A54_0000 + 32'(LEVELS);
+
+  typedef enum logic {
+    PORT_IDLE,
+    PORT_TEMPLATE
+  } port_state_t;
+
+  port_state_t port_state;
+
+  logic        take;
+  logic        level_sel;
+  logic        zone_sel;
+  logic        template_sel;
+  logic [1:0]  level_chan;
+  logic [1:0]  level_num;
+  logic        level_valid;
+  logic [2:0]  zone_num;
+  logic [1:0]  zone_field;
+  logic        template_high;
+  logic        lock_run;
+  logic        lock_trig;
+  logic        lock_template;
+  logic        mapped;
+  logic        read_only;
+  logic        refused;
+  logic        access_err;
+  logic        write_ok;
+  logic        template_go;
+  logic [31:0] read_value;
+  logic [3:0]  time_hi;
+  logic [31:0] template_staged;
+  logic [31:0] template_high_word;
+
+  // Decode the address
+  assign level_sel     = (reg_addr[15:4] == 12'h001);
+  assign zone_sel      = (reg_addr[15:5] == 11'h001);
+  assign template_sel  = (reg_addr[15:10] == 6'b000100);
+  assign level_chan    = reg_addr[3:2];
+  assign level_num     = reg_addr[1:0];
+  assign level_valid   = (32'(level_num) < LEVELS);
+  assign zone_num      = reg_addr[4:2];
+  assign zone_field    = reg_addr[1:0];
+  assign template_high = reg_addr[0];
+
+  // Lock configuration that running logic reads
+  assign lock_run      = cfg_run || fe_on;
+  assign lock_trig     = cfg_trig_en || trig_evaluating;
+  assign lock_template = lock_trig || !rst_seg_sync_n;
+
+  // Read data and access rules
+  always_comb begin
+    read_value = 32'd0;
+    mapped     = 1'b1;
+    read_only  = 1'b0;
+    refused    = 1'b0;
+    if (level_sel) begin
+      mapped  = level_valid;
+      refused = reg_we && lock_run;
+      for (int n = 0; n < CHANNEL_LEVELS; n++) begin
+        if (level_valid && (32'(level_chan) * LEVELS + 32'(level_num) == n)) begin
+          read_value[9:0] = cfg_level[n*10 +: 10];
+          read_value[16]  = cfg_slope[n];
+        end
+      end
+    end else if (zone_sel) begin
+      refused = reg_we && lock_trig;
+      for (int z = 0; z < 8; z++) begin
+        if (32'(zone_num) == z) begin
+          case (zone_field)
+            2'd0: begin
+              read_value[0]   = cfg_zone_enable[z];
+              read_value[1]   = cfg_zone_must_not[z];
+              read_value[5:4] = cfg_zone_chan[z*2 +: 2];
+            end
+            2'd1: begin
+              read_value[9:0]   = cfg_zone_low[z*10 +: 10];
+              read_value[25:16] = cfg_zone_high[z*10 +: 10];
+            end
+            2'd2: read_value = cfg_zone_start[z*32 +: 32];
+            default: read_value = cfg_zone_end[z*32 +: 32];
+          endcase
+        end
+      end
+    end else if (template_sel) begin
+      refused = lock_template;
+    end else begin
+      case (reg_addr)
+        ADDR_ID: begin
+          read_value = ID_VALUE;
+          read_only  = 1'b1;
+        end
+        ADDR_CTRL: begin
+          read_value[3:0] = {cfg_parity_invert, cfg_single, cfg_trig_en, cfg_run};
+        end
+        ADDR_STATUS: begin
+          read_value[7:0]   = {trig_single_done, pass_active, q_empty, q_full,
+                               trig_evaluating, trig_armed, seg_on, fe_on};
+          read_value[25:16] = hist_fill;
+          read_only         = 1'b1;
+        end
+        ADDR_ERROR: begin
+          read_value[3:0] = {err_arm, err_rb_parity, err_pass_parity, err_seg_drop};
+        end
+        ADDR_DECIM: begin
+          read_value[3:0] = cfg_k;
+          refused         = reg_we && (lock_run || reg_wdata[3:0] == 4'd0);
+        end
+        ADDR_HOLDOFF: begin
+          read_value[15:0] = cfg_holdoff;
+          refused          = reg_we && lock_trig;
+        end
+        ADDR_TRIG_SRC: begin
+          read_value[3:0] = {cfg_trig_level, cfg_trig_chan};
+          refused         = reg_we && (lock_trig || 32'(reg_wdata[3:2]) >= LEVELS);
+        end
+        ADDR_HIST: begin
+          read_value[8:0] = hist_wr_addr;
+          read_only       = 1'b1;
+        end
+        ADDR_QUALIFIED: begin
+          read_value = trig_qualified_count;
+          read_only  = 1'b1;
+        end
+        ADDR_REJECTED: begin
+          read_value = trig_rejected_count;
+          read_only  = 1'b1;
+        end
+        ADDR_TIME_LO: begin
+          read_value = timebase[31:0];
+          read_only  = 1'b1;
+        end
+        ADDR_TIME_HI: begin
+          read_value[3:0] = time_hi;
+          read_only       = 1'b1;
+        end
+        ADDR_ENV_CTRL: begin
+          read_value[0]     = cfg_env_enable;
+          read_value[7:4]   = cfg_env_mask;
+          read_value[24:16] = cfg_env_len_m1;
+          refused           = reg_we && lock_trig;
+        end
+        default: mapped = 1'b0;
+      endcase
+    end
+  end
+
+  assign access_err  = !mapped || (reg_we && read_only) || refused;
+  assign take        = reg_req && !reg_ack && (port_state == PORT_IDLE);
+  assign write_ok    = take && reg_we && !access_err;
+  assign template_go = take && template_sel && !access_err && !(reg_we && !template_high);
+
+  // Run the port
+  // A request stays high through its acknowledge cycle, so the cycle with reg_ack set never takes a new one.
+  always_ff @(posedge clk_q or negedge rst_q_sync_n) begin
+    if (!rst_q_sync_n) begin
+      port_state         <= PORT_IDLE;
+      reg_ack            <= 1'b0;
+      reg_err            <= 1'b0;
+      reg_rdata          <= 32'd0;
+      tmpl_req           <= 1'b0;
+      tmpl_we            <= 1'b0;
+      tmpl_addr          <= 9'd0;
+      template_high_word <= 32'd0;
+    end else begin
+      reg_ack   <= 1'b0;
+      reg_err   <= 1'b0;
+      reg_rdata <= 32'd0;
+      case (port_state)
+        PORT_IDLE: begin
+          if (template_go) begin
+            port_state         <= PORT_TEMPLATE;
+            tmpl_req           <= !tmpl_ack;
+            tmpl_we            <= reg_we;
+            tmpl_addr          <= reg_addr[9:1];
+            template_high_word <= reg_wdata;
+          end else if (take) begin
+            reg_ack <= 1'b1;
+            reg_err <= access_err;
+            if (!access_err && !reg_we) begin
+              reg_rdata <= read_value;
+            end
+          end
+        end
+        default: begin
+          if (!rst_seg_sync_n) begin
+            // Abandon the access when clk_seg enters reset, because the envelope drops it
+            port_state <= PORT_IDLE;
+            tmpl_req   <= 1'b0;
+            reg_ack    <= 1'b1;
+            reg_err    <= 1'b1;
+          end else if (tmpl_req && tmpl_ack) begin
+            port_state <= PORT_IDLE;
+            tmpl_req   <= 1'b0;
+            reg_ack    <= 1'b1;
+            if (!tmpl_we) begin
+              reg_rdata <= template_high ? tmpl_rdata[63:32] : tmpl_rdata[31:0];
+            end
+          end else if (!tmpl_req && !tmpl_ack) begin
+            tmpl_req <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign tmpl_wdata = {template_high_word, template_staged};
+
+  // Store configuration writes
+  always_ff @(posedge clk_q or negedge rst_q_sync_n) begin
+    if (!rst_q_sync_n) begin
+      cfg_run           <= 1'b0;
+      cfg_trig_en       <= 1'b0;
+      cfg_single        <= 1'b0;
+      cfg_parity_invert <= 1'b0;
+      cfg_k             <= 4'd1;
+      cfg_holdoff       <= 16'd0;
+      cfg_trig_chan     <= 2'd0;
+      cfg_trig_level    <= 2'd0;
+      cfg_level         <= '0;
+      cfg_slope         <= '0;
+      cfg_zone_enable   <= 8'd0;
+      cfg_zone_must_not <= 8'd0;
+      cfg_zone_chan     <= 16'd0;
+      cfg_zone_low      <= 80'd0;
+      cfg_zone_high     <= 80'd0;
+      cfg_zone_start    <= 256'd0;
+      cfg_zone_end      <= 256'd0;
+      cfg_env_enable    <= 1'b0;
+      cfg_env_mask      <= 4'd0;
+      cfg_env_len_m1    <= 9'd0;
+      template_staged   <= 32'd0;
+    end else if (write_ok) begin
+      if (level_sel) begin
+        for (int n = 0; n < CHANNEL_LEVELS; n++) begin
+          if (32'(level_chan) * LEVELS + 32'(level_num) == n) begin
+            cfg_level[n*10 +: 10] <= reg_wdata[9:0];
+            cfg_slope[n]          <= reg_wdata[16];
+          end
+        end
+      end else if (zone_sel) begin
+        for (int z = 0; z < 8; z++) begin
+          if (32'(zone_num) == z) begin
+            case (zone_field)
+              2'd0: begin
+                cfg_zone_enable[z]       <= reg_wdata[0];
+                cfg_zone_must_not[z]     <= reg_wdata[1];
+                cfg_zone_chan[z*2 +: 2]  <= reg_wdata[5:4];
+              end
+              2'd1: begin
+                cfg_zone_low[z*10 +: 10]  <= reg_wdata[9:0];
+                cfg_zone_high[z*10 +: 10] <= reg_wdata[25:16];
+              end
+              2'd2: cfg_zone_start[z*32 +: 32] <= reg_wdata;
+              default: cfg_zone_end[z*32 +: 32] <= reg_wdata;
+            endcase
+          end
+        end
+      end else if (template_sel) begin
+        if (!template_high) begin
+          template_staged <= reg_wdata;
+        end
+      end else begin
+        case (reg_addr)
+          ADDR_CTRL: begin
+            cfg_run           <= reg_wdata[0];
+            cfg_trig_en       <= reg_wdata[1];
+            cfg_single        <= reg_wdata[2];
+            cfg_parity_invert <= reg_wdata[3];
+          end
+          ADDR_DECIM: cfg_k <= reg_wdata[3:0];
+          ADDR_HOLDOFF: cfg_holdoff <= reg_wdata[15:0];
+          ADDR_TRIG_SRC: begin
+            cfg_trig_chan  <= reg_wdata[1:0];
+            cfg_trig_level <= reg_wdata[3:2];
+          end
+          ADDR_ENV_CTRL: begin
+            cfg_env_enable <= reg_wdata[0];
+            cfg_env_mask   <= reg_wdata[7:4];
+            cfg_env_len_m1 <= reg_wdata[24:16];
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Clear sticky errors and wake clk_seg
+  // Every accepted write also requests clk_seg for one clk_q cycle, so that a gated clk_seg domain still sees
+  // an error clear or a trig_en change.
+  always_ff @(posedge clk_q or negedge rst_q_sync_n) begin
+    if (!rst_q_sync_n) begin
+      err_clear <= 4'd0;
+      cfg_wake  <= 1'b0;
+    end else begin
+      err_clear <= (write_ok && reg_addr == ADDR_ERROR) ? reg_wdata[3:0] : 4'd0;
+      cfg_wake  <= write_ok;
+    end
+  end
+
+  // Latch the timebase high bits on a TIME_LO read
+  always_ff @(posedge clk_q or negedge rst_q_sync_n) begin
+    if (!rst_q_sync_n) begin
+      time_hi <= 4'd0;
+    end else if (take && !reg_we && reg_addr == ADDR_TIME_LO) begin
+      time_hi <= timebase[35:32];
+    end
+  end
+
+  // Count the timebase
+  // Only the block reset clears it, so that it and the divider keep counting clk_smp cycles through rst_q_n.
+  always_ff @(posedge clk_q or negedge rst_free_sync_n) begin
+    if (!rst_free_sync_n) begin
+      timebase <= 36'd0;
+    end else begin
+      timebase <= timebase + 36'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// Segment stream port
+
+module ztu_seg_stream (
+  input  logic        clk_seg,
+  input  logic        rst_seg_sync_n,
+  input  logic        rec_valid,
+  input  logic [15:0] rec_num,
+  input  logic [39:0] rec_min,
+  input  logic [39:0] rec_max,
+  output logic        seg_valid,
+  output logic [79:0] seg_data,
+  output logic [15:0] seg_num,
+  input  logic        seg_ready,
+  input  logic        err_clear,
+  output logic        err_seg_drop,
+  output logic        stream_busy
+);
+
+  logic [79:0] record_data;
+  logic        skid_valid;
+  logic [79:0] skid_data;
+  logic [15:0] skid_num;
+  logic        pop;
+  logic        drop;
+  logic        clear_seen;
+
+  // Interleave min and max per channel
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      record_data[c*20 +: 20] = {rec_max[c*10 +: 10], rec_min[c*10 +: 10]};
+    end
+  end
+
+  assign pop  = seg_valid && seg_ready;
+  assign drop = rec_valid && !pop && seg_valid && skid_valid;
+
+  // Fill the output register and the skid entry in order
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      seg_valid  <= 1'b0;
+      seg_data   <= '0;
+      seg_num    <= '0;
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+      skid_num   <= '0;
+    end else if (pop) begin
+      if (skid_valid) begin
+        seg_data <= skid_data;
+        seg_num  <= skid_num;
+        if (rec_valid) begin
+          skid_data <= record_data;
+          skid_num  <= rec_num;
+        end else begin
+          skid_valid <= 1'b0;
+        end
+      end else if (rec_valid) begin
+        seg_data <= record_data;
+        seg_num  <= rec_num;
+      end else begin
+        seg_valid <= 1'b0;
+      end
+    end else if (rec_valid) begin
+      if (!seg_valid) begin
+        seg_valid <= 1'b1;
+        seg_data  <= record_data;
+        seg_num   <= rec_num;
+      end else if (!skid_valid) begin
+        skid_valid <= 1'b1;
+        skid_data  <= record_data;
+        skid_num   <= rec_num;
+      end
+    end
+  end
+
+  // Keep the sticky drop error
+  // The clear pulse lasts one clk_q cycle and is sampled by two clk_seg edges, so only its first
+  // edge clears. A drop in the same cycle wins.
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      err_seg_drop <= 1'b0;
+      clear_seen   <= 1'b0;
+    end else begin
+      clear_seen <= err_clear;
+      if (drop) begin
+        err_seg_drop <= 1'b1;
+      end else if (err_clear && !clear_seen) begin
+        err_seg_drop <= 1'b0;
+      end
+    end
+  end
+
+  assign stream_busy = seg_valid || skid_valid;
+
+endmodule
