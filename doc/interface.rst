@@ -9,8 +9,9 @@ Scan and reset pins are on the south edge. This document gives what you see at t
 registers, so that you can write a testbench from it. Every output comes straight from a register, except
 ``scan_out``, which is tied low in the RTL.
 
-The top module is ``ztu`` with one parameter, ``LEVELS`` (interpolated levels per channel, 1 to 3, default 2).
-Values below are for ``LEVELS = 2`` where it matters.
+The top module is ``ztu`` with one parameter, ``LEVELS`` (interpolated levels per channel, 1 to 3). The block
+is built with ``LEVELS = 1``, which placed nearest the planned cell count, and values below are for that
+setting where it matters.
 
 
 Clocks and phases
@@ -518,7 +519,7 @@ Some transitions of the arm state are also left free for a few cycles, so that a
 in these intervals when it needs a fixed outcome:
 
 - after a write of ``trig_en = 1``, a crossing in a granule captured before that ``clk_q`` edge is ignored, and
-  one captured 3 or more ``clk_seg`` cycles later is taken,
+  one captured 4 or more ``clk_seg`` cycles later is taken,
 - after a decision with holdoff ``H`` (``HOLDOFF``, in ``clk_seg`` cycles), a crossing in a granule captured more
   than one ``clk_seg`` cycle before the edge that launches ``trig_valid`` (or would launch it, for a rejected
   candidate) is ignored, and one captured ``H + 2`` or more ``clk_seg`` cycles after that edge is taken.
@@ -618,7 +619,7 @@ Every register is 32 bits wide and addressed by word. Reserved bits read 0 and i
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x5A54_0002``
+     - ``0x5A54_0001``
      - ``0x5A54_0000 + LEVELS``
    * - ``0x0001``
      - ``CTRL``

@@ -456,7 +456,7 @@ Regions
 -------
 
 - The four channel lanes fill a west band about a quarter of the width, channel 0 at the north, each beside its
-  160 sample pins. The front end's 640-bit bus and 128 level comparators stay inside this band.
+  160 sample pins. The front end's 640-bit bus and its 64 level comparators (128 at two levels) stay inside this band.
 - The six macros stand unrotated (R0 or MX) in one column flush with the east edge, from about half the width
   eastward (the template, the widest, from 0.42 of the width).
 - The hub between the band and the column holds the zone, envelope, trigger, history and register logic. Each

@@ -74,6 +74,7 @@ module ztu #(
   logic                   rst_fe_sync_n;
   logic                   rst_seg_sync_n;
   logic                   rst_q_sync_n;
+  logic                   rst_seg_next_n;
 
   // Configuration
   logic                   cfg_run;
@@ -221,7 +222,8 @@ module ztu #(
     .rst_free_sync_n (rst_free_sync_n),
     .rst_fe_sync_n   (rst_fe_sync_n),
     .rst_seg_sync_n  (rst_seg_sync_n),
-    .rst_q_sync_n    (rst_q_sync_n)
+    .rst_q_sync_n    (rst_q_sync_n),
+    .rst_seg_next_n  (rst_seg_next_n)
   );
 
   // Sample front end
@@ -444,7 +446,7 @@ module ztu #(
     .clk_q                (clk_q),
     .rst_q_sync_n         (rst_q_sync_n),
     .rst_free_sync_n      (rst_free_sync_n),
-    .rst_seg_sync_n       (rst_seg_sync_n),
+    .rst_seg_next_n       (rst_seg_next_n),
     .reg_req              (reg_req),
     .reg_we               (reg_we),
     .reg_addr             (reg_addr),

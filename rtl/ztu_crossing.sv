@@ -14,16 +14,23 @@ module ztu_crossing (
 );
 
   logic [169:0] extended;
+  logic [9:0]   level_q;
+  logic         slope_q;
   logic [15:0]  above;
   logic         last_above;
   logic [15:0]  prior;
   logic [15:0]  transition;
-  logic [15:0]  first_hit;
-  logic [3:0]   hit_index;
+  logic [3:0]   group_found;
+  logic [7:0]   group_index;
+  logic [39:0]  group_before;
+  logic [39:0]  group_after;
+  logic [3:0]   group_found_q;
+  logic [7:0]   group_index_q;
+  logic [39:0]  group_before_q;
+  logic [39:0]  group_after_q;
+  logic [3:0]   group_hit;
   logic [9:0]   before_value;
   logic [9:0]   after_value;
-  logic [9:0]   before_q;
-  logic [9:0]   after_q;
   logic [9:0]   numerator;
   logic [9:0]   denominator;
   logic [9:0]   remainder1;
@@ -56,58 +63,91 @@ module ztu_crossing (
     return {1'b1, difference[9:0]};
   endfunction
 
+  // Hold the level and slope next to the comparators
+  // The register file changes them only while the front end is stopped, so loading them every cycle
+  // costs no latency and starts the compare path at a local flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q <= '0;
+      slope_q <= 1'b0;
+    end else begin
+      level_q <= level;
+      slope_q <= slope;
+    end
+  end
+
   // Compare every sample with the level
   assign extended = {samples, last_sample};
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      above[n] = samples[n*10 +: 10] >= level;
+      above[n] = samples[n*10 +: 10] >= level_q;
     end
   end
 
   // Mask transitions by slope
   // Sample 0 pairs with the previous block only when both blocks are valid.
   assign prior      = {above[14:0], last_above};
-  assign transition = (prior ^ above) & (above ^ {16{slope}}) & {15'h7fff, pair_valid};
+  assign transition = (prior ^ above) & (above ^ {16{slope_q}}) & {15'h7fff, pair_valid};
 
-  // Pick the first transition
+  // Pick the first transition and its sample pair in each group of four
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      first_hit[n] = transition[n] & ((transition & ((16'd1 << n) - 16'd1)) == 16'd0);
-    end
-  end
-
-  // Select the index and the sample pair
-  always_comb begin
-    hit_index    = 4'd0;
-    before_value = 10'd0;
-    after_value  = 10'd0;
-    for (int n = 0; n < 16; n++) begin
-      hit_index    = hit_index | ({4{first_hit[n]}} & 4'(n));
-      before_value = before_value | ({10{first_hit[n]}} & extended[n*10 +: 10]);
-      after_value  = after_value | ({10{first_hit[n]}} & extended[(n+1)*10 +: 10]);
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] local_hit;
+      local_hit[0] = transition[4*g];
+      local_hit[1] = transition[4*g+1] & ~transition[4*g];
+      local_hit[2] = transition[4*g+2] & ~|transition[4*g +: 2];
+      local_hit[3] = transition[4*g+3] & ~|transition[4*g +: 3];
+      group_found[g]           = |transition[4*g +: 4];
+      group_index[2*g +: 2]    = {local_hit[2] | local_hit[3], local_hit[1] | local_hit[3]};
+      group_before[10*g +: 10] = '0;
+      group_after[10*g +: 10]  = '0;
+      for (int j = 0; j < 4; j++) begin
+        group_before[10*g +: 10] = group_before[10*g +: 10] | ({10{local_hit[j]}} & extended[(4*g+j)*10 +: 10]);
+        group_after[10*g +: 10]  = group_after[10*g +: 10] | ({10{local_hit[j]}} & extended[(4*g+j+1)*10 +: 10]);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_above <= 1'b0;
-      found      <= 1'b0;
-      index      <= '0;
-      before_q   <= '0;
-      after_q    <= '0;
+      last_above     <= 1'b0;
+      group_found_q  <= '0;
+      group_index_q  <= '0;
+      group_before_q <= '0;
+      group_after_q  <= '0;
     end else begin
-      last_above <= above[15];
-      found      <= |transition;
-      index      <= hit_index;
-      before_q   <= before_value;
-      after_q    <= after_value;
+      last_above     <= above[15];
+      group_found_q  <= group_found;
+      group_index_q  <= group_index;
+      group_before_q <= group_before;
+      group_after_q  <= group_after;
+    end
+  end
+
+  // Pick the first group
+  assign group_hit[0] = group_found_q[0];
+  assign group_hit[1] = group_found_q[1] & ~group_found_q[0];
+  assign group_hit[2] = group_found_q[2] & ~|group_found_q[1:0];
+  assign group_hit[3] = group_found_q[3] & ~|group_found_q[2:0];
+
+  // Select the index and the sample pair
+  assign found = |group_found_q;
+
+  always_comb begin
+    index        = {group_hit[2] | group_hit[3], group_hit[1] | group_hit[3], 2'b00};
+    before_value = '0;
+    after_value  = '0;
+    for (int g = 0; g < 4; g++) begin
+      index[1:0]   = index[1:0] | ({2{group_hit[g]}} & group_index_q[2*g +: 2]);
+      before_value = before_value | ({10{group_hit[g]}} & group_before_q[10*g +: 10]);
+      after_value  = after_value | ({10{group_hit[g]}} & group_after_q[10*g +: 10]);
     end
   end
 
   // Form the numerator and divisor
-  assign numerator   = slope ? (before_q - level) : (level - before_q);
-  assign denominator = slope ? (before_q - after_q) : (after_q - before_q);
+  assign numerator   = slope_q ? (before_value - level_q) : (level_q - before_value);
+  assign denominator = slope_q ? (before_value - after_value) : (after_value - before_value);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,7 +4,7 @@ module ztu_decimator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        phase_odd,
-  input  logic [3:0]  cfg_k,
+  input  logic [3:0]  decim_k,
   input  logic [9:0]  gran_min,
   input  logic [9:0]  gran_max,
   input  logic        acc_seg_first,
@@ -55,7 +55,7 @@ module ztu_decimator (
 
   // Scale the crossing position to the segment
   assign position   = {rec_gran_index, cross_pos, cross_frac};
-  assign scaled     = 10'(position >> cfg_k);
+  assign scaled     = 10'(position >> decim_k);
   assign cross_fine = cross_found ? scaled[9:0] : 10'd0;
 
   // Keep the first level-0 crossing of the segment

@@ -26,6 +26,9 @@ module ztu_envelope (
 );
 
   logic        clear_n;
+  logic        record_valid;
+  logic [36:0] record_num;
+  logic [63:0] record_range;
   logic [36:0] base_seg;
   logic        fetching;
   logic        started;
@@ -52,11 +55,30 @@ module ztu_envelope (
   // Clear the register access on either domain reset
   assign clear_n = rst_seg_sync_n & rst_q_sync_n;
 
+  // Capture the record
+  // The record is registered before the match and the template pins because the clk_fe registers that
+  // hold it have only one clk_smp period to any clk_seg flop. Only the limit bits of min and max are kept.
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      record_valid <= 1'b0;
+      record_num   <= '0;
+      record_range <= '0;
+    end else begin
+      record_valid <= rec_valid;
+      if (rec_valid) begin
+        record_num <= rec_num;
+        for (int c = 0; c < 4; c++) begin
+          record_range[c*16 +: 16] <= {rec_max[c*10+2 +: 8], rec_min[c*10+2 +: 8]};
+        end
+      end
+    end
+  end
+
   // Match the trigger segment's record
-  // The record of the trigger segment may arrive in the same cycle as env_start, so the start
-  // values are used directly in that cycle. The entry count is back at zero after every check.
-  assign start_match = rec_num == (env_start ? env_seg : base_seg);
-  assign take        = rec_valid && (env_start ? cfg_env_enable && start_match : fetching && (started || start_match));
+  // The captured record of the trigger segment may be present in the same cycle as env_start, so the
+  // start values are used directly in that cycle. The entry count is back at zero after every check.
+  assign start_match = record_num == (env_start ? env_seg : base_seg);
+  assign take        = record_valid && (env_start ? cfg_env_enable && start_match : fetching && (started || start_match));
   assign take_last   = take && entry == cfg_env_len_m1;
 
   // Step through the template entries
@@ -135,9 +157,7 @@ module ztu_envelope (
       capture_valid <= take && !env_cancel;
       capture_last  <= take_last;
       if (take) begin
-        for (int c = 0; c < 4; c++) begin
-          capture_range[c*16 +: 16] <= {rec_max[c*10+2 +: 8], rec_min[c*10+2 +: 8]};
-        end
+        capture_range <= record_range;
       end
       check_valid <= capture_valid && !env_cancel;
       check_last  <= capture_last;
@@ -193,6 +213,6 @@ module ztu_envelope (
 
   // Check that no record after the trigger segment passes before the check has found its start
   assert property (@(posedge clk_seg) disable iff (!rst_seg_sync_n)
-    !(fetching && !started && !env_start && !env_cancel && rec_valid && rec_num > base_seg));
+    !(fetching && !started && !env_start && !env_cancel && record_valid && record_num > base_seg));
 
 endmodule

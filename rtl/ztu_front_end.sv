@@ -35,6 +35,7 @@ module ztu_front_end #(
   output logic                   fe_busy
 );
 
+  logic [3:0]  decim_k;
   logic        phase_odd;
   logic        pair_valid;
   logic        acc_seg_first;
@@ -49,6 +50,7 @@ module ztu_front_end #(
     .timebase       (timebase),
     .div            (div),
     .cfg_k          (cfg_k),
+    .decim_k        (decim_k),
     .phase_odd      (phase_odd),
     .pair_valid     (pair_valid),
     .live_valid     (live_valid),
@@ -74,7 +76,7 @@ module ztu_front_end #(
       .smp_data         (smp_data[c*160 +: 160]),
       .pair_valid       (pair_valid),
       .phase_odd        (phase_odd),
-      .cfg_k            (cfg_k),
+      .decim_k          (decim_k),
       .cfg_level        (cfg_level[c*LEVELS*10 +: LEVELS*10]),
       .cfg_slope        (cfg_slope[c*LEVELS +: LEVELS]),
       .acc_seg_first    (acc_seg_first),

@@ -35,9 +35,12 @@ module ztu_history (
   } rb_state_t;
 
   logic         clear_n;
+  logic         record_valid;
+  logic         record_first;
+  logic [8:0]   record_num;
+  logic [123:0] record_fields;
   logic         write_en;
   logic [8:0]   write_addr;
-  logic [123:0] write_fields;
   logic         wait_first;
   logic         rb_issue;
   logic [3:0]   bank_rd_en;
@@ -49,17 +52,30 @@ module ztu_history (
   // Clear readback state on either domain reset
   assign clear_n = rst_seg_sync_n & rst_q_sync_n;
 
-  // Write each record as it arrives
-  // The record fields come straight from clk_fe registers, so the parity tree and the macro inputs
-  // share one clk_smp period. Writing at once lets a pass read the segment before the trigger early.
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      write_fields[c*31 +: 31] = {rec_fine[c*10 +: 10], rec_cross[c], rec_max[c*10 +: 10], rec_min[c*10 +: 10]};
+  // Capture the record
+  // The record fields are clk_fe registers with one clk_smp period to any clk_seg flop, so they are
+  // registered here before the parity tree and the macro pins, and each record is written one cycle later.
+  always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
+    if (!rst_seg_sync_n) begin
+      record_valid  <= 1'b0;
+      record_first  <= 1'b0;
+      record_num    <= '0;
+      record_fields <= '0;
+    end else begin
+      record_valid <= rec_valid;
+      record_first <= rec_first;
+      if (rec_valid) begin
+        record_num <= rec_num;
+        for (int c = 0; c < 4; c++) begin
+          record_fields[c*31 +: 31] <= {rec_fine[c*10 +: 10], rec_cross[c], rec_max[c*10 +: 10], rec_min[c*10 +: 10]};
+        end
+      end
     end
   end
 
-  assign write_en   = rec_valid;
-  assign write_addr = rec_num;
+  // Write each captured record
+  assign write_en   = record_valid;
+  assign write_addr = record_num;
 
   // Track the next write address
   always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
@@ -80,10 +96,10 @@ module ztu_history (
     end else if (!live_valid) begin
       hist_fill  <= '0;
       wait_first <= 1'b1;
-    end else if (rec_valid && rec_first) begin
+    end else if (record_valid && record_first) begin
       hist_fill  <= 10'd1;
       wait_first <= 1'b0;
-    end else if (rec_valid && !wait_first && hist_fill != 10'd512) begin
+    end else if (record_valid && !wait_first && hist_fill != 10'd512) begin
       hist_fill <= hist_fill + 10'd1;
     end
   end
@@ -103,7 +119,7 @@ module ztu_history (
     .clk     (clk_seg),
     .wr_en   (write_en),
     .wr_addr (write_addr),
-    .wr_data ({^write_fields[0 +: 31] ^ cfg_parity_invert, write_fields[0 +: 31]}),
+    .wr_data ({^record_fields[0 +: 31] ^ cfg_parity_invert, record_fields[0 +: 31]}),
     .rd_en   (bank_rd_en[0]),
     .rd_addr (bank_rd_addr),
     .rd_data (bank_rd_data[0 +: 32])
@@ -113,7 +129,7 @@ module ztu_history (
     .clk     (clk_seg),
     .wr_en   (write_en),
     .wr_addr (write_addr),
-    .wr_data ({^write_fields[31 +: 31] ^ cfg_parity_invert, write_fields[31 +: 31]}),
+    .wr_data ({^record_fields[31 +: 31] ^ cfg_parity_invert, record_fields[31 +: 31]}),
     .rd_en   (bank_rd_en[1]),
     .rd_addr (bank_rd_addr),
     .rd_data (bank_rd_data[32 +: 32])
@@ -123,7 +139,7 @@ module ztu_history (
     .clk     (clk_seg),
     .wr_en   (write_en),
     .wr_addr (write_addr),
-    .wr_data ({^write_fields[62 +: 31] ^ cfg_parity_invert, write_fields[62 +: 31]}),
+    .wr_data ({^record_fields[62 +: 31] ^ cfg_parity_invert, record_fields[62 +: 31]}),
     .rd_en   (bank_rd_en[2]),
     .rd_addr (bank_rd_addr),
     .rd_data (bank_rd_data[64 +: 32])
@@ -133,7 +149,7 @@ module ztu_history (
     .clk     (clk_seg),
     .wr_en   (write_en),
     .wr_addr (write_addr),
-    .wr_data ({^write_fields[93 +: 31] ^ cfg_parity_invert, write_fields[93 +: 31]}),
+    .wr_data ({^record_fields[93 +: 31] ^ cfg_parity_invert, record_fields[93 +: 31]}),
     .rd_en   (bank_rd_en[3]),
     .rd_addr (bank_rd_addr),
     .rd_data (bank_rd_data[96 +: 32])
@@ -192,7 +208,8 @@ module ztu_history (
     end
   end
 
-  assign hist_busy = rb_state != RB_IDLE;
+  // Keep clk_seg running for a captured record and a readback
+  assign hist_busy = record_valid || rb_state != RB_IDLE;
 
   // Check that a pass read never meets the write address
   assert property (@(posedge clk_seg) disable iff (!rst_seg_sync_n)

@@ -6,7 +6,7 @@ module ztu_regfile #(
   input  logic                     clk_q,
   input  logic                     rst_q_sync_n,
   input  logic                     rst_free_sync_n,
-  input  logic                     rst_seg_sync_n,
+  input  logic                     rst_seg_next_n,
 
   // Register port
   input  logic                     reg_req,
@@ -121,6 +121,25 @@ module ztu_regfile #(
   logic [3:0]  time_hi;
   logic [31:0] template_staged;
   logic [31:0] template_high_word;
+  logic        rst_seg_copy_n;
+  logic        fe_on_copy;
+  logic        seg_on_copy;
+
+  // Copy the free-branch levels to clk_q
+  // A path from a clk_smp flop to a clk_q flop gets one clk_smp period, too short for the refusal and read logic.
+  // rst_seg_copy_n equals rst_seg_sync_n exactly, while fe_on_copy and seg_on_copy lag by one clk_q cycle. Only
+  // the block reset clears the copies, so that they stay valid through rst_q_n.
+  always_ff @(posedge clk_q or negedge rst_free_sync_n) begin
+    if (!rst_free_sync_n) begin
+      rst_seg_copy_n <= 1'b0;
+      fe_on_copy     <= 1'b0;
+      seg_on_copy    <= 1'b0;
+    end else begin
+      rst_seg_copy_n <= rst_seg_next_n;
+      fe_on_copy     <= fe_on;
+      seg_on_copy    <= seg_on;
+    end
+  end
 
   // Decode the address
   assign level_sel     = (reg_addr[15:4] == 12'h001);
@@ -134,9 +153,9 @@ module ztu_regfile #(
   assign template_high = reg_addr[0];
 
   // Lock configuration that running logic reads
-  assign lock_run      = cfg_run || fe_on;
+  assign lock_run      = cfg_run || fe_on_copy;
   assign lock_trig     = cfg_trig_en || trig_evaluating;
-  assign lock_template = lock_trig || !rst_seg_sync_n;
+  assign lock_template = lock_trig || !rst_seg_copy_n;
 
   // Read data and access rules
   always_comb begin
@@ -185,7 +204,7 @@ module ztu_regfile #(
         end
         ADDR_STATUS: begin
           read_value[7:0]   = {trig_single_done, pass_active, q_empty, q_full,
-                               trig_evaluating, trig_armed, seg_on, fe_on};
+                               trig_evaluating, trig_armed, seg_on_copy, fe_on_copy};
           read_value[25:16] = hist_fill;
           read_only         = 1'b1;
         end
@@ -267,13 +286,14 @@ module ztu_regfile #(
           end else if (take) begin
             reg_ack <= 1'b1;
             reg_err <= access_err;
-            if (!access_err && !reg_we) begin
+            // Leave the refusal terms out of the read data, because every read that fails decodes to 0
+            if (!reg_we) begin
               reg_rdata <= read_value;
             end
           end
         end
         default: begin
-          if (!rst_seg_sync_n) begin
+          if (!rst_seg_copy_n) begin
             // Abandon the access when clk_seg enters reset, because the envelope drops it
             port_state <= PORT_IDLE;
             tmpl_req   <= 1'b0;

@@ -11,7 +11,8 @@ module ztu_reset_sync (
   output logic       rst_free_sync_n,
   output logic       rst_fe_sync_n,
   output logic       rst_seg_sync_n,
-  output logic       rst_q_sync_n
+  output logic       rst_q_sync_n,
+  output logic       rst_seg_next_n
 );
 
   logic block_q;
@@ -72,5 +73,10 @@ module ztu_reset_sync (
   assign rst_fe_sync_n   = test_mode ? rst_n : fe_q;
   assign rst_seg_sync_n  = test_mode ? rst_n : seg_aligned;
   assign rst_q_sync_n    = test_mode ? rst_n : q_aligned;
+
+  // Offer the next clk_seg reset level to clk_q
+  // seg_aligned loads seg_q at every clk_q edge, so a clk_q flop that loads this value holds a copy of
+  // rst_seg_sync_n with no lag. The register file uses that copy instead of the reset tree as data.
+  assign rst_seg_next_n  = test_mode ? rst_n : seg_q;
 
 endmodule

@@ -7,6 +7,7 @@ module ztu_sample_ctrl (
   input  logic [35:0] timebase,
   input  logic [1:0]  div,
   input  logic [3:0]  cfg_k,
+  output logic [3:0]  decim_k,
   output logic        phase_odd,
   output logic        pair_valid,
   output logic        live_valid,
@@ -51,10 +52,21 @@ module ztu_sample_ctrl (
 
   assign pair_valid = block_valid & last_block_valid;
 
+  // Hold the decimation next to its users
+  // The register file changes k only while the front end is stopped, so a copy loaded every cycle is
+  // always current and keeps the shifters off the long wire from the register file.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decim_k <= 4'd1;
+    end else begin
+      decim_k <= cfg_k;
+    end
+  end
+
   // Locate the granule in its segment
   // The count during the cycle that holds a block in the input register is its block number,
   // so the granule number is read from the count itself instead of a stamp register.
-  assign gran_shift = cfg_k - 4'd1;
+  assign gran_shift = decim_k - 4'd1;
   assign index_mask = ~(14'h3fff << gran_shift);
   assign gran_low   = {timebase[12:0], div[1]};
 

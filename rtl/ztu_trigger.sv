@@ -87,7 +87,7 @@ module ztu_trigger #(
   logic [5:0]  cand_frac;
   logic        frac_wait;
   logic [15:0] hold_count;
-  logic [1:0]  settle;
+  logic [2:0]  settle;
   logic        enabled;
   logic        arm_ready;
   logic        decide;
@@ -193,8 +193,8 @@ module ztu_trigger #(
   end
 
   // Check the arming conditions
-  // The zone evaluator registers its need from the zone settings, so arming waits two cycles
-  // after run and trig_en are both seen.
+  // The zone evaluator takes three registered steps from the zone settings to its need, so arming
+  // waits three cycles after run and trig_en are both seen.
   assign enabled   = cfg_run && cfg_trig_en;
   assign arm_ready = enabled && &settle && !need_error && hist_fill >= hist_need && !q_full &&
                      !trig_single_done;
@@ -208,7 +208,7 @@ module ztu_trigger #(
     end else begin
       state      <= state_next;
       trig_armed <= state_next == TRIG_ARMING && arm_ready;
-      settle     <= {settle[0], enabled};
+      settle     <= {settle[1:0], enabled};
       if (decide) begin
         hold_count <= cfg_holdoff;
       end else if (state == TRIG_HOLDING && hold_count != 16'd0) begin

@@ -58,6 +58,7 @@ module ztu_zone_eval (
 
   logic signed [31:0] start_floor [8];
   logic signed [31:0] min_pair [4];
+  logic signed [31:0] min_quad_next [2];
   logic signed [31:0] min_quad [2];
   logic signed [31:0] min_next;
   logic signed [31:0] min_start;
@@ -138,8 +139,9 @@ module ztu_zone_eval (
   assign step       = 33'd1 << shift;
 
   // Find the earliest enabled start
-  // The zone settings and k are locked while the trigger is enabled, so this minimum and the
-  // arming need are registered once and the trigger waits two cycles after enabling before it uses them.
+  // The zone settings and k only change while the trigger is disabled, so the tree is split by a
+  // register and the need is registered after the minimum. The trigger waits three cycles after enabling
+  // before it uses the need.
   always_comb begin
     for (int z = 0; z < 8; z++) begin
       start_floor[z] = (cfg_zone_enable[z] && zone_start[z][31]) ? zone_start[z] : 32'sd0;
@@ -148,22 +150,26 @@ module ztu_zone_eval (
       min_pair[p] = (start_floor[2*p] < start_floor[2*p+1]) ? start_floor[2*p] : start_floor[2*p+1];
     end
     for (int q = 0; q < 2; q++) begin
-      min_quad[q] = (min_pair[2*q] < min_pair[2*q+1]) ? min_pair[2*q] : min_pair[2*q+1];
+      min_quad_next[q] = (min_pair[2*q] < min_pair[2*q+1]) ? min_pair[2*q] : min_pair[2*q+1];
     end
-    min_next = (min_quad[0] < min_quad[1]) ? min_quad[0] : min_quad[1];
   end
 
-  assign depth = min_start >>> shift;
+  assign min_next = (min_quad[0] < min_quad[1]) ? min_quad[0] : min_quad[1];
+  assign depth    = min_start >>> shift;
 
-  // Register the minimum and the history need
+  // Register the tree, the minimum and the history need
   always_ff @(posedge clk_seg or negedge rst_seg_sync_n) begin
     if (!rst_seg_sync_n) begin
-      min_start  <= '0;
-      hist_need  <= '0;
-      need_error <= 1'b0;
+      min_quad[0] <= '0;
+      min_quad[1] <= '0;
+      min_start   <= '0;
+      hist_need   <= '0;
+      need_error  <= 1'b0;
     end else begin
-      min_start  <= min_next;
-      need_error <= depth < -32'sd499;
+      min_quad[0] <= min_quad_next[0];
+      min_quad[1] <= min_quad_next[1];
+      min_start   <= min_next;
+      need_error  <= depth < -32'sd499;
       if (!min_start[31]) begin
         hist_need <= 10'd0;
       end else if (depth < -32'sd1022) begin
@@ -341,8 +347,9 @@ module ztu_zone_eval (
   end
 
   // Set up the history pass
-  // The pass starts one cycle after the candidate is taken, which keeps it behind the write of
-  // the segment before the trigger and at least eleven entries ahead of the writer at k = 1.
+  // The pass starts one cycle after the candidate is taken. Its first read comes one cycle after the
+  // history writes the segment before the trigger, and at k = 1 it stays at least twelve entries ahead
+  // of the writer.
   assign oldest    = 10'(sum_start >>> shift);
   assign trig_addr = 9'(trig_sample >> shift);
 
