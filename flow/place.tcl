@@ -17,6 +17,9 @@ global_placement -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Repair setup at the slow corner, with a small margin for the clock tree
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 check_placement
 

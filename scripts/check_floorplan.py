@@ -327,23 +327,28 @@ def check_chains(report, layout):
             loads.setdefault(net, []).append((inst, pin))
 
     def next_stage(net):
-        """Follow a net through buffers to scan data pins or a scan output."""
-        found, seen, todo = [], set(), [net]
+        """Follow a net through buffers and inverter pairs to scan data pins or a scan output."""
+        found, seen, todo = [], set(), [(net, 0)]
         while todo:
-            current = todo.pop()
-            if current in seen:
+            current, inverted = todo.pop()
+            if (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for inst, pin in loads.get(current, []):
+                master = layout.components.get(inst, {}).get("master", "")
                 if inst == "PIN" and pin.startswith("scan_out["):
-                    found.append(("PIN", pin))
+                    found.append(("PIN", pin) if not inverted else ("INVERTED", pin))
                 elif pin == "SCD":
-                    found.append((inst, pin))
-                elif pin == "A" and inst in layout.components and \
-                        re.match(r"sg13g2_buf", layout.components[inst]["master"]):
+                    found.append((inst, pin) if not inverted else ("INVERTED", inst))
+                elif pin == "A" and re.match(r"sg13g2_buf", master):
                     out = net_of.get((inst, "X"))
                     if out:
-                        todo.append(out)
+                        todo.append((out, inverted))
+                elif pin == "A" and re.match(r"sg13g2_inv", master):
+                    # Repair puts inverter pairs on long nets, so a chain may pass through them
+                    out = net_of.get((inst, "Y"))
+                    if out:
+                        todo.append((out, 1 - inverted))
         return found
 
     def first_sync_stage(flop):
@@ -365,6 +370,9 @@ def check_chains(report, layout):
                 faults.append(f"chain {chain} forks or breaks after {length} flops")
                 break
             inst, pin = targets[0]
+            if inst == "INVERTED":
+                faults.append(f"chain {chain} reaches {pin} inverted after {length} flops")
+                break
             if inst == "PIN":
                 if pin != f"scan_out[{chain}]":
                     faults.append(f"chain {chain} ends on {pin}")
