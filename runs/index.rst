@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup figures at the slow corner with 5% OCV and the
+specification's uncertainties, estimated from placement until the block is routed. The record of each run
+that decided something is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+   * - `levels-trial <levels_trial.rst>`__ (LEVELS = 1)
+     - 9bf0978
+     - global placement
+     - -0.36
+     - -8.8
+     - not run
+     - not run
+     - not run
+     - 588,851
+   * - levels-trial (LEVELS = 2)
+     - 9bf0978
+     - global placement
+     - -1.89
+     - -102.2
+     - not run
+     - not run
+     - not run
+     - 677,951
+   * - levels-trial (LEVELS = 3)
+     - 9bf0978
+     - global placement
+     - -0.91
+     - -58.8
+     - not run
+     - not run
+     - not run
+     - 769,801
+   * - `place-1 <place_1.rst>`__
+     - 8c05579
+     - global placement, setup repair
+     - +0.64
+     - 0.0
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 634,149
