@@ -1,0 +1,162 @@
+# Project checks beyond the sign-off command
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_CORNERS := slow fast
+CHECK_SCRIPTS := scripts
+
+# Latest layout, its netlist and its parasitics
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/cts.odb) $(BUILD)/place.odb)
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
+CHECK_IDEAL_CLOCKS ?= $(if $(filter %/place.odb,$(CHECK_LAYOUT)),1,0)
+CHECK_SPEF_SLOW ?= $(wildcard $(BUILD)/final_slow.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(BUILD)/final_fast.spef)
+CHECK_SPEF_TYP ?= $(firstword $(wildcard $(BUILD)/final_typ.spef $(BUILD)/final_slow.spef))
+check_env = ZTU_LAYOUT=$(CHECK_LAYOUT) ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(CHECK_DIR) ZTU_THREADS=$(CHECK_THREADS)
+
+.PHONY: checks clock-tree crossing-slack idle-power activity scan-flush reset-outputs check-cases
+
+checks: clock-tree crossing-slack idle-power scan-flush reset-outputs
+
+# Timing checks on the layout
+# The place-and-route tool runs a script one corner a session where clock arrivals are read.
+define run_layout_script
+	laypnr -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1; status=$$?; \
+	    grep -v -E '^(read |wrote |generated-by)' $(2) | grep -v INFO; exit $$status
+endef
+
+clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	    echo "clock tree at the $$corner corner on $(CHECK_LAYOUT)"; \
+	    ( $(check_env) ZTU_CORNERS=$$corner ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	        $(call run_layout_script,$(CHECK_SCRIPTS)/clock_tree.tcl,$(CHECK_DIR)/clock_tree_$$corner.log) ) \
+	        || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+crossing-slack:
+	@mkdir -p $(CHECK_DIR)
+	@echo "crossing slack on $(CHECK_LAYOUT)"
+	@$(check_env) ZTU_CORNERS="$(CHECK_CORNERS)" ZTU_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
+	    ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/crossing_slack.tcl,$(CHECK_DIR)/crossing_slack.log)
+
+# Cell models for netlist simulation
+# Cells come from the slow Liberty functions, which leave out the clock gate, so that cell has a model of its own.
+$(CHECK_DIR)/cells.v: $(CELL_LIB_SLOW) $(CHECK_SCRIPTS)/clock_gate_cell.v
+	@mkdir -p $(CHECK_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(CELL_LIB_SLOW); write_verilog -noattr $@.new"
+	cat $(CHECK_SCRIPTS)/clock_gate_cell.v >> $@.new
+	mv $@.new $@
+
+NETLIST_SIM_MODELS = $(CHECK_DIR)/cells.v $(MACRO_MODELS)
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-SPECIFYIGN -Wno-ZERODLY
+
+# Scan flush of every chain on the netlist
+SCAN_BENCH := $(CHECK_DIR)/scan/scan_flush_tb
+define scan_flush
+	@mkdir -p $(dir $(3))
+	@echo "scan flush: building on $(1)"
+	$(VERILATE) --top-module scan_flush_tb $(1) $(CHECK_SCRIPTS)/scan_flush_tb.sv $(NETLIST_SIM_MODELS) \
+	    --Mdir $(dir $(3))obj -o $(abspath $(3)) > $(3).build.log 2>&1 || { tail -20 $(3).build.log; exit 1; }
+	flops=$$(grep -c -E '^\s*sg13g2_sdf' $(1)); echo "scan flush: $$flops scan flops in $(1)"; \
+	    $(3) +flops=$$flops > $(2) 2>&1; status=$$?; cat $(2); \
+	    test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(2)
+endef
+
+scan-flush: $(CHECK_DIR)/cells.v
+	$(call scan_flush,$(CHECK_NETLIST),$(CHECK_DIR)/scan_flush.log,$(SCAN_BENCH))
+
+# Activity of the workload and idle runs on the netlist
+# The idle window comes from the figures of a first idle run, and a second run dumps only that window.
+ACTIVITY_BENCH := $(CHECK_DIR)/activity/ztu_tb
+ACTIVITY_SCOPE := ztu_tb/dut
+activity: $(CHECK_DIR)/workload.saif $(CHECK_DIR)/idle.saif
+
+$(ACTIVITY_BENCH): $(CHECK_DIR)/cells.v $(CHECK_NETLIST) $(BENCH_FILES) $(CHECK_SCRIPTS)/activity_window.sv
+	@mkdir -p $(dir $@)
+	@echo "activity: building the testbench on $(CHECK_NETLIST)"
+	$(VERILATE) --trace-saif --trace-underscore --top-module $(BENCH_TOP) -Itb $(CHECK_NETLIST) $(BENCH_FILES) \
+	    $(CHECK_SCRIPTS)/activity_window.sv $(NETLIST_SIM_MODELS) --Mdir $(dir $@)obj -o $(abspath $@) \
+	    > $@.build.log 2>&1 || { tail -20 $@.build.log; exit 1; }
+
+$(CHECK_DIR)/workload.saif: $(ACTIVITY_BENCH)
+	@echo "activity: workload run"
+	$(ACTIVITY_BENCH) +test=workload +period_ns=$(CLK_SMP_PERIOD) +activity_file=$@.new \
+	    > $(CHECK_DIR)/workload_activity.log 2>&1 || { tail -20 $(CHECK_DIR)/workload_activity.log; exit 1; }
+	@grep -E '^(FIGURE|BENCH|activity)' $(CHECK_DIR)/workload_activity.log
+	mv $@.new $@
+
+$(CHECK_DIR)/idle.saif: $(ACTIVITY_BENCH)
+	@echo "activity: idle run to find its window"
+	$(ACTIVITY_BENCH) +test=idle +period_ns=$(CLK_SMP_PERIOD) +activity_from_ns=1e12 \
+	    > $(CHECK_DIR)/idle_window.log 2>&1 || { tail -20 $(CHECK_DIR)/idle_window.log; exit 1; }
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_start_ns" {print $$3}' $(CHECK_DIR)/idle_window.log); \
+	    to=$$(awk '$$1 == "FIGURE" && $$2 == "idle_end_ns" {print $$3}' $(CHECK_DIR)/idle_window.log); \
+	    test -n "$$from" && test -n "$$to" || { echo "the idle run printed no idle window"; exit 1; }; \
+	    echo "activity: idle run from $$from to $$to ns"; \
+	    $(ACTIVITY_BENCH) +test=idle +period_ns=$(CLK_SMP_PERIOD) +activity_file=$@.new \
+	        +activity_from_ns=$$from +activity_to_ns=$$to > $(CHECK_DIR)/idle_activity.log 2>&1 \
+	        || { tail -20 $(CHECK_DIR)/idle_activity.log; exit 1; }
+	@grep -E '^activity' $(CHECK_DIR)/idle_activity.log
+	mv $@.new $@
+
+# Idle power against the workload's
+define idle_power
+	@mkdir -p $(CHECK_DIR)
+	@echo "idle power on $(CHECK_LAYOUT)"
+	@$(check_env) ZTU_CORNERS=typ ZTU_SPEF_TYP=$(CHECK_SPEF_TYP) ZTU_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	    ZTU_WORKLOAD_ACTIVITY=$(1) ZTU_IDLE_ACTIVITY=$(2) \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/idle_power.tcl,$(3))
+endef
+
+idle-power: $(CHECK_DIR)/workload.saif $(CHECK_DIR)/idle.saif
+	$(call idle_power,$(CHECK_DIR)/workload.saif,$(CHECK_DIR)/idle.saif,$(CHECK_DIR)/idle_power.log)
+
+# Known control outputs after reset, in four states
+define reset_outputs
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(1) $(CHECK_SCRIPTS)/reset_outputs_tb.sv > $(CHECK_DIR)/reset_outputs.f
+	@echo "reset outputs: four-state run of $(words $(1)) files"
+	poppy sim -f $(CHECK_DIR)/reset_outputs.f --timescale 1ns/1ps \
+	    $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),-v $(model)) -nospecify --top reset_outputs_tb --seed $(SEED) \
+	    > $(2) 2>&1; status=$$?; grep -v -E '^\s*$$' $(2) | tail -n 20; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $(2))" = "RESET OUTPUTS PASS"
+endef
+
+reset-outputs:
+	$(call reset_outputs,$(RTL),$(CHECK_DIR)/reset_outputs.log)
+
+# Each check on an input that it must refuse
+CASES := tests/cases
+CASE_DIR := $(CHECK_DIR)/cases
+define expect_failure
+	@if $(MAKE) --no-print-directory $(1) > $(CASE_DIR)/$(2).log 2>&1; then \
+	    echo "FAIL $(2): the check passed"; exit 1; \
+	elif grep -q -E '$(3)' $(CASE_DIR)/$(2).log; then \
+	    echo "pass $(2): refused as expected"; \
+	else \
+	    echo "FAIL $(2): failed without the expected message, see $(CASE_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+check-cases: $(CHECK_DIR)/cells.v
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,clock-tree CHECK_DIR=$(CASE_DIR) CHECK_CORNERS=slow \
+	    CHECK_SPEF_SLOW=$(CASES)/clock_tree_one_net.spef,clock_tree_one_net,drivers have no parasitics)
+	$(call expect_failure,crossing-slack CHECK_DIR=$(CASE_DIR) FUNC_SDC=$(CASES)/crossing_one_clock.sdc \
+	    ,crossing_one_clock,define no clock clk_)
+	$(call expect_failure,case-idle-power CHECK_DIR=$(CASE_DIR),activity_one_net,activity annotates [0-9.]+% of the pins)
+	$(call expect_failure,case-scan-flush CHECK_DIR=$(CASE_DIR),scan_broken_chain,never shows the pattern of scan_in.3)
+	$(call expect_failure,case-reset-outputs CHECK_DIR=$(CASE_DIR),reset_unknown_ack,unknown control output)
+
+.PHONY: case-idle-power case-scan-flush case-reset-outputs
+case-idle-power:
+	$(call idle_power,$(CASES)/activity_one_net.saif,$(CASES)/activity_one_net.saif,$(CHECK_DIR)/idle_power.log)
+
+case-scan-flush: $(CHECK_DIR)/cells.v
+	$(call scan_flush,$(CASES)/scan_broken_chain.v,$(CHECK_DIR)/scan_flush.log,$(CHECK_DIR)/scan/scan_flush_tb)
+
+case-reset-outputs:
+	$(call reset_outputs,$(CASES)/reset_unknown_ack.sv,$(CHECK_DIR)/reset_outputs.log)
