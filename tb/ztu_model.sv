@@ -3,7 +3,8 @@
 
 package ztu_model;
 
-  localparam int LEVELS = 2;
+  localparam int LEVELS = 1;
+  localparam int MAX_LEVELS = 3;
   localparam int CHANNELS = 4;
   localparam int ZONES = 8;
   localparam int HISTORY_DEPTH = 512;
@@ -56,13 +57,17 @@ package ztu_model;
 
   class ztu_reference;
 
-    bit [639:0] block_data [longint];
-    validity_t block_state [longint];
+    localparam int RING = 131072;
+    bit [639:0] block_data [RING];
+    longint block_tag [RING];
+    validity_t block_state [RING];
+    bit [9:0] block_min [RING][CHANNELS];
+    bit [9:0] block_max [RING][CHANNELS];
     int segment_parity [longint];
 
     int k;
-    int level [CHANNELS][LEVELS];
-    bit slope [CHANNELS][LEVELS];
+    int level [CHANNELS][MAX_LEVELS];
+    bit slope [CHANNELS][MAX_LEVELS];
     zone_t zone [ZONES];
     bit env_enable;
     bit [3:0] env_mask;
@@ -75,6 +80,11 @@ package ztu_model;
     function new();
       reset_config();
       foreach (template_known[e]) template_known[e] = 0;
+      forget_blocks();
+    endfunction
+
+    function void forget_blocks();
+      foreach (block_tag[n]) block_tag[n] = -1;
     endfunction
 
     // Return configuration to register reset values
@@ -105,7 +115,7 @@ package ztu_model;
       bit [31:0] value;
       k = int'(regs.read_plain(16'h0004) & 32'hF);
       for (int c = 0; c < CHANNELS; c++)
-        for (int l = 0; l < LEVELS; l++) begin
+        for (int l = 0; l < regs.levels; l++) begin
           value = regs.read_plain(16'(16'h0010 + 4 * c + l));
           level[c][l] = int'(value[9:0]);
           slope[c][l] = value[16];
@@ -130,35 +140,36 @@ package ztu_model;
       trig_level = int'(value[3:2]);
     endfunction
 
-    // Drop stored blocks older than a given block
-    function void forget_before(longint first);
-      longint b;
-      if (block_data.first(b)) begin
-        while (b < first) begin
-          block_data.delete(b);
-          block_state.delete(b);
-          if (!block_data.first(b)) break;
+    function void put_block(longint b, bit [639:0] data, validity_t state);
+      int n;
+      bit [9:0] value;
+      n = int'(b & (RING - 1));
+      block_data[n] = data;
+      block_tag[n] = b;
+      block_state[n] = state;
+      for (int c = 0; c < CHANNELS; c++) begin
+        block_min[n][c] = 10'h3FF;
+        block_max[n][c] = 10'h000;
+        for (int i = 0; i < 16; i++) begin
+          value = data[c*160 + i*10 +: 10];
+          if (value < block_min[n][c]) block_min[n][c] = value;
+          if (value > block_max[n][c]) block_max[n][c] = value;
         end
       end
     endfunction
 
-    function void put_block(longint b, bit [639:0] data, validity_t state);
-      block_data[b] = data;
-      block_state[b] = state;
-    endfunction
-
     function void set_state(longint b, validity_t state);
-      if (block_state.exists(b)) block_state[b] = state;
+      if (block_tag[int'(b & (RING - 1))] == b) block_state[int'(b & (RING - 1))] = state;
     endfunction
 
     function validity_t validity(longint b);
-      if (!block_state.exists(b)) return BLOCK_INVALID;
-      return block_state[b];
+      if (b < 0 || block_tag[int'(b & (RING - 1))] != b) return BLOCK_INVALID;
+      return block_state[int'(b & (RING - 1))];
     endfunction
 
     function int sample(longint b, int c, int i);
-      if (!block_data.exists(b)) return 0;
-      return int'(block_data[b][c*160 + i*10 +: 10]);
+      if (b < 0 || block_tag[int'(b & (RING - 1))] != b) return 0;
+      return int'(block_data[int'(b & (RING - 1))][c*160 + i*10 +: 10]);
     endfunction
 
     // Find the first crossing of a level in one block
@@ -249,15 +260,17 @@ package ztu_model;
 
     // Min and max of one channel over a block range
     function void range_minmax(longint first, longint last, int c, output int low, output int high);
-      int value;
+      int n;
       low = 1023;
       high = 0;
       for (longint b = first; b <= last; b++) begin
-        for (int i = 0; i < 16; i++) begin
-          value = sample(b, c, i);
-          if (value < low) low = value;
-          if (value > high) high = value;
+        n = int'(b & (RING - 1));
+        if (block_tag[n] != b) begin
+          low = 0;
+          continue;
         end
+        if (int'(block_min[n][c]) < low) low = int'(block_min[n][c]);
+        if (int'(block_max[n][c]) > high) high = int'(block_max[n][c]);
       end
     endfunction
 
@@ -438,6 +451,25 @@ package ztu_model;
       return verdict;
     endfunction
 
+    // Length of the history pass for a candidate
+    function int pass_length(longint trigger_block, crossing_t crossing);
+      longint p;
+      longint j;
+      longint phase;
+      longint h_s;
+      longint h_min;
+      p = 16 * trigger_block + crossing.index;
+      j = trigger_block >>> k;
+      phase = p - (longint'(16) <<< k) * j;
+      h_min = 0;
+      for (int z = 0; z < ZONES; z++) begin
+        if (!zone[z].enable || zone[z].start > zone[z].stop) continue;
+        h_s = (phase + zone[z].start) >>> (k + 4);
+        if (h_s < h_min) h_min = h_s;
+      end
+      return int'(-h_min);
+    endfunction
+
     // Last block a candidate's verdict depends on
     function longint judge_horizon(longint trigger_block, crossing_t crossing);
       longint p;
@@ -501,6 +533,7 @@ package ztu_model;
 
     bit [31:0] value [bit [15:0]];
     bit [63:0] staged;
+    int levels = LEVELS;
 
     function new();
       reset();
@@ -514,7 +547,7 @@ package ztu_model;
       value[REG_TRIG_SRC] = 0;
       value[REG_ENV_CTRL] = 0;
       for (int c = 0; c < CHANNELS; c++)
-        for (int l = 0; l < LEVELS; l++) value[level_address(c, l)] = 0;
+        for (int l = 0; l < levels; l++) value[level_address(c, l)] = 0;
       for (int z = 0; z < ZONES; z++)
         for (int f = 0; f < 4; f++) value[zone_address(z, f)] = 0;
       staged = 0;
@@ -523,7 +556,7 @@ package ztu_model;
     function reg_kind_t kind(bit [15:0] address);
       if (address >= 16'h1000 && address < 16'h1400) return KIND_TEMPLATE;
       if (address >= 16'h0010 && address < 16'h0020) begin
-        if (address[1:0] < LEVELS) return KIND_RUN_LOCKED;
+        if (int'(address[1:0]) < levels) return KIND_RUN_LOCKED;
         return KIND_UNMAPPED;
       end
       if (address >= 16'h0020 && address < 16'h0040) return KIND_TRIG_LOCKED;
@@ -579,7 +612,7 @@ package ztu_model;
         end
         KIND_TRIG_LOCKED: begin
           if (trig_busy) return 1;
-          if (address == REG_TRIG_SRC && kept[3:2] >= LEVELS) return 1;
+          if (address == REG_TRIG_SRC && int'(kept[3:2]) >= levels) return 1;
           value[address] = kept;
           return 0;
         end

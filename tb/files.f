@@ -1,0 +1,2 @@
+tb/ztu_model.sv
+tb/ztu_tb.sv
