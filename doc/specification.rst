@@ -448,8 +448,10 @@ size:
 
 ``width = sqrt((cell area + macro area) / 0.53 / 1.5)``, ``height = 1.5 * width``
 
-The plan's estimate is 616,000 um2 of cells and 823,600 um2 of macros, which gives a core of about 1346 by 2018
-um. These figures are estimates until the first synthesis, after which the measured outline replaces them.
+The plan's estimate was 616,000 um2 of cells and 823,600 um2 of macros, a core of about 1346 by 2018 um. The
+first synthesis at ``LEVELS = 1`` measured 510,500 um2 of cells (33,534 cells, 5,073 registers), which the
+floorplan script raises to their scan twins' area, and gave a core of 1330.6 by 1995.8 um in a die of 1350.7 by
+2018.5 um (run place-1).
 Positions are given as fractions of the width so that they follow the outline.
 
 Regions
@@ -605,7 +607,8 @@ Area
      - 1,439,500
 
 At 53% the core is 2,716,000 um2, which with a height of 1.5 times the width gives the planned 1346 by 2018 um. All
-these figures are the plan's estimate.
+these figures are the plan's estimate. The measured outline of run place-1 (1330.6 by 1995.8 um core) is within
+2% of it, because the measured cells and registers of one level come close to the plan's count for two.
 
 History pass lead
 -----------------

@@ -295,7 +295,7 @@ package ztu_model;
         result.fine[c] = 0;
         for (longint b = first; b <= last; b++) begin
           crossing = block_crossing(b, c, 0);
-          if (crossing.unsure && b == first) result.cross_known = 0;
+          if (crossing.unsure) result.cross_known = 0;
           if (crossing.found) begin
             position = 16 * b + crossing.index;
             result.crossed[c] = 1;

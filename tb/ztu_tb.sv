@@ -145,6 +145,9 @@ module ztu_tb;
   shape_t shapes [$];
   int base_level [CHANNELS];
   int noise [CHANNELS];
+  int wave_period [CHANNELS];
+  int wave_low [CHANNELS];
+  int wave_high [CHANNELS];
   validity_t drive_state;
   int arm_state;
   int arm_cfg [longint];
@@ -170,6 +173,7 @@ module ztu_tb;
     int value;
     value = base_level[chan];
     if (noise[chan] > 0) value = value - noise[chan] + int'($urandom_range(2 * noise[chan], 0));
+    if (wave_period[chan] > 0) value = triangle(chan, p);
     foreach (shapes[n]) begin
       if (shapes[n].chan != chan || p < shapes[n].first || p > shapes[n].last) continue;
       if (shapes[n].last == shapes[n].first) value = shapes[n].from;
@@ -179,6 +183,16 @@ module ztu_tb;
     if (value < 0) value = 0;
     if (value > 1023) value = 1023;
     return value;
+  endfunction
+
+  // Triangle wave whose period is not a multiple of the block, so crossings walk through every position
+  function automatic int triangle(int chan, longint p);
+    int half;
+    int step;
+    half = wave_period[chan] / 2;
+    step = int'(p % longint'(wave_period[chan]));
+    if (step > half) step = wave_period[chan] - step;
+    return wave_low[chan] + (wave_high[chan] - wave_low[chan]) * step / half;
   endfunction
 
   function automatic longint next_sample();
@@ -752,6 +766,37 @@ module ztu_tb;
   longint fe_idle_from;
 
   event tick_done;
+
+  // Every output is a register that rst_n clears at once
+  function automatic void check_cleared(string when);
+    if (seg_phase !== 0 || reg_phase !== 0) fail($sformatf("phase ports %0d/%0d %s", seg_phase, reg_phase, when));
+    if ({seg_valid, trig_valid, reg_ack, reg_err, ts_valid, rb_valid, rb_req_ready} !== 0)
+      fail($sformatf("a valid, ready or acknowledge output is high %s", when));
+    if (seg_data !== 0 || seg_num !== 0 || trig_seg !== 0) fail($sformatf("a clk_seg data output is not 0 %s", when));
+    if (reg_rdata !== 0 || ts_data !== 0 || rb_data !== 0) fail($sformatf("a clk_q data output is not 0 %s", when));
+  endfunction
+
+  // Outputs of the divided clocks and the phase ports, all launched by clk_smp rising edges
+  function automatic bit [250:0] clocked_outputs();
+    return {seg_valid, seg_data, seg_num, trig_valid, trig_seg, seg_phase, reg_phase, reg_ack, reg_err, reg_rdata,
+            ts_valid, ts_data, rb_req_ready, rb_valid, rb_data};
+  endfunction
+
+  // Time of the last change of rst_n, which acts between clock edges
+  realtime reset_pin_change;
+
+  // Check that every output holds from shortly after a rising edge to the next one
+  always @(posedge clk_smp) begin : edge_settle
+    bit [250:0] settled;
+    realtime from;
+    #(period_ns * 0.1);
+    from = $realtime;
+    settled = clocked_outputs();
+    #(period_ns * 0.8);
+    if (checks_on && !test_mode && reset_pin_change < from && clocked_outputs() !== settled)
+      fail($sformatf("outputs changed between clk_smp rising edges (%h to %h)", settled ^ clocked_outputs(),
+                     clocked_outputs()));
+  end
   longint trace_from;
   longint trace_to;
 
@@ -776,11 +821,7 @@ module ztu_tb;
     end
     if (!rst_n) reset_low_ticks++;
     else reset_low_ticks = 0;
-    if (checks_on && reset_low_ticks > 2) begin
-      if (seg_phase != 0 || reg_phase != 0) fail("phase ports not zero in reset");
-      if (seg_valid || trig_valid || reg_ack || ts_valid || rb_valid || rb_req_ready)
-        fail("an output is active during rst_n");
-    end
+    if (checks_on && reset_low_ticks > 0) check_cleared("during rst_n");
     if (checks_on && expect_quiet && (seg_valid || trig_valid || reg_ack || ts_valid || rb_valid))
       fail("a port is active while the unit should be idle");
     phase = int'(seg_phase);
@@ -1207,6 +1248,7 @@ module ztu_tb;
     trig_seg_held = 0;
     ctrl_value = 0;
     phase = 0;
+    reset_pin_change = 0;
     q_outputs_before = 0;
     seg_outputs_before = 0;
     ts_before = 0;
@@ -1300,6 +1342,9 @@ module ztu_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       base_level[c] = 200;
       noise[c] = 0;
+      wave_period[c] = 0;
+      wave_low[c] = 0;
+      wave_high[c] = 0;
     end
     clear_bench_state();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

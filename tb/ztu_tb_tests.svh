@@ -59,14 +59,23 @@
   endfunction
 
   // Assert and release the block reset
-  task automatic block_reset(int length);
-    #(period_ns * 0.31);
+  // A length of 0 gives a pulse that ends before the next clk_smp edge
+  task automatic block_reset(int length, bit domain_pins = 1);
+    #(period_ns * (length > 0 ? 0.31 : 0.05));
     rst_n = 0;
-    rst_smp_n = 0;
-    rst_seg_n = 0;
-    rst_q_n = 0;
+    reset_pin_change = $realtime;
+    if (domain_pins) begin
+      rst_smp_n = 0;
+      rst_seg_n = 0;
+      rst_q_n = 0;
+    end
     if (rb_outstanding) rb_dropped = 1;
-    wait_cycles(length);
+
+    // Check the outputs before the next clk_smp edge, since rst_n acts asynchronously
+    #(period_ns * 0.05);
+    if (checks_on) check_cleared("right after rst_n asserts");
+    if (length > 0) wait_cycles(length);
+    else restart_count();
     forget_all();
     regs.reset();
     model.reset_config();
@@ -75,8 +84,9 @@
     parity_invert = 0;
     drive_state = BLOCK_INVALID;
     arm_state = 0;
-    #(period_ns * 0.37);
+    #(period_ns * (length > 0 ? 0.37 : 0.2));
     rst_n = 1;
+    reset_pin_change = $realtime;
     rst_smp_n = 1;
     rst_seg_n = 1;
     rst_q_n = 1;
@@ -252,6 +262,19 @@
     add_pulse(model.trig_chan, p, width, 150 + int'($urandom_range(300, 0)), high);
   endfunction
 
+  // Ramp from one level to another and back, crossing a level at a fraction of a sample
+  function automatic void ramp_pulse(int chan, longint p, int rise, int width, int from, int to);
+    add_shape(chan, p, p + rise, from, to);
+    add_shape(chan, p + rise, p + rise + width, to, to);
+    add_shape(chan, p + rise + width, p + 2 * rise + width, to, from);
+  endfunction
+
+  function automatic void set_triangle(int chan, int period, int low, int high);
+    wave_period[chan] = period;
+    wave_low[chan] = low;
+    wave_high[chan] = high;
+  endfunction
+
   // Drive trigger pulses for a number of cycles
   task automatic run_pulses(int total, int spacing_low, int spacing_high, int glitch_percent, int weak_percent,
                             int glitch_offset_low = 0, int glitch_offset_high = 60);
@@ -305,6 +328,8 @@
   // Short activity, then the idle window
   task automatic test_idle();
     bit [31:0] value;
+    bit [63:0] entry;
+    int index;
     setup_levels();
     set_ctrl(1, 1);
     run_pulses(600, 300, 400, 0, 0);
@@ -320,6 +345,31 @@
     reg_check(REG_STATUS, 32'h0000_0020);
     reg_check(REG_CTRL, 0);
     check_counters();
+
+    // Template writes and reads back to back while clk_seg is stopped
+    $display("idle: template accesses while stopped");
+    for (int n = 0; n < 24; n++) begin
+      index = int'($urandom_range(511, 0));
+      entry = {$urandom, $urandom};
+      write_template(index, entry);
+      if (n % 2 == 0) begin
+        reg_sync();
+        wait_cycles($urandom_range(60, 0));
+      end
+      reg_check(template_address(index, 1), entry[63:32]);
+      if (n % 3 == 0) begin
+        reg_sync();
+        wait_cycles($urandom_range(60, 0));
+      end
+      reg_check(template_address(index, 0), entry[31:0]);
+      if (n % 4 == 0) reg_write_auto(template_address(index, 0), $urandom);
+      reg_sync();
+      wait_cycles($urandom_range(60, 0));
+    end
+    reg_sync();
+    wait_cycles(40);
+    reg_check(REG_STATUS, 32'h0000_0020);
+    reg_sync();
   endtask
 
   // One latency case for a post-trigger window
@@ -414,6 +464,32 @@
       wait_cycles(260);
     end
     settle_triggers();
+
+    // Ramps of random steepness on every channel, both slopes
+    $display("latency: every channel and both slopes");
+    for (int falling = 0; falling < 2; falling++) begin
+      stop_run();
+      clear_zones();
+      reg_write_auto(REG_HOLDOFF, 0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_level(c, 0, 500 + 7 * c, falling);
+        base_level[c] = falling ? 800 : 200;
+        noise[c] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_ctrl(1, 0);
+        reg_write_auto(REG_TRIG_SRC, c);
+        set_ctrl(1, 1);
+        wait_cycles(12);
+        for (int n = 0; n < 5; n++) begin
+          p = next_sample() + 200 + $urandom_range(31, 0);
+          ramp_pulse(c, p, 1 + $urandom_range(14, 0), 20, base_level[c],
+                     falling ? 100 + $urandom_range(300, 0) : 620 + $urandom_range(300, 0));
+          wait_cycles(50);
+        end
+      end
+      settle_triggers();
+    end
     set_ctrl(1, 0);
     check_counters();
     stop_run();
@@ -440,6 +516,7 @@
 
   task automatic test_mixed();
     int need_samples;
+    longint p;
     setup_levels();
     $display("mixed: k = 1, pass of about 94 segments");
     set_zone(0, 1, 1, 1, 900, 1023, -3000, -1000);
@@ -488,7 +565,31 @@
     mixed_candidate(need_samples + 4600, 1, -1200);
     mixed_candidate(need_samples + 8800, 0, 0);
     settle_triggers();
-    set_ctrl(1, 0);
+
+    // Zones before the trigger that only the history can satisfy or violate, decided by the segment minimum
+    for (int k = 1; k <= 3; k += 2) begin
+      $display("mixed: history decides both ways, k = %0d", k);
+      stop_run();
+      set_decimation(k);
+      clear_zones();
+      set_zone(0, 1, 0, 0, 0, 120, -2000, -1500);
+      set_zone(3, 1, 1, 1, 0, 100, -2600, -1200);
+      reg_check(zone_address(0, 0), 32'h1);
+      reg_check(zone_address(3, 0), 32'h13);
+      start_armed();
+      wait_cycles(240);
+      for (int n = 0; n < 9; n++) begin
+        p = next_sample() + 2800 + $urandom_range(31, 0);
+        trigger_pulse(p, 40, 800);
+        if (n % 3 != 1) add_pulse(0, p - 1900 + $urandom_range(350, 0), 3, base_level[0], 40 + $urandom_range(80, 0));
+        if (n % 3 == 2) add_pulse(1, p - 2500 + $urandom_range(1250, 0), 3, base_level[1], $urandom_range(100, 0));
+        while (next_sample() < p + 400) wait_cycles(8);
+      end
+      settle_triggers();
+      set_ctrl(1, 0);
+    end
+    clear_zones();
+    reg_check(zone_address(0, 0), 32'h0);
     check_counters();
     stop_run();
     if (!margin_seen) fail("no mixed set qualified");
@@ -548,17 +649,67 @@
     run_pulses(2000, 700, 900, 50, 10, 200, 400);
     set_ctrl(1, 0);
     check_counters();
+    envelope_every_channel();
     stop_run();
     reg_read(REG_QUALIFIED, value);
     if (rejected_low == 0 || qualified_count == 0) fail("envelope run lacks a pass or a violation");
   endtask
 
+  // Limits equal to flat signals on every channel, then one channel a step outside in one segment.
+  // The values 0x55 and 0xAA give every limit bit both states, so a wrong bit changes a verdict.
+  task automatic envelope_every_channel();
+    int limit;
+    int chan;
+    int trig_chan;
+    int entry_index;
+    longint p;
+    longint position;
+    $display("envelope: limits of every channel");
+    for (int round = 0; round < 2; round++) begin
+      limit = round ? 8'hAA : 8'h55;
+      stop_run();
+      clear_zones();
+      reg_write_auto(REG_HOLDOFF, 0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_level(c, 0, 4 * limit + 2, 0);
+        base_level[c] = 4 * limit + 1;
+        noise[c] = 0;
+      end
+      for (int e = 0; e < 4; e++) write_template(e, {4{8'(limit), 8'(limit)}});
+      reg_write_auto(REG_ENV_CTRL, {7'b0, 9'd3, 8'b0, 4'b1111, 3'b0, 1'b1});
+      for (int n = 0; n < 9; n++) begin
+        chan = (n - 1) / 2;
+        trig_chan = (n == 0) ? round : (chan + 1) % CHANNELS;
+        set_ctrl(1, 0);
+        reg_write_auto(REG_TRIG_SRC, trig_chan);
+        set_ctrl(1, 1);
+        wait_cycles(12);
+        reg_sync();
+        p = next_sample() + 300 + $urandom_range(63, 0);
+        add_pulse(trig_chan, p, 6, 4 * limit, 4 * limit + 3);
+
+        // Step one channel up or down by one limit unit in one checked segment
+        if (n > 0) begin
+          entry_index = int'($urandom_range(3, 0));
+          position = ((((p >>> 4) >>> model.k) + entry_index) <<< (model.k + 4)) + $urandom_range(40, 8);
+          add_shape(chan, position, position + 2, 4 * limit + (n[0] ? 5 : -3), 4 * limit + (n[0] ? 5 : -3));
+        end
+        while (next_sample() < p + (4 <<< (model.k + 4)) + 300) wait_cycles(8);
+      end
+      settle_triggers();
+    end
+    set_ctrl(1, 0);
+    reg_write_auto(REG_ENV_CTRL, 0);
+    check_counters();
+  endtask
+
   // Decimation factors, stop and restart, and a shifted waveform
-  task automatic decimation_pass(int k, int cycles);
+  task automatic decimation_pass(int k, int cycles, bit [3:0] falling = 4'b0010);
     $display("decimation: k = %0d", k);
     stop_run();
     check_stream_complete();
     set_decimation(k);
+    for (int c = 0; c < CHANNELS; c++) set_level(c, 0, 480 + 11 * c, falling[c]);
     set_ctrl(1, 0);
     rb_mode = 0;
     rb_traffic = 1;
@@ -575,9 +726,18 @@
     set_level(1, 0, 500, 1);
     base_level[1] = 600;
     noise[1] = 250;
-    decimation_pass(1, 600);
-    decimation_pass(2, 600);
-    decimation_pass(5, 800);
+    decimation_pass(1, 300);
+
+    // Triangles on every channel put the first crossing at every position of a segment
+    set_triangle(0, 37, 100, 900);
+    set_triangle(1, 41, 60, 990);
+    set_triangle(2, 43, 150, 870);
+    set_triangle(3, 53, 20, 1000);
+    decimation_pass(1, 600, 4'b0000);
+    decimation_pass(1, 400, 4'b1111);
+    decimation_pass(2, 600, 4'b0101);
+    decimation_pass(5, 800, 4'b1010);
+    for (int c = 0; c < CHANNELS; c++) set_triangle(c, 0, 0, 0);
 
     // One whole segment at k = 15, started just before a segment boundary
     $display("decimation: k = 15");
@@ -636,6 +796,26 @@
       end
     end
     settle_triggers();
+
+    // Windows over the earlier granules of the trigger segment at k = 3, must-not and must
+    $display("decimation: windows before the trigger inside its segment");
+    stop_run();
+    set_decimation(3);
+    for (int must = 0; must < 2; must++) begin
+      set_ctrl(1, 0);
+      clear_zones();
+      if (must) set_zone(1, 1, 0, 2, 950, 1023, -70, -20);
+      else set_zone(0, 1, 1, 2, 950, 1023, -90, -1);
+      set_ctrl(1, 1);
+      wait_cycles(40);
+      for (int n = 0; n < 10; n++) begin
+        p = next_sample() + 300 + $urandom_range(127, 0);
+        trigger_pulse(p, 40, 800);
+        if (n % 3 != 2) add_pulse(2, p - 130 + $urandom_range(136, 0), 2, 400, 990);
+        while (next_sample() < p + 500) wait_cycles(8);
+      end
+      settle_triggers();
+    end
     set_ctrl(1, 0);
     check_counters();
     stop_run();
@@ -687,8 +867,9 @@
       "rst_smp_n": begin
         fe_reset_to = cycle;
         rst_smp_n = 1;
-        drive_state = BLOCK_MAYBE;
-        wait_cycles(6);
+
+        // Blocks on the pins up to the release edge, two edges on, are invalid
+        wait_cycles(1);
         drive_state = regs.value[REG_CTRL][0] ? BLOCK_VALID : BLOCK_INVALID;
       end
       "rst_seg_n": begin
@@ -752,6 +933,7 @@
     bit [31:0] value;
     bit [31:0] time_before;
     longint time_cycle;
+    longint release_block;
     setup_levels();
     set_zone(0, 1, 0, 0, 700, 900, 0, 40);
     start_armed();
@@ -821,20 +1003,114 @@
     mixed_candidate(32 * (((800 + 31) >> 5) + 1) + 300, 0, 0);
     settle_triggers();
 
-    // Block reset in mid-traffic
+    // Front-end resets released at every phase, with crossings in the last invalid and first valid block
+    $display("resets: rst_smp_n released at every phase");
+    set_ctrl(1, 0);
+    clear_zones();
+    ts_ready_mode = 1;
+    set_ctrl(1, 1);
+    for (int n = 0; n < 8; n++) begin
+      if (n == 4) begin
+        stop_run();
+        set_decimation(2);
+        set_ctrl(1, 1);
+      end
+      wait_cycles(40 + n);
+      reg_sync();
+      release_block = cycle + 8 + n + 3;
+      trigger_pulse(16 * (release_block - 1) + 5, 3, 800);
+      trigger_pulse(16 * release_block + 2 + n, 3, 800);
+      #(period_ns * 0.43);
+      rst_smp_n = 0;
+      fe_reset_from = cycle;
+      fe_reset_to = NEVER;
+      blur_blocks(14);
+      drive_state = BLOCK_INVALID;
+      wait_cycles(8 + n);
+      #(period_ns * 0.19);
+      rst_smp_n = 1;
+      fe_reset_to = cycle;
+      wait_cycles(1);
+      drive_state = BLOCK_VALID;
+      wait_cycles(80);
+    end
+    set_ctrl(1, 0);
+    settle_triggers();
+    stop_run();
+    set_decimation(1);
+    set_ctrl(1, 1);
+
+    // Block reset alone in mid-traffic
     rb_traffic = 1;
     ts_ready_mode = 0;
     run_pulses(300, 200, 300, 0, 0);
     $display("resets: rst_n");
-    block_reset(12);
+    block_reset(12, 0);
     setup_levels();
     start_armed();
     trigger_pulse(next_sample() + 40, 30, 800);
     first_cycle_access(REG_DECIM, 1, 32'hFFFF_FFFF);
     run_pulses(500, 300, 400, 0, 0);
+
+    // Block reset shorter than a clk_smp period
+    rb_traffic = 1;
+    ts_ready_mode = 0;
+    run_pulses(200, 200, 300, 0, 0);
+    $display("resets: rst_n shorter than a period");
+    block_reset(0, 0);
+    setup_levels();
+    start_armed();
+    first_cycle_access(REG_DECIM, 1, 32'hFFFF_FFFF);
+    run_pulses(300, 300, 400, 0, 0);
     set_ctrl(1, 0);
     check_counters();
     stop_run();
+    test_mode_section();
+  endtask
+
+  // Test mode: every branch runs from scan_clk and rst_n reaches every register without synchronizers
+  task automatic test_mode_section();
+    int started;
+    $display("resets: test mode");
+    reg_sync();
+    #(period_ns * 0.3);
+    rst_n = 0;
+    checks_on = 0;
+    test_mode = 1;
+    scan_en = 0;
+    repeat (3) @(negedge scan_clk);
+    if (seg_phase !== 0 || reg_phase !== 0) fail("phase ports not 0 in test mode with rst_n low");
+
+    // Count scan_clk edges on the phase ports while rst_n is high
+    rst_n = 1;
+    started = -1;
+    for (int n = 1; n <= 20; n++) begin
+      @(negedge scan_clk);
+      if (seg_phase !== reg_phase) fail($sformatf("phase ports %0d/%0d differ in test mode", seg_phase, reg_phase));
+      if (started < 0 && seg_phase != 0) started = n;
+      if (started < 0 && n > 3) begin
+        fail("phase ports do not count on scan_clk in test mode");
+        break;
+      end
+      if (started >= 0 && int'(seg_phase) != ((n - started + 1) & 3))
+        fail($sformatf("phase %0d at scan_clk edge %0d of test mode, counting from edge %0d", seg_phase, n, started));
+
+      // Domain reset pins have no effect in test mode
+      rst_q_n = (n < 8 || n > 12);
+      rst_seg_n = (n < 10 || n > 14);
+    end
+
+    // rst_n clears the divider at once
+    #(5.0);
+    rst_n = 0;
+    #(1.0);
+    if (seg_phase !== 0 || reg_phase !== 0) fail("phase ports not cleared by rst_n in test mode");
+    repeat (2) @(negedge scan_clk);
+    if (seg_phase !== 0 || reg_phase !== 0) fail("phase ports not 0 in test mode with rst_n low");
+    test_mode = 0;
+    reset_pin_change = $realtime;
+    checks_on = 1;
+    block_reset(10);
   endtask
 
   // Random ready stretches and segment drops
