@@ -6,7 +6,7 @@ CHECK_CORNERS := slow fast
 CHECK_SCRIPTS := scripts
 
 # Latest layout, its netlist and its parasitics
-CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/cts.odb) $(BUILD)/place.odb)
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/route.odb $(BUILD)/cts.odb) $(BUILD)/place.odb)
 CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
 CHECK_IDEAL_CLOCKS ?= $(if $(filter %/place.odb,$(CHECK_LAYOUT)),1,0)
 CHECK_SPEF_SLOW ?= $(wildcard $(BUILD)/final_slow.spef)
@@ -50,7 +50,7 @@ $(CHECK_DIR)/cells.v: $(CELL_LIB_SLOW) $(CHECK_SCRIPTS)/clock_gate_cell.v
 	mv $@.new $@
 
 NETLIST_SIM_MODELS = $(CHECK_DIR)/cells.v $(MACRO_MODELS)
-VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+VERILATE = poppy verilate --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -Wno-ZERODLY
 
 # Scan flush of every chain on the netlist

@@ -22,15 +22,33 @@ define synthesize
 	python3 $(TOOLS_DIR)/hooks/gate_test_enable.py $(SYNTH_DIR)/gates.v $(SYNTH_NETLIST) $(SCAN_ENABLE)
 endef
 
+# Options of laypnr's own tree builder
+# It spends skew on setup unless -max_skew bounds it, so the tree's own skew is held well inside the 0.6 ns
+# limit, with room for routing.
+TREE_OPTIONS := -max_skew 0.35
+
 # Layout stage: flow/STAGE.tcl reads the previous stage and writes its own
 # Names that the constraints miss show as STA-0363 to STA-0366, and an exception left empty as STA-0473.
 define layout_stage
 	@mkdir -p $(BUILD) $(LOG_DIR)
 	@echo "layout: $(1)"
-	ZTU_BUILD=$(BUILD) ZTU_THREADS=$(THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_NETLIST=$(SYNTH_NETLIST) \
+	@start=$$(date +%s); \
+	ZTU_BUILD=$(BUILD) ZTU_THREADS=$(THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_SHIFT_SDC=$(SHIFT_SDC) \
+	    ZTU_NETLIST=$(SYNTH_NETLIST) ZTU_TREE_OPTIONS="$(TREE_OPTIONS)" \
 	    laypnr -threads $(THREADS) -exit $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$(($$(date +%s) - start)) s"
 	@! grep -E 'STA-036[3-6]|STA-0473' $(LOG_DIR)/$(1).log
+endef
+
+# Hand-off views of the final layout: flow/SCRIPT.tcl, with one corner where VIEW names it
+define layout_view
+	@mkdir -p $(LOG_DIR)
+	@echo "views: $(1) $(2)"
+	ZTU_BUILD=$(BUILD) ZTU_THREADS=$(THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_SHIFT_SDC=$(SHIFT_SDC) ZTU_VIEW=$(2) \
+	    laypnr -threads $(THREADS) -exit $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1)$(if $(2),_$(2)).log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/$(1)$(if $(2),_$(2)).log; exit 1; }
+	@! grep -E 'STA-036[3-6]|STA-0473' $(LOG_DIR)/$(1)$(if $(2),_$(2)).log
 endef
 
 # Layout checks: constraints, macros, legality and supplies
