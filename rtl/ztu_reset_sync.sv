@@ -58,8 +58,10 @@ module ztu_reset_sync (
   // These resets clear port flops on clk_seg and clk_q. Changing them only at a clk_q edge (which is also a
   // clk_seg edge) keeps every port change within its clock's budget and lets a clk_q port drop its ready in
   // the same edge at which the domain behind it enters reset.
-  always_ff @(posedge clk_free or negedge rst_n) begin
-    if (!rst_n) begin
+  // They are cleared by the synchronized block reset, so that the raw rst_n reaches only the synchronizer
+  // chains and still clears these flops at once.
+  always_ff @(posedge clk_free or negedge rst_free_sync_n) begin
+    if (!rst_free_sync_n) begin
       seg_aligned <= 1'b0;
       q_aligned   <= 1'b0;
     end else if (div == 2'd3) begin
