@@ -32,11 +32,12 @@ SCAN_OUT := scan_out
 EQUIV_BUDGET_S := 900
 
 include tools/tools.mk
+-include tools/checks.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all synth floorplan pdn place layout-check netlist equiv early floorplan-check picture \
-        bench four-state signoff-ci signoff ci clean FORCE
+        floorplan-check-cases cts route finish views gds bench four-state signoff-ci signoff ci clean FORCE
 
 all: place layout-check equiv early
 
@@ -112,6 +113,58 @@ $(BUILD)/place.png: $(STAMP_DIR)/picture.sum
 	QT_QPA_PLATFORM=offscreen ZTU_DEF=$(BUILD)/place.def ZTU_PICTURE=$@ \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
+# Clock tree, routing and finish
+# From the tree on, both modes are timed, so the shift constraints are inputs too.
+FLOW_TIMED := $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/modes.tcl
+
+INPUTS_cts := $(BUILD)/place.odb $(FLOW_TIMED) $(FLOW_DIR)/cts.tcl tools/tools.mk
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(STAMP_DIR)/cts.sum
+	$(call layout_stage,cts)
+
+INPUTS_route := $(BUILD)/cts.odb $(FLOW_TIMED) $(FLOW_DIR)/route.tcl
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(STAMP_DIR)/route.sum
+	$(call layout_stage,route)
+
+INPUTS_finish := $(BUILD)/route.odb $(FLOW_TIMED) $(FLOW_DIR)/finish.tcl
+finish: $(BUILD)/final.odb
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMP_DIR)/finish.sum
+	$(call layout_stage,finish)
+
+# GDS
+# The kit's cells and the SRAMs are merged in from their own GDS files. The SRAMs' bit-cell placeholders
+# are empty in the kit.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE ?= python3
+INPUTS_gds := $(BUILD)/final.def scripts/stream_gds.py
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(STAMP_DIR)/gds.sum
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --gds $@ --top $(TOP) --tech $(KLAYOUT_TECH) \
+	    $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --allow-empty '$(EMPTY_CELLS)' $(LAYOUT_GDS) \
+	    > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+# Hand-off views
+# Each corner's parasitics and timing view come from a session with that corner alone, since a session
+# with both gives the fast view the slow corner's clock-to-output.
+VIEW_CORNERS := slow fast
+VIEW_FILES := $(BUILD)/final.v $(BUILD)/ztu.lef $(BUILD)/ztu_func.sdc $(BUILD)/ztu_shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef $(BUILD)/ztu_$(corner).lib)
+INPUTS_views := $(BUILD)/final.odb $(FLOW_TIMED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/views.tcl
+views: $(VIEW_FILES)
+$(BUILD)/ztu.lef $(BUILD)/ztu_func.sdc $(BUILD)/ztu_shift.sdc &: $(STAMP_DIR)/views.sum
+	$(call layout_view,abstract)
+$(BUILD)/final_%.spef $(BUILD)/ztu_%.lib: $(STAMP_DIR)/views.sum
+	$(call layout_view,views,$*)
+
 # Bench on RTL
 bench:
 	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(BENCH_PLUSARGS))
@@ -124,17 +177,28 @@ four-state:
 
 # Sign-off
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals \
+	    --out $(BUILD)/signoff-ci
 
-signoff: all
+# The whole sign-off run, then the project's own checks of what it does not measure
+signoff: all finish gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
+
+# Floorplan check on its bad inputs, each of which must fail
+floorplan-check-cases:
+	@for case in tests/cases/floorplan_rotated_macro.def tests/cases/floorplan_truncated.def; do \
+	    if python3 $(FLOORPLAN_CHECK) --floorplan $$case > $(LOG_DIR)/floorplan_case.log 2>&1; then \
+	        echo "FAIL the floorplan check passed the bad input $$case"; exit 1; \
+	    else echo "the floorplan check refuses $$case: $$(grep -m1 FAIL $(LOG_DIR)/floorplan_case.log)"; fi; \
+	done
 
 # Continuous integration
 # The bench of sign-off runs in the background while the layout is built, since it mostly waits for one
 # compiler job. Steps after a failed layout step are counted as failed without running, since each needs
 # the one before. The early sign-off run waits for the bench, so that only one sign-off run is active.
 CI_FLOW := synth floorplan pdn place layout-check equiv
-CI_AFTER := early floorplan-check
+CI_AFTER := early floorplan-check floorplan-check-cases check-cases
 ci:
 	@mkdir -p $(LOG_DIR); \
 	passed=0; failed=0; broken=""; \

@@ -19,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -offset 1.89 -spacing 35.8
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rail via stacks two cuts wide, because full-width stacks under every TopMetal1 strap took the
+# Metal2 to Metal4 tracks of whole columns and made global routing overflow there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Join the SRAMs' Metal4 supply pins

@@ -119,25 +119,38 @@ proc stitch_scan_chains {chain_count} {
     puts "chain $chain: [llength $flops] flops, ends on [[lindex $flops end] getName]"
   }
 
-  # Remove the tie cells that held scan_out low
+  # Remove the cells that held scan_out low
+  # Synthesis drives each scan output from a tie cell, sometimes through a port buffer, and both are dead
+  # once the chain drives the port.
   foreach net [lsort -unique $idle_nets] {
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      continue
+    remove_dead_cone $net
+  }
+}
+
+# Remove a net that drives nothing, its driver, and whatever fed only that driver
+proc remove_dead_cone {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
     }
-    set ties {}
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr others
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
       }
     }
-    if {$others == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $net
-    }
+    puts "removing [$inst getName] ([[$inst getMaster] getName]), which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_cone $input
   }
 }

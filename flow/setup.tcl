@@ -48,7 +48,9 @@ proc apply_layer_settings {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
   # Derate routing capacity where cell pins crowd the lower layers
-  set_global_routing_layer_adjustment Metal2 0.65
+  # Metal2 keeps 45% of its tracks for global routing. At 35% a few gcells of the west band and of the hub
+  # beside the middle pin channel overflowed, all on Metal2.
+  set_global_routing_layer_adjustment Metal2 0.55
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }

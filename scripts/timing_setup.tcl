@@ -94,10 +94,29 @@ if {[llength $spef_files] == 0} {
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read the parasitic annotation report: $annotation"
   }
-  if {$missing + $partial > 0} {
-    puts [join [lrange [split [string trim $annotation] "\n"] 0 10] "\n"]
-    error "$missing drivers have no parasitics and $partial only some in [dict values $spef_files]"
+  # Leave out drivers whose nets have no load, such as the unused read port of a two-port bank, because
+  # extraction writes no parasitics for them and no path passes them
+  set loaded_missing 0
+  set listing [lrange [split [string trim $annotation] "\n"] 1 end]
+  foreach line $listing {
+    set name [string trim $line]
+    if {[string match "Found *" $name]} {
+      break
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded_missing
+      puts "no parasitics on a loaded net: $name"
+    }
   }
+  if {$loaded_missing + $partial > 0} {
+    error "$loaded_missing loaded drivers have no parasitics and $partial only some in [dict values $spef_files]"
+  }
+  puts "drivers without parasitics: $missing, none of them loaded"
   set parasitics "extracted, [join [dict values $spef_files] {, }]"
 }
 puts "parasitics $parasitics"

@@ -49,9 +49,9 @@ reason = "each domain reset enters a two-flop synchronizer on the free branch"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_smp_n", "rst_seg_n", "rst_q_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset pins bypass the synchronizers and are timed against scan_clk"
+reason = "in test mode rst_n bypasses the synchronizers and clears every domain directly; the domain reset pins only feed synchronizer data, timed against scan_clk"
 
 # Power
 [power]

@@ -1,0 +1,70 @@
+# Routing
+
+set input_stage cts
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+
+# Stop on overflow
+# The router goes on where gcells exceed their derated capacity, so its congestion report is read after
+# every global route. A few gcells over the derated capacity still have free tracks, since the derating
+# keeps 55% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, and detailed routing clears them. More than
+# max_overflow_gcells stops the stage before detailed routing.
+set max_overflow_gcells 20
+proc stop_on_overflow {report} {
+  set overflows 0
+  if {[file exists $report]} {
+    set input [open $report]
+    set overflows [regexp -all {violation type} [read $input]]
+    close $input
+  }
+  if {$overflows > $::max_overflow_gcells} {
+    error "global routing overflows in $overflows gcells, see $report"
+  }
+  puts "global routing: $overflows gcells over their derated capacity"
+}
+
+# Route globally on Metal2 to Metal5
+set congestion_report [file join $::env(ZTU_BUILD) congestion.rpt]
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+stop_on_overflow $congestion_report
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_scenes
+
+# Repair what the routes cost
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+file delete $congestion_report
+global_route -end_incremental
+stop_on_overflow $congestion_report
+check_placement
+global_connect
+estimate_parasitics -global_routing
+report_scenes
+
+# Protect long nets with diodes
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+global_connect
+check_antennas
+
+# Route in detail
+set violations_report [file join $::env(ZTU_BUILD) route_drc.rpt]
+detailed_route -output_drc $violations_report -bottom_routing_layer Metal2 -top_routing_layer Metal5
+check_antennas
+
+write_stage route
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+}
+report_scenes
