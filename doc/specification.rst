@@ -570,9 +570,11 @@ from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` is buffered as a tree. No ch
 stage, so that stage keeps a single short load. The SRAMs are not in the chains.
 
 ``test_mode`` selects ``scan_clk`` at the clock mux and bypasses the reset synchronizers, so that ``rst_n`` reaches
-every flop directly. The root gates take ``scan_en`` as test enable, so every branch shifts. Synthesis infers leaf
-clock gates for every multi-bit enabled register, all with ``scan_en`` as test enable. At 25 MHz a chain of 700
-flops shifts in 28 us. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+every flop directly. The root gates take ``scan_en`` as test enable, so every branch shifts. The plan asks synthesis
+to infer leaf clock gates for every multi-bit enabled register, with ``scan_en`` as test enable. The synthesis
+tool infers none behind the test clock mux and the root gates, so the block holds only the four root gates and its
+enabled registers keep their multiplexers. This is an open item, and idle power is measured without leaf gates.
+The eight chains hold 634 or 635 flops each and shift in about 25 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
 
 
 Sizes and margins
