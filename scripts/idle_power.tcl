@@ -10,16 +10,179 @@ foreach name {ZTU_WORKLOAD_ACTIVITY ZTU_IDLE_ACTIVITY ZTU_ACTIVITY_SCOPE} {
   }
 }
 set corner [lindex $corners 0]
+set converted_pins {}
+
+# Read the activity of the wanted cell pins below a scope of a SAIF file
+# Pins are named as the tool prints them, and each gets its density and duty.
+proc read_cell_activity {file scope wanted} {
+  if {![file readable $file]} {
+    error "cannot read activity $file"
+  }
+  set token_pattern {\(|\)|"[^"]*"|(?:[^\s()"\\]|\\.)+}
+  set heads {}
+  set words {}
+  set path {}
+  set cell ""
+  set duration ""
+  set timescale ""
+  set found {}
+  set line_number 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    incr line_number
+    if {[string match "//*" [string trimleft $line]]} {
+      continue
+    }
+    if {[string trim [regsub -all $token_pattern $line ""]] ne ""} {
+      close $in
+      error "cannot read line $line_number of $file: $line"
+    }
+    foreach token [regexp -all -inline $token_pattern $line] {
+      if {$token eq "("} {
+        lappend heads ""
+        lappend words {}
+        continue
+      }
+      if {$token ne ")"} {
+        if {[llength $heads] == 0} {
+          close $in
+          error "word '$token' outside any form at line $line_number of $file"
+        }
+        if {[lindex $heads end] eq ""} {
+          lset heads end $token
+        } elseif {[lindex $heads end] eq "INSTANCE"} {
+          # Skip the optional module name, then take the instance name
+          if {[string index $token 0] ne "\"" && [llength [lindex $words end]] == 0} {
+            lset words end [list $token]
+            lappend path [regsub -all {\\(.)} $token {\1}]
+            set cell [cell_below $path $scope]
+          }
+        } else {
+          lset words end [concat [lindex $words end] [list $token]]
+        }
+        continue
+      }
+
+      # Close a form
+      if {[llength $heads] == 0} {
+        close $in
+        error "unbalanced ')' at line $line_number of $file"
+      }
+      set head [lindex $heads end]
+      set values [lindex $words end]
+      set heads [lrange $heads 0 end-1]
+      set words [lrange $words 0 end-1]
+      set parent [lindex $heads end]
+      if {$head in {T0 T1 TX TZ TB TC IG IK}} {
+        if {[llength $values] != 1 || ![string is wide -strict [lindex $values 0]]} {
+          close $in
+          error "cannot read ($head $values) at line $line_number of $file"
+        }
+        lset words end [concat [lindex $words end] [list $head [lindex $values 0]]]
+      } elseif {$parent in {NET PORT}} {
+        if {$cell eq ""} {
+          continue
+        }
+        set pin [string map {\\ \\\\ / \\/ [ \\[ ] \\]} $cell]/[regsub -all {\\(.)} $head {\1}]
+        if {![dict exists $wanted $pin]} {
+          continue
+        }
+        if {![dict exists $values T1] || ![dict exists $values TC]} {
+          close $in
+          error "no T1 or TC for $pin before line $line_number of $file"
+        }
+        dict set found $pin [list [dict get $values TC] [dict get $values T1]]
+      } elseif {$head eq "INSTANCE"} {
+        set path [lrange $path 0 end-1]
+        set cell [cell_below $path $scope]
+      } elseif {$head eq "DURATION"} {
+        set duration [lindex $values 0]
+      } elseif {$head eq "TIMESCALE"} {
+        set timescale [join $values ""]
+      }
+    }
+  }
+  close $in
+  if {[llength $heads] != 0} {
+    error "$file ends inside a form"
+  }
+
+  # Turn toggle counts and high time into density and duty
+  array set unit_seconds {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6 ms 1e-3 s 1.0}
+  if {![regexp {^(\d+(?:\.\d+)?)(fs|ps|ns|us|ms|s)$} $timescale -> scale unit]} {
+    error "cannot read the time scale '$timescale' of $file"
+  }
+  if {![string is double -strict $duration] || $duration <= 0} {
+    error "cannot read the duration '$duration' of $file"
+  }
+  set seconds [expr {$duration * $scale * $unit_seconds($unit)}]
+  set time_unit [sta::time_ui_sta 1.0]
+  set activity {}
+  dict for {pin counts} $found {
+    lassign $counts toggles high
+    dict set activity $pin [list [expr {$toggles / $seconds * $time_unit}] [expr {double($high) / $duration}]]
+  }
+  return $activity
+}
+
+# Name of the cell that a SAIF instance path reaches below the scope, or nothing
+proc cell_below {path scope} {
+  set name [join $path /]
+  if {[string first $scope/ $name] == 0} {
+    return [string range $name [string length $scope/] end]
+  }
+  return ""
+}
 
 # Read one run's activity and return its power by group in mW
 # Both runs dump every net of the netlist, so the second file overwrites every pin that the first annotated.
 proc run_power {run file} {
-  global corner min_annotated_pct
+  global corner min_annotated_pct converted_pins
   if {![file exists $file]} {
     error "activity $file of the $run run does not exist"
   }
+  # Drop the pins set for the last run
+  if {[llength $converted_pins] > 0} {
+    unset_power_activity -pins $converted_pins
+    set converted_pins {}
+  }
   puts "reading $run activity $file"
   read_saif -scope $::env(ZTU_ACTIVITY_SCOPE) $file
+
+  # List the pins that the file left without activity
+  # The reader matches no cell whose flat name holds the hierarchy divider, so those cells' pins are
+  # set from their own entries in the file instead.
+  sta::redirect_string_begin
+  report_activity_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set missing {}
+  set listed 0
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "Unannotated pins:"} {
+      set listed 1
+    } elseif {$listed && $name ne ""} {
+      dict set missing $name 1
+    }
+  }
+  puts "$run run: [dict size $missing] pins without activity after reading the file"
+
+  # Set the missing pins from their cells' entries
+  set activity [read_cell_activity $file $::env(ZTU_ACTIVITY_SCOPE) $missing]
+  set by_value {}
+  dict for {name values} $activity {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "cannot find the pin $name"
+    }
+    dict lappend by_value $values $pin
+  }
+  dict for {values pins} $by_value {
+    lassign $values density duty
+    set_power_activity -pins $pins -density $density -duty $duty
+    lappend converted_pins {*}$pins
+  }
+  puts "$run run: [dict size $activity] pins set from their cells' entries in the file"
 
   # Refuse an activity file that names too few pins
   sta::redirect_string_begin
@@ -33,7 +196,7 @@ proc run_power {run file} {
       error "cannot read the activity annotation line '$line'"
     }
     incr total $count
-    if {$origin in {saif vcd}} {
+    if {$origin in {saif vcd user}} {
       incr annotated $count
     }
   }
@@ -47,7 +210,7 @@ proc run_power {run file} {
   }
 
   sta::redirect_string_begin
-  report_power -corner $corner
+  report_power -corner $corner -digits 4
   set text [sta::redirect_string_end]
   set groups {}
   foreach group {Sequential Combinational Clock Macro Pad Total} {
