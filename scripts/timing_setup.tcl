@@ -103,11 +103,14 @@ if {[llength $spef_files] == 0} {
     if {[string match "Found *" $name]} {
       break
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
       error "cannot find the unannotated driver $name"
     }
-    set net [get_nets -quiet -of_objects $pin]
+    set net [get_nets -quiet -of_objects $driver]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       incr loaded_missing
       puts "no parasitics on a loaded net: $name"
