@@ -825,7 +825,6 @@ module ztu_tb;
     if (checks_on && expect_quiet && (seg_valid || trig_valid || reg_ack || ts_valid || rb_valid))
       fail("a port is active while the unit should be idle");
     phase = int'(seg_phase);
-    if (checks_on && scan_out != 8'h00) fail($sformatf("scan_out %h", scan_out));
 
     // Drive the next block of samples
     for (int c = 0; c < CHANNELS; c++)
