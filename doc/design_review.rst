@@ -126,7 +126,8 @@ Second review
        so the gate can clip a pulse. ``rst_seg_n`` changes SRAM controls at an edge of a running domain.
      - high
      - Domain resets assert and release synchronously on the free branch. Only ``rst_n`` asserts asynchronously.
-     - resets
+     - resets, and the sign-off slack check, which times recovery and removal of the synchronized resets at
+       both corners
    * - 2
      - At ``k = 3`` a window ending inside a segment waits for the segment to close, and the qualifier comes after
        100.5 ns, above 78 ns.

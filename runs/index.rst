@@ -54,3 +54,12 @@ that decided something is linked in the first column.
      - not run
      - not run
      - 634,149
+   * - `route-1 <route_1.rst>`__
+     - 6807b57
+     - GDS, whole sign-off run
+     - +0.846
+     - 0.0
+     - +0.052
+     - 1 gcell
+     - 0
+     - 663,933
