@@ -63,3 +63,12 @@ that decided something is linked in the first column.
      - 1 gcell
      - 0
      - 663,933
+   * - `signoff-2 <signoff_2.rst>`__
+     - 6807b57 (layout), later bench
+     - whole sign-off run, SIGNOFF PASS
+     - +0.846
+     - 0.0
+     - +0.052
+     - 1 gcell
+     - 0
+     - 663,933

@@ -12,6 +12,7 @@ ztu,exceptions,9
 ztu,hold_slack_ns,0.052124
 ztu,max_delays_ns,5.555
 ztu,period_ns,5.555
+ztu,power_mw,63.4239
 ztu,setup_slack_ns,0.846332
 ztu,synth_cells,33815
 ztu,timed_endpoints,31659
