@@ -48,6 +48,18 @@ Open: synthesis infers no leaf clock gates behind the test clock mux and the roo
 four root gates, and the idle-power figure is without leaf gates. This row stands in `signoff/pending`. The bench
 leaves six mutants of the sign-off draw alive and more of a second draw; `tb/README.rst` lists them.
 
+Known weaknesses, found while building and checking the block:
+
+- The idle-power figure uses zero-delay activity, so glitch power is left out, and it pairs the typical library
+  with the slow corner's parasitics, since no typical SPEF is written.
+- The IR drop takes the supplies as ideal at the block's TopMetal1 pins, so the chip's own drop comes on top.
+- Global routing leaves one gcell over its derated capacity at the corner of bank 2 by the middle pin channel;
+  the router stops only above 20 such gcells, and detailed routing cleared it.
+- The history pass of a rejected candidate may end before its last address, and timestamp records leave a full
+  queue at one per two `clk_q` cycles. The specification fixes neither, and the bench checks neither.
+- Synthesis leaves under 0.6 ns of margin on the min-max tree and divider stages; placed setup slack is +0.85 ns
+  after repair.
+
 ## Using the repository
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`, KLayout with its
