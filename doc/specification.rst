@@ -944,6 +944,56 @@ that must know another domain is in reset reads that domain's synchronized reset
 any ``clk_smp`` signal. No port accepts a transfer that would reach logic in reset. The interface specification
 gives what each port does during and after each reset.
 
+Reset distribution
+------------------
+
+Each domain reset is distributed by a buffer tree that the flow builds after the scan chains are stitched and
+before any timing repair. The tree is kept as built: its buffers and nets are marked so that later repairs neither
+resize, remove nor add buffers in it. Without it, timing repair strings buffers along the reset nets until the
+recovery checks just pass. In release 1.0 the front-end reset reached the channel 0 decimator through 18 buffers in
+series, 3.6 ns after the synchronizer, and that chain changed with every placement.
+
+The tree starts at the net that the bypass mux (or the gate that joins two resets) drives, and ends at every load
+of that net, which is mostly ``RESET_B`` pins. Existing buffers and inverter pairs on the net are removed first.
+The loads are split by location into groups of at most eight, the kit's fanout limit, and a buffer drives each
+group. The buffers are split again into groups of eight, and so on up to a single root buffer. Every load is
+therefore the same number of stages from the root, and the depth is ``ceil(log8(loads))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Loads (release 1.0)
+     - Leaf buffers
+     - Depth
+   * - ``rst_fe_sync_n``
+     - 2,327
+     - 291
+     - 4
+   * - ``rst_seg_sync_n``
+     - 1,544
+     - 193
+     - 4
+   * - ``rst_q_sync_n``
+     - 911
+     - 114
+     - 4
+   * - ``clk_seg`` or ``clk_q`` reset (queue and readback state)
+     - 232
+     - 29
+     - 3
+   * - ``rst_free_sync_n``
+     - 53
+     - 7
+     - 2
+
+Leaf buffers are ``sg13g2_buf_2``, which drive eight pins within about 100 um. Each level up doubles the drive
+(``sg13g2_buf_4``, ``sg13g2_buf_8``), and the root is ``sg13g2_buf_16``, because its loads span the domain. The
+placer places the tree's buffers with the rest of the cells after the tree is built, so each buffer sits near its
+group. A tree of four stages adds about 1 ns at the slow corner, which leaves more than 3 ns of the 5.555 ns
+recovery budget after the synchronizer's clock-to-output and the bypass mux. The ``rst_n`` pin still reaches the
+eight synchronizer flops directly.
+
 
 Idle entry and exit
 ===================
@@ -1119,6 +1169,154 @@ every flop directly. The root gates and the leaf gates take ``scan_en`` as test 
 gated group shifts. Synthesis infers no clock gate behind the test clock mux and the root gates, so the leaf gates
 are written into the RTL through ``ztu_clock_gate``, as described under leaf clock gates. The eight chains hold 634
 or 635 flops each and shift in about 25 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+
+Scan enable
+-----------
+
+``scan_en`` reaches the ``SCE`` pin of every scan flop, spares included, and the test enable of the 4 root and 109
+leaf clock gates, about 5,370 pins in all. Like the resets, it is distributed by a buffer tree that the flow builds
+after stitching, from the port buffer down, in groups of at most eight by location. With 5,370 loads the tree has
+``ceil(log8(5370)) = 5`` stages. Timing repair may add to it, because its hold checks at the fast corner need it.
+
+In shift mode only ``test_mode`` is held by case analysis. ``scan_en`` is an input like the others, timed against
+``scan_clk`` with 10 ns in and 0 ns minimum, so its tree is checked for setup and hold at every ``SCE`` pin and at
+every gate's test enable at both corners. With ``scan_en`` free, the functional paths between flops are also timed
+at ``scan_clk``, as the capture cycle after a shift. At 40 ns these have large setup slack, and their hold checks
+are those of the functional mode with one clock. In functional mode ``scan_en`` stays held at 0.
+
+The hold check at the ``SCE`` pins counts from the mean clock arrival at the registers, so the tree must be slower
+than the skew of the registers around that mean (0.36 ns in release 1.0). Five stages take about 0.7 ns at the
+fast corner. The root gates see ``scan_clk`` about 1.3 ns before the registers do, so their test enables have more
+hold margin and less setup margin than the flops, with 40 ns in hand.
+
+
+Spare cells
+===========
+
+A set of spare cells lets logic be changed after tape-out by a metal-only ECO. The spares are placed in clusters on
+a regular grid over the standard-cell rows of every region: the four lanes, the hub, the register and timestamp
+region below the queue, and the pin channels beside the macro column.
+
+Grid
+----
+
+A spare gate is useful only if the net it joins is close. No logic cell may be more than 150 um from its nearest
+cluster, measured as a route runs (x plus y). An ECO through a spare then adds at most 300 um of route, out and
+back, which is about 52 fF and 0.25 ns through a gate of the smallest drive at the slow corner, well inside the
+0.67 ns of setup slack that the block keeps at 180 MHz. On a grid of square-ish tiles the farthest point of a tile
+is half its width plus half its height from the centre, so tiles of at most 150 um in each direction, with the
+cluster at the centre, keep every cell within 150 um. The core is split into 9 columns and 14 rows of tiles (148.0
+by 142.6 um), and any cell of a tile is at most 145.3 um from its centre.
+
+Every tile that holds rows gets one cluster, placed at the centroid of the tile's free rows (outside the macros,
+their halos and the channel mouths' blockages). Where a tile is partly covered, the centroid moves toward the
+free rows, which keeps the tile's cells close. Release 1.0's floorplan gives 93 such tiles.
+
+Contents
+--------
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - Scan flop, the design's own flop
+   * - ``sg13g2_mux2_1``
+     - 3
+     - Multiplexer, also a hold loop for a flop on an ungated clock
+   * - ``sg13g2_xor2_1``
+     - 2
+     - Counters, comparators, parity
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - General logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - General logic
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - Inversion and repeating, middle drive
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - Tie the spare inputs
+
+A cluster holds 17 cells and 288.6 um2. The 93 clusters hold 1,581 cells and 26,840 um2, which is 1.7% of the
+1,576,841 um2 of standard-cell rows (and 4.3% of release 1.0's 628,218 um2 of cells).
+
+Every spare input is tied: the gates' inputs and the flops' ``D`` to the cluster's ``sg13g2_tielo``, and the flops'
+``RESET_B`` to its ``sg13g2_tiehi``. No gate output is loaded. The spare flops are scan flops in the chains, with
+``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in the chain like any other flop, so a flop that an ECO takes keeps its
+scan connection. Its clock is the ungated branch of the domain around it (``clk_fe``, ``clk_seg`` or ``clk_q``
+straight from its root gate, never from a leaf gate), so an ECO needs no clock change. Where a flop must hold its
+value, a spare multiplexer closes the loop. The chains are stitched after the spares are placed, so they keep
+lengths within one flop of each other. Every spare instance is named ``spare_<column>_<row>_<cell>_<index>``.
+
+The two flops of a cluster take the two domains with the most registers in its tile, or both the one domain there.
+A tile with no registers takes the domain of the nearest tile that has some. Hub tiles hold both ``clk_seg`` and
+``clk_q`` registers, so their clusters carry one flop of each.
+
+Worked example
+--------------
+
+Widening ``HOLDOFF`` from 16 to 24 bits adds 8 bits to the register (``cfg_holdoff``, ``clk_q``) and 8 to the
+holdoff counter (``hold_count``, ``clk_seg``). Both sit in the hub at mid-height, within about 120 by 330 um
+of each other. Mapped to the spare kinds, the change needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - MUX2
+     - XOR2
+     - NAND2, NOR2, AND2, OR2
+     - INV
+   * - Register bits 23 to 16: load on a write to ``HOLDOFF``, hold otherwise
+     - 8 (``clk_q``)
+     - 8
+     -
+     -
+     -
+   * - Read-back of bits 23 to 16 into the read multiplexer
+     -
+     - 8
+     -
+     - 2 (address select)
+     -
+   * - Counter bits 23 to 16: load at a decision, count down with the borrow from bit 15, hold otherwise
+     - 8 (``clk_seg``)
+     - 8
+     - 8
+     - 8 (borrow chain)
+     - 1
+   * - Zero test of bits 23 to 16 into the holdoff state
+     -
+     -
+     -
+     - 5
+     -
+   * - Total
+     - 8 + 8
+     - 24
+     - 8
+     - 15
+     - 1
+
+The new flops reset with their neighbours, so the ECO also moves their ``RESET_B`` from the tie cell to a leaf of
+the reset tree, which is a metal change. Taking clusters in order of distance from the holdoff registers, the
+change is covered once 8 ``clk_q`` flops, 8 ``clk_seg`` flops, 24 multiplexers and the other gates are found. With
+one flop of each domain in a hub cluster, that takes the eight nearest hub clusters (24 multiplexers), all within
+about 300 um of the registers, and leaves the other 85 clusters unused. The spare report (``make spares``) repeats this
+count on the placed layout and gives the clusters it takes and their largest distance from the registers.
+
+The spare report also gives the spares per kind and domain, their share of the cell area, and the largest distance
+from a logic cell to the nearest gate cluster and from a register to the nearest spare flop of its domain. It fails
+when a cell is more than 150 um from a cluster, when a register is more than 300 um (two tiles) from a spare flop
+of its domain, when a cluster lacks a cell of the table, or when a spare input is not tied or a spare output is
+loaded.
 
 
 Sizes and margins
