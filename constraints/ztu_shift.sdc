@@ -8,8 +8,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # Shift mode
 # Hold test_mode high so that scan_clk passes the test clock mux and the reset pins bypass the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en high so that every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
