@@ -161,18 +161,23 @@ $(BUILD)/final.gds: $(STAMP_DIR)/gds.sum
 # Hand-off views
 # Each corner's parasitics and timing view come from a session with that corner alone, since a session
 # with both gives the fast view the slow corner's clock-to-output. The typical corner's parasitics serve the
-# idle-power check, which uses the typical library.
+# idle-power check, which uses the typical library. The shift mode view of a corner reads the parasitics
+# that its functional view extracted.
 VIEW_CORNERS := slow typ fast
 VIEW_FILES := $(BUILD)/final.v $(BUILD)/ztu.lef $(BUILD)/ztu_func.sdc $(BUILD)/ztu_shift.sdc \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef $(BUILD)/ztu_$(corner).lib)
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef $(BUILD)/ztu_$(corner).lib \
+    $(BUILD)/ztu_shift_$(corner).lib)
 ABSTRACT_CHECK := scripts/abstract_antenna.tcl
-INPUTS_views := $(BUILD)/final.odb $(FLOW_TIMED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/views.tcl $(ABSTRACT_CHECK)
+INPUTS_views := $(BUILD)/final.odb $(FLOW_TIMED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/views.tcl \
+    $(FLOW_DIR)/shift_view.tcl $(ABSTRACT_CHECK)
 views: $(VIEW_FILES)
 $(BUILD)/ztu.lef $(BUILD)/ztu_func.sdc $(BUILD)/ztu_shift.sdc &: $(STAMP_DIR)/views.sum
 	$(call layout_view,abstract)
 	tclsh $(ABSTRACT_CHECK) $(BUILD)/ztu.lef
 $(BUILD)/final_%.spef $(BUILD)/ztu_%.lib: $(STAMP_DIR)/views.sum
 	$(call layout_view,views,$*)
+$(BUILD)/ztu_shift_%.lib: $(STAMP_DIR)/views.sum $(BUILD)/final_%.spef
+	$(call layout_view,shift_view,$*)
 
 # Bench on RTL
 bench:
