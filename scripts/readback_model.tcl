@@ -10,13 +10,31 @@ if {[llength $::env(ZTU_CORNERS)] != 1} {
 }
 set corner $::env(ZTU_CORNERS)
 set margin $::env(ZTU_READBACK_MARGIN)
-set stem [file join $::env(ZTU_REPORT_DIR) readback_$corner]
+set mode [expr {[info exists ::env(ZTU_READBACK_MODE)] ? $::env(ZTU_READBACK_MODE) : "func"}]
+switch -- $mode {
+  func {
+    set name readback_$corner
+    set title $corner
+    set setting ""
+    set required {}
+  }
+  shift {
+    set name readback_shift_$corner
+    set title "$corner shift"
+    set setting " in shift mode"
+    set required {scan_in scan_en scan_out}
+  }
+  default {
+    error "ZTU_READBACK_MODE must be func or shift, not $mode"
+  }
+}
+set stem [file join $::env(ZTU_REPORT_DIR) $name]
 file mkdir $::env(ZTU_REPORT_DIR)
 
 # Take the netlist's side from its own folder where one is named
 set source_stem $stem
 if {[info exists ::env(ZTU_READBACK_INPUT)] && $::env(ZTU_READBACK_INPUT) ne ""} {
-  set source_stem [file join $::env(ZTU_READBACK_INPUT) readback_$corner]
+  set source_stem [file join $::env(ZTU_READBACK_INPUT) $name]
 }
 foreach file [list $::env(ZTU_MODEL_LIB) $::env(ZTU_MODEL_LEF) $source_stem.top.v $source_stem.model.sdc \
                 $source_stem.netlist.tsv] {
@@ -88,6 +106,8 @@ while {[gets $input line] >= 0} {
     lappend groups $group
     set group_clock($group) $clock
     set group_ports($group) 0
+    set group_compared($group,setup) 0
+    set group_compared($group,hold) 0
     set group_difference($group) 0.0
     foreach side {netlist model} {
       foreach check {setup hold} {
@@ -108,6 +128,7 @@ while {[gets $input line] >= 0} {
       continue
     }
     incr compared
+    incr group_compared($group,$check)
     set gap [expr {abs($model - $netlist)}]
     if {$gap > $group_difference($group)} {
       set group_difference($group) $gap
@@ -141,6 +162,18 @@ if {$compared == 0} {
   error "no port slack to compare at the $corner corner"
 }
 
+# Require the scan ports in shift mode
+# A model written while case analysis held scan_en would lack its arcs, and so would the netlist's side.
+set missing 0
+foreach group $required {
+  foreach check {setup hold} {
+    if {![info exists group_ports($group)] || $group_compared($group,$check) < $group_ports($group)} {
+      puts "FAIL $group $check: not compared at every port of the group"
+      incr missing
+    }
+  }
+}
+
 # Write the table by port group
 proc slack_text {value} {
   if {$value eq ""} {
@@ -149,14 +182,14 @@ proc slack_text {value} {
   return [format %.3f $value]
 }
 set report [open $stem.rpt w]
-puts $report "Port slack of the $corner timing model against the routed netlist (ns)"
+puts $report "Port slack of the $title timing model against the routed netlist (ns)"
 puts $report "Model $::env(ZTU_MODEL_LIB)"
 puts $report "Margin $margin ns, $compared slacks compared"
 puts $report ""
 puts $report [format "%-14s %-7s %5s %8s %8s %8s %8s %10s" Ports Clock Count "Setup N" "Setup M" \
   "Hold N" "Hold M" Difference]
 set table [open $stem.rst w]
-puts $table ".. list-table:: Port slack at the $corner corner (ns), netlist (N) against model (M)"
+puts $table ".. list-table:: Port slack$setting at the $corner corner (ns), netlist (N) against model (M)"
 puts $table "   :header-rows: 1"
 puts $table ""
 foreach heading {Ports Clock Count "Setup N" "Setup M" "Hold N" "Hold M" "Largest difference"} {
@@ -196,4 +229,7 @@ puts [read [set in [open $stem.rpt]]][close $in]
 if {$disagreements > 0} {
   error "$disagreements port slacks of the model differ from the netlist's by more than $margin ns"
 }
-puts [format "the %s model agrees with the netlist within %.3f ns at every port" $corner $margin]
+if {$missing > 0} {
+  error "$missing checks of the scan ports have no slack to compare"
+}
+puts [format "the %s model agrees with the netlist within %.3f ns at every port" $title $margin]

@@ -9,7 +9,25 @@ set corner [lindex $corners 0]
 if {$ideal_clocks} {
   error "the read-back needs propagated clocks"
 }
-set stem [file join $::env(ZTU_REPORT_DIR) readback_$corner]
+
+# Pick the clocks of the mode
+# In functional mode the divided clocks start at their root gates. Shift mode has scan_clk alone.
+set mode [expr {[info exists ::env(ZTU_READBACK_MODE)] ? $::env(ZTU_READBACK_MODE) : "func"}]
+switch -- $mode {
+  func {
+    set clocks {clk_smp clk_seg clk_q}
+    set divided {clk_seg clk_q}
+    set stem [file join $::env(ZTU_REPORT_DIR) readback_$corner]
+  }
+  shift {
+    set clocks {scan_clk}
+    set divided {}
+    set stem [file join $::env(ZTU_REPORT_DIR) readback_shift_$corner]
+  }
+  default {
+    error "ZTU_READBACK_MODE must be func or shift, not $mode"
+  }
+}
 if {![info exists ::env(ZTU_READBACK_STEP)] || $::env(ZTU_READBACK_STEP) ni {budgets slack}} {
   error "ZTU_READBACK_STEP must be budgets or slack"
 }
@@ -59,8 +77,7 @@ if {$step eq "slack"} {
   exit 0
 }
 
-# Measure the mean clock arrival of each functional clock
-set clocks {clk_smp clk_seg clk_q}
+# Measure the mean clock arrival of each clock
 foreach clock $clocks {
   set latency($clock) [mean_clock_arrival $clock $corner]
   if {![string is double -strict $latency($clock)] || $latency($clock) <= 0.0} {
@@ -72,9 +89,10 @@ foreach clock $clocks {
 # Measure the source latency of each divided clock
 # A divided clock starts at its root gate, so at a port it arrives with the delay from clk_smp to that gate.
 # The model meets the divided clocks at its clk_smp pin, where they get this delay as source latency.
-set source_early(clk_smp) 0.0
-set source_late(clk_smp) 0.0
-foreach clock {clk_seg clk_q} {
+set primary [lindex $clocks 0]
+set source_early($primary) 0.0
+set source_late($primary) 0.0
+foreach clock $divided {
   set origin [lindex [get_property [get_clocks $clock] sources] 0]
   sta::redirect_string_begin
   report_arrival -digits 6 $origin
@@ -121,7 +139,7 @@ foreach line [split $text \n] {
       error "cannot read the port constraint: $line"
     }
     if {![info exists latency($clock)]} {
-      error "port $port_name counts from $clock, which is not a functional clock"
+      error "port $port_name counts from $clock, which is not a clock of $mode mode"
     }
     set source [expr {($source_early($clock) + $source_late($clock)) / 2}]
     if {$command eq "set_input_delay"} {
@@ -160,11 +178,13 @@ puts "[dict size $budgeted] ports with budgets, [llength $common_lines] other co
 
 # Write the model's constraints
 # The divided clocks enter the model at its clk_smp pin, so they are defined there beside clk_smp.
-set period [get_property [get_clocks clk_smp] period]
+set period [get_property [get_clocks $primary] period]
 set model_sdc [open $stem.model.sdc w]
-puts $model_sdc "create_clock -name clk_smp -period $period \[get_ports {clk_smp}\]"
-puts $model_sdc "create_clock -name clk_seg -period [expr {2 * $period}] -waveform {0 [expr {$period / 2}]} -add \[get_ports {clk_smp}\]"
-puts $model_sdc "create_clock -name clk_q -period [expr {4 * $period}] -waveform {0 [expr {$period / 2}]} -add \[get_ports {clk_smp}\]"
+puts $model_sdc "create_clock -name $primary -period $period \[get_ports {$primary}\]"
+if {$mode eq "func"} {
+  puts $model_sdc "create_clock -name clk_seg -period [expr {2 * $period}] -waveform {0 [expr {$period / 2}]} -add \[get_ports {clk_smp}\]"
+  puts $model_sdc "create_clock -name clk_q -period [expr {4 * $period}] -waveform {0 [expr {$period / 2}]} -add \[get_ports {clk_smp}\]"
+}
 foreach line $clock_lines {
   if {[string match set_clock_uncertainty* $line]} {
     puts $model_sdc $line
