@@ -19,7 +19,8 @@ check_env = ZTU_LAYOUT=$(CHECK_LAYOUT) ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(CHEC
 
 .PHONY: checks clock-tree crossing-slack idle-power activity scan-flush reset-outputs check-cases
 
-checks: leaf-gates clock-tree crossing-slack idle-power scan-flush reset-outputs liberty-readback liberty-readback-case
+checks: leaf-gates clock-tree crossing-slack idle-power scan-flush reset-outputs liberty-readback liberty-readback-case \
+    liberty-readback-shift liberty-readback-shift-case
 
 # Timing checks on the layout
 # The place-and-route tool runs a script one corner a session where clock arrivals are read.
@@ -54,7 +55,7 @@ crossing-slack:
 	done; \
 	echo "crossing slack report: $(CHECK_DIR)/crossing_slack.rpt"; test $$failed -eq 0
 
-# Read-back of the block's Liberty model against the routed netlist
+# Read-back of the block's Liberty models of both modes against the routed netlist
 # A first session measures the mean clock arrivals and writes the port budgets as absolute delays, with the
 # wrapper that holds the model. A second times the netlist with its parasitics under those budgets, and a
 # third reads the model of the same corner in the wrapper and compares. This reads the views back and is no
@@ -64,33 +65,46 @@ CHECK_MODEL_LEF ?= $(BUILD)/ztu.lef
 CHECK_MODEL_SDC_DIR ?= $(BUILD)
 READBACK_INPUT_DIR ?=
 model_lib = $(or $(CHECK_MODEL_LIB_$(1)),$(BUILD)/ztu_$(1).lib)
+shift_model_lib = $(or $(CHECK_SHIFT_MODEL_LIB_$(1)),$(BUILD)/ztu_shift_$(1).lib)
+readback_name = $(if $(filter shift,$(1)),readback_shift,readback)
+
+# Model session: corner, mode, model
 define readback_model
-	( $(check_env) ZTU_CORNERS=$(1) ZTU_MODEL_LIB=$(call model_lib,$(1)) ZTU_MODEL_LEF=$(CHECK_MODEL_LEF) \
+	( $(check_env) ZTU_CORNERS=$(1) ZTU_READBACK_MODE=$(2) ZTU_MODEL_LIB=$(3) ZTU_MODEL_LEF=$(CHECK_MODEL_LEF) \
 	    ZTU_READBACK_MARGIN=$(READBACK_MARGIN) ZTU_READBACK_INPUT=$(READBACK_INPUT_DIR) \
-	    $(call run_layout_script,$(CHECK_SCRIPTS)/readback_model.tcl,$(CHECK_DIR)/readback_model_$(1).log) )
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/readback_model.tcl,$(CHECK_DIR)/$(call readback_name,$(2))_model_$(1).log) )
+endef
+
+# All three sessions at each corner: mode, function that names the corner's model
+define readback_corners
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/liberty_$(call readback_name,$(1)).rst
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	    stem=$(CHECK_DIR)/$(call readback_name,$(1)); \
+	    echo "read-back of $(1) mode at the $$corner corner: netlist of $(CHECK_LAYOUT)"; \
+	    rm -f $${stem}_$$corner.rst; \
+	    ( $(check_env) ZTU_SDC=$(CHECK_MODEL_SDC_DIR)/ztu_$(1)_$$corner.sdc ZTU_CORNERS=$$corner ZTU_READBACK_MODE=$(1) \
+	        ZTU_READBACK_STEP=budgets ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	        $(call run_layout_script,$(CHECK_SCRIPTS)/readback_netlist.tcl,$${stem}_budgets_$$corner.log) ) \
+	        || { failed=$$((failed + 1)); continue; }; \
+	    ( $(check_env) ZTU_SDC=$${stem}_$$corner.netlist.sdc ZTU_CORNERS=$$corner ZTU_READBACK_MODE=$(1) \
+	        ZTU_READBACK_STEP=slack ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	        $(call run_layout_script,$(CHECK_SCRIPTS)/readback_netlist.tcl,$${stem}_netlist_$$corner.log) ) \
+	        || { failed=$$((failed + 1)); continue; }; \
+	    echo "read-back of $(1) mode at the $$corner corner: model $(call $(2),$$corner)"; \
+	    $(call readback_model,$$corner,$(1),$(call $(2),$$corner)) || failed=$$((failed + 1)); \
+	    test -f $${stem}_$$corner.rst || { echo "no table at the $$corner corner"; failed=$$((failed + 1)); continue; }; \
+	    cat $${stem}_$$corner.rst >> $(CHECK_DIR)/liberty_$(call readback_name,$(1)).rst; \
+	    echo >> $(CHECK_DIR)/liberty_$(call readback_name,$(1)).rst; \
+	done; \
+	echo "read-back tables: $(CHECK_DIR)/liberty_$(call readback_name,$(1)).rst"; test $$failed -eq 0
 endef
 
 liberty-readback:
-	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_DIR)/liberty_readback.rst
-	@failed=0; for corner in $(CHECK_CORNERS); do \
-	    echo "read-back at the $$corner corner: netlist of $(CHECK_LAYOUT)"; \
-	    rm -f $(CHECK_DIR)/readback_$$corner.rst; \
-	    ( $(check_env) ZTU_SDC=$(CHECK_MODEL_SDC_DIR)/ztu_func_$$corner.sdc ZTU_CORNERS=$$corner ZTU_READBACK_STEP=budgets \
-	        ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
-	        $(call run_layout_script,$(CHECK_SCRIPTS)/readback_netlist.tcl,$(CHECK_DIR)/readback_budgets_$$corner.log) ) \
-	        || { failed=$$((failed + 1)); continue; }; \
-	    ( $(check_env) ZTU_SDC=$(CHECK_DIR)/readback_$$corner.netlist.sdc ZTU_CORNERS=$$corner ZTU_READBACK_STEP=slack \
-	        ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
-	        $(call run_layout_script,$(CHECK_SCRIPTS)/readback_netlist.tcl,$(CHECK_DIR)/readback_netlist_$$corner.log) ) \
-	        || { failed=$$((failed + 1)); continue; }; \
-	    echo "read-back at the $$corner corner: model $(call model_lib,$$corner)"; \
-	    $(call readback_model,$$corner) || failed=$$((failed + 1)); \
-	    test -f $(CHECK_DIR)/readback_$$corner.rst || { echo "no table at the $$corner corner"; failed=$$((failed + 1)); continue; }; \
-	    cat $(CHECK_DIR)/readback_$$corner.rst >> $(CHECK_DIR)/liberty_readback.rst; \
-	    echo >> $(CHECK_DIR)/liberty_readback.rst; \
-	done; \
-	echo "read-back tables: $(CHECK_DIR)/liberty_readback.rst"; test $$failed -eq 0
+	$(call readback_corners,func,model_lib)
+
+liberty-readback-shift:
+	$(call readback_corners,shift,shift_model_lib)
 
 # The slow corner's netlist against the fast model, which the read-back must refuse
 liberty-readback-case:
@@ -98,9 +112,24 @@ liberty-readback-case:
 	$(call expect_failure,case-liberty-readback CHECK_DIR=$(CASE_DIR) READBACK_INPUT_DIR=$(CHECK_DIR) \
 	    CHECK_MODEL_LIB_slow=$(call model_lib,fast),liberty_other_corner,differ from the netlist)
 
-.PHONY: liberty-readback liberty-readback-case case-liberty-readback
+# The slow shift netlist against the slow functional model and against the fast shift model, and the shift
+# model against constraints that hold scan_en, each of which the read-back must refuse
+liberty-readback-shift-case:
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,case-liberty-readback-shift CHECK_DIR=$(CASE_DIR) READBACK_INPUT_DIR=$(CHECK_DIR) \
+	    CHECK_SHIFT_MODEL_LIB_slow=$(call model_lib,slow),liberty_shift_functional_model,no port slack to compare)
+	$(call expect_failure,case-liberty-readback-shift CHECK_DIR=$(CASE_DIR) READBACK_INPUT_DIR=$(CHECK_DIR) \
+	    CHECK_SHIFT_MODEL_LIB_slow=$(call shift_model_lib,fast),liberty_shift_other_corner,differ from the netlist)
+	$(call expect_failure,liberty-readback-shift CHECK_DIR=$(CASE_DIR)/scan_en_held CHECK_CORNERS=slow \
+	    CHECK_MODEL_SDC_DIR=$(CASES)/shift_scan_en_held,liberty_shift_scan_en_held,scan_en setup: not compared)
+
+.PHONY: liberty-readback liberty-readback-shift liberty-readback-case liberty-readback-shift-case \
+        case-liberty-readback case-liberty-readback-shift
 case-liberty-readback:
-	@$(call readback_model,slow)
+	@$(call readback_model,slow,func,$(call model_lib,slow))
+
+case-liberty-readback-shift:
+	@$(call readback_model,slow,shift,$(call shift_model_lib,slow))
 
 # Cell models for netlist simulation
 # Cells come from the slow Liberty functions, which leave out the clock gate, so that cell has a model of its own.
