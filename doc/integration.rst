@@ -8,14 +8,15 @@ Winneba-ZTU is delivered as one hard block with six SRAM macros inside. Its outl
 place, connect and time the block. The ports and their behaviour are in the Winneba-ZTU interface specification.
 
 Figures named by a run come from the records in ``runs/``. The layout of run route-2, with its leaf clock gates, is
-the one described here. Its sign-off run is signoff-3, and run views-2 gives the project's own reports on it.
+the one described here, and it is the release 1.0 layout. Its sign-off run is signoff-3, run views-2 gives the
+project's own reports on it, and run liberty-readback-2 the read-back of its shift mode models.
 
 
 Hand-off views
 ==============
 
 ``make finish gds views`` builds every view from the routed database into the build folder. Each corner's
-parasitics and timing model come from a session that holds that corner alone.
+parasitics and timing models come from sessions that hold that corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,10 @@ parasitics and timing model come from a session that holds that corner alone.
      - ``ztu_slow.lib``, ``ztu_typ.lib``, ``ztu_fast.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
      - A timing model of the ports in functional mode, for timing the chip with the block as one cell
+   * - Liberty, shift mode
+     - ``ztu_shift_slow.lib``, ``ztu_shift_typ.lib``, ``ztu_shift_fast.lib``
+     - slow, typical, fast
+     - A timing model of the ports in scan shift mode, for timing the chip's shift mode with the block as one cell
    * - Netlist
      - ``final.v``
      - none
@@ -54,28 +59,64 @@ The SRAMs' fast view in the kit is at -55 C, and the block's fast corner uses it
 Timing models
 -------------
 
-Each Liberty model is one cell, ``ztu``, whose arcs all relate to its ``clk_smp`` pin. The divided clocks stay
-inside, so a port on ``clk_seg`` or ``clk_q`` is timed at the chip as a path of two or four ``clk_smp`` periods, as
-the phase ports allow (see below). The model also carries the insertion delay from ``clk_smp`` to the registers as
-clock tree path arcs, for your clock balancing. Its setup and hold arcs already hold that delay.
+Each functional Liberty model is one cell, ``ztu``, whose arcs all relate to its ``clk_smp`` pin. The divided
+clocks stay inside, so a port on ``clk_seg`` or ``clk_q`` is timed at the chip as a path of two or four ``clk_smp``
+periods, as the phase ports allow (see below). The model also carries the insertion delay from ``clk_smp`` to the
+registers as clock tree path arcs, for your clock balancing. Its setup and hold arcs already hold that delay.
 
 Time the model under the same 5% early and late derates on cell and net delay as the rest of the chip. The model's
 clock-to-output arcs are written without them, and its setup and hold arcs already hold the block's derated
 internal paths. The read-back below times the model that way.
 
 The models are written from the functional constraints without the driving cell of the inputs, so every arc starts
-from the pin's own transition. No model of shift mode is written. In shift mode, time the block from its netlist
-and SPEF, or take the block's own result, since every port there has 10 ns of ``scan_clk``'s 40 ns. The writer
-leaves out exceptions that end at a port, so the model times ``scan_out`` as if it were a functional output.
-Ignore ``scan_out`` in functional mode.
+from the pin's own transition. The writer leaves out exceptions that end at a port, so the functional model times
+``scan_out`` as if it were a functional output. Ignore ``scan_out`` in functional mode.
 
 ``make liberty-readback`` checks each model against the routed netlist at the slow and fast corners. A first
 session measures each clock's mean arrival at the registers and writes the port budgets as absolute delays. A
 second times the netlist with its parasitics under those budgets. A third reads the model inside a wrapper with
 the block's ports, under the same budgets, and compares the setup and hold slack at every budgeted port. The
 target fails where the two differ by more than 0.02 ns. Run views-2 found them within 0.004 ns at both corners,
-and the target refuses the fast model set against the slow netlist. This is a read-back of the views, not a
-sign-off check.
+and the target refuses the fast model set against the slow netlist. ``make liberty-readback-shift`` does the same
+for the shift models, as described below. These are read-backs of the views, not sign-off checks.
+
+Shift mode model
+----------------
+
+Each shift model is again one cell, ``ztu``, in a library of its own (``ztu_shift_slow`` and so on). It is
+written from the shift constraints without driving cells and from the same SPEF as the functional model of its
+corner. Its arcs all relate to its ``scan_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs against ``scan_clk``
+   * - ``scan_in``, ``scan_en``
+     - Setup and hold
+   * - ``scan_out``
+     - Clock to output
+   * - ``scan_clk``
+     - Clock tree path, minimum period and pulse width
+   * - Functional inputs and resets
+     - Setup and hold, because every flop's data input stays timed while ``scan_en`` is not held
+   * - Functional outputs
+     - Clock to output
+   * - ``clk_smp``, ``test_mode``
+     - None
+
+Use the shift model in place of the functional one when you time the chip in shift mode. Hold ``test_mode`` at 1
+and define ``scan_clk`` at the block's pin, with the same 5% derates as in functional mode. Do not hold
+``scan_en`` by case analysis, or its arcs drop out. The setup of ``scan_en`` is set by the test enables of the
+leaf clock gates and its hold by the scan flops. The shift budgets count from the mean arrival of ``scan_clk`` at
+the flops, 2.160 ns (slow) and 0.863 ns (fast) in run liberty-readback-2.
+
+``make liberty-readback-shift`` checks the slow and fast shift models against the routed netlist under the
+shift budgets, in the same three sessions as the functional read-back. It also fails where ``scan_in``,
+``scan_en`` or ``scan_out`` has no slack on both sides, which is what a model written while ``scan_en`` was held
+would give. Run liberty-readback-2 found the models within 0.004 ns of the netlist at 1,954 slacks per corner on
+the release 1.0 layout, and ``make liberty-readback-shift-case`` refuses the functional model, the fast shift
+model against the slow netlist, and constraints that hold ``scan_en``.
 
 Parasitics
 ----------
@@ -83,12 +124,19 @@ Parasitics
 The kit ships one set of extraction rules, which are nominal. Each corner is extracted once with them, and the
 capacitance unit of the SPEF is then scaled to 1.12 pF at the slow corner, 1.0 pF at the typical one and 0.88 pF at
 the fast one. Resistance is not scaled, so ``*R_UNIT`` is 1 OHM in every file. The sign-off run extracts its own
-parasitics in the same way.
+parasitics with the same rules and scaling, and its capacitance lies within 1% of these files'. Its wires have
+about four times the resistance, though, so its clock arrivals are later (see below).
 
 Nominal resistance makes the slow corner's wire delays slightly short and the fast corner's slightly long, and the
 Liberty models inherit this. Run views-2 measured the effect on the final layout by scaling resistance as well (1.12
 slow, 0.88 fast). No slack between functional clocks moved by more than 0.007 ns and no worst slack of the block by
 more than 0.003 ns. If your chip extraction scales resistance, keep 0.01 ns of margin at the block's ports.
+
+Run liberty-readback-2 timed the netlist with the sign-off run's parasitics against the models. The functional
+models were then up to 0.097 ns optimistic on setup and 0.074 ns on hold at the slow corner, and 0.075 and 0.074
+ns at the fast one. The shift models were up to 0.092 ns (slow) and 0.070 ns (fast) optimistic on setup and 0.069
+ns on hold. If the chip must meet timing under the sign-off extraction, keep 0.1 ns of margin at the block's
+ports.
 
 Abstract
 --------
@@ -170,10 +218,18 @@ crossing flops, against a limit of 0.6 ns.
 
 Balance your tree so that the neighbours' registers see ``clk_smp`` at the block's mean register arrival. The port
 budgets below count from it: the block's constraints take, at each corner, the register whose arrival is nearest
-the mean as the reference of every port delay. The sign-off run signoff-3 reports the mean arrival of
-``clk_smp``, with its 5% OCV derates, as 1.867 ns (slow) and 0.806 ns (fast), against 1.754 and 0.726 ns in the
-table from the read-back. The difference of 0.11 and 0.08 ns was not traced, so allow for it. Time the block through its Liberty model and these figures need no care, because the model's arcs already
-count from the block's pin.
+the mean as the reference of every port delay. Time the block through its Liberty model and these figures need
+no care, because the model's arcs already count from the block's pin.
+
+The sign-off run signoff-3 reports the mean arrival of ``clk_smp``, with its 5% OCV derates, as 1.867 ns (slow)
+and 0.806 ns (fast), against 1.754 and 0.726 ns in the table. Both average the midpoint of the early and late
+arrival over the same 2,349 flops, so the derates cancel, and both leave out the SRAMs and clock gates. Run
+liberty-readback-2 traced the difference to two inputs. The sign-off timing keeps the constraints' driving cell
+(``sg13g2_buf_4``) on the ``clk_smp`` pin, whose delay and slower edge add 0.067 ns (slow) and 0.024 ns (fast).
+Its own parasitics, with their higher wire resistance, add 0.044 and 0.055 ns more. The two timers differ by
+0.002 ns. The table counts from an ideal edge at the pin, as the models do, so the driver of your tree adds its
+own delay and slew ahead of it. Where you balance against the sign-off extraction, add 0.05 ns (slow) and 0.06 ns
+(fast) to the table's arrivals.
 
 
 Reset sequencing
@@ -330,7 +386,8 @@ Full scan covers every flop of the block: 5,075 flops in eight chains, ``scan_in
 635 flops each (scan flush of the routed netlist in run views-2). Set ``test_mode = 1`` to clock every flop from
 ``scan_clk`` and to take ``rst_n`` directly to every flop, and ``scan_en = 1`` to shift. Both must be 0 in
 functional mode. The SRAMs are not in the chains. A chain shifts in 635 ``scan_clk`` cycles, 25.4 us at 25 MHz. In
-shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+shift mode every port, ``scan_en`` included, is timed against ``scan_clk`` with 10 ns in and out, and the shift
+models carry these arcs.
 
 
 What is estimated

@@ -67,11 +67,11 @@ Known weaknesses, found while building and checking the block:
 - Global routing is clean with the flow's placement. Other placement draws left up to one gcell over its
   derated capacity in the hub (run route-2), so a change of the netlist can bring the routing stage's stop back.
 - Hold slack at the fast corner is +0.042 ns, the thinnest margin of the block.
-- The Liberty models relate every arc to `clk_smp`, carry no derate on their clock-to-output arcs and have no
-  shift-mode view, and the mean register arrival differs by about 0.1 ns between the sign-off run and the
-  read-back (doc/integration.rst).
-- The transition of `scan_en` to the clock gates' test enables is not timed, because case analysis holds
-  `scan_en` in both modes. No ATPG was run; the scan check shifts a pattern through every chain.
+- The functional Liberty models relate every arc to `clk_smp` and the shift models to `scan_clk`, and none carries
+  a derate on its clock-to-output arcs. The sign-off run's own parasitics give the wires about four times the
+  resistance of the hand-off SPEF, and against them the models are up to 0.1 ns optimistic at the ports
+  (doc/integration.rst).
+- No ATPG was run. The scan check shifts a pattern through every chain.
 - Mutants that no port can show stay listed with their arguments in `tb/README.rst`.
 
 ## Using the repository
