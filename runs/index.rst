@@ -153,3 +153,12 @@ that decided something is linked in the first column.
      - 0 gcells
      - 0
      - 628,218
+   * - `liberty-readback-2 <liberty_readback_2.rst>`__
+     - release 1.0 layout, views of this record's commit
+     - shift mode views and their read-back, no new layout
+     - +0.674
+     - 0.0
+     - +0.042
+     - as route-2
+     - as route-2
+     - 628,218
