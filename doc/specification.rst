@@ -949,50 +949,57 @@ Reset distribution
 
 Each domain reset is distributed by a buffer tree that the flow builds after the scan chains are stitched and
 before any timing repair. The tree is kept as built: its buffers and nets are marked so that later repairs neither
-resize, remove nor add buffers in it. Without it, timing repair strings buffers along the reset nets until the
+resize, remove nor add cells in it. Without it, timing repair strings buffers along the reset nets until the
 recovery checks just pass. In release 1.0 the front-end reset reached the channel 0 decimator through 18 buffers in
 series, 3.6 ns after the synchronizer, and that chain changed with every placement.
 
-The tree starts at the net that the bypass mux (or the gate that joins two resets) drives, and ends at every load
-of that net, which is mostly ``RESET_B`` pins. Existing buffers and inverter pairs on the net are removed first.
-The loads are split by location into groups of at most eight, the kit's fanout limit, and a buffer drives each
-group. The buffers are split again into groups of eight, and so on up to a single root buffer. Every load is
-therefore the same number of stages from the root, and the depth is ``ceil(log8(loads))``:
+A tree starts at the net that a bypass mux drives and ends at every load of that net, which is mostly ``RESET_B``
+pins. Buffers and inverters that synthesis put on the net are removed first, and each load keeps the polarity it
+needs. Synthesis may give the mux the inverted sense (the ``clk_q`` reset leaves its mux active high), so the loads
+are split by polarity, and the group that needs the other sense gets a tree whose root stage is an inverter. The
+loads are split by location into groups of at most seven, and a buffer drives each group. One of the kit's eight
+fanout slots stays free at every leaf, so that an ECO flop can take its reset there with a metal change. The leaf
+buffers are split again into groups of eight, and so on up to a single root buffer next to the mux. Every load is
+therefore the same number of stages from the mux.
 
-.. list-table::
+The queue and readback state is cleared by either the ``clk_seg`` or the ``clk_q`` reset, which synthesis joins in
+one gate. That gate takes both resets at the roots of their trees, not at a leaf, and its output gets a tree of its
+own. So its loads are one gate and one tree from the muxes, instead of two trees deep.
+
+.. list-table:: Reset trees, loads of release 1.0
    :header-rows: 1
 
    * - Reset
-     - Loads (release 1.0)
+     - Loads
      - Leaf buffers
-     - Depth
+     - Stages
    * - ``rst_fe_sync_n``
      - 2,327
-     - 291
+     - 333
      - 4
    * - ``rst_seg_sync_n``
      - 1,544
-     - 193
+     - 221
      - 4
    * - ``rst_q_sync_n``
      - 911
-     - 114
+     - 131
      - 4
    * - ``clk_seg`` or ``clk_q`` reset (queue and readback state)
      - 232
-     - 29
+     - 34
      - 3
    * - ``rst_free_sync_n``
      - 53
-     - 7
+     - 8
      - 2
 
-Leaf buffers are ``sg13g2_buf_2``, which drive eight pins within about 100 um. Each level up doubles the drive
-(``sg13g2_buf_4``, ``sg13g2_buf_8``), and the root is ``sg13g2_buf_16``, because its loads span the domain. The
-placer places the tree's buffers with the rest of the cells after the tree is built, so each buffer sits near its
-group. A tree of four stages adds about 1 ns at the slow corner, which leaves more than 3 ns of the 5.555 ns
-recovery budget after the synchronizer's clock-to-output and the bypass mux. The ``rst_n`` pin still reaches the
-eight synchronizer flops directly.
+Leaf buffers are ``sg13g2_buf_2``, which drive seven pins within about 100 um. Each level up doubles the drive
+(``sg13g2_buf_4``, ``sg13g2_buf_8``), and the root is ``sg13g2_buf_16`` or ``sg13g2_inv_16``, because its loads
+span the domain. The placer places the tree's cells with the rest after the tree is built, so each sits near its
+group. The root nets run up to about 1.9 mm across a domain. With that wire a tree of four stages and the mux take
+about 2.5 ns at the slow corner, which leaves about 2 ns of the 5.555 ns recovery budget after the synchronizer's
+clock-to-output. The ``rst_n`` pin still reaches the eight synchronizer flops directly.
 
 
 Idle entry and exit
@@ -1167,8 +1174,8 @@ stage, so that stage keeps a single short load. The SRAMs are not in the chains.
 ``test_mode`` selects ``scan_clk`` at the clock mux and bypasses the reset synchronizers, so that ``rst_n`` reaches
 every flop directly. The root gates and the leaf gates take ``scan_en`` as test enable, so every branch and every
 gated group shifts. Synthesis infers no clock gate behind the test clock mux and the root gates, so the leaf gates
-are written into the RTL through ``ztu_clock_gate``, as described under leaf clock gates. The eight chains hold 634
-or 635 flops each and shift in about 25 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+are written into the RTL through ``ztu_clock_gate``, as described under leaf clock gates. With the 93 spare flops the eight chains hold 646
+flops each and shift in about 26 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
 
 Scan enable
 -----------
@@ -1203,14 +1210,15 @@ Grid
 A spare gate is useful only if the net it joins is close. No logic cell may be more than 150 um from its nearest
 cluster, measured as a route runs (x plus y). An ECO through a spare then adds at most 300 um of route, out and
 back, which is about 52 fF and 0.25 ns through a gate of the smallest drive at the slow corner, well inside the
-0.67 ns of setup slack that the block keeps at 180 MHz. On a grid of square-ish tiles the farthest point of a tile
-is half its width plus half its height from the centre, so tiles of at most 150 um in each direction, with the
-cluster at the centre, keep every cell within 150 um. The core is split into 9 columns and 14 rows of tiles (148.0
-by 142.6 um), and any cell of a tile is at most 145.3 um from its centre.
+0.67 ns of setup slack that the block keeps at 180 MHz. The farthest point of a rectangular tile lies half its width
+plus half its height from the centre, so tiles of at most 150 um in each direction, with the cluster at the centre,
+keep every cell within 150 um. The core is split into 9 columns and 14 rows of tiles (148.0 by 142.6 um), and any
+point of a tile is at most 145.3 um from its centre.
 
-Every tile that holds rows gets one cluster, placed at the centroid of the tile's free rows (outside the macros,
-their halos and the channel mouths' blockages). Where a tile is partly covered, the centroid moves toward the
-free rows, which keeps the tile's cells close. Release 1.0's floorplan gives 93 such tiles.
+Every tile that holds rows gets one cluster, placed on the free rows (outside the macros, their halos and the
+channel mouths' blockages) nearest the centroid of the tile's free rows. Release 1.0's floorplan gives 93 such
+tiles, and its placed cells lie at most 146 um from the nearest cluster. A staggered grid of the same reach needs
+as many clusters, because the macro column's edges cut most of its tiles.
 
 Contents
 --------
@@ -1222,101 +1230,93 @@ Contents
      - Count
      - Use
    * - ``sg13g2_sdfrbpq_1``
-     - 2
+     - 1
      - Scan flop, the design's own flop
    * - ``sg13g2_mux2_1``
-     - 3
+     - 1
      - Multiplexer, also a hold loop for a flop on an ungated clock
    * - ``sg13g2_xor2_1``
-     - 2
+     - 1
      - Counters, comparators, parity
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
-     - General logic
-   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - 1 each
      - General logic
    * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
      - 1 each
      - Inversion and repeating, middle drive
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each
-     - Tie the spare inputs
+   * - ``sg13g2_tielo``
+     - 2
+     - Tie the 16 low inputs, eight to a cell
+   * - ``sg13g2_tiehi``
+     - 1
+     - Tie the flop's ``RESET_B``
 
-A cluster holds 17 cells and 288.6 um2. The 93 clusters hold 1,581 cells and 26,840 um2, which is 1.7% of the
-1,576,841 um2 of standard-cell rows (and 4.3% of release 1.0's 628,218 um2 of cells).
+A cluster holds 12 cells and 167.1 um2, which is one cell of each kind that common fixes need and the ties that the
+kit's fanout limit of eight asks for. The 93 clusters hold 1,116 cells and 15,540 um2, which is 2.5% of release
+1.0's 628,218 um2 of cells and 1.0% of the 1,576,841 um2 of rows. With a cluster in every tile of 150 um, no smaller
+set holds every kind, so the set lies just above the usual 1 to 2%.
 
-Every spare input is tied: the gates' inputs and the flops' ``D`` to the cluster's ``sg13g2_tielo``, and the flops'
-``RESET_B`` to its ``sg13g2_tiehi``. No gate output is loaded. The spare flops are scan flops in the chains, with
-``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in the chain like any other flop, so a flop that an ECO takes keeps its
-scan connection. Its clock is the ungated branch of the domain around it (``clk_fe``, ``clk_seg`` or ``clk_q``
-straight from its root gate, never from a leaf gate), so an ECO needs no clock change. Where a flop must hold its
-value, a spare multiplexer closes the loop. The chains are stitched after the spares are placed, so they keep
-lengths within one flop of each other. Every spare instance is named ``spare_<column>_<row>_<cell>_<index>``.
+Every spare input is tied: the gates' inputs and the flop's ``D`` to the cluster's ``sg13g2_tielo`` cells, and the
+flop's ``RESET_B`` to its ``sg13g2_tiehi``. No gate output is loaded. The spare flops are scan flops in the chains,
+with ``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in the chain like any other flop, so a flop that an ECO takes keeps
+its scan connection, and its ``Q`` loads only the next flop's ``SCD``. Its clock is the ungated branch of its domain
+(``clk_fe``, ``clk_seg`` or ``clk_q`` straight from the root gate, never from a leaf gate), so an ECO needs no clock
+change. Where a flop must hold its value, a spare multiplexer closes the loop. The chains are stitched after the
+spares are placed, so the eight chains hold 646 flops each, within one flop of each other. Every spare
+instance is named ``spare_<column>_<row>_<cell>``.
 
-The two flops of a cluster take the two domains with the most registers in its tile, or both the one domain there.
-A tile with no registers takes the domain of the nearest tile that has some. Hub tiles hold both ``clk_seg`` and
-``clk_q`` registers, so their clusters carry one flop of each.
+The flops' domains are chosen by coverage. Every ``clk_fe``, ``clk_seg`` and ``clk_q`` register must have a spare
+flop of its domain within 300 um (two tiles). Clusters are given domains one at a time, each time the cluster and
+domain that bring the most uncovered registers within reach, and the clusters left over take the domain with the
+most registers in their tile. The 22 registers on ``clk_free`` (divider, phase ports, run control and reset
+synchronizers) get no spare, because a change there alters the clocking and is no metal fix.
 
 Worked example
 --------------
 
 Widening ``HOLDOFF`` from 16 to 24 bits adds 8 bits to the register (``cfg_holdoff``, ``clk_q``) and 8 to the
-holdoff counter (``hold_count``, ``clk_seg``). Both sit in the hub at mid-height, within about 120 by 330 um
-of each other. Mapped to the spare kinds, the change needs:
+holdoff counter (``hold_count``, ``clk_seg``). Both sit in the hub at mid-height, within about 120 by 330 um of each
+other. Mapped to the spare kinds, the change needs:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Flops
-     - MUX2
-     - XOR2
-     - NAND2, NOR2, AND2, OR2
-     - INV
+     - Gates
    * - Register bits 23 to 16: load on a write to ``HOLDOFF``, hold otherwise
-     - 8 (``clk_q``)
-     - 8
-     -
-     -
-     -
+     - 8 ``clk_q``
+     - 8 MUX2
    * - Read-back of bits 23 to 16 into the read multiplexer
      -
-     - 8
-     -
-     - 2 (address select)
-     -
+     - 8 MUX2 or 8 AND2 and 8 OR2, 2 NAND2 or NOR2 for the address select
    * - Counter bits 23 to 16: load at a decision, count down with the borrow from bit 15, hold otherwise
-     - 8 (``clk_seg``)
-     - 8
-     - 8
-     - 8 (borrow chain)
-     - 1
+     - 8 ``clk_seg``
+     - 8 MUX2, 8 XOR2, 8 NOR2 and 8 INV for the borrow chain
    * - Zero test of bits 23 to 16 into the holdoff state
      -
-     -
-     -
-     - 5
-     -
-   * - Total
-     - 8 + 8
-     - 24
-     - 8
-     - 15
-     - 1
+     - 4 NOR2, 2 NAND2, 1 AND2
 
-The new flops reset with their neighbours, so the ECO also moves their ``RESET_B`` from the tie cell to a leaf of
-the reset tree, which is a metal change. Taking clusters in order of distance from the holdoff registers, the
-change is covered once 8 ``clk_q`` flops, 8 ``clk_seg`` flops, 24 multiplexers and the other gates are found. With
-one flop of each domain in a hub cluster, that takes the eight nearest hub clusters (24 multiplexers), all within
-about 300 um of the registers, and leaves the other 85 clusters unused. The spare report (``make spares``) repeats this
-count on the placed layout and gives the clusters it takes and their largest distance from the registers.
+The flops decide the size of the example. Taking clusters in order of distance from the holdoff registers until 8
+``clk_q`` and 8 ``clk_seg`` flops are found gives 16 or more clusters, which hold 16 or more of each gate kind. The
+24 multiplexer functions take 16 MUX2 cells and 8 more built from AND2, OR2 and a shared INV, and the other gates fit
+in the NAND2, NOR2, XOR2 and INV cells of the same clusters. The new flops reset with their neighbours, so the ECO
+also moves their ``RESET_B`` from the tie cell to a free slot of a reset tree leaf, which is a metal change. The rest
+of the set stays unused. The spare report (``make spares``) repeats this count on the placed layout and gives the
+clusters that the example takes and their largest distance from the registers.
 
-The spare report also gives the spares per kind and domain, their share of the cell area, and the largest distance
-from a logic cell to the nearest gate cluster and from a register to the nearest spare flop of its domain. It fails
-when a cell is more than 150 um from a cluster, when a register is more than 300 um (two tiles) from a spare flop
-of its domain, when a cluster lacks a cell of the table, or when a spare input is not tied or a spare output is
-loaded.
+Checks
+------
+
+The spare report gives the spares per kind and domain, their share of the cell area, the largest distance from a
+logic cell to the nearest cluster and from a register to the nearest spare flop of its domain, and the clusters of
+the worked example. It fails when a tile with rows has no complete cluster, a cell is more than 150 um from a
+cluster, a register is more than 300 um from a spare flop of its domain, a spare input is not tied, a tie drives
+more than eight pins, or a spare output other than a flop's ``Q`` into the chain is loaded.
+
+With ``scan_en`` held at 0 a spare flop loads a constant and its ``Q`` reaches only the next flop's ``SCD``, so it
+changes nothing that the ports show, and equivalence with the RTL holds with the spares in. The spare gates'
+outputs are unloaded by design.
 
 
 Sizes and margins
