@@ -36,7 +36,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan pdn place layout-check netlist equiv early floorplan-check picture \
+.PHONY: all synth floorplan pdn global spares-stage place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
 
 all: place layout-check equiv early
@@ -70,7 +70,17 @@ pdn: $(BUILD)/pdn.odb
 $(BUILD)/pdn.odb: $(STAMP_DIR)/pdn.sum
 	$(call layout_stage,pdn)
 
-INPUTS_place := $(BUILD)/pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl
+INPUTS_global := $(BUILD)/pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/global.tcl
+global: $(BUILD)/global.odb
+$(BUILD)/global.odb: $(STAMP_DIR)/global.sum
+	$(call layout_stage,global)
+
+INPUTS_spares := $(BUILD)/global.odb $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl
+spares-stage: $(BUILD)/spares.odb
+$(BUILD)/spares.odb $(BUILD)/spares.def &: $(STAMP_DIR)/spares.sum
+	$(call layout_stage,spares)
+
+INPUTS_place := $(BUILD)/spares.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/trees.tcl
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb $(BUILD)/place.def &: $(STAMP_DIR)/place.sum
 	$(call layout_stage,place)
@@ -215,7 +225,7 @@ floorplan-check-cases:
 
 # Continuous integration
 # Steps after a failed layout step are counted as failed without running, since each needs the one before.
-CI_FLOW := synth floorplan pdn place layout-check equiv
+CI_FLOW := synth floorplan pdn global spares-stage place layout-check equiv
 CI_AFTER := signoff-ci early floorplan-check floorplan-check-cases leaf-gates check-cases
 ci:
 	@mkdir -p $(LOG_DIR); \

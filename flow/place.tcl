@@ -1,23 +1,26 @@
 # Placement
 
-set input_stage pdn
+set input_stage spares
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 
-# Place the cells a first time
-# The placer spreads cells until its routing estimate is at 80% of the derated capacity, which leaves room for
-# the clock tree and the repair buffers that come after it. At 100% the hub north of the middle pin channel
-# overflowed at global routing.
+# Stitch the scan chains
+# The spare flops are placed by now, so they join the chains like any other flop.
+stitch_scan_chains 8
+
+# Build the reset trees and the scan enable tree
+# The reset trees are kept from here on, so that no repair strings buffers along them. The scan enable tree
+# may still be repaired for hold in shift mode.
+build_reset_trees
+distribute scan_enable_tree [[[ord::get_db_block] findBTerm scan_en] getNet] 8 0
+
+# Place again around the chains and trees
 set place_density 0.62
 set routing_target 0.8
-global_placement -timing_driven -density $place_density -routability_target_rc_metric $routing_target
-
-# Stitch the scan chains and place again
-stitch_scan_chains 8
 global_placement -incremental -density $place_density -routability_target_rc_metric $routing_target
 
 # Buffer the ports and repair slew, load and fanout
-# scan_en reaches every flop, so this step also gives it its buffer tree.
 estimate_parasitics -placement
 buffer_ports
 repair_design

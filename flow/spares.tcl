@@ -1,0 +1,375 @@
+# Spare cells
+
+set input_stage global
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [microns [$core xMin]]
+set core_lly [microns [$core yMin]]
+set tile_columns 9
+set tile_rows 14
+set tile_width [expr {[microns [$core dx]] / $tile_columns}]
+set tile_height [expr {[microns [$core dy]] / $tile_rows}]
+set flop_reach 300.0
+
+# Cells of one cluster, with the inputs that each ties low
+set cluster_cells {
+  flop    sg13g2_sdfrbpq_1 {D}
+  mux     sg13g2_mux2_1    {A0 A1 S}
+  xor     sg13g2_xor2_1    {A B}
+  nand    sg13g2_nand2_1   {A B}
+  nor     sg13g2_nor2_1    {A B}
+  and     sg13g2_and2_1    {A B}
+  or      sg13g2_or2_1     {A B}
+  inv     sg13g2_inv_2     {A}
+  buf     sg13g2_buf_2     {A}
+  tielo_0 sg13g2_tielo     {}
+  tielo_1 sg13g2_tielo     {}
+  tiehi   sg13g2_tiehi     {}
+}
+set tie_fanout 8
+set cluster_width 0.0
+foreach {kind master_name inputs} $cluster_cells {
+  set cluster_width [expr {$cluster_width + [microns [[[ord::get_db] findMaster $master_name] getWidth]]}]
+}
+# Leave room for a second flop in every cluster
+set cluster_width [expr {$cluster_width + [microns [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]]}]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# Collect the free stretches of the rows
+# Soft blockages keep cells out of the channel mouths, and the clock root stands fixed in the hub, so both
+# are cut out of the rows.
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+proc free_stretches {row} {
+  global obstacles
+  set box [$row getBBox]
+  set y0 [microns [$box yMin]]
+  set y1 [microns [$box yMax]]
+  set stretches [list [list [microns [$box xMin]] [microns [$box xMax]]]]
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$oy1 <= $y0 || $oy0 >= $y1} {
+      continue
+    }
+    set cut {}
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      if {$ox1 <= $x0 || $ox0 >= $x1} {
+        lappend cut $stretch
+        continue
+      }
+      if {$ox0 > $x0} {
+        lappend cut [list $x0 $ox0]
+      }
+      if {$ox1 < $x1} {
+        lappend cut [list $ox1 $x1]
+      }
+    }
+    set stretches $cut
+  }
+  return $stretches
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach stretch [free_stretches $row] {
+    lappend rows [list [lindex $stretch 0] [lindex $stretch 1] [microns [$box yMin]] [$row getOrient]]
+  }
+}
+
+# Find each tile's free rows and their centroid
+array set tile_length {}
+array set tile_sum_x {}
+array set tile_sum_y {}
+foreach stretch $rows {
+  lassign $stretch x0 x1 y orient
+  set row [expr {int(($y + 1.0 - $core_lly) / $tile_height)}]
+  for {set column 0} {$column < $tile_columns} {incr column} {
+    set tx0 [expr {max($x0, $core_llx + $column * $tile_width)}]
+    set tx1 [expr {min($x1, $core_llx + ($column + 1) * $tile_width)}]
+    if {$tx1 <= $tx0} {
+      continue
+    }
+    set key $column,$row
+    set length [expr {$tx1 - $tx0}]
+    set tile_length($key) [expr {[info exists tile_length($key)] ? $tile_length($key) + $length : $length}]
+    set tile_sum_x($key) [expr {[info exists tile_sum_x($key)] ? $tile_sum_x($key) : 0.0}]
+    set tile_sum_y($key) [expr {[info exists tile_sum_y($key)] ? $tile_sum_y($key) : 0.0}]
+    set tile_sum_x($key) [expr {$tile_sum_x($key) + $length * ($tx0 + $tx1) / 2.0}]
+    set tile_sum_y($key) [expr {$tile_sum_y($key) + $length * ($y + 1.89)}]
+  }
+}
+
+# Put each cluster on the free stretch nearest its tile's centroid
+# Sites lie on a grid from the die's origin, and every cell is a whole number of sites wide.
+# A tile cut by the macro column may keep only a narrow strip beside the halo, so the stretch may lie in the
+# next tile, as close to the strip as the cluster fits.
+proc take_place {target_x target_y} {
+  global rows cluster_width site_width
+  set best {}
+  set best_distance 1e9
+  set index 0
+  foreach stretch $rows {
+    lassign $stretch x0 x1 y orient
+    set first [expr {ceil($x0 / $site_width - 1e-6) * $site_width}]
+    set last [expr {floor($x1 / $site_width + 1e-6) * $site_width - $cluster_width}]
+    if {$last >= $first - 1e-6} {
+      set x [expr {round(($target_x - $cluster_width / 2.0) / $site_width) * $site_width}]
+      set x [expr {min(max($x, $first), $last)}]
+      set distance [expr {abs($x + $cluster_width / 2.0 - $target_x) + abs($y + 1.89 - $target_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $index $x $y $orient]
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "no free stretch of rows holds a cluster of $cluster_width um"
+  }
+  lassign $best index x y orient
+  lassign [lindex $rows $index] x0 x1
+  set rest {}
+  if {$x - $x0 > 1e-6} {
+    lappend rest [list $x0 $x $y $orient]
+  }
+  if {$x1 - ($x + $cluster_width) > 1e-6} {
+    lappend rest [list [expr {$x + $cluster_width}] $x1 $y $orient]
+  }
+  set rows [lreplace $rows $index $index {*}$rest]
+  return [list $x $y $orient]
+}
+
+set clusters {}
+foreach key [lsort -dictionary [array names tile_length]] {
+  set centroid_x [expr {$tile_sum_x($key) / $tile_length($key)}]
+  set centroid_y [expr {$tile_sum_y($key) / $tile_length($key)}]
+  lassign [split $key ,] column row
+  lappend clusters [list $column $row {*}[take_place $centroid_x $centroid_y]]
+}
+puts "spares: [llength $clusters] tiles hold rows, one cluster each"
+
+# Find the domain of every register
+# The clock pin is traced up through leaf gates and buffers to one of the root gates.
+set domain_nets {}
+foreach domain {fe seg q free} {
+  set gate [find_insts sg13g2_slgcp* *u_clock_gen*u_gate_${domain}*]
+  if {[llength $gate] != 1} {
+    error "no root gate u_gate_$domain in u_clock_gen"
+  }
+  dict set domain_nets $domain [[[lindex $gate 0] findITerm GCLK] getNet]
+}
+
+proc clock_domain {flop} {
+  global domain_nets
+  set net [[$flop findITerm CLK] getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    dict for {domain root_net} $domain_nets {
+      if {$net eq $root_net} {
+        return $domain
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [expr {[string match sg13g2_slgcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set input_term [$driver findITerm $input]
+    if {$input_term eq "NULL"} {
+      break
+    }
+    set net [$input_term getNet]
+  }
+  error "register [$flop getName] reaches no root clock gate"
+}
+
+set registers {}
+foreach flop [find_insts sg13g2_sdf*] {
+  set domain [clock_domain $flop]
+  if {$domain eq "free"} {
+    continue
+  }
+  set box [$flop getBBox]
+  lappend registers [list $domain [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Count each tile's registers by domain
+set cluster_count [llength $clusters]
+array set tile_registers {}
+foreach register $registers {
+  lassign $register domain register_x register_y
+  set column [expr {int(($register_x - $core_llx) / $tile_width)}]
+  set row [expr {int(($register_y - $core_lly) / $tile_height)}]
+  set key $column,$row,$domain
+  set tile_registers($key) [expr {[info exists tile_registers($key)] ? $tile_registers($key) + 1 : 1}]
+}
+proc tile_count {column row domain} {
+  global tile_registers
+  return [expr {[info exists tile_registers($column,$row,$domain)] ? $tile_registers($column,$row,$domain) : 0}]
+}
+
+# Give a second flop to clusters among the control registers
+# Where a tile holds many registers of both clk_seg and clk_q, its cluster carries one flop of each, because
+# changes to control logic there usually need new state in both.
+set mixed_registers 20
+array set cluster_domains {}
+for {set index 0} {$index < $cluster_count} {incr index} {
+  lassign [lindex $clusters $index] column row
+  if {[tile_count $column $row seg] >= $mixed_registers && [tile_count $column $row q] >= $mixed_registers} {
+    set cluster_domains($index) {seg q}
+  }
+}
+
+# Choose the other flops' domains by coverage
+# Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
+# of their domain. The reach is taken 20 um short, because legalization still moves the registers. Clusters
+# left over take the domain with the most registers in their tile.
+set selection_reach [expr {$flop_reach - 20.0}]
+array set reach {}
+for {set index 0} {$index < $cluster_count} {incr index} {
+  lassign [lindex $clusters $index] column row x y
+  set center_x [expr {$x + $cluster_width / 2.0}]
+  set center_y [expr {$y + 1.89}]
+  foreach domain {fe seg q} {
+    set reach($index,$domain) {}
+  }
+  set register_index 0
+  foreach register $registers {
+    lassign $register domain register_x register_y
+    if {abs($register_x - $center_x) + abs($register_y - $center_y) <= $selection_reach} {
+      lappend reach($index,$domain) $register_index
+    }
+    incr register_index
+  }
+}
+array set covered {}
+foreach index [array names cluster_domains] {
+  foreach domain $cluster_domains($index) {
+    foreach register_index $reach($index,$domain) {
+      set covered($register_index) 1
+    }
+  }
+}
+while {1} {
+  set best_gain 0
+  for {set index 0} {$index < $cluster_count} {incr index} {
+    if {[info exists cluster_domains($index)]} {
+      continue
+    }
+    foreach domain {fe seg q} {
+      set gain 0
+      foreach register_index $reach($index,$domain) {
+        if {![info exists covered($register_index)]} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best [list $index $domain]
+      }
+    }
+  }
+  if {$best_gain == 0} {
+    break
+  }
+  lassign $best index domain
+  set cluster_domains($index) $domain
+  foreach register_index $reach($index,$domain) {
+    set covered($register_index) 1
+  }
+}
+set uncovered [expr {[llength $registers] - [array size covered]}]
+puts "spares: $uncovered registers beyond $selection_reach um of a spare flop of their domain"
+
+for {set index 0} {$index < $cluster_count} {incr index} {
+  if {[info exists cluster_domains($index)]} {
+    continue
+  }
+  lassign [lindex $clusters $index] column row
+  set cluster_domains($index) fe
+  foreach domain {seg q} {
+    if {[tile_count $column $row $domain] > [tile_count $column $row $cluster_domains($index)]} {
+      set cluster_domains($index) $domain
+    }
+  }
+}
+
+# Create, tie and place the clusters
+# Every input is tied and no output is loaded. A flop sits on the ungated branch of its domain with its scan
+# enable on scan_en, and is stitched into a chain like any other flop. A second flop takes its D from the high
+# tie, because the low ties are full. The cells are locked where they stand, so that placement packs the logic
+# around them.
+set scan_enable [[$block findBTerm scan_en] getNet]
+array set domain_count {fe 0 seg 0 q 0}
+for {set index 0} {$index < $cluster_count} {incr index} {
+  lassign [lindex $clusters $index] column row x y orient
+  set prefix spare_${column}_${row}
+  set low_nets [list [odb::dbNet_create $block ${prefix}_low_0] [odb::dbNet_create $block ${prefix}_low_1]]
+  set high_net [odb::dbNet_create $block ${prefix}_high]
+  set low_loads 0
+  set cells $cluster_cells
+  if {[llength $cluster_domains($index)] == 2} {
+    lappend cells flop_1 sg13g2_sdfrbpq_1 {}
+  }
+  foreach {kind master_name inputs} $cells {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$kind]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus LOCKED
+    set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+    foreach pin $inputs {
+      [$inst findITerm $pin] connect [lindex $low_nets [expr {$low_loads / $tie_fanout}]]
+      incr low_loads
+    }
+    switch -glob $kind {
+      flop* {
+        set domain [lindex $cluster_domains($index) [expr {$kind eq "flop" ? 0 : 1}]]
+        [$inst findITerm CLK] connect [dict get $domain_nets $domain]
+        [$inst findITerm RESET_B] connect $high_net
+        [$inst findITerm SCE] connect $scan_enable
+        if {$kind ne "flop"} {
+          [$inst findITerm D] connect $high_net
+        }
+        incr domain_count($domain)
+      }
+      tielo_* {
+        [$inst findITerm L_LO] connect [lindex $low_nets [string index $kind end]]
+        $inst setDoNotTouch 1
+      }
+      tiehi {
+        [$inst findITerm L_HI] connect $high_net
+        $inst setDoNotTouch 1
+      }
+      default {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  foreach net [concat $low_nets [list $high_net]] {
+    $net setDoNotTouch 1
+  }
+}
+global_connect
+puts [format "spares: %d clusters, spare flops on clk_fe %d, clk_seg %d, clk_q %d" \
+  $cluster_count $domain_count(fe) $domain_count(seg) $domain_count(q)]
+
+write_stage spares 1
