@@ -17,10 +17,11 @@ CHECK_SPEF_FAST ?= $(call final_spef,fast)
 CHECK_SPEF_TYP ?= $(call final_spef,typ)
 check_env = ZTU_LAYOUT=$(CHECK_LAYOUT) ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(CHECK_DIR) ZTU_THREADS=$(CHECK_THREADS)
 
-.PHONY: checks clock-tree crossing-slack idle-power activity scan-flush reset-outputs check-cases
+.PHONY: checks clock-tree crossing-slack tree-report tree-report-case idle-power activity scan-flush reset-outputs \
+    check-cases
 
-checks: leaf-gates clock-tree crossing-slack idle-power scan-flush reset-outputs liberty-readback liberty-readback-case \
-    liberty-readback-shift liberty-readback-shift-case
+checks: leaf-gates clock-tree crossing-slack tree-report idle-power scan-flush reset-outputs liberty-readback \
+    liberty-readback-case liberty-readback-shift liberty-readback-shift-case
 
 # Timing checks on the layout
 # The place-and-route tool runs a script one corner a session where clock arrivals are read.
@@ -54,6 +55,43 @@ crossing-slack:
 	    echo >> $(CHECK_DIR)/crossing_slack.rpt; \
 	done; \
 	echo "crossing slack report: $(CHECK_DIR)/crossing_slack.rpt"; test $$failed -eq 0
+
+# Reset trees in functional mode and the scan enable tree in shift mode
+# Each mode and corner is a session of its own, because a session reads one set of constraints. The two parts
+# of a corner are joined into its report, and the corners into one.
+TREE_SHIFT_SDC ?= $(SHIFT_SDC)
+tree-report:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/trees.rpt
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	    rm -f $(CHECK_DIR)/trees_$$corner.rpt; \
+	    for mode in func shift; do \
+	        if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(TREE_SHIFT_SDC); fi; \
+	        echo "$$mode mode trees at the $$corner corner on $(CHECK_LAYOUT) with $$sdc"; \
+	        part=$(CHECK_DIR)/trees_$${mode}_$$corner; \
+	        rm -f $$part.rpt; \
+	        ( $(check_env) ZTU_SDC=$$sdc ZTU_CORNERS=$$corner ZTU_TREE_MODE=$$mode \
+	            ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	            $(call run_layout_script,$(CHECK_SCRIPTS)/tree_report.tcl,$$part.log) ) \
+	            || failed=$$((failed + 1)); \
+	        if [ -f $$part.rpt ]; then \
+	            cat $$part.rpt >> $(CHECK_DIR)/trees_$$corner.rpt; \
+	        else \
+	            echo "FAIL no $$mode mode report at the $$corner corner, see $$part.log" \
+	                | tee -a $(CHECK_DIR)/trees_$$corner.rpt; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	        echo >> $(CHECK_DIR)/trees_$$corner.rpt; \
+	    done; \
+	    cat $(CHECK_DIR)/trees_$$corner.rpt >> $(CHECK_DIR)/trees.rpt; \
+	done; \
+	echo "tree report: $(CHECK_DIR)/trees.rpt"; test $$failed -eq 0
+
+# Shift constraints that hold scan_en, which leave the scan enable tree untimed and must be refused
+tree-report-case:
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,tree-report CHECK_DIR=$(CASE_DIR)/trees_scan_en_held CHECK_CORNERS=slow \
+	    TREE_SHIFT_SDC=$(CASES)/shift_scan_en_held/ztu_shift_slow.sdc,trees_scan_en_held,scan_en setup at flop SCE: no pin)
 
 # Read-back of the block's Liberty models of both modes against the routed netlist
 # A first session measures the mean clock arrivals and writes the port budgets as absolute delays, with the
@@ -243,6 +281,7 @@ check-cases: $(CHECK_DIR)/cells.v
 	$(call expect_failure,case-abstract-antenna CHECK_DIR=$(CASE_DIR),abstract_no_antenna,lack antenna figures)
 	$(call expect_failure,leaf-gates CHECK_DIR=$(CASE_DIR) LEAF_GATE_NETLIST=$(CASES)/leaf_gate_tied_test_enable.v \
 	    ,leaf_gate_tied_test_enable,takes its test enable from tie_low)
+	@$(MAKE) --no-print-directory tree-report-case
 
 .PHONY: case-idle-power case-scan-flush case-reset-outputs case-abstract-antenna
 case-idle-power:
