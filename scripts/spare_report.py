@@ -1,0 +1,695 @@
+#!/usr/bin/env python3
+"""Spare cell report."""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+TILE_COLUMNS = 9
+TILE_ROWS = 14
+CELL_REACH = 150.0
+FLOP_REACH = 300.0
+TIE_FANOUT = 8
+
+# Cluster contents by kind
+SPARE_CELLS = {
+    "flop": "sg13g2_sdfrbpq_1",
+    "mux": "sg13g2_mux2_1",
+    "xor": "sg13g2_xor2_1",
+    "nand": "sg13g2_nand2_1",
+    "nor": "sg13g2_nor2_1",
+    "and": "sg13g2_and2_1",
+    "or": "sg13g2_or2_1",
+    "inv": "sg13g2_inv_2",
+    "buf": "sg13g2_buf_2",
+    "tielo_0": "sg13g2_tielo",
+    "tielo_1": "sg13g2_tielo",
+    "tiehi": "sg13g2_tiehi",
+}
+TIE_KINDS = ("tielo_0", "tielo_1", "tiehi")
+LOW_TIES = ("tielo_0", "tielo_1")
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+
+# Clock structure
+ROOT_GATES = {
+    "u_clock_gen/u_gate_fe/u_cell": "clk_fe",
+    "u_clock_gen/u_gate_seg/u_cell": "clk_seg",
+    "u_clock_gen/u_gate_q/u_cell": "clk_q",
+    "u_clock_gen/u_gate_free/u_cell": "clk_free",
+}
+GATED_DOMAINS = ("clk_fe", "clk_seg", "clk_q")
+GATE_CELLS = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+PASS_CELLS = re.compile(r"sg13g2_(buf|inv)_\d+$")
+BUFFER_CELLS = re.compile(r"sg13g2_buf_\d+$")
+FLOP_CELLS = re.compile(r"sg13g2_s?df")
+MACRO_CELLS = re.compile(r"RM_IHPSG13_")
+PHYSICAL_CLASSES = ("SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP")
+SCAN_ENABLE = "scan_en"
+SCAN_OUT = re.compile(r"scan_out(\[\d+\])?$")
+TRACE_DEPTH = 100
+
+# Worked example: holdoff widened from 16 to 24 bits
+HOLDOFF_REGISTERS = re.compile(r"(u_regfile/cfg_holdoff|u_trigger/hold_count)\[\d+\]")
+EXAMPLE_FLOPS = {"clk_q": 8, "clk_seg": 8}
+EXAMPLE_MUX_FUNCTIONS = 24
+EXAMPLE_XOR = 8
+EXAMPLE_NAND_NOR = 16
+EXAMPLE_INV = 9
+EXAMPLE_AND = 1
+
+LIST_LIMIT = 10
+
+
+class ReportError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef(path):
+    text = Path(path).read_text()
+    sites = {}
+    for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+        if size:
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    cells = {}
+    for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+        body = match.group(2)
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+        if not size:
+            raise ReportError(f"{path}: macro {match.group(1)} has no SIZE")
+        inputs, outputs = [], []
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            if direction and direction.group(1) == "OUTPUT":
+                outputs.append(pin.group(1))
+            else:
+                inputs.append(pin.group(1))
+        cells[match.group(1)] = {
+            "width": float(size.group(1)),
+            "height": float(size.group(2)),
+            "physical": bool(kind) and any(word in kind.group(1).split() for word in PHYSICAL_CLASSES),
+            "inputs": inputs,
+            "outputs": outputs,
+        }
+    if not cells:
+        raise ReportError(f"{path} holds no MACRO")
+    return sites, cells
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
+    if not match:
+        raise ReportError(f"{path} has no {name} section")
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+class Layout:
+    def __init__(self, path, sites, cells):
+        text = Path(path).read_text()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        if not units:
+            raise ReportError(f"{path} has no UNITS")
+        scale = float(units.group(1))
+
+        # Read rows
+        self.rows = []
+        row_pattern = (r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                       r"(?:\s+STEP\s+(\d+)\s+(\d+))?")
+        for match in re.finditer(row_pattern, text, re.M):
+            site, x, y, count_x, count_y, step_x, step_y = match.groups()
+            if site not in sites:
+                raise ReportError(f"row site {site} is in no LEF")
+            site_width, site_height = sites[site]
+            left, bottom = int(x) / scale, int(y) / scale
+            width = (int(count_x) - 1) * int(step_x or 0) / scale + site_width
+            height = (int(count_y) - 1) * int(step_y or 0) / scale + site_height
+            self.rows.append((left, bottom, left + width, bottom + height))
+        if not self.rows:
+            raise ReportError(f"{path} has no ROW")
+
+        # Read placement blockages
+        self.blockages = []
+        for statement in section(text, "BLOCKAGES", path):
+            if not statement.startswith("- PLACEMENT") or "PARTIAL" in statement:
+                continue
+            for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                self.blockages.append(tuple(int(value) / scale for value in box))
+
+        # Read components
+        self.components = {}
+        self.macros = []
+        for statement in section(text, "COMPONENTS", path):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                raise ReportError(f"unparsed component: {statement[:120]}")
+            name, master, rest = plain(match.group(1)), match.group(2), match.group(3)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            if master not in cells:
+                if MACRO_CELLS.match(master):
+                    self.macros.append(name)
+                    continue
+                raise ReportError(f"master {master} of {name} is in no LEF")
+            cell = cells[master]
+            centre = None
+            if place:
+                width, height = cell["width"], cell["height"]
+                if place.group(3) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
+                centre = (x + width / 2, y + height / 2)
+            self.components[name] = {"master": master, "centre": centre, "area": cell["width"] * cell["height"],
+                                     "physical": cell["physical"]}
+
+        # Read nets
+        self.terminals = {}
+        self.pin_net = {}
+        for statement in section(text, "NETS", path):
+            match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                raise ReportError(f"unparsed net: {statement[:120]}")
+            net = plain(match.group(1))
+            terms = [(plain(owner), plain(pin)) for owner, pin in
+                     re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])]
+            self.terminals[net] = terms
+            for term in terms:
+                self.pin_net[term] = net
+
+        # Find drivers
+        self.driver = {}
+        for net, terms in self.terminals.items():
+            for owner, pin in terms:
+                if owner == "PIN":
+                    continue
+                component = self.components.get(owner)
+                if component and pin in cells[component["master"]]["outputs"]:
+                    self.driver[net] = (owner, pin)
+        self.cells = cells
+        self.trace_cache = {}
+
+    def trace_clock(self, net):
+        """Follow a clock net back to its root gate, noting any leaf gate on the way."""
+        start, path, gate_steps = net, [], []
+        for _ in range(TRACE_DEPTH):
+            if net is None:
+                domain, upstream_gated = None, False
+                break
+            if net in self.trace_cache:
+                domain, upstream_gated = self.trace_cache[net]
+                break
+            path.append(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                domain, upstream_gated = None, False
+                break
+            owner = driver[0]
+            master = self.components[owner]["master"]
+            if owner in ROOT_GATES:
+                domain, upstream_gated = ROOT_GATES[owner], False
+                break
+            if master in GATE_CELLS:
+                gate_steps.append(len(path) - 1)
+                net = self.pin_net.get((owner, "CLK"))
+            elif PASS_CELLS.match(master):
+                net = self.pin_net.get((owner, "A"))
+            else:
+                domain, upstream_gated = None, False
+                break
+        else:
+            raise ReportError(f"clock path from {start} is deeper than {TRACE_DEPTH} cells")
+
+        # Cache each net with whether a leaf gate lies above it
+        for step, visited in enumerate(path):
+            self.trace_cache[visited] = (domain, upstream_gated or any(gate >= step for gate in gate_steps))
+        return domain, upstream_gated or bool(gate_steps)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def nearest(point, places):
+    best, best_name = None, None
+    for name, place in places:
+        gap = abs(point[0] - place[0]) + abs(point[1] - place[1])
+        if best is None or gap < best:
+            best, best_name = gap, name
+    return best, best_name
+
+
+def free_length(row, left, right, blockages):
+    """Length of a row between left and right that no blockage covers."""
+    spans = [(left, right)]
+    for box in blockages:
+        if box[1] >= row[3] or box[3] <= row[1]:
+            continue
+        trimmed = []
+        for start, end in spans:
+            if box[2] <= start or box[0] >= end:
+                trimmed.append((start, end))
+                continue
+            if box[0] > start:
+                trimmed.append((start, box[0]))
+            if box[2] < end:
+                trimmed.append((box[2], end))
+        spans = trimmed
+    return sum(end - start for start, end in spans)
+
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+        self.lines = []
+
+    def check(self, name, problems, detail):
+        status = "FAIL" if problems else "PASS"
+        line = f"{status} {name}: {detail}"
+        self.lines.append(line)
+        print(line, flush=True)
+        for problem in problems[:LIST_LIMIT]:
+            self.lines.append(f"    {problem}")
+            print(f"    {problem}", flush=True)
+        if len(problems) > LIST_LIMIT:
+            more = f"    and {len(problems) - LIST_LIMIT} more"
+            self.lines.append(more)
+            print(more, flush=True)
+        if problems:
+            self.failures.append(name)
+
+
+def example_cover(taken):
+    """Return what the taken spares still lack for the worked example, and how the multiplexers are built."""
+    kinds = Counter()
+    flops = Counter()
+    for cluster in taken:
+        kinds.update(cluster["kinds"])
+        if cluster["flop_domain"]:
+            flops[cluster["flop_domain"]] += 1
+    missing = []
+    for domain, need in EXAMPLE_FLOPS.items():
+        if flops[domain] < need:
+            missing.append(f"{need - flops[domain]} {domain} flops")
+    muxes = min(kinds["mux"], EXAMPLE_MUX_FUNCTIONS)
+    pairs = EXAMPLE_MUX_FUNCTIONS - muxes
+    inverters = EXAMPLE_INV + (1 if pairs else 0)
+    if kinds["and"] < pairs + EXAMPLE_AND:
+        missing.append(f"{pairs + EXAMPLE_AND - kinds['and']} AND2")
+    if kinds["or"] < pairs:
+        missing.append(f"{pairs - kinds['or']} OR2")
+    if kinds["xor"] < EXAMPLE_XOR:
+        missing.append(f"{EXAMPLE_XOR - kinds['xor']} XOR2")
+    if kinds["nand"] + kinds["nor"] < EXAMPLE_NAND_NOR:
+        missing.append(f"{EXAMPLE_NAND_NOR - kinds['nand'] - kinds['nor']} NAND2 or NOR2")
+    if kinds["inv"] < inverters:
+        missing.append(f"{inverters - kinds['inv']} INV")
+    build = f"{muxes} MUX2 cells" + (f" and {pairs} AND2 and OR2 pairs with a shared INV" if pairs else "")
+    return missing, build
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell report")
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    checks = Checks()
+    report = []
+
+    # Read the kit and the layout
+    print(f"reading cells from {args.lef}", flush=True)
+    sites, cells = read_lef(args.lef)
+    for kind, master in SPARE_CELLS.items():
+        if master not in cells:
+            raise ReportError(f"spare master {master} is in no LEF")
+    print(f"reading {args.def_file}", flush=True)
+    layout = Layout(args.def_file, sites, cells)
+    components = layout.components
+    print(f"read {len(components)} cells, {len(layout.macros)} macros, {len(layout.terminals)} nets, "
+          f"{len(layout.rows)} rows, {len(layout.blockages)} placement blockages", flush=True)
+    report.append(f"Spare cell report on {args.def_file}")
+    report.append("")
+
+    # Cut the core into tiles
+    core = (min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+            max(row[2] for row in layout.rows), max(row[3] for row in layout.rows))
+    tile_width = (core[2] - core[0]) / TILE_COLUMNS
+    tile_height = (core[3] - core[1]) / TILE_ROWS
+    tile_rows = {}
+    for column in range(TILE_COLUMNS):
+        for row_index in range(TILE_ROWS):
+            left = core[0] + column * tile_width
+            bottom = core[1] + row_index * tile_height
+            box = (left, bottom, left + tile_width, bottom + tile_height)
+            area = 0.0
+            for row in layout.rows:
+                low, high = max(row[1], box[1]), min(row[3], box[3])
+                if high <= low:
+                    continue
+                length = free_length(row, max(row[0], box[0]), min(row[2], box[2]), layout.blockages)
+                area += max(length, 0.0) * (high - low)
+            if area > 0:
+                tile_rows[(column, row_index)] = area
+    free_row_area = sum(tile_rows.values())
+    print(f"core {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f}, tiles {tile_width:.2f} by "
+          f"{tile_height:.2f} um, {len(tile_rows)} of {TILE_COLUMNS * TILE_ROWS} hold free rows", flush=True)
+    report.append(f"Core: {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f} um")
+    report.append(f"Tiles: {TILE_COLUMNS} columns by {TILE_ROWS} rows of {tile_width:.2f} by {tile_height:.2f} um, "
+                  f"{len(tile_rows)} with free rows ({free_row_area:.0f} um2)")
+
+    # Group the spares into clusters
+    clusters = defaultdict(dict)
+    misnamed = []
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3) not in SPARE_CELLS:
+            misnamed.append(f"{name} ({component['master']}) names no spare kind")
+            continue
+        column, row_index, kind = int(match.group(1)), int(match.group(2)), match.group(3)
+        if column >= TILE_COLUMNS or row_index >= TILE_ROWS:
+            misnamed.append(f"{name} names a tile outside the {TILE_COLUMNS} by {TILE_ROWS} grid")
+            continue
+        if component["master"] != SPARE_CELLS[kind]:
+            misnamed.append(f"{name} is a {component['master']}, not a {SPARE_CELLS[kind]}")
+            continue
+        if component["centre"] is None:
+            misnamed.append(f"{name} is not placed")
+            continue
+        clusters[(column, row_index)][kind] = name
+    spares = {name for members in clusters.values() for name in members.values()}
+    if not spares:
+        raise ReportError(f"{args.def_file} holds no spare cells")
+    print(f"found {len(spares)} spares in {len(clusters)} clusters", flush=True)
+    checks.check("spare names", misnamed, f"{len(spares)} spares named spare_<column>_<row>_<kind> with their masters")
+
+    # Check a complete cluster in every tile with rows
+    incomplete = []
+    for tile in sorted(tile_rows):
+        members = clusters.get(tile, {})
+        lacking = [kind for kind in SPARE_CELLS if kind not in members]
+        if len(lacking) == len(SPARE_CELLS):
+            incomplete.append(f"tile {tile[0]}_{tile[1]} has free rows ({tile_rows[tile]:.0f} um2) but no cluster")
+        elif lacking:
+            incomplete.append(f"cluster {tile[0]}_{tile[1]} lacks {', '.join(lacking)}")
+    extra = sorted(tile for tile in clusters if tile not in tile_rows)
+    checks.check("cluster per tile", incomplete,
+                 f"{len(tile_rows) - len(incomplete)} of {len(tile_rows)} tiles with rows hold a complete cluster"
+                 + (f", {len(extra)} clusters in tiles without rows" if extra else ""))
+
+    # Place each cluster at the centre of its cells' bounding box
+    places = []
+    outside = []
+    for tile, members in sorted(clusters.items()):
+        centres = [components[name]["centre"] for name in members.values()]
+        xs = [centre[0] for centre in centres]
+        ys = [centre[1] for centre in centres]
+        place = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        places.append((f"{tile[0]}_{tile[1]}", place))
+        column = int((place[0] - core[0]) // tile_width)
+        row_index = int((place[1] - core[1]) // tile_height)
+        if (column, row_index) != tile:
+            outside.append(f"{tile[0]}_{tile[1]}")
+    if outside:
+        print(f"note: {len(outside)} clusters lie outside their named tile: {' '.join(outside)}", flush=True)
+
+    # Count spares by kind, domain and area
+    print("tracing spare flop clocks", flush=True)
+    kind_counts = Counter()
+    flop_domains = {}
+    spare_area = 0.0
+    for tile, members in clusters.items():
+        for kind, name in members.items():
+            kind_counts[kind] += 1
+            spare_area += components[name]["area"]
+            if kind == "flop":
+                flop_domains[name] = layout.trace_clock(layout.pin_net.get((name, "CLK")))
+    cell_area = sum(component["area"] for component in components.values() if not component["physical"])
+    domain_counts = Counter(domain for domain, gated in flop_domains.values())
+    gated_counts = Counter(domain for domain, gated in flop_domains.values() if gated)
+    report.append("")
+    report.append("Spares by kind")
+    report.append(f"  {'kind':<10} {'cell':<18} {'count':>6}")
+    for kind, master in SPARE_CELLS.items():
+        report.append(f"  {kind:<10} {master:<18} {kind_counts[kind]:>6}")
+    report.append(f"  {'total':<10} {'':<18} {len(spares):>6}")
+    report.append("")
+    report.append("Spare flops by domain")
+    report.append(f"  {'domain':<10} {'flops':>6} {'gated':>6}")
+    for domain in GATED_DOMAINS + ("clk_free", None):
+        if domain in GATED_DOMAINS or domain_counts[domain]:
+            report.append(f"  {domain or 'no root':<10} {domain_counts[domain]:>6} {gated_counts[domain]:>6}")
+    share = 100.0 * spare_area / cell_area
+    row_share = 100.0 * spare_area / free_row_area
+    report.append("")
+    report.append(f"Spare area: {spare_area:.1f} um2 of {cell_area:.1f} um2 of standard cells ({share:.2f}%), "
+                  f"{row_share:.2f}% of the free rows")
+    print(f"spares {len(spares)}, area {spare_area:.1f} um2, {share:.2f}% of cells", flush=True)
+
+    # Check the spare flops' clocks
+    bad_clocks = []
+    for name, (domain, gated) in sorted(flop_domains.items()):
+        if domain not in GATED_DOMAINS:
+            bad_clocks.append(f"{name} CLK reaches {domain or 'no root gate'}")
+        elif gated:
+            bad_clocks.append(f"{name} CLK passes a leaf gate below the {domain} root gate")
+    checks.check("spare flop clocks", bad_clocks, f"{len(flop_domains)} spare flops on an ungated branch of "
+                 f"{', '.join(f'{domain} ({domain_counts[domain]})' for domain in GATED_DOMAINS)}")
+
+    # Check the spare inputs
+    print("checking spare connections", flush=True)
+    scan_tree = set()
+    pending = [net for net, terms in layout.terminals.items() if ("PIN", SCAN_ENABLE) in terms]
+    if not pending:
+        raise ReportError(f"no net reaches the {SCAN_ENABLE} port")
+    while pending:
+        net = pending.pop()
+        if net in scan_tree:
+            continue
+        scan_tree.add(net)
+        for owner, pin in layout.terminals[net]:
+            component = components.get(owner)
+            if component and BUFFER_CELLS.match(component["master"]) and pin == "A":
+                for output in cells[component["master"]]["outputs"]:
+                    if (owner, output) in layout.pin_net:
+                        pending.append(layout.pin_net[(owner, output)])
+
+    untied = []
+    for tile, members in sorted(clusters.items()):
+        low_ties = {members[kind] for kind in LOW_TIES if kind in members}
+        high_tie = members.get("tiehi")
+        for kind, name in members.items():
+            if kind in TIE_KINDS:
+                continue
+            for pin in cells[SPARE_CELLS[kind]]["inputs"]:
+                net = layout.pin_net.get((name, pin))
+                driver = layout.driver.get(net, (None, None))[0] if net else None
+                if net is None:
+                    untied.append(f"{name} {pin} is unconnected")
+                elif kind == "flop" and pin == "RESET_B":
+                    if driver != high_tie:
+                        untied.append(f"{name} {pin} is on {net}, not on its cluster's tiehi")
+                elif kind == "flop" and pin == "SCE":
+                    if net not in scan_tree:
+                        untied.append(f"{name} {pin} is on {net}, outside the {SCAN_ENABLE} tree")
+                elif kind == "flop" and pin in ("SCD", "CLK"):
+                    if driver is None and not any(owner == "PIN" for owner, _ in layout.terminals[net]):
+                        untied.append(f"{name} {pin} is on {net}, which nothing drives")
+                elif driver not in low_ties:
+                    untied.append(f"{name} {pin} is on {net}, not on its cluster's tielo")
+    checks.check("spare inputs", untied, "gate inputs and flop D on the cluster's tielo, RESET_B on its tiehi, "
+                 f"SCE on the {SCAN_ENABLE} tree, SCD and CLK connected")
+
+    # Check the tie fanout
+    overloaded = []
+    most = 0
+    for tile, members in sorted(clusters.items()):
+        for kind in TIE_KINDS:
+            name = members.get(kind)
+            if not name:
+                continue
+            net = layout.pin_net.get((name, cells[SPARE_CELLS[kind]]["outputs"][0]))
+            loads = len(layout.terminals[net]) - 1 if net else 0
+            most = max(most, loads)
+            if loads > TIE_FANOUT:
+                overloaded.append(f"{name} drives {loads} pins on {net}")
+    checks.check("tie fanout", overloaded, f"the spare ties drive at most {most} pins, limit {TIE_FANOUT}")
+
+    # Check the spare outputs
+    def chain_only(net, seen):
+        for owner, pin in layout.terminals.get(net, []):
+            if owner == "PIN":
+                if not SCAN_OUT.match(pin):
+                    return f"port {pin}"
+                continue
+            component = components[owner]
+            if (owner, pin) in seen or pin in cells[component["master"]]["outputs"]:
+                continue
+            if pin == "SCD" and FLOP_CELLS.match(component["master"]):
+                continue
+            if BUFFER_CELLS.match(component["master"]) and pin == "A":
+                seen.add((owner, pin))
+                output = layout.pin_net.get((owner, cells[component["master"]]["outputs"][0]))
+                problem = chain_only(output, seen)
+                if problem:
+                    return problem
+                continue
+            return f"{owner} {pin}"
+        return None
+
+    loaded = []
+    for tile, members in sorted(clusters.items()):
+        for kind, name in members.items():
+            if kind in TIE_KINDS:
+                continue
+            for pin in cells[SPARE_CELLS[kind]]["outputs"]:
+                net = layout.pin_net.get((name, pin))
+                if net is None:
+                    continue
+                if kind == "flop":
+                    problem = chain_only(net, set())
+                    if problem:
+                        loaded.append(f"{name} {pin} loads {problem}")
+                else:
+                    loads = [f"{owner} {load}" for owner, load in layout.terminals[net] if (owner, load) != (name, pin)]
+                    if loads:
+                        loaded.append(f"{name} {pin} loads {', '.join(loads[:3])}")
+    checks.check("spare outputs", loaded, "no gate output is loaded, and flop Q reaches only SCD or scan_out")
+
+    # Measure the reach from logic cells to clusters
+    print(f"measuring the reach of {len(places)} clusters", flush=True)
+    worst_cell, worst_cell_gap, far_cells = None, 0.0, []
+    unplaced = []
+    for name, component in components.items():
+        if name in spares or component["physical"]:
+            continue
+        if component["centre"] is None:
+            unplaced.append(name)
+            continue
+        gap, cluster = nearest(component["centre"], places)
+        if gap > worst_cell_gap:
+            worst_cell, worst_cell_gap = (name, cluster), gap
+        if gap > CELL_REACH:
+            far_cells.append((gap, name, cluster))
+    if unplaced:
+        raise ReportError(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
+    far_cells.sort(reverse=True)
+    report.append("")
+    report.append("Reach (x plus y between cell centres, a cluster at the centre of its cells' bounding box)")
+    report.append(f"  logic cell to nearest cluster: {worst_cell_gap:.1f} um, {worst_cell[0]} to cluster {worst_cell[1]}"
+                  f" (limit {CELL_REACH:g} um)")
+    checks.check("cell reach", [f"{name} is {gap:.1f} um from cluster {cluster}" for gap, name, cluster in far_cells],
+                 f"every logic cell within {worst_cell_gap:.1f} um of a cluster ({worst_cell[0]}), "
+                 f"limit {CELL_REACH:g} um")
+
+    # Measure the reach from registers to spare flops of their domain
+    print("tracing register clocks", flush=True)
+    registers = defaultdict(list)
+    rootless = []
+    for name, component in components.items():
+        if name in spares or not FLOP_CELLS.match(component["master"]):
+            continue
+        domain, gated = layout.trace_clock(layout.pin_net.get((name, "CLK")))
+        if domain is None:
+            rootless.append(f"{name} CLK reaches no root gate")
+        else:
+            registers[domain].append(name)
+    checks.check("register clocks", rootless, f"{sum(len(names) for names in registers.values())} registers on "
+                 + ", ".join(f"{domain} ({len(registers[domain])})" for domain in GATED_DOMAINS + ("clk_free",)))
+    far_registers = []
+    report.append(f"  clk_free registers: {len(registers['clk_free'])}, excluded because a change there "
+                  "alters the clocking")
+    for domain in GATED_DOMAINS:
+        flops = [(name, components[name]["centre"]) for name, (flop_domain, _) in flop_domains.items()
+                 if flop_domain == domain]
+        if not registers[domain]:
+            report.append(f"  {domain} register to spare flop: no registers")
+            continue
+        if not flops:
+            far_registers.append(f"{domain} has {len(registers[domain])} registers and no spare flop")
+            report.append(f"  {domain} register to spare flop: no spare flop")
+            continue
+        worst, worst_gap = None, -1.0
+        for name in registers[domain]:
+            gap, flop = nearest(components[name]["centre"], flops)
+            if gap > worst_gap:
+                worst, worst_gap = (name, flop), gap
+            if gap > FLOP_REACH:
+                far_registers.append(f"{name} ({domain}) is {gap:.1f} um from {flop}")
+        report.append(f"  {domain} register to spare flop: {worst_gap:.1f} um, {worst[0]} to {worst[1]} "
+                      f"({len(registers[domain])} registers, {len(flops)} spare flops, limit {FLOP_REACH:g} um)")
+        print(f"{domain}: {len(registers[domain])} registers within {worst_gap:.1f} um of a spare flop "
+              f"({worst[0]})", flush=True)
+    checks.check("flop reach", far_registers, f"every clk_fe, clk_seg and clk_q register within {FLOP_REACH:g} um "
+                 "of a spare flop of its domain")
+
+    # Take clusters for the worked example
+    print("taking clusters for the worked example", flush=True)
+    holdoff = [components[name]["centre"] for name, component in components.items()
+               if HOLDOFF_REGISTERS.match(name) and FLOP_CELLS.match(component["master"])]
+    if not holdoff:
+        raise ReportError("no holdoff registers (cfg_holdoff, hold_count) found")
+    order = []
+    for tile, members in clusters.items():
+        place = dict(places)[f"{tile[0]}_{tile[1]}"]
+        gap = min(distance(place, register) for register in holdoff)
+        flop = members.get("flop")
+        domain = flop_domains[flop][0] if flop else None
+        order.append({"name": f"{tile[0]}_{tile[1]}", "gap": gap, "kinds": Counter(members.keys()), "flop_domain": domain})
+    order.sort(key=lambda cluster: (cluster["gap"], cluster["name"]))
+    taken = []
+    missing = ["no clusters"]
+    for cluster in order:
+        taken.append(cluster)
+        missing, build = example_cover(taken)
+        if not missing:
+            break
+    report.append("")
+    report.append(f"Worked example: holdoff widened to 24 bits, {len(holdoff)} holdoff registers")
+    report.append(f"  needs {EXAMPLE_FLOPS['clk_q']} clk_q and {EXAMPLE_FLOPS['clk_seg']} clk_seg flops, "
+                  f"{EXAMPLE_MUX_FUNCTIONS} multiplexers, {EXAMPLE_XOR} XOR2, {EXAMPLE_NAND_NOR} NAND2 or NOR2, "
+                  f"{EXAMPLE_INV} INV, {EXAMPLE_AND} AND2")
+    if missing:
+        report.append(f"  all {len(order)} clusters lack {', '.join(missing)}")
+    else:
+        report.append(f"  {len(taken)} clusters taken, farthest {taken[-1]['gap']:.1f} um from a holdoff register")
+        report.append(f"  multiplexers from {build}")
+        report.append(f"  {'cluster':<8} {'distance':>9} {'flop':<8}")
+        for cluster in taken:
+            report.append(f"  {cluster['name']:<8} {cluster['gap']:>9.1f} {cluster['flop_domain'] or '-':<8}")
+        print(f"worked example takes {len(taken)} clusters within {taken[-1]['gap']:.1f} um: "
+              f"{' '.join(cluster['name'] for cluster in taken)}", flush=True)
+    checks.check("worked example", [f"the spares lack {', '.join(missing)}"] if missing else [],
+                 f"{len(taken)} clusters cover the holdoff change" if not missing else "the spares cannot cover it")
+
+    # Write the report
+    report.append("")
+    report.append("Checks")
+    report.extend(f"  {line}" for line in checks.lines)
+    verdict = f"FAIL spare report: {', '.join(checks.failures)}" if checks.failures else "spare report passed"
+    report.append("")
+    report.append(verdict)
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(report) + "\n")
+    print(f"report: {args.report}", flush=True)
+    print(verdict, flush=True)
+    return 1 if checks.failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (ReportError, OSError) as error:
+        print(f"FAIL spare report: {error}", flush=True)
+        sys.exit(1)
