@@ -329,7 +329,7 @@ def main():
     # Read the kit and the layout
     print(f"reading cells from {args.lef}", flush=True)
     sites, cells = read_lef(args.lef)
-    for kind, master in SPARE_CELLS.items():
+    for master in SPARE_CELLS.values():
         if master not in cells:
             raise ReportError(f"spare master {master} is in no LEF")
     print(f"reading {args.def_file}", flush=True)
@@ -354,10 +354,9 @@ def main():
             area = 0.0
             for row in layout.rows:
                 low, high = max(row[1], box[1]), min(row[3], box[3])
-                if high <= low:
-                    continue
-                length = free_length(row, max(row[0], box[0]), min(row[2], box[2]), layout.blockages)
-                area += max(length, 0.0) * (high - low)
+                start, end = max(row[0], box[0]), min(row[2], box[2])
+                if high > low and end > start:
+                    area += free_length(row, start, end, layout.blockages) * (high - low)
             if area > 0:
                 tile_rows[(column, row_index)] = area
     free_row_area = sum(tile_rows.values())
@@ -409,20 +408,22 @@ def main():
                  + (f", {len(extra)} clusters in tiles without rows" if extra else ""))
 
     # Place each cluster at the centre of its cells' bounding box
-    places = []
+    places = {}
     outside = []
     for tile, members in sorted(clusters.items()):
         centres = [components[name]["centre"] for name in members.values()]
         xs = [centre[0] for centre in centres]
         ys = [centre[1] for centre in centres]
         place = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        places.append((f"{tile[0]}_{tile[1]}", place))
+        places[f"{tile[0]}_{tile[1]}"] = place
         column = int((place[0] - core[0]) // tile_width)
         row_index = int((place[1] - core[1]) // tile_height)
         if (column, row_index) != tile:
             outside.append(f"{tile[0]}_{tile[1]}")
     if outside:
-        print(f"note: {len(outside)} clusters lie outside their named tile: {' '.join(outside)}", flush=True)
+        note = f"Note: {len(outside)} clusters lie outside their named tile: {' '.join(outside)}"
+        report.append(note)
+        print(note, flush=True)
 
     # Count spares by kind, domain and area
     print("tracing spare flop clocks", flush=True)
@@ -464,7 +465,8 @@ def main():
             bad_clocks.append(f"{name} CLK reaches {domain or 'no root gate'}")
         elif gated:
             bad_clocks.append(f"{name} CLK passes a leaf gate below the {domain} root gate")
-    checks.check("spare flop clocks", bad_clocks, f"{len(flop_domains)} spare flops on an ungated branch of "
+    checks.check("spare flop clocks", bad_clocks, f"{len(flop_domains) - len(bad_clocks)} of {len(flop_domains)} "
+                 "spare flops on an ungated branch of "
                  f"{', '.join(f'{domain} ({domain_counts[domain]})' for domain in GATED_DOMAINS)}")
 
     # Check the spare inputs
@@ -577,7 +579,7 @@ def main():
         if component["centre"] is None:
             unplaced.append(name)
             continue
-        gap, cluster = nearest(component["centre"], places)
+        gap, cluster = nearest(component["centre"], places.items())
         if gap > worst_cell_gap:
             worst_cell, worst_cell_gap = (name, cluster), gap
         if gap > CELL_REACH:
@@ -590,7 +592,7 @@ def main():
     report.append(f"  logic cell to nearest cluster: {worst_cell_gap:.1f} um, {worst_cell[0]} to cluster {worst_cell[1]}"
                   f" (limit {CELL_REACH:g} um)")
     checks.check("cell reach", [f"{name} is {gap:.1f} um from cluster {cluster}" for gap, name, cluster in far_cells],
-                 f"every logic cell within {worst_cell_gap:.1f} um of a cluster ({worst_cell[0]}), "
+                 f"the farthest logic cell is {worst_cell_gap:.1f} um from a cluster ({worst_cell[0]}), "
                  f"limit {CELL_REACH:g} um")
 
     # Measure the reach from registers to spare flops of their domain
@@ -642,7 +644,7 @@ def main():
         raise ReportError("no holdoff registers (cfg_holdoff, hold_count) found")
     order = []
     for tile, members in clusters.items():
-        place = dict(places)[f"{tile[0]}_{tile[1]}"]
+        place = places[f"{tile[0]}_{tile[1]}"]
         gap = min(distance(place, register) for register in holdoff)
         flop = members.get("flop")
         domain = flop_domains[flop][0] if flop else None
