@@ -37,7 +37,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all synth floorplan pdn place layout-check netlist equiv early floorplan-check picture \
-        floorplan-check-cases leaf-gates cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
+        floorplan-check-cases leaf-gates spares spares-case cts route finish views gds bench four-state signoff-ci signoff \
+        release ci clean FORCE
 
 all: place layout-check equiv early
 
@@ -111,6 +112,27 @@ LEAF_GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
 leaf-gates:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/leaf_gates.py $(LEAF_GATE_NETLIST) --report $(CHECK_DIR)/leaf_gates.rpt
+
+# Spare cells of the placed layout
+# The case removes one cluster from the placed layout, and the report must name its empty tile.
+SPARE_REPORT := scripts/spare_report.py
+SPARE_DEF ?= $(BUILD)/place.def
+SPARE_CASE_CLUSTER := 3_7
+spares: $(SPARE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 $(SPARE_REPORT) $(SPARE_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --report $(CHECK_DIR)/spares.rpt
+
+spares-case: $(BUILD)/place.def
+	@mkdir -p $(CHECK_DIR)/cases $(LOG_DIR)
+	python3 scripts/remove_spare_cluster.py $(BUILD)/place.def $(CHECK_DIR)/cases/spares_no_cluster.def \
+	    --prefix spare_$(SPARE_CASE_CLUSTER)_
+	@if python3 $(SPARE_REPORT) $(CHECK_DIR)/cases/spares_no_cluster.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --report $(CHECK_DIR)/cases/spares_no_cluster.rpt > $(LOG_DIR)/spares_case.log 2>&1; then \
+	    echo "FAIL the spare report passed a layout without cluster $(SPARE_CASE_CLUSTER)"; exit 1; \
+	elif line=$$(grep -m1 -o "tile $(SPARE_CASE_CLUSTER) has free rows .* but no cluster" $(LOG_DIR)/spares_case.log); then \
+	    echo "the spare report refuses a layout without cluster $(SPARE_CASE_CLUSTER): $$line"; \
+	else echo "FAIL the spare report failed without naming tile $(SPARE_CASE_CLUSTER)"; \
+	    grep -m3 FAIL $(LOG_DIR)/spares_case.log; exit 1; fi
 
 # Layout picture
 INPUTS_picture := $(BUILD)/place.def scripts/layout_picture.tcl
@@ -216,7 +238,7 @@ floorplan-check-cases:
 # Continuous integration
 # Steps after a failed layout step are counted as failed without running, since each needs the one before.
 CI_FLOW := synth floorplan pdn place layout-check equiv
-CI_AFTER := signoff-ci early floorplan-check floorplan-check-cases leaf-gates check-cases
+CI_AFTER := signoff-ci early spares spares-case floorplan-check floorplan-check-cases leaf-gates check-cases
 ci:
 	@mkdir -p $(LOG_DIR); \
 	passed=0; failed=0; broken=""; \
