@@ -471,21 +471,23 @@ def main():
 
     # Check the spare inputs
     print("checking spare connections", flush=True)
-    scan_tree = set()
-    pending = [net for net, terms in layout.terminals.items() if ("PIN", SCAN_ENABLE) in terms]
+    # Follow scan_en through buffers and inverters, which repair inserts in pairs
+    scan_tree = {}
+    pending = [(net, False) for net, terms in layout.terminals.items() if ("PIN", SCAN_ENABLE) in terms]
     if not pending:
         raise ReportError(f"no net reaches the {SCAN_ENABLE} port")
     while pending:
-        net = pending.pop()
+        net, inverted = pending.pop()
         if net in scan_tree:
             continue
-        scan_tree.add(net)
+        scan_tree[net] = inverted
         for owner, pin in layout.terminals[net]:
             component = components.get(owner)
-            if component and BUFFER_CELLS.match(component["master"]) and pin == "A":
+            if component and PASS_CELLS.match(component["master"]) and pin == "A":
+                flip = component["master"].startswith("sg13g2_inv")
                 for output in cells[component["master"]]["outputs"]:
                     if (owner, output) in layout.pin_net:
-                        pending.append(layout.pin_net[(owner, output)])
+                        pending.append((layout.pin_net[(owner, output)], inverted != flip))
 
     untied = []
     for tile, members in sorted(clusters.items()):
@@ -505,6 +507,8 @@ def main():
                 elif kind == "flop" and pin == "SCE":
                     if net not in scan_tree:
                         untied.append(f"{name} {pin} is on {net}, outside the {SCAN_ENABLE} tree")
+                    elif scan_tree[net]:
+                        untied.append(f"{name} {pin} is on {net}, which carries {SCAN_ENABLE} inverted")
                 elif kind == "flop" and pin in ("SCD", "CLK"):
                     if driver is None and not any(owner == "PIN" for owner, _ in layout.terminals[net]):
                         untied.append(f"{name} {pin} is on {net}, which nothing drives")
