@@ -1302,7 +1302,7 @@ The flops decide the size of the example. Taking clusters in order of distance f
 24 multiplexer functions take 16 MUX2 cells and 8 more built from AND2, OR2 and a shared INV, and the other gates fit
 in the NAND2, NOR2, XOR2 and INV cells of the same clusters. The new flops reset with their neighbours, so the ECO
 also moves their ``RESET_B`` from the tie cell to a free slot of a reset tree leaf, which is a metal change. The rest
-of the set stays unused. The spare report (``make spares``) repeats this count on the placed layout and gives the
+of the set stays unused. The spare report (``make spare-report``) repeats this count on the placed layout and gives the
 clusters that the example takes and their largest distance from the registers.
 
 Checks

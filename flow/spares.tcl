@@ -241,9 +241,9 @@ for {set index 0} {$index < $cluster_count} {incr index} {
 
 # Choose the other flops' domains by coverage
 # Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
-# of their domain. The reach is taken 20 um short, because legalization still moves the registers. Clusters
+# of their domain. The reach is taken 50 um short, because placement still moves the registers. Clusters
 # left over take the domain with the most registers in their tile.
-set selection_reach [expr {$flop_reach - 20.0}]
+set selection_reach [expr {$flop_reach - 50.0}]
 array set reach {}
 for {set index 0} {$index < $cluster_count} {incr index} {
   lassign [lindex $clusters $index] column row x y

@@ -29,6 +29,12 @@ SPARE_CELLS = {
     "tielo_1": "sg13g2_tielo",
     "tiehi": "sg13g2_tiehi",
 }
+# A cluster among the control registers carries a second flop, with D on the tiehi
+OPTIONAL_CELLS = {
+    "flop_1": "sg13g2_sdfrbpq_1",
+}
+ALL_CELLS = {**SPARE_CELLS, **OPTIONAL_CELLS}
+FLOP_KINDS = ("flop", "flop_1")
 TIE_KINDS = ("tielo_0", "tielo_1", "tiehi")
 LOW_TIES = ("tielo_0", "tielo_1")
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
@@ -293,8 +299,7 @@ def example_cover(taken):
     flops = Counter()
     for cluster in taken:
         kinds.update(cluster["kinds"])
-        if cluster["flop_domain"]:
-            flops[cluster["flop_domain"]] += 1
+        flops.update(cluster["flop_domains"])
     missing = []
     for domain, need in EXAMPLE_FLOPS.items():
         if flops[domain] < need:
@@ -373,15 +378,15 @@ def main():
         if not name.startswith("spare_"):
             continue
         match = SPARE_NAME.match(name)
-        if not match or match.group(3) not in SPARE_CELLS:
+        if not match or match.group(3) not in ALL_CELLS:
             misnamed.append(f"{name} ({component['master']}) names no spare kind")
             continue
         column, row_index, kind = int(match.group(1)), int(match.group(2)), match.group(3)
         if column >= TILE_COLUMNS or row_index >= TILE_ROWS:
             misnamed.append(f"{name} names a tile outside the {TILE_COLUMNS} by {TILE_ROWS} grid")
             continue
-        if component["master"] != SPARE_CELLS[kind]:
-            misnamed.append(f"{name} is a {component['master']}, not a {SPARE_CELLS[kind]}")
+        if component["master"] != ALL_CELLS[kind]:
+            misnamed.append(f"{name} is a {component['master']}, not a {ALL_CELLS[kind]}")
             continue
         if component["centre"] is None:
             misnamed.append(f"{name} is not placed")
@@ -434,7 +439,7 @@ def main():
         for kind, name in members.items():
             kind_counts[kind] += 1
             spare_area += components[name]["area"]
-            if kind == "flop":
+            if kind in FLOP_KINDS:
                 flop_domains[name] = layout.trace_clock(layout.pin_net.get((name, "CLK")))
     cell_area = sum(component["area"] for component in components.values() if not component["physical"])
     domain_counts = Counter(domain for domain, gated in flop_domains.values())
@@ -442,7 +447,7 @@ def main():
     report.append("")
     report.append("Spares by kind")
     report.append(f"  {'kind':<10} {'cell':<18} {'count':>6}")
-    for kind, master in SPARE_CELLS.items():
+    for kind, master in ALL_CELLS.items():
         report.append(f"  {kind:<10} {master:<18} {kind_counts[kind]:>6}")
     report.append(f"  {'total':<10} {'':<18} {len(spares):>6}")
     report.append("")
@@ -496,20 +501,20 @@ def main():
         for kind, name in members.items():
             if kind in TIE_KINDS:
                 continue
-            for pin in cells[SPARE_CELLS[kind]]["inputs"]:
+            for pin in cells[ALL_CELLS[kind]]["inputs"]:
                 net = layout.pin_net.get((name, pin))
                 driver = layout.driver.get(net, (None, None))[0] if net else None
                 if net is None:
                     untied.append(f"{name} {pin} is unconnected")
-                elif kind == "flop" and pin == "RESET_B":
+                elif (kind == "flop" and pin == "RESET_B") or (kind == "flop_1" and pin in ("RESET_B", "D")):
                     if driver != high_tie:
                         untied.append(f"{name} {pin} is on {net}, not on its cluster's tiehi")
-                elif kind == "flop" and pin == "SCE":
+                elif kind in FLOP_KINDS and pin == "SCE":
                     if net not in scan_tree:
                         untied.append(f"{name} {pin} is on {net}, outside the {SCAN_ENABLE} tree")
                     elif scan_tree[net]:
                         untied.append(f"{name} {pin} is on {net}, which carries {SCAN_ENABLE} inverted")
-                elif kind == "flop" and pin in ("SCD", "CLK"):
+                elif kind in FLOP_KINDS and pin in ("SCD", "CLK"):
                     if driver is None and not any(owner == "PIN" for owner, _ in layout.terminals[net]):
                         untied.append(f"{name} {pin} is on {net}, which nothing drives")
                 elif driver not in low_ties:
@@ -559,11 +564,11 @@ def main():
         for kind, name in members.items():
             if kind in TIE_KINDS:
                 continue
-            for pin in cells[SPARE_CELLS[kind]]["outputs"]:
+            for pin in cells[ALL_CELLS[kind]]["outputs"]:
                 net = layout.pin_net.get((name, pin))
                 if net is None:
                     continue
-                if kind == "flop":
+                if kind in FLOP_KINDS:
                     problem = chain_only(net, set())
                     if problem:
                         loaded.append(f"{name} {pin} loads {problem}")
@@ -650,9 +655,9 @@ def main():
     for tile, members in clusters.items():
         place = places[f"{tile[0]}_{tile[1]}"]
         gap = min(distance(place, register) for register in holdoff)
-        flop = members.get("flop")
-        domain = flop_domains[flop][0] if flop else None
-        order.append({"name": f"{tile[0]}_{tile[1]}", "gap": gap, "kinds": Counter(members.keys()), "flop_domain": domain})
+        domains = [flop_domains[members[kind]][0] for kind in FLOP_KINDS if kind in members]
+        order.append({"name": f"{tile[0]}_{tile[1]}", "gap": gap, "kinds": Counter(members.keys()),
+                      "flop_domains": domains})
     order.sort(key=lambda cluster: (cluster["gap"], cluster["name"]))
     taken = []
     missing = ["no clusters"]
@@ -673,7 +678,7 @@ def main():
         report.append(f"  multiplexers from {build}")
         report.append(f"  {'cluster':<8} {'distance':>9} {'flop':<8}")
         for cluster in taken:
-            report.append(f"  {cluster['name']:<8} {cluster['gap']:>9.1f} {cluster['flop_domain'] or '-':<8}")
+            report.append(f"  {cluster['name']:<8} {cluster['gap']:>9.1f} {' '.join(cluster['flop_domains']) or '-':<8}")
         print(f"worked example takes {len(taken)} clusters within {taken[-1]['gap']:.1f} um: "
               f"{' '.join(cluster['name'] for cluster in taken)}", flush=True)
     checks.check("worked example", [f"the spares lack {', '.join(missing)}"] if missing else [],
