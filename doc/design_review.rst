@@ -214,3 +214,82 @@ below refer to the plan as reviewed, in which one gate could drive up to 137 flo
      - low
      - The specification states the pessimism, and the flow keeps its 0.1 ns hold margin.
      - slack check of sign-off (setup and hold at both corners with OCV)
+
+Spare cells, scan enable and reset tree review
+==============================================
+
+The plan for the base of release 1.1 (spare cells, a scan enable timed in shift mode and designed reset trees)
+was reviewed before its scripts were written, by a reviewer who had no part in it and had the statement of work,
+the change request and the specification. The reviewer recomputed the figures from the placed and routed layout of
+release 1.0. The scan enable section held. The spare and reset sections were fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Each cluster tied all 29 spare inputs to one ``sg13g2_tielo``, against the kit's fanout limit of 8, so every
+       cluster would fail the fanout check of sign-off.
+     - high
+     - Two low ties of eight loads each and one high tie per cluster. The second flop of a cluster takes its
+       ``D`` from the high tie.
+     - spare report (tie fanout), electrical check of sign-off
+   * - 2
+     - Synthesis leaves the ``clk_q`` reset mux active high, and 955 of its 957 loads take it through 79 single
+       inverters. A tree of buffers would have ended at those inverters, and repair could still restring the
+       911 reset pins behind them.
+     - high
+     - The tree builder removes buffers and inverters alike, keeps the polarity each load needs and builds one
+       tree for each sense, the inverted one with an inverter at its root.
+     - tree report of run base-1 (stages and loads per root), equivalence check of sign-off
+   * - 3
+     - The queue and readback reset joins the ``clk_seg`` and ``clk_q`` resets in one gate. As a leaf load of both
+       trees it would sit 8 stages from the muxes, and it also drives the enables of 8 leaf clock gates, whose
+       estimated arrival of 4.5 ns left no margin. The plan's 1 ns for four stages also left out the 1.9 mm root
+       nets.
+     - high
+     - The joining gate takes both resets at the roots of their trees, and its output gets a tree of its own. The
+       plan now budgets about 2.5 ns with the wire.
+     - tree report of run base-1 (recovery, removal and arrival per root), slack check of sign-off
+   * - 4
+     - With one flop of one domain per cluster, the eight nearest clusters hold only 6 ``clk_q`` flops, and the
+       HOLDOFF change needs 10 to 11 clusters up to 364 um away.
+     - medium
+     - Clusters in tiles with at least 20 registers of both ``clk_seg`` and ``clk_q`` carry a second flop, one of
+       each. The example takes 20 clusters within 343 um in run base-1.
+     - spare report (worked example)
+   * - 5
+     - Choosing flop domains by majority leaves 11 ``clk_free`` and 3 ``clk_q`` registers more than 300 um from
+       a spare flop of their domain, and gives one spare flop to ``clk_free``.
+     - medium
+     - Domains are chosen by coverage against a 250 um reach, with 50 um left for placement, and ``clk_free``
+       gets no spare, with its reason in the specification.
+     - spare report (flop reach)
+   * - 6
+     - The set of 93 clusters of 17 cells was 4.5% of the cell area, against about 1 to 2%, and was shown as
+       1.7% only by dividing by the row area.
+     - medium
+     - Clusters shrink to one cell of each kind and the ties (12 cells, 2.7% of the cell area with the second
+       flops). A staggered grid of the same reach needs as many clusters, because the macro column cuts most
+       tiles, so the set stays above 2%. The specification gives both shares.
+     - spare report (share of cell area)
+   * - 7
+     - Every leaf of the planned reset trees drove exactly 8 loads, so an ECO flop could not take its reset from
+       a leaf without breaking the fanout limit or adding a buffer to a kept tree.
+     - medium
+     - Reset tree leaves drive at most seven loads, so every leaf has one free slot.
+     - tree report of run base-1 (largest fanout per tree)
+   * - 8
+     - The plan named no sign-off allowances for the unloaded spare outputs and the constant spare flops, its
+       report would pass a layout with one of 53 clusters removed, and the chain figures were those of release
+       1.0.
+     - medium
+     - The report requires a complete cluster in every tile with rows, so removing any cluster fails it (kept
+       as a make case). The specification gives the chain lengths with the spares and the equivalence argument.
+       The sign-off run needed no allowance (run signoff-7).
+     - spare report case, sign-off run signoff-7

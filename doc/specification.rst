@@ -1174,8 +1174,8 @@ stage, so that stage keeps a single short load. The SRAMs are not in the chains.
 ``test_mode`` selects ``scan_clk`` at the clock mux and bypasses the reset synchronizers, so that ``rst_n`` reaches
 every flop directly. The root gates and the leaf gates take ``scan_en`` as test enable, so every branch and every
 gated group shifts. Synthesis infers no clock gate behind the test clock mux and the root gates, so the leaf gates
-are written into the RTL through ``ztu_clock_gate``, as described under leaf clock gates. With the 93 spare flops the eight chains hold 646
-flops each and shift in about 26 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
+are written into the RTL through ``ztu_clock_gate``, as described under leaf clock gates. With the 103 spare flops the eight chains hold 647
+or 648 flops each and shift in about 26 us at 25 MHz. In shift mode every port is timed against ``scan_clk`` with 10 ns in and out.
 
 Scan enable
 -----------
@@ -1251,10 +1251,13 @@ Contents
      - 1
      - Tie the flop's ``RESET_B``
 
-A cluster holds 12 cells and 167.1 um2, which is one cell of each kind that common fixes need and the ties that the
-kit's fanout limit of eight asks for. The 93 clusters hold 1,116 cells and 15,540 um2, which is 2.5% of release
-1.0's 628,218 um2 of cells and 1.0% of the 1,576,841 um2 of rows. With a cluster in every tile of 150 um, no smaller
-set holds every kind, so the set lies just above the usual 1 to 2%.
+A cluster holds 12 cells and 166.9 um2, which is one cell of each kind that common fixes need and the ties that the
+kit's fanout limit of eight asks for. Where a tile holds at least 20 registers of each of ``clk_seg`` and ``clk_q``
+(the register file and trigger region of the hub), the cluster carries a second flop, one of each domain, because
+control changes there usually need new state in both. That second flop takes its ``D`` from the high tie. Each
+cluster keeps room for the second flop in its row. On the layout of release 1.1 the 93 clusters hold 1,126 cells
+(103 flops) and 16,159 um2, which is 2.7% of the cell area and 1.0% of the 1,576,841 um2 of rows. With a cluster in
+every tile of 150 um, no smaller set holds every kind, so the set lies above the usual 1 to 2%.
 
 Every spare input is tied: the gates' inputs and the flop's ``D`` to the cluster's ``sg13g2_tielo`` cells, and the
 flop's ``RESET_B`` to its ``sg13g2_tiehi``. No gate output is loaded. The spare flops are scan flops in the chains,
@@ -1262,13 +1265,14 @@ with ``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in the chain like any other fl
 its scan connection, and its ``Q`` loads only the next flop's ``SCD``. Its clock is the ungated branch of its domain
 (``clk_fe``, ``clk_seg`` or ``clk_q`` straight from the root gate, never from a leaf gate), so an ECO needs no clock
 change. Where a flop must hold its value, a spare multiplexer closes the loop. The chains are stitched after the
-spares are placed, so the eight chains hold 646 flops each, within one flop of each other. Every spare
+spares are placed, so the eight chains hold 647 or 648 flops, within one flop of each other. Every spare
 instance is named ``spare_<column>_<row>_<cell>``.
 
-The flops' domains are chosen by coverage. Every ``clk_fe``, ``clk_seg`` and ``clk_q`` register must have a spare
-flop of its domain within 300 um (two tiles). Clusters are given domains one at a time, each time the cluster and
-domain that bring the most uncovered registers within reach, and the clusters left over take the domain with the
-most registers in their tile. The 22 registers on ``clk_free`` (divider, phase ports, run control and reset
+The other flops' domains are chosen by coverage. Every ``clk_fe``, ``clk_seg`` and ``clk_q`` register must have a
+spare flop of its domain within 300 um (two tiles). Clusters are given domains one at a time, each time the cluster
+and domain that bring the most uncovered registers within 250 um, which leaves 50 um for placement to move the
+registers after the spares are placed. The clusters left over take the domain with the most registers in their
+tile. The 22 registers on ``clk_free`` (divider, phase ports, run control and reset
 synchronizers) get no spare, because a change there alters the clocking and is no metal fix.
 
 Worked example
@@ -1298,9 +1302,10 @@ other. Mapped to the spare kinds, the change needs:
      - 4 NOR2, 2 NAND2, 1 AND2
 
 The flops decide the size of the example. Taking clusters in order of distance from the holdoff registers until 8
-``clk_q`` and 8 ``clk_seg`` flops are found gives 16 or more clusters, which hold 16 or more of each gate kind. The
-24 multiplexer functions take 16 MUX2 cells and 8 more built from AND2, OR2 and a shared INV, and the other gates fit
-in the NAND2, NOR2, XOR2 and INV cells of the same clusters. The new flops reset with their neighbours, so the ECO
+``clk_q`` and 8 ``clk_seg`` flops are found gives 20 clusters on the layout of release 1.1, all within 343 um of a
+holdoff register, which hold 20 of each gate kind. The
+24 multiplexer functions take the 20 MUX2 cells and 4 more built from AND2, OR2 and a shared INV, and the other gates
+fit in the NAND2, NOR2, XOR2 and INV cells of the same clusters. The new flops reset with their neighbours, so the ECO
 also moves their ``RESET_B`` from the tie cell to a free slot of a reset tree leaf, which is a metal change. The rest
 of the set stays unused. The spare report (``make spare-report``) repeats this count on the placed layout and gives the
 clusters that the example takes and their largest distance from the registers.
