@@ -10,10 +10,10 @@ source [file join [file dirname [info script]] trees.tcl]
 stitch_scan_chains 8
 
 # Build the reset trees and the scan enable tree
-# The reset trees are kept from here on, so that no repair strings buffers along them. The scan enable tree
-# may still be repaired for hold in shift mode.
+# Both are kept from here on, so that no repair strings buffers along them. The scan enable tree's five stages
+# give its hold checks in shift mode their margin.
 build_reset_trees
-distribute scan_enable_tree [[[ord::get_db_block] findBTerm scan_en] getNet] 8 0
+distribute scan_enable_tree [buffer_port scan_en sg13g2_buf_8] 8 1
 
 # Place again around the chains and trees
 set place_density 0.62

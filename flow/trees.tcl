@@ -220,3 +220,28 @@ proc build_reset_trees {} {
     incr index
   }
 }
+
+# Put a kept buffer between an input port and its loads, and return the net it drives
+# Port buffering leaves out inputs held by case analysis, as scan_en is in functional mode. Cells kept as they are
+# are released for the move and kept again.
+proc buffer_port {port master_name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port}_port_buffer]
+  set net [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $net
+}

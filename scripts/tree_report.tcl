@@ -222,11 +222,29 @@ if {$mode eq "func"} {
   }
 
   # Trace every RESET_B pin up to its root
+  # Spare flops hold RESET_B on their cluster's high tie until an ECO takes them, so they are no reset loads.
   set reset_pins [timer_pins RESET_B]
   set roots {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
     if {$iterm eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        fail "spare flop [$inst getName] has RESET_B off its high tie"
+      }
+      incr spare_flops
+      continue
+    }
     set net [$iterm getNet]
     if {$net eq "NULL" || [is_supply $net]} {
       fail "[pin_name $iterm] is not driven"
@@ -242,7 +260,7 @@ if {$mode eq "func"} {
   if {[dict size $roots] == 0} {
     fail "no reset root found"
   }
-  puts "RESET_B pins: [dict size $reset_pins], roots: [dict size $roots]"
+  puts "RESET_B pins: [dict size $reset_pins], roots: [dict size $roots], spare flops tied high: $spare_flops"
 
   # Describe each root and its tree
   set rows {}
@@ -361,6 +379,7 @@ if {$mode eq "func"} {
     puts $out [format $header {*}$row]
   }
   puts $out ""
+  puts $out "$spare_flops spare flops hold RESET_B on their cluster's high tie and are left out."
   puts $out "Timed counts the RESET_B pins with a recovery and a removal check. Recovery and removal are the worst"
   puts $out "slack, and latest and earliest the rising reset arrivals at the RESET_B pins, from the launching clk_smp edge."
   puts $out ""
