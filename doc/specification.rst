@@ -966,31 +966,31 @@ The queue and readback state is cleared by either the ``clk_seg`` or the ``clk_q
 one gate. That gate takes both resets at the roots of their trees, not at a leaf, and its output gets a tree of its
 own. So its loads are one gate and one tree from the muxes, instead of two trees deep.
 
-.. list-table:: Reset trees, loads of release 1.0
+.. list-table:: Reset trees of release 1.1
    :header-rows: 1
 
    * - Reset
-     - Loads
+     - Loads (reset pins and logic)
      - Leaf buffers
      - Stages
    * - ``rst_fe_sync_n``
-     - 2,327
-     - 333
+     - 2,341
+     - 335
      - 4
    * - ``rst_seg_sync_n``
-     - 1,544
-     - 221
-     - 4
-   * - ``rst_q_sync_n``
-     - 911
-     - 131
-     - 4
+     - 1,553, and 11 of the inverted sense
+     - 222 and 2
+     - 4, and 2 for the inverted loads
+   * - ``rst_q_sync_n`` (active high after its mux)
+     - 955 of the inverted sense, and 1
+     - 137 and 1
+     - 4 with an inverter at the root, and 1
    * - ``clk_seg`` or ``clk_q`` reset (queue and readback state)
-     - 232
-     - 34
+     - 239
+     - 35
      - 3
    * - ``rst_free_sync_n``
-     - 53
+     - 56
      - 8
      - 2
 
@@ -1181,9 +1181,11 @@ Scan enable
 -----------
 
 ``scan_en`` reaches the ``SCE`` pin of every scan flop, spares included, and the test enable of the 4 root and 109
-leaf clock gates, about 5,370 pins in all. Like the resets, it is distributed by a buffer tree that the flow builds
-after stitching, from the port buffer down, in groups of at most eight by location. With 5,370 loads the tree has
-``ceil(log8(5370)) = 5`` stages. Timing repair may add to it, because its hold checks at the fast corner need it.
+leaf clock gates, 5,291 pins in all. Like the resets, it is distributed by a buffer tree that the flow builds after
+stitching, from a port buffer (``sg13g2_buf_8``) down, in groups of at most eight by location. With 5,291 loads the
+tree has ``ceil(log8(5291)) = 5`` stages below the port buffer. The always-on root gate, which the flow keeps as it
+is, takes ``scan_en`` from the port buffer. The tree is kept as built, like the reset trees. Left to repair, it was
+rebuilt into 6 to 18 stages of small buffers and inverter pairs, because repair treats its loads like any other.
 
 In shift mode only ``test_mode`` is held by case analysis. ``scan_en`` is an input like the others, timed against
 ``scan_clk`` with 10 ns in and 0 ns minimum, so its tree is checked for setup and hold at every ``SCE`` pin and at
@@ -1192,10 +1194,9 @@ at ``scan_clk``, as the capture cycle after a shift. At 40 ns these have large s
 are those of the functional mode with one clock. In functional mode ``scan_en`` stays held at 0.
 
 The hold check at the ``SCE`` pins counts from the mean clock arrival at the registers, so the tree must be slower
-than the skew of the registers around that mean (0.36 ns in release 1.0). Five stages take about 0.7 ns at the
-fast corner. The root gates see ``scan_clk`` about 1.3 ns before the registers do, so their test enables have more
-hold margin and less setup margin than the flops, with 40 ns in hand.
-
+than the spread of the registers' clock arrivals around that mean (0.36 ns in release 1.0). Six stages take about
+0.5 ns at the fast corner. The root gates see ``scan_clk`` earlier than the registers do, so their test enables
+have more hold margin and less setup margin than the flops, with 40 ns in hand.
 
 Spare cells
 ===========
