@@ -893,6 +893,9 @@ Test mode
 
 With ``test_mode = 1`` every register is clocked by ``scan_clk``, and ``rst_n`` reaches every register directly,
 so the domain reset pins have no effect. With ``scan_en = 1`` the eight chains shift from ``scan_in[n]`` to
-``scan_out[n]``, about 700 registers each. Functional operation needs ``test_mode = 0`` and ``scan_en = 0``. The
+``scan_out[n]``, 647 or 648 registers each, 103 spare registers among them. With ``scan_en = 0`` and ``test_mode =
+1`` each ``scan_clk`` edge captures the functional next state, so a test can change ``scan_en`` between shift and
+capture cycles. ``scan_en`` is timed against ``scan_clk`` with 10 ns in, like the other inputs, at every register
+and at every clock gate's test enable. Functional operation needs ``test_mode = 0`` and ``scan_en = 0``. The
 chains are stitched in the layout, so ``scan_out`` is 0 in the RTL and shows the last register of each chain in
-a stitched netlist.
+a stitched netlist. The order of the registers in the chains is given by the layout, not by this document.
