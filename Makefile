@@ -231,6 +231,7 @@ signoff-ci: $(BUILD)/place.def
 signoff: all finish gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
 # The sign-off run under the release bars, in which nothing may be open
 release: all finish gds views

@@ -49,7 +49,8 @@ ROOT_GATES = {
 GATED_DOMAINS = ("clk_fe", "clk_seg", "clk_q")
 GATE_CELLS = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv)_\d+$")
-BUFFER_CELLS = re.compile(r"sg13g2_buf_\d+$")
+# Hold repair puts delay cells on the scan path, which pass the chain on like buffers
+BUFFER_CELLS = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 FLOP_CELLS = re.compile(r"sg13g2_s?df")
 MACRO_CELLS = re.compile(r"RM_IHPSG13_")
 PHYSICAL_CLASSES = ("SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP")
