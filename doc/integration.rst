@@ -7,10 +7,11 @@ Winneba-ZTU is delivered as one hard block with six SRAM macros inside. Its outl
 45 MHz clocks itself, so the chip routes only ``clk_smp`` and ``scan_clk`` to it. These notes give what you need to
 place, connect and time the block. The ports and their behaviour are in the Winneba-ZTU interface specification.
 
-Figures named by a run come from the records in ``runs/``. The layout of run route-2, with its leaf clock gates, is
-the one described here, and it is the release 1.0 layout. Its sign-off run is signoff-3, run views-2 gives the
-project's own reports on it, and run liberty-readback-2 the read-back of its shift mode models.
-
+Figures named by a run come from the records in ``runs/``. The layout of run base-1 is the one described here, and
+it is the release 1.1 layout: the release 1.0 layout (run route-2) with a set of spare cells for metal-only fixes, a
+timed scan enable and kept buffer trees on the resets and on ``scan_en``. Its sign-off run is signoff-7, and run
+base-1 gives the project's own reports on it. Figures from release 1.0 name their runs (route-2, views-2,
+liberty-readback-2).
 
 Hand-off views
 ==============
@@ -240,6 +241,10 @@ every release passes a two-flop synchronizer on ``clk_smp``, so ``clk_smp`` must
 end. The ``clk_seg`` and ``clk_q`` domain resets then take effect at the next ``clk_q`` edge, so hold a domain
 reset low for at least 5 ``clk_smp`` cycles.
 
+Each domain's reset reaches its registers through a buffer tree of fixed depth, so the reset arrives at every
+register 3.8 to 4.8 ns after the synchronizer's ``clk_smp`` edge at the slow corner (run base-1), and within one
+``clk_smp`` period with recovery margin of at least 1.7 ns.
+
 At power-up, hold ``rst_n`` low until ``clk_smp`` runs, and then release it. The domain resets
 (``rst_smp_n``, ``rst_seg_n``, ``rst_q_n``) may be released with ``rst_n`` or later, in any order. Each of them
 may later be used alone, and the rest of the block keeps running. In test mode only ``rst_n`` acts. The reset pins
@@ -382,13 +387,30 @@ Idle standard-cell power is 7.5% of the workload's, against the specification's 
 Scan
 ====
 
-Full scan covers every flop of the block: 5,075 flops in eight chains, ``scan_in[n]`` to ``scan_out[n]``, of 634 or
-635 flops each (scan flush of the routed netlist in run views-2). Set ``test_mode = 1`` to clock every flop from
-``scan_clk`` and to take ``rst_n`` directly to every flop, and ``scan_en = 1`` to shift. Both must be 0 in
-functional mode. The SRAMs are not in the chains. A chain shifts in 635 ``scan_clk`` cycles, 25.4 us at 25 MHz. In
-shift mode every port, ``scan_en`` included, is timed against ``scan_clk`` with 10 ns in and out, and the shift
-models carry these arcs.
+Full scan covers every flop of the block: 5,178 flops, 103 of them spares, in eight chains from ``scan_in[n]`` to
+``scan_out[n]`` of 647 or 648 flops each (scan flush of the routed netlist in run base-1). Set ``test_mode = 1`` to
+clock every flop from ``scan_clk`` and to take ``rst_n`` directly to every flop, and ``scan_en = 1`` to shift. Both
+must be 0 in functional mode. The SRAMs are not in the chains. A chain shifts in 648 ``scan_clk`` cycles, 25.9 us
+at 25 MHz. In shift mode every port, ``scan_en`` included, is timed against ``scan_clk`` with 10 ns in and out, and
+the shift models carry these arcs. ``scan_en`` reaches the registers and the clock gates' test enables through a
+port buffer and a tree of five stages, so your scan enable distribution sees one ``sg13g2_buf_8`` input. With
+``scan_en = 0`` in test mode, the capture paths between registers are timed at ``scan_clk`` too.
 
+
+Spare cells
+===========
+
+The block carries 93 clusters of spare cells for logic changes by a metal-only ECO, one in every 150 um tile of the
+core that holds rows, so every logic cell lies within 150 um of a cluster. Each cluster holds a scan flop, one
+two-input NAND, NOR, AND, OR, XOR and multiplexer, an inverter and a buffer of middle drive, and their tie cells. In
+the register file and trigger region a cluster holds a second flop. Every spare instance is named
+``spare_<column>_<row>_<kind>``, with the tile's column from the west and row from the south.
+
+Spare inputs are tied and spare gate outputs are unloaded, so the spares have no effect on function. The
+spare flops sit in the scan chains on the ungated branch of their domain, so a flop taken by an ECO keeps its clock
+and its chain position, and its reset can move to a free slot at a leaf of its domain's reset tree. The chain order
+is unchanged by an ECO. The spares add 16,159 um2 of cells (2.7% of the cell area) and their clock pins' power.
+The block's leakage and idle power figures include them.
 
 What is estimated
 =================

@@ -1257,7 +1257,8 @@ kit's fanout limit of eight asks for. Where a tile holds at least 20 registers o
 (the register file and trigger region of the hub), the cluster carries a second flop, one of each domain, because
 control changes there usually need new state in both. That second flop takes its ``D`` from the high tie. Each
 cluster keeps room for the second flop in its row. On the layout of release 1.1 the 93 clusters hold 1,126 cells
-(103 flops) and 16,159 um2, which is 2.7% of the cell area and 1.0% of the 1,576,841 um2 of rows. With a cluster in
+(103 flops) and 16,159 um2, which is 2.65% of the placed cell area (2.5% after the clock tree and routing) and 1.0%
+of the 1,576,841 um2 of rows. With a cluster in
 every tile of 150 um, no smaller set holds every kind, so the set lies above the usual 1 to 2%.
 
 Every spare input is tied: the gates' inputs and the flop's ``D`` to the cluster's ``sg13g2_tielo`` cells, and the
@@ -1303,9 +1304,9 @@ other. Mapped to the spare kinds, the change needs:
      - 4 NOR2, 2 NAND2, 1 AND2
 
 The flops decide the size of the example. Taking clusters in order of distance from the holdoff registers until 8
-``clk_q`` and 8 ``clk_seg`` flops are found gives 20 clusters on the layout of release 1.1, all within 343 um of a
-holdoff register, which hold 20 of each gate kind. The
-24 multiplexer functions take the 20 MUX2 cells and 4 more built from AND2, OR2 and a shared INV, and the other gates
+``clk_q`` and 8 ``clk_seg`` flops are found gives 19 clusters on the placed layout of release 1.1, all within 308 um
+of a holdoff register, which hold 19 of each gate kind. The
+24 multiplexer functions take the 19 MUX2 cells and 5 more built from AND2, OR2 and a shared INV, and the other gates
 fit in the NAND2, NOR2, XOR2 and INV cells of the same clusters. The new flops reset with their neighbours, so the ECO
 also moves their ``RESET_B`` from the tie cell to a free slot of a reset tree leaf, which is a metal change. The rest
 of the set stays unused. The spare report (``make spare-report``) repeats this count on the placed layout and gives the
