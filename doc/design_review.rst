@@ -261,7 +261,7 @@ release 1.0. The scan enable section held. The spare and reset sections were fix
        HOLDOFF change needs 10 to 11 clusters up to 364 um away.
      - medium
      - Clusters in tiles with at least 20 registers of both ``clk_seg`` and ``clk_q`` carry a second flop, one of
-       each. The example takes 20 clusters within 343 um in run base-1.
+       each. The example takes 19 clusters within 308 um in run base-1.
      - spare report (worked example)
    * - 5
      - Choosing flop domains by majority leaves 11 ``clk_free`` and 3 ``clk_q`` registers more than 300 um from
@@ -274,7 +274,7 @@ release 1.0. The scan enable section held. The spare and reset sections were fix
      - The set of 93 clusters of 17 cells was 4.5% of the cell area, against about 1 to 2%, and was shown as
        1.7% only by dividing by the row area.
      - medium
-     - Clusters shrink to one cell of each kind and the ties (12 cells, 2.7% of the cell area with the second
+     - Clusters shrink to one cell of each kind and the ties (12 cells, 2.65% of the cell area with the second
        flops). A staggered grid of the same reach needs as many clusters, because the macro column cuts most
        tiles, so the set stays above 2%. The specification gives both shares.
      - spare report (share of cell area)
