@@ -4,16 +4,16 @@ ztu,bench_idle_start_ns,5417
 ztu,bench_mixed_latency_margin,12
 ztu,bench_segment_rate,1
 ztu,bench_trigger_latency,11
-ztu,cell_area_um2,645456
+ztu,cell_area_um2,644400
 ztu,core_area_um2,2.65846e+06
 ztu,die_area_um2,2.72936e+06
 ztu,excepted_endpoints,56
 ztu,exceptions,8
-ztu,hold_slack_ns,0.023197
+ztu,hold_slack_ns,0.063901
 ztu,max_delays_ns,5.555
 ztu,period_ns,5.555
-ztu,power_mw,55.4911
-ztu,setup_slack_ns,0.561527
+ztu,power_mw,55.6072
+ztu,setup_slack_ns,0.685693
 ztu,synth_cells,28306
 ztu,timed_endpoints,37386
-ztu,wire_length_um,2.83967e+06
+ztu,wire_length_um,2.91836e+06
