@@ -162,3 +162,39 @@ that decided something is linked in the first column.
      - as route-2
      - as route-2
      - 628,218
+   * - `spares-1 <spares_1.rst>`__ (first placement)
+     - 133541a
+     - placement, spare report FAIL (flop reach)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - spares-1 (third placement)
+     - 27f1876
+     - GDS and own checks, then a whole sign-off run, SIGNOFF FAIL (electrical, ``scan_en`` port buffer)
+     - +0.562
+     - 0.0
+     - +0.023
+     - 0 gcells
+     - 0
+     - 645,456
+   * - `trees-1 <trees_1.rst>`__ (kept scan enable tree, 8 threads)
+     - d83e9ce
+     - global routing, stopped on 1 gcell over capacity
+     - not judged
+     - not judged
+     - not judged
+     - 1 gcell
+     - not run
+     - not recorded
+   * - `base-1 <base_1.rst>`__ and signoff-7
+     - f58977c (layout), e7bcd0b (checks)
+     - GDS, own checks, whole sign-off run with ``--record``, SIGNOFF PASS
+     - +0.686
+     - 0.0
+     - +0.064
+     - 0 gcells
+     - 0
+     - 644,400
