@@ -177,14 +177,14 @@ stops in idle, but its outputs then hold with the valid signals low, so the east
 ``scan_clk`` (25 MHz) comes from a test pad and is asynchronous to ``clk_smp``.
 
 Inside the block, 109 leaf clock gates (``sg13g2_slgcp_1``) follow the root gates of the three domains and clock
-2,744 of the 5,075 flops (23% of the ``clk_smp`` domain, 72% of ``clk_seg`` and 95% of ``clk_q``). They stop the
-registers that hold their value, which is most of them in idle. Their test enable is ``scan_en``, so every flop
-shifts in scan. They change nothing at the ports and need nothing from you, but they are part of the insertion
-delays below and of the idle power.
+2,744 of the design's 5,075 flops (23% of the ``clk_smp`` domain, 72% of ``clk_seg`` and 95% of ``clk_q``). They
+stop the registers that hold their value, which is most of them in idle. Their test enable is ``scan_en``, so
+every flop shifts in scan. The 103 spare flops sit on the ungated branches. None of this changes anything at the
+ports or needs anything from you, but it is part of the insertion delays below and of the idle power.
 
-The block's clock tree was measured on the extracted layout of run route-2 (``make clock-tree``), and the mean
-register arrivals in the read-back of run views-2. Insertion delays count from the ``clk_smp`` pin, leaf gates
-included, and give the earliest and latest sink of each domain.
+The block's clock tree was measured on the extracted layout of run base-1 (``make clock-tree``), and the mean
+register arrivals in its read-back. Insertion delays count from the ``clk_smp`` pin, leaf gates included, and give
+the earliest and latest sink of each domain.
 
 .. list-table::
    :header-rows: 1
@@ -196,25 +196,25 @@ included, and give the earliest and latest sink of each domain.
      - Mean arrival, fast (ns)
      - Limit on insertion (ns)
    * - ``clk_smp``
-     - 1.83 to 1.99
-     - 0.76 to 0.83
-     - 1.754
-     - 0.726
+     - 1.83 to 2.00
+     - 0.75 to 0.81
+     - 1.729
+     - 0.717
      - 2.7
    * - ``clk_seg``
-     - 1.63 to 1.99
-     - 0.68 to 0.83
-     - 1.776
-     - 0.742
+     - 1.60 to 2.01
+     - 0.66 to 0.83
+     - 1.761
+     - 0.734
      - 3.2
    * - ``clk_q``
-     - 1.83 to 1.99
-     - 0.76 to 0.82
-     - 1.778
-     - 0.738
+     - 1.84 to 2.03
+     - 0.76 to 0.83
+     - 1.772
+     - 0.737
      - 3.2
 
-The earliest ``clk_seg`` sinks are SRAM clock pins. Skew is at most 0.36 ns within a domain and between domains at
+The earliest ``clk_seg`` sinks are SRAM clock pins. Skew is at most 0.43 ns within a domain and between domains at
 crossing flops, against a limit of 0.6 ns.
 
 Balance your tree so that the neighbours' registers see ``clk_smp`` at the block's mean register arrival. The port
@@ -222,10 +222,11 @@ budgets below count from it: the block's constraints take, at each corner, the r
 the mean as the reference of every port delay. Time the block through its Liberty model and these figures need
 no care, because the model's arcs already count from the block's pin.
 
-The sign-off run signoff-3 reports the mean arrival of ``clk_smp``, with its 5% OCV derates, as 1.867 ns (slow)
-and 0.806 ns (fast), against 1.754 and 0.726 ns in the table. Both average the midpoint of the early and late
-arrival over the same 2,349 flops, so the derates cancel, and both leave out the SRAMs and clock gates. Run
-liberty-readback-2 traced the difference to two inputs. The sign-off timing keeps the constraints' driving cell
+On the release 1.0 layout the sign-off run signoff-3 reported the mean arrival of ``clk_smp``, with its 5% OCV
+derates, as 1.867 ns (slow) and 0.806 ns (fast), against 1.754 and 0.726 ns in that layout's read-back, and on the
+release 1.1 layout signoff-7 reports 1.846 and 0.786 ns against 1.729 and 0.717 ns in the table. Both average the midpoint of the early and late
+arrival over the same flops, so the derates cancel, and both leave out the SRAMs and clock gates. Run
+liberty-readback-2 traced the difference on the release 1.0 layout to two inputs. The sign-off timing keeps the constraints' driving cell
 (``sg13g2_buf_4``) on the ``clk_smp`` pin, whose delay and slower edge add 0.067 ns (slow) and 0.024 ns (fast).
 Its own parasitics, with their higher wire resistance, add 0.044 and 0.055 ns more. The two timers differ by
 0.002 ns. The table counts from an ideal edge at the pin, as the models do, so the driver of your tree adds its
@@ -241,9 +242,9 @@ every release passes a two-flop synchronizer on ``clk_smp``, so ``clk_smp`` must
 end. The ``clk_seg`` and ``clk_q`` domain resets then take effect at the next ``clk_q`` edge, so hold a domain
 reset low for at least 5 ``clk_smp`` cycles.
 
-Each domain's reset reaches its registers through a buffer tree of fixed depth, so the reset arrives at every
-register 3.8 to 4.8 ns after the synchronizer's ``clk_smp`` edge at the slow corner (run base-1), and within one
-``clk_smp`` period with recovery margin of at least 1.7 ns.
+Each domain's reset reaches its registers through a buffer tree of fixed depth, so at the slow corner the reset
+arrives at every register at most 4.5 ns after the ``clk_smp`` edge that launches it, with at least 1.97 ns of
+recovery slack (run trees-1).
 
 At power-up, hold ``rst_n`` low until ``clk_smp`` runs, and then release it. The domain resets
 (``rst_smp_n``, ``rst_seg_n``, ``rst_q_n``) may be released with ``rst_n`` or later, in any order. Each of them
@@ -409,7 +410,7 @@ the register file and trigger region a cluster holds a second flop. Every spare 
 Spare inputs are tied and spare gate outputs are unloaded, so the spares have no effect on function. The
 spare flops sit in the scan chains on the ungated branch of their domain, so a flop taken by an ECO keeps its clock
 and its chain position, and its reset can move to a free slot at a leaf of its domain's reset tree. The chain order
-is unchanged by an ECO. The spares add 16,159 um2 of cells (2.7% of the cell area) and their clock pins' power.
+is unchanged by an ECO. The spares add 16,159 um2 of cells (2.5% of the routed cell area) and the power of their clock pins.
 The block's leakage and idle power figures include them.
 
 What is estimated
