@@ -1268,7 +1268,9 @@ its scan connection, and its ``Q`` loads only the next flop's ``SCD``. Its clock
 (``clk_fe``, ``clk_seg`` or ``clk_q`` straight from the root gate, never from a leaf gate), so an ECO needs no clock
 change. Where a flop must hold its value, a spare multiplexer closes the loop. The chains are stitched after the
 spares are placed, so the eight chains hold 647 or 648 flops, within one flop of each other. Every spare
-instance is named ``spare_<column>_<row>_<cell>``.
+instance is named ``spare_<column>_<row>_<kind>``, with the tile's column counted from the west, its row from the
+south, and the kinds ``flop``, ``flop_1``, ``mux``, ``xor``, ``nand``, ``nor``, ``and``, ``or``, ``inv``, ``buf``,
+``tielo_0``, ``tielo_1`` and ``tiehi``.
 
 The other flops' domains are chosen by coverage. Every ``clk_fe``, ``clk_seg`` and ``clk_q`` register must have a
 spare flop of its domain within 300 um (two tiles). Clusters are given domains one at a time, each time the cluster
