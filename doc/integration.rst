@@ -9,8 +9,8 @@ place, connect and time the block. The ports and their behaviour are in the Winn
 
 Figures named by a run come from the records in ``runs/``. The layout of run base-1 is the one described here, and
 it is the release 1.1 layout: the release 1.0 layout (run route-2) with a set of spare cells for metal-only fixes, a
-timed scan enable and kept buffer trees on the resets and on ``scan_en``. Its sign-off run is signoff-7, and run
-base-1 gives the project's own reports on it. Figures from release 1.0 name their runs (route-2, views-2,
+timed scan enable and kept buffer trees on the resets and on ``scan_en``. Its sign-off runs are signoff-7 and,
+from a clean checkout of release 1.1, signoff-8, and run base-1 gives the project's own reports on it. Figures from release 1.0 name their runs (route-2, views-2,
 liberty-readback-2).
 
 Hand-off views

@@ -4,10 +4,10 @@ Winneba-ZTU release 1.1
 
 Release 1.1 is the base for tape-out of the Winneba-ZTU block. It keeps the RTL, outline, pins, macro places,
 clocks and limits of release 1.0, and adds what a metal-only ECO on its database needs: spare cells, a timed scan
-enable and reset trees of fixed depth. It also adds a shift mode timing model. The commit of the release and the
-runs it rests on are named in the README. You rebuild every result of it with ``make signoff`` and ``make
-release`` from a clean checkout, given the tools that ``tools/README.rst`` lists and the IHP SG13G2 kit. Release
-1.0 stays at commit 138b268 and rebuilds from there.
+enable and reset trees of fixed depth. It also adds a shift mode timing model. Release 1.1 is commit d1cbfca, as
+signed off in runs signoff-8 and release-2 (``runs/release_2.rst``) from a clean checkout. You rebuild every result
+of it with ``make signoff`` and ``make release`` from a clean checkout, given the tools that ``tools/README.rst``
+lists and the IHP SG13G2 kit. Release 1.0 stays at commit 138b268 and rebuilds from there.
 
 What changed from 1.0
 =====================
@@ -39,8 +39,8 @@ What changed from 1.0
 Figures of both releases
 ========================
 
-Release 1.0 figures come from run signoff-5 (commit 8f26129), release 1.1 figures from run signoff-7 on the layout
-of run base-1 and from the runs named in the README.
+Release 1.0 figures come from run signoff-5 (commit 8f26129). Release 1.1 figures come from run signoff-8 (commit
+d1cbfca), which rebuilt the layout of run base-1 byte for byte, and from the project's own checks in that run.
 
 .. list-table::
    :header-rows: 1

@@ -198,3 +198,21 @@ that decided something is linked in the first column.
      - 0 gcells
      - 0
      - 644,400
+   * - `signoff-8 <release_2.rst>`__
+     - d1cbfca
+     - clean checkout, ``make signoff``, SIGNOFF PASS
+     - +0.686
+     - 0.0
+     - +0.064
+     - 0 gcells
+     - 0
+     - 644,400
+   * - `release-2 <release_2.rst>`__
+     - d1cbfca
+     - ``make release``, SIGNOFF PASS under the release bars
+     - +0.686
+     - 0.0
+     - +0.064
+     - 0 gcells
+     - 0
+     - 644,400

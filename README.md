@@ -14,11 +14,12 @@ macro column on the east (timestamp queue, four history banks, envelope template
 
 ## Releases
 
-Release 1.1 is the tape-out base. It adds spare cells, a scan enable timed in shift mode, reset trees of fixed
-depth and shift mode timing models to release 1.0, with the RTL, outline, pins, macros and clocks unchanged.
-Its layout (run base-1) gave SIGNOFF PASS with nothing pending in run signoff-7, and the project's own checks
-passed on it. [doc/release_1.1.rst](doc/release_1.1.rst) lists what changed from 1.0, the figures of both
-releases, the known weaknesses and what was not run.
+Release 1.1 is commit d1cbfca, the tape-out base. It adds spare cells, a scan enable timed in shift mode, reset
+trees of fixed depth and shift mode timing models to release 1.0, with the RTL, outline, pins, macros and clocks
+unchanged. From a clean checkout of it, `make signoff` gave SIGNOFF PASS with nothing pending and the project's
+own checks passed (run signoff-8), and `make release` gave SIGNOFF PASS under the release bars (run release-2).
+Later commits change only documents and run records. [doc/release_1.1.rst](doc/release_1.1.rst) lists what changed
+from 1.0, the figures of both releases, the known weaknesses and what was not run.
 
 Release 1.0 is commit 138b268. From a clean checkout of it, `make signoff` gave SIGNOFF PASS with nothing pending
 (run signoff-6) and `make release` gave SIGNOFF PASS under the release bars (run release-1), and both rebuild it
@@ -26,33 +27,33 @@ from there. [doc/release_1.0.rst](doc/release_1.0.rst) describes it.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from run signoff-7: the whole sign-off run (SIGNOFF PASS, 30 checks passed, with
-nothing pending) of the layout that the flow of commit f58977c builds (run base-1), run with the checks of commit
-e7bcd0b, and from the project's own checks of the same layout (run base-1). The runs are described in
-[runs/](runs/index.rst).
+Every figure of release 1.1 comes from run signoff-8, `make signoff` from a clean checkout of commit d1cbfca: it
+built the layout of run base-1 from the RTL frozen at commit 13bb44b, ran the whole sign-off run (SIGNOFF PASS, 31
+checks passed, with nothing pending) and then the project's own checks, which all passed. Run base-1 gives the same
+layout's figures in more detail. The runs are described in [runs/](runs/index.rst).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Placed cells | about 33,000 | 37,618, 1,126 of them spares (LEVELS = 1, the value nearest the plan) | signoff-7 | f58977c |
-| Die area | at most 2,730,000 um2 | 2,729,362 um2 (frozen outline) | signoff-7 | f58977c |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.686 ns (functional, clk_smp 180 MHz) | signoff-7 | f58977c |
-| Hold, slow and fast corners, both modes | slack >= 0 | +0.064 ns (fast corner) | signoff-7 | f58977c |
-| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +1.119 ns, hold +0.078 ns worst | base-1 | f58977c |
-| Recovery and removal, both corners | slack >= 0 | +1.973 ns, +0.302 ns worst | base-1 | f58977c |
-| scan_en in shift mode, at scan flops and clock gates | slack >= 0 | setup +26.392 ns, hold +0.360 ns worst | base-1 | f58977c |
-| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.00 / 2.01 and 2.03 ns at most (slow corner) | base-1 | f58977c |
-| Skew within and between domains | 0.6 ns | 0.43 ns worst (slow corner) | base-1 | f58977c |
-| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-7 | f58977c |
-| Trigger latency, zones after the trigger | 12 clk_smp periods (78 ns at the port) | 11 | signoff-7 | f58977c |
-| Idle standard-cell power | 15% of full load | 7.9% (2.77 of 35.31 mW, typical corner, spare flops clocked) | base-1 | f58977c |
-| Clock gating throughout | root and leaf gates | 4 root and 109 leaf gates, 54.1% of the design's flops behind leaf gates | base-1 | f58977c |
-| Static IR drop | 2.5% per rail | 0.28% | signoff-7 | f58977c |
-| Global routing | no gcell over its derated capacity | none | base-1 | f58977c |
-| DRC, LVS, router and antenna violations | none | none | signoff-7 | f58977c |
-| Coverage of lines and branches | 90% | 99.4%, 99.5% | signoff-7 | f58977c |
-| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 19 of 20 (95%); second draw 29 of 30, 20 of 20 (tb/README.rst) | signoff-7 | f58977c |
-| Spare cells | a cluster within 150 um of every cell, about 1 to 2% of the cells | 147.6 um worst, 2.65% of the placed cell area | base-1 | f58977c |
-| Utilization and aspect at the floorplan | 53%, 1.5 at the first freeze | 51.4%, 1.50 (frozen die and core) | signoff-7 | f58977c |
+| Placed cells | about 33,000 | 37,618, 1,126 of them spares (LEVELS = 1, the value nearest the plan) | signoff-8 | d1cbfca |
+| Die area | at most 2,730,000 um2 | 2,729,362 um2 (frozen outline) | signoff-8 | d1cbfca |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.686 ns (functional, clk_smp 180 MHz) | signoff-8 | d1cbfca |
+| Hold, slow and fast corners, both modes | slack >= 0 | +0.064 ns (fast corner) | signoff-8 | d1cbfca |
+| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +1.119 ns, hold +0.078 ns worst | signoff-8 | d1cbfca |
+| Recovery and removal, both corners | slack >= 0 | +1.973 ns, +0.302 ns worst | signoff-8 | d1cbfca |
+| scan_en in shift mode, at scan flops and clock gates | slack >= 0 | setup +26.392 ns, hold +0.360 ns worst | signoff-8 | d1cbfca |
+| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.00 / 2.01 and 2.03 ns at most (slow corner) | signoff-8 | d1cbfca |
+| Skew within and between domains | 0.6 ns | 0.43 ns worst (slow corner) | signoff-8 | d1cbfca |
+| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-8 | d1cbfca |
+| Trigger latency, zones after the trigger | 12 clk_smp periods (78 ns at the port) | 11 | signoff-8 | d1cbfca |
+| Idle standard-cell power | 15% of full load | 7.9% (2.77 of 35.31 mW, typical corner, spare flops clocked) | signoff-8 | d1cbfca |
+| Clock gating throughout | root and leaf gates | 4 root and 109 leaf gates, 54.1% of the design's flops behind leaf gates | signoff-8 | d1cbfca |
+| Static IR drop | 2.5% per rail | 0.28% | signoff-8 | d1cbfca |
+| Global routing | no gcell over its derated capacity | none | signoff-8 | d1cbfca |
+| DRC, LVS, router and antenna violations | none | none | signoff-8 | d1cbfca |
+| Coverage of lines and branches | 90% | 99.4%, 99.5% | signoff-8 | d1cbfca |
+| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 19 of 20 (95%); second draw 29 of 30, 20 of 20 (tb/README.rst) | signoff-8 | d1cbfca |
+| Spare cells | a cluster within 150 um of every cell, about 1 to 2% of the cells | 147.1 um worst, 2.5% of the routed cell area (2.65% at placement) | signoff-8 | d1cbfca |
+| Utilization and aspect at the floorplan | 53%, 1.5 at the first freeze | 51.4%, 1.50 (frozen die and core) | signoff-8 | d1cbfca |
 
 ## What is closed and what is open
 
