@@ -64,6 +64,15 @@ In the third placement every logic cell lies within 148.6 um of a cluster (limit
 16,159 um2 (2.65% of the cell area), the spare ties drive at most 8 pins, and no spare gate output is loaded. The
 report of the layout that follows from it is in run base-1.
 
+Grid
+----
+
+Before the stage was written, the grid was compared on release 1.0's placed DEF with a throwaway script (not kept).
+The square grid of 9 by 14 tiles gives 93 clusters and leaves every placed cell within 146 um of one. A staggered
+grid of the same 150 um reach (clusters 300 um apart in rows 150 um apart, alternate rows offset) gives 64 lattice
+points, but the macro column's edges and the channel mouths push 30 or more of them off the rows, and restoring the
+reach there took 94 to 105 clusters over the eight offsets tried. So the square grid stayed.
+
 What was not checked
 --------------------
 
