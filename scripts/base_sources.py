@@ -22,12 +22,13 @@ def main():
     out = Path(args.out)
     prefix = out.as_posix().rstrip("/") + "/"
 
-    # Copy the current sources
+    # Copy the current sources with new dates, so that make sees the copies as newer than their stamp
     for name in ("rtl", "tb", "faults"):
         shutil.rmtree(out / name, ignore_errors=True)
     out.mkdir(parents=True, exist_ok=True)
-    shutil.copytree(root / "rtl", out / "rtl")
-    shutil.copytree(root / "tb", out / "tb")
+    shutil.copytree(root / "rtl", out / "rtl", copy_function=shutil.copy)
+    # The pending list is the project's, not a source of the release
+    shutil.copytree(root / "tb", out / "tb", ignore=shutil.ignore_patterns("pending"), copy_function=shutil.copy)
     shutil.copy(root / "design.json", out / "design.json")
 
     # Apply the difference
