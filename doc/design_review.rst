@@ -412,3 +412,69 @@ scripts were written, and items 3, 6 and 10 met the cases that were foreseen.
        on any added, removed or moved cell. The old nets that the change leaves without loads are counted, and
        the release note gives the spares left.
      - bench runs ``latency``, ``resets``, ``regport``, change report, ``doc/release_1.2.rst``
+
+200 MHz grade review
+====================
+
+The plan of the 200 MHz grade (clocks, budgets, constraints, flow and spare set, before any layout script was
+changed) was reviewed by a reviewer who had no part in it and had the statement of work, the specification, the
+plan, the grade's limits and the sign-off timing of releases 1.1 and 1.2. The reviewer moved every reported path
+to the grade's periods, each by the change of its own period, and worked the cases that the plan listed first:
+the worst 180 MHz path, the phase outputs, the insertion delay bound, the numbers that carry the period and the
+fast-corner hold. Of these, only the numbers that carry the period are a fault. The worst path (+0.13 ns), the
+phase outputs (+1.45 ns, 1.40 of the 2.85 ns used, the phase flops clocked 0.01 to 0.03 ns ahead of the mean),
+the recovery paths (+1.43 ns), the pulse widths (2.44 ns of flop high phase against 0.08 needed) and the SRAM
+paths (+0.48 ns or more) hold at 5.0 ns, and hold is a same-edge check that the period does not enter. The
+findings below were fixed in the plan before the layout scripts changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The register port read path keeps its 12 ns outside the block, so it loses the whole 2.22 ns of the
+       ``clk_q`` period. ``reg_addr[8]`` to ``reg_rdata[23]`` had +1.483 ns at 22.22 ns on release 1.1 and used
+       8.14 ns where the grade leaves 7.4 ns, so -0.74 ns, with 17 read data bits negative. The plan ranked the
+       front end first.
+     - high
+     - The register port read path is the grade's first timing risk. Synthesis and repair see the grade's
+       constraints, which carry the unchanged budget, and the path is read by class at placement and after
+       routing. The interface answers on the edge that first samples the request, so no cycle can be added.
+     - runs g200-1 and g200-2 (read path by class), grade sign-off
+   * - 2
+     - Paths on 10 ns lose 1.11 ns, not 0.555. The zone evaluator's compare paths, ``cfg_zone_start[1]`` to
+       ``check_live_hit[0]`` (+1.146 to +0.036 ns), ``gran_valid`` to ``check_hist_hit[3]`` (+0.108 ns) and
+       ``cfg_k[0]`` to ``check_hist_hit[5]`` (+0.121 ns), come before the plan's second risk.
+     - medium
+     - The compare paths are the second risk, read by class after routing. The routed change of release 1.2
+       moved them by 0.03 to 0.05 ns, so they need that margin after routing.
+     - runs g200-1 and g200-2, grade sign-off
+   * - 3
+     - The root gates' enables come from ``clk_free`` leaves and are captured at the root, so every 0.1 ns of
+       insertion below the root costs 0.105 ns of their slack. ``drain[1]`` to ``u_gate_fe`` has +0.509 ns at
+       5.0 ns and fails above about 2.3 ns of insertion, well inside the 2.7 ns limit.
+     - medium
+     - The grade keeps the tree of release 1.1 (2.03 ns), and the clock gating checks of sign-off time these
+       enables in every run. The insertion delay report gives the margin to 2.3 ns.
+     - grade sign-off (gating slack), clock tree report
+   * - 4
+     - The spare plan claims that a detour of 0.25 ns fits the ``clk_seg`` and ``clk_q`` logic. The routed change
+       of release 1.2 cost 1.25 ns on ``reg_rdata[22]`` and 4.5 ns on the holdoff borrow, which would be -1.98 and
+       -0.76 ns at the grade's periods, and no domain of the grade keeps 0.25 ns in reserve.
+     - medium
+     - The specification states the measured cost of the change of release 1.2 and that a metal-only change on
+       the grade needs its own timing closure. No reserve is claimed.
+     - specification, spare cells
+   * - 5
+     - Figures that carry the 180 MHz period stand in the specification and the integration notes (4.45 ns a
+       stage, the latency in ns, 0.67 ns of spare slack, the recovery budget, the history pass lead, the enable
+       paths) and in the reset output bench (5.555 ns).
+     - low
+     - The grade's constraints derive both bounds from the period. The specification gives both grades' figures
+       in one table, and the reset output bench takes the period from the design file.
+     - specification, grade constraints, reset output check
