@@ -7,21 +7,38 @@ SEED ?= 1
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
+# Speed grade: 180 (release 1.2, the metal-only change on the release 1.1 layout) or 200 (its own layout in
+# build/g200). Both are built from this checkout, and `make signoff` signs off both.
+GRADE ?= 180
+ifeq ($(GRADE),200)
+BUILD ?= build/g200
+DESIGN := design_g200.json
+FUNC_SDC := constraints/ztu_g200_func.sdc
+SIGNOFF_CONFIG := signoff/ztu_g200.toml
+# The grade takes its pins from the floorplan of the 180 MHz layout
+REFERENCE_BUILD := build
+export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+else ifeq ($(GRADE),180)
 BUILD ?= build
+DESIGN := design.json
+FUNC_SDC := constraints/ztu_func.sdc
+SIGNOFF_CONFIG := signoff/ztu.toml
+unexport ZTU_PIN_REFERENCE
+else
+$(error GRADE is 180 or 200, not $(GRADE))
+endif
+SIGNOFF_LIMITS := $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG))
 LOG_DIR := $(BUILD)/logs
 STAMP_DIR := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 SIM_DIR := $(BUILD)/sim
-FLOW_DIR := flow
 SYNTH_NETLIST := $(SYNTH_DIR)/ztu.v
-FUNC_SDC := constraints/ztu_func.sdc
 SHIFT_SDC := constraints/ztu_shift.sdc
-SIGNOFF_CONFIG := signoff/ztu.toml
 SIGNOFF_ECO_CONFIG := signoff/ztu_eco.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 # Design description
-design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+design = $(shell python3 -c "import json; d = json.load(open('$(DESIGN)')); print($(1))")
 TOP := $(call design,d['top'])
 RTL := $(call design,' '.join(d['files']))
 MACROS := $(call design,' '.join(d['macros']))
@@ -42,6 +59,21 @@ BASE_MANIFEST := eco/release_1.1.sha256
 BASE_RTL := $(addprefix $(BASE_DIR)/,$(RTL))
 ECO_DIR := $(BUILD)/eco
 
+# The layout scripts have moved on since release 1.2, so its layout is built from the release's scripts, which
+# eco/release_1.2_flow.patch recovers from copies of flow/. The 200 MHz grade reads flow/ itself.
+RELEASE_FLOW_PATCH := eco/release_1.2_flow.patch
+RELEASE_FLOW_MANIFEST := eco/release_1.2_flow.sha256
+RELEASE_FLOW := $(addprefix $(BASE_DIR)/,$(shell awk '!/^\#/ {print $$2}' $(RELEASE_FLOW_MANIFEST)))
+ifeq ($(GRADE),200)
+FLOW_DIR := flow
+SYNTH_DESIGN := $(DESIGN)
+SYNTH_RTL := $(RTL)
+else
+FLOW_DIR := $(BASE_DIR)/flow
+SYNTH_DESIGN := $(BASE_DIR)/design.json
+SYNTH_RTL := $(BASE_RTL)
+endif
+
 # Layout that the views, the GDS and the checks read: the base, or the ECO with LAYOUT_DIR=$(ECO_DIR)
 LAYOUT_DIR ?= $(BUILD)
 LAYOUT_TAG := $(subst /,-,$(patsubst $(BUILD)%,%,$(LAYOUT_DIR)))
@@ -51,7 +83,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
+.PHONY: reference all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates spare-report spare-report-case spare-report-eco-case net-resistance \
         net-resistance-case cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
 
@@ -69,21 +101,22 @@ FORCE:
 
 # Sources of the base
 INPUTS_base := $(BASE_PATCH) $(BASE_MANIFEST) $(RTL) $(wildcard tb/*) design.json $(wildcard tests/faults/*.patch) \
-    scripts/base_sources.py
+    $(RELEASE_FLOW_PATCH) $(RELEASE_FLOW_MANIFEST) $(wildcard flow/*) scripts/base_sources.py
 base: $(BASE_DIR)/design.json
-$(BASE_DIR)/design.json $(BASE_RTL) &: $(STAMP_DIR)/base.sum
-	python3 scripts/base_sources.py --patch $(BASE_PATCH) --manifest $(BASE_MANIFEST) --out $(BASE_DIR)
+$(BASE_DIR)/design.json $(BASE_RTL) $(RELEASE_FLOW) &: $(STAMP_DIR)/base.sum
+	python3 scripts/base_sources.py --patch $(BASE_PATCH) --manifest $(BASE_MANIFEST) \
+	    --flow-patch $(RELEASE_FLOW_PATCH) --flow-manifest $(RELEASE_FLOW_MANIFEST) --out $(BASE_DIR)
 
-# Synthesis of the base
-INPUTS_synth := $(BASE_DIR)/design.json $(BASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
+# Synthesis, from the base's sources or the grade's
+INPUTS_synth := $(SYNTH_DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
-	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL))
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
 
 # Layout through global placement
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FUNC_SDC)
 
-INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl
+INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(ZTU_PIN_REFERENCE)
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call layout_stage,floorplan)
@@ -121,23 +154,30 @@ netlist: $(BUILD)/place.v
 $(BUILD)/place.v: $(STAMP_DIR)/netlist.sum
 	$(call layout_netlist,$(BUILD)/place.odb,$@)
 
-INPUTS_equiv := $(BUILD)/place.v $(BASE_RTL) tools/equivalence.yaml.in tools/hooks/equivalence.sh \
+INPUTS_equiv := $(BUILD)/place.v $(SYNTH_RTL) tools/equivalence.yaml.in tools/hooks/equivalence.sh \
                 tools/hooks/remove_ports.py
 equiv: $(BUILD)/place.equivalent
 $(BUILD)/place.equivalent: $(STAMP_DIR)/equiv.sum
-	$(call equivalence,$(BUILD)/place.v,$(BASE_RTL),$(SYNTH_DIR)/hints,$(BUILD)/equivalence)
+	$(call equivalence,$(BUILD)/place.v,$(SYNTH_RTL),$(SYNTH_DIR)/hints,$(BUILD)/equivalence)
 	@touch $@
 
 # Constraints and taps on the placed block
-INPUTS_early := $(BUILD)/place.def $(SIGNOFF_CONFIG) signoff/ztu.limits.toml $(FUNC_SDC) $(SHIFT_SDC) design.json
+INPUTS_early := $(BUILD)/place.def $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(FUNC_SDC) $(SHIFT_SDC) $(DESIGN)
 early: $(BUILD)/place.early
 $(BUILD)/place.early: $(STAMP_DIR)/early.sum
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.def
 	@touch $@
 
 # Floorplan and scan targets on the placed block
-floorplan-check: $(BUILD)/floorplan.odb $(BUILD)/place.odb
-	python3 $(FLOORPLAN_CHECK) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
+# The grade is held to the 180 MHz floorplan and power grid as well.
+floorplan-check: $(BUILD)/floorplan.odb $(BUILD)/place.odb $(if $(filter 200,$(GRADE)),$(BUILD)/pdn.odb)
+ifeq ($(GRADE),200)
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) pdn
+	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+	    --reference $(REFERENCE_BUILD)/floorplan.def --grid $(BUILD)/pdn.def --reference-grid $(REFERENCE_BUILD)/pdn.def
+else
+	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
+endif
 
 # Leaf clock gates of the latest netlist, by domain
 LEAF_GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
@@ -432,6 +472,30 @@ four-state:
 	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(FOUR_STATE_RUN))
 
 # Sign-off
+ifeq ($(GRADE),200)
+# The grade's function at its own period, on its RTL
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# The 180 MHz layout that the grade must match: floorplan, grid, pins and outline
+reference:
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish
+
+$(ZTU_PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
+
+# The whole sign-off of the grade, then the project's own checks of what it does not measure, and each of them
+# on its bad input
+signoff: all finish gds views reference
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case
+	$(MAKE) --no-print-directory GRADE=200 spare-report SPARE_DEF=$(BUILD)/final.def \
+	    CHECK_DIR=$(BUILD)/checks/final_spares
+
+# The grade's sign-off run under the release bars
+release: all finish gds views reference
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
+else
 # The placement check measures the die for the area goal, so this run reads the placed layout.
 # Function of release 1.2 on its RTL, and the placed base against the area goal
 signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
@@ -439,13 +503,15 @@ signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,bench,placement,goals -D layout=place \
 	    --out $(BUILD)/signoff-ci-base
 
-# The whole sign-off of release 1.2, then the project's own checks of what it does not measure, on the change
+# The whole sign-off of release 1.2, then the project's own checks of what it does not measure, on the change,
+# and then the same for the 200 MHz grade
 ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR) ECO_RECORD=$(ECO_DIR)/record.json
 signoff: all finish gds views eco-all
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_CHECKS) checks eco-timing eco-report eco-cases
 	$(MAKE) --no-print-directory $(ECO_CHECKS) spare-report SPARE_DEF=$(ECO_DIR)/final.def \
 	    CHECK_DIR=$(ECO_DIR)/checks/final_spares
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
 
 # The whole sign-off of the release 1.1 base, with its own checks
 signoff-base: all finish gds views
@@ -453,9 +519,15 @@ signoff-base: all finish gds views
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
-# The sign-off run of release 1.2 under the release bars, in which nothing may be open
+# The sign-off runs of release 1.2 and of the 200 MHz grade under the release bars, in which nothing may be open
 release: all finish gds views eco-all
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) release
+
+# Any target of the 200 MHz grade
+grade-%:
+	@$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $*
+endif
 
 # Floorplan check on its bad inputs, each of which must fail
 floorplan-check-cases:
@@ -468,23 +540,28 @@ floorplan-check-cases:
 
 # Continuous integration
 # Steps after a failed layout step are counted as failed without running, since each needs the one before.
+# The 200 MHz grade's steps follow, as grade-STEP, and a failed flow step stops only its own grade's steps.
 CI_FLOW := synth floorplan pdn global spares place layout-check equiv
 CI_AFTER := signoff-ci early spare-report spare-report-case spare-report-eco-case floorplan-check \
     floorplan-check-cases leaf-gates check-cases net-resistance-case base-case
+CI_GRADE_FLOW := $(addprefix grade-,$(CI_FLOW))
+CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check)
 ci:
 	@mkdir -p $(LOG_DIR); \
-	passed=0; failed=0; broken=""; \
+	passed=0; failed=0; broken_base=""; broken_grade=""; \
 	step() { \
+	    case $$1 in grade-*) grade=grade;; *) grade=base;; esac; \
+	    eval "broken=\$$broken_$$grade"; \
 	    if [ -n "$$broken" ]; then echo "== $$1: not run after $$broken failed"; failed=$$((failed + 1)); return; fi; \
 	    echo "== $$1"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$1; then \
 	        passed=$$((passed + 1)); echo "== $$1 passed in $$(($$(date +%s) - start)) s"; \
 	    else \
 	        failed=$$((failed + 1)); echo "== $$1 FAILED in $$(($$(date +%s) - start)) s"; \
-	        case " $(CI_FLOW) " in *" $$1 "*) broken=$$1;; esac; \
+	        case " $(CI_FLOW) $(CI_GRADE_FLOW) " in *" $$1 "*) eval "broken_$$grade=$$1";; esac; \
 	    fi; \
 	}; \
-	for name in $(CI_FLOW) $(CI_AFTER); do step $$name; done; \
+	for name in $(CI_FLOW) $(CI_AFTER) $(CI_GRADE_FLOW) $(CI_GRADE_AFTER); do step $$name; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

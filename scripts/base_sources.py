@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--patch", required=True, help="difference from the current sources to the base's")
     parser.add_argument("--out", required=True, help="folder for the base's sources, below the project")
     parser.add_argument("--manifest", required=True, help="hashes of the base's sources")
+    parser.add_argument("--flow-patch", help="difference from the current layout scripts to a release's")
+    parser.add_argument("--flow-manifest", help="hashes of that release's layout scripts")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -79,6 +81,52 @@ def main():
         (out / "faults" / fault.name).write_text(moved)
 
     print(f"base sources: {len(design['files'])} RTL files and {len(design['bench']['files'])} bench files in {out}")
+
+    if args.flow_patch:
+        release_flow(root, out, Path(args.flow_patch), Path(args.flow_manifest))
+
+
+def release_flow(root, out, patch, manifest):
+    """Recover a release's layout scripts in OUT/flow and check them against its hashes."""
+    hashes = {}
+    for line in open(root / manifest):
+        if line.startswith("#") or not line.strip():
+            continue
+        digest, name = line.split()
+        if not name.startswith("flow/"):
+            sys.exit(f"FAIL {manifest} names {name}, which is not a layout script")
+        hashes[name] = digest
+    if not hashes:
+        sys.exit(f"FAIL {manifest} names no layout script")
+
+    # Copy the current scripts that the release has
+    shutil.rmtree(out / "flow", ignore_errors=True)
+    (out / "flow").mkdir(parents=True)
+    for name in hashes:
+        if (root / name).is_file():
+            shutil.copy(root / name, out / name)
+
+    # Apply the difference, where there is one
+    text = (root / patch).read_text()
+    if re.search(r"^--- ", text, flags=re.M):
+        print(f"applying {patch} in {out}")
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out),
+                                 "-i", str(root / patch)], capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0 or "FAILED" in result.stdout or "Reversed" in result.stdout:
+            sys.exit(f"FAIL the patch does not apply: {result.stderr.strip()}")
+    else:
+        print(f"{patch} holds no difference: the layout scripts are the release's")
+
+    # Compare with the release's hashes, both ways
+    for name, digest in hashes.items():
+        copy = out / name
+        if not copy.is_file() or hashlib.sha256(copy.read_bytes()).hexdigest() != digest:
+            sys.exit(f"FAIL {copy} differs from the release's {name}")
+    extra = sorted(p.name for p in (out / "flow").iterdir() if f"flow/{p.name}" not in hashes)
+    if extra:
+        sys.exit(f"FAIL the recovered layout scripts hold files the release lacks: {extra}")
+    print(f"release layout scripts: {len(hashes)} files equal the release's, in {out / 'flow'}")
 
 
 if __name__ == "__main__":
