@@ -313,6 +313,35 @@ def check_floorplan(report, layout, label):
                  else "wires on TopMetal2")
 
 
+def compare_floorplans(report, layout, reference, label):
+    """Hold a floorplan to another one: die, rows, pins, macros and keep-outs."""
+    report.check(f"{label} die", layout.die == reference.die, f"{layout.die} against {reference.die}")
+    report.check(f"{label} rows", sorted(layout.rows) == sorted(reference.rows),
+                 f"{len(layout.rows)} rows against {len(reference.rows)}, core {layout.core} against {reference.core}")
+    moved = [name for name in sorted(set(layout.pins) | set(reference.pins))
+             if layout.pins.get(name) != reference.pins.get(name)]
+    report.check(f"{label} pins", not moved, f"{len(layout.pins)} pins in the same places, on the same layers"
+                 if not moved else f"{len(moved)} pins differ: {', '.join(moved[:8])}")
+
+    def macros(d):
+        return {name: (c["master"], c.get("orient"), c.get("box")) for name, c in d.components.items() if c["block"]}
+    ours, theirs = macros(layout), macros(reference)
+    differ = [name for name in sorted(set(ours) | set(theirs)) if ours.get(name) != theirs.get(name)]
+    report.check(f"{label} macros", bool(ours) and not differ, f"{len(ours)} macros with the same masters, places and "
+                 "orientations" if ours and not differ else f"differ: {', '.join(differ) or 'no macros'}")
+    report.check(f"{label} keep-outs", sorted(layout.blockages) == sorted(reference.blockages),
+                 f"{len(layout.blockages)} placement blockages against {len(reference.blockages)}")
+
+
+def compare_grids(report, grid, reference, label):
+    """Hold a power grid to another one, wire for wire."""
+    ours = re.sub(r"\s+", " ", section(Path(grid).read_text(), "SPECIALNETS")).strip()
+    theirs = re.sub(r"\s+", " ", section(Path(reference).read_text(), "SPECIALNETS")).strip()
+    report.check(f"{label} power grid", bool(ours) and ours == theirs,
+                 f"{ours.count(' NEW ') + ours.count(' ROUTED ')} grid shapes equal {grid} and {reference}"
+                 if ours and ours == theirs else f"the special nets of {grid} differ from {reference}")
+
+
 def check_chains(report, layout):
     flops = {n: c for n, c in layout.components.items() if re.match(r"sg13g2_s?df", c["master"])}
     plain_flops = [n for n, c in flops.items() if not c["master"].startswith("sg13g2_sdf")]
@@ -406,6 +435,9 @@ def main():
     parser.add_argument("--placed", help="DEF written by the placement stage, with stitched chains")
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"),
                         help="folder of the flow scripts")
+    parser.add_argument("--reference", help="floorplan DEF of another layout that this one must equal")
+    parser.add_argument("--grid", help="DEF written by the power grid stage")
+    parser.add_argument("--reference-grid", help="power grid DEF of the other layout")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -420,7 +452,15 @@ def main():
         check_settings(report, Path(args.flow))
         sizes = read_lef_sizes(lefs)
         print(f"checking {args.floorplan}", flush=True)
-        check_floorplan(report, Def(args.floorplan, sizes), "floorplan")
+        floorplan = Def(args.floorplan, sizes)
+        check_floorplan(report, floorplan, "floorplan")
+        if args.reference:
+            print(f"comparing with {args.reference}", flush=True)
+            compare_floorplans(report, floorplan, Def(args.reference, sizes), "same floorplan")
+        if args.grid or args.reference_grid:
+            if not (args.grid and args.reference_grid):
+                raise CheckFailed("--grid and --reference-grid go together")
+            compare_grids(report, args.grid, args.reference_grid, "same")
         if args.placed:
             print(f"checking {args.placed}", flush=True)
             placed = Def(args.placed, sizes)
