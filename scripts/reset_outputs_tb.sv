@@ -3,7 +3,6 @@
 
 module reset_outputs_tb;
 
-  localparam real PERIOD_NS = 5.555;
   localparam int SETTLE_CYCLES = 16;
   localparam int RUN_CYCLES = 400;
 
@@ -52,9 +51,13 @@ module reset_outputs_tb;
   int unknown_data;
   string last_unknown;
 
+  // Take the sample clock's period from the run, 5.555 ns unless given
+  real period_ns = 5.555;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk_smp = 0;
-    forever #(PERIOD_NS / 2.0) clk_smp = ~clk_smp;
+    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
   end
 
   initial begin
