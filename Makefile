@@ -83,7 +83,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: reference all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
+.PHONY: reference lef-compare lef-compare-case all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates spare-report spare-report-case spare-report-eco-case net-resistance \
         net-resistance-case cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
 
@@ -477,9 +477,27 @@ ifeq ($(GRADE),200)
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
 
-# The 180 MHz layout that the grade must match: floorplan, grid, pins and outline
+# The 180 MHz layout that the grade must match: floorplan, grid, pins and outline, and the abstract of
+# release 1.2
 reference:
-	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish eco-views
+
+# Abstract of the grade against that of release 1.2, which must have the same outline and pins
+# The case moves one pin's shape by a track, which the comparison must refuse.
+LEF_COMPARE := scripts/compare_lef.py
+LEF_REFERENCE := $(REFERENCE_BUILD)/eco/ztu.lef
+lef-compare: $(BUILD)/ztu.lef
+	python3 $(LEF_COMPARE) $(BUILD)/ztu.lef $(LEF_REFERENCE)
+
+lef-compare-case: $(BUILD)/ztu.lef
+	@mkdir -p $(BUILD)/cases
+	@awk '/^  PIN trig_valid/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
+	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(BUILD)/ztu.lef > $(BUILD)/cases/lef_moved_pin.lef
+	@if python3 $(LEF_COMPARE) $(BUILD)/cases/lef_moved_pin.lef $(LEF_REFERENCE) > $(BUILD)/cases/lef_moved_pin.log 2>&1; then \
+	    echo "FAIL the abstract comparison passed a moved pin"; exit 1; \
+	elif line=$$(grep -m1 "FAIL pin shapes: .* first trig_valid" $(BUILD)/cases/lef_moved_pin.log); then \
+	    echo "the abstract comparison refuses a moved pin: $${line%%:*}"; \
+	else echo "FAIL the abstract comparison failed without naming trig_valid"; exit 1; fi
 
 $(ZTU_PIN_REFERENCE): FORCE
 	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
@@ -488,7 +506,8 @@ $(ZTU_PIN_REFERENCE): FORCE
 # on its bad input
 signoff: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case \
+	    lef-compare lef-compare-case
 	$(MAKE) --no-print-directory GRADE=200 spare-report SPARE_DEF=$(BUILD)/final.def \
 	    CHECK_DIR=$(BUILD)/checks/final_spares
 
