@@ -16,6 +16,10 @@ level keeps the three functional clocks in one tree and every crossing between t
 The ports, registers and transfer rules are given in the Winneba-ZTU interface specification. This document
 gives the design behind them.
 
+The block comes in two speed grades with the same RTL, ports, outline, pins and macros: 180 MHz for a 2.88 GS/s
+converter and 200 MHz for a 3.2 GS/s converter. Each has a layout of its own. Figures in this document are those of
+the 180 MHz grade, except under Speed grades, which gives both.
+
 
 Function
 ========
@@ -1215,9 +1219,12 @@ Grid
 ----
 
 A spare gate is useful only if the net it joins is close. No logic cell may be more than 150 um from its nearest
-cluster, measured as a route runs (x plus y). An ECO through a spare then adds at most 300 um of route, out and
-back, which is about 52 fF and 0.25 ns through a gate of the smallest drive at the slow corner, well inside the
-0.67 ns of setup slack that the block keeps at 180 MHz. The farthest point of a rectangular tile lies half its width
+cluster, measured as a route runs (x plus y). A single spare gate then adds at most 300 um of route, out and
+back, which is about 52 fF and 0.25 ns through a gate of the smallest drive at the slow corner. A real change costs
+more, because its gates come from several clusters. The HOLDOFF change of release 1.2 cost 1.25 ns on the read-back
+of ``reg_rdata[22]`` and 4.5 ns on the holdoff counter's borrow, and needed closure of its own (``doc/eco.rst``). At
+the 200 MHz grade's periods no domain keeps such a reserve, so a metal-only change there is timed and closed as a
+change of its own. The farthest point of a rectangular tile lies half its width
 plus half its height from the centre, so tiles of at most 150 um in each direction, with the cluster at the centre,
 keep every cell within 150 um. The core is split into 9 columns and 14 rows of tiles (148.0 by 142.6 um), and any
 point of a tile is at most 145.3 um from its centre.
@@ -1346,6 +1353,102 @@ free set, and the worked example gives way to a table of the spares taken and le
 report and the leaf gate report read the same record: a taken flop must take its reset from a leaf of its own
 domain's tree, which may then carry 8 loads, and its clock from its domain's root gate.
 
+
+Speed grades
+============
+
+The 200 MHz grade is the same design for the faster converter of the scope family. ``clk_smp`` is the converter
+rate divided by 16, and the divided clocks follow it. The uncertainties, the port budgets in ns outside the block,
+the insertion delay and skew limits and the trigger latency in ``clk_smp`` cycles are those of the 180 MHz grade,
+because the neighbours' budgets do not shrink with this block's clock and the acquisition memory's pre-trigger
+offset is calibrated in cycles. So the time left inside the block shrinks by the whole period change on every
+port path, and by 10% elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 180 MHz grade
+     - 200 MHz grade
+   * - Converter rate
+     - 2.88 GS/s
+     - 3.2 GS/s
+   * - ``clk_smp`` period, setup uncertainty
+     - 5.555 ns, 150 ps
+     - 5.0 ns, 150 ps
+   * - ``clk_seg`` period, setup uncertainty
+     - 11.11 ns (90 MHz), 300 ps
+     - 10.0 ns (100 MHz), 300 ps
+   * - ``clk_q`` period, setup uncertainty
+     - 22.22 ns (45 MHz), 600 ps
+     - 20.0 ns (50 MHz), 600 ps
+   * - ``scan_clk`` period, setup uncertainty
+     - 40 ns, 500 ps
+     - 40 ns, 500 ps
+   * - Hold uncertainty, every clock
+     - 50 ps
+     - 50 ps
+   * - Insertion delay, ``clk_smp`` and the divided clocks; skew
+     - 2.7 and 3.2 ns; 0.6 ns
+     - 2.7 and 3.2 ns; 0.6 ns
+   * - Trigger latency limit, to the launching edge
+     - 12 periods, 66.7 ns
+     - 12 periods, 60.0 ns
+   * - Trigger latency of the design (edge 11), at the port
+     - 61.1 ns, 67.2 ns
+     - 55.0 ns, 60.0 ns
+   * - Bound of 7 ``clk_seg`` cycles at the port
+     - 77.8 ns
+     - 70.0 ns
+   * - From a ``clk_seg`` launch to the pin (period less the 5.0 ns output budget)
+     - 6.11 ns
+     - 5.0 ns
+   * - Left inside for ``smp_data`` and the phase outputs, ``seg_*`` and ``trig_*``, ``ts_*`` and ``rb_*``,
+       ``reg_*``
+     - 3.4, 5.8, 11.6 and 9.6 ns
+     - 2.85, 4.7, 9.4 and 7.4 ns
+   * - Logic in a ``clk_smp`` stage, after clock-to-output, setup, uncertainty and OCV
+     - about 4.45 ns
+     - about 3.9 ns
+   * - Bound on the reset pins and on ``scan_in`` in functional mode
+     - 5.555 ns
+     - 5.0 ns
+   * - Recovery budget left after a reset tree of about 2.5 ns
+     - about 2 ns
+     - about 1.4 ns
+   * - Longest history pass (500 ``clk_seg`` cycles)
+     - 5.6 us
+     - 5.0 us
+   * - Longest holdoff (2^24 - 1 ``clk_seg`` cycles), against a record at ``k = 15``
+     - 186 ms, against 93 ms
+     - 168 ms, against 84 ms
+
+The latency table under Pipeline and latency holds for the 200 MHz grade with ``5.0 * n + 5.0`` ns against 70 ns.
+A launch at edge 11 reaches the port at 60 ns, the locked limit of 12 periods at 65 ns, and edge 13 at exactly
+70 ns. A ``clk_smp`` stage still holds two restoring divide steps of about 1.5 ns, so the divider keeps its four
+stages.
+
+The grade's functional constraints are ``constraints/ztu_g200_func.sdc``, arranged like the 180 MHz ones, with the
+reset and scan input bounds set from the ``clk_smp`` period. Shift mode runs at the same 40 ns in both grades, so
+both read ``constraints/ztu_shift.sdc``.
+
+Layout of the 200 MHz grade
+---------------------------
+
+The grade is synthesized at 5.0 ns and laid out by the same scripts as the 180 MHz grade, in a build folder of its
+own (``make GRADE=200``). Its floorplan is that of release 1.1. The outline, rows, macro places and orientations,
+channel keep-outs and power grid come from the same script, and every pin is placed where the 180 MHz floorplan has
+it, so that position, layer, size and order are the same. The floorplan check compares both floorplans and grids
+shape for shape, and the abstracts of both grades have the same outline and pins.
+
+The clock tree has the same structure: the test clock mux, the four root gates, the leaf gates below them, and the
+kept reset and scan enable trees, built by the same commands with the same skew bound. The root gates' enables come
+from ``clk_free`` leaves and are captured at the root, so every 0.1 ns of insertion below the root takes about
+0.1 ns of their slack. At 5.0 ns the enable of ``u_gate_fe`` fails above about 2.3 ns of insertion, which is inside
+the 2.7 ns limit, so the grade's tree must stay near the 2.0 ns of the 180 MHz layout. The clock gating checks of
+sign-off time these enables.
+
+The spare set of the grade is redesigned from the first use of the 180 MHz set and is described under Spare cells.
 
 Sizes and margins
 =================
