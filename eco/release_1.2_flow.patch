@@ -54,3 +54,367 @@ index 80d3b14..4050322 100644
  
  # Swap every flop for its scan twin
  swap_scan_flops
+diff --git b/flow/spares.tcl a/flow/spares.tcl
+index 2a1bfe4..017cef5 100644
+--- b/flow/spares.tcl
++++ a/flow/spares.tcl
+@@ -11,63 +11,30 @@ set tile_columns 9
+ set tile_rows 14
+ set tile_width [expr {[microns [$core dx]] / $tile_columns}]
+ set tile_height [expr {[microns [$core dy]] / $tile_rows}]
++set flop_reach 300.0
+ 
+-# Cells of every cluster, with the inputs that each ties low
+-set base_cells {
+-  mux     sg13g2_mux2_1  {A0 A1 S}
+-  nand    sg13g2_nand2_1 {A B}
+-  nor     sg13g2_nor2_1  {A B}
+-  and     sg13g2_and2_1  {A B}
+-  or      sg13g2_or2_1   {A B}
+-  inv     sg13g2_inv_2   {A}
+-  buf     sg13g2_buf_4   {A}
+-  tielo_0 sg13g2_tielo   {}
+-  tielo_1 sg13g2_tielo   {}
+-}
+-
+-# Cells of a control cluster, with two flops of each of clk_seg and clk_q
+-set control_cells {
+-  flop    sg13g2_sdfrbpq_1 {}
+-  flop_1  sg13g2_sdfrbpq_1 {}
+-  flop_2  sg13g2_sdfrbpq_1 {}
+-  flop_3  sg13g2_sdfrbpq_1 {}
++# Cells of one cluster, with the inputs that each ties low
++set cluster_cells {
++  flop    sg13g2_sdfrbpq_1 {D}
+   mux     sg13g2_mux2_1    {A0 A1 S}
+-  mux_1   sg13g2_mux2_1    {A0 A1 S}
+-  mux_2   sg13g2_mux2_1    {A0 A1 S}
++  xor     sg13g2_xor2_1    {A B}
+   nand    sg13g2_nand2_1   {A B}
+-  nand_1  sg13g2_nand2_1   {A B}
+   nor     sg13g2_nor2_1    {A B}
+-  nor_1   sg13g2_nor2_1    {A B}
+   and     sg13g2_and2_1    {A B}
+-  and_1   sg13g2_and2_1    {A B}
+   or      sg13g2_or2_1     {A B}
+-  or_1    sg13g2_or2_1     {A B}
+-  xor     sg13g2_xor2_1    {A B}
+   inv     sg13g2_inv_2     {A}
+-  buf     sg13g2_buf_4     {A}
+-  buf_1   sg13g2_buf_4     {A}
++  buf     sg13g2_buf_2     {A}
+   tielo_0 sg13g2_tielo     {}
+   tielo_1 sg13g2_tielo     {}
+-  tielo_2 sg13g2_tielo     {}
+-  tielo_3 sg13g2_tielo     {}
+   tiehi   sg13g2_tiehi     {}
+ }
+-set control_domains {seg seg q q}
+ set tie_fanout 8
+-
+-proc cells_width {cells} {
+-  set width 0.0
+-  foreach {kind master_name inputs} $cells {
+-    set width [expr {$width + [microns [[[ord::get_db] findMaster $master_name] getWidth]]}]
+-  }
+-  return $width
++set cluster_width 0.0
++foreach {kind master_name inputs} $cluster_cells {
++  set cluster_width [expr {$cluster_width + [microns [[[ord::get_db] findMaster $master_name] getWidth]]}]
+ }
+-
+-# Leave room in every base cluster for a flop and its high tie
+-set flop_cells {flop sg13g2_sdfrbpq_1 {}}
+-set high_cells {tiehi sg13g2_tiehi {}}
+-set base_width [expr {[cells_width $base_cells] + [cells_width [concat $flop_cells $high_cells]]}]
+-set control_width [cells_width $control_cells]
++# Leave room for a second flop in every cluster
++set cluster_width [expr {$cluster_width + [microns [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]]}]
+ set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+ 
+ # Collect the free stretches of the rows
+@@ -146,6 +113,55 @@ foreach stretch $rows {
+   }
+ }
+ 
++# Put each cluster on the free stretch nearest its tile's centroid
++# Sites lie on a grid from the die's origin, and every cell is a whole number of sites wide.
++# A tile cut by the macro column may keep only a narrow strip beside the halo, so the stretch may lie in the
++# next tile, as close to the strip as the cluster fits.
++proc take_place {target_x target_y} {
++  global rows cluster_width site_width
++  set best {}
++  set best_distance 1e9
++  set index 0
++  foreach stretch $rows {
++    lassign $stretch x0 x1 y orient
++    set first [expr {ceil($x0 / $site_width - 1e-6) * $site_width}]
++    set last [expr {floor($x1 / $site_width + 1e-6) * $site_width - $cluster_width}]
++    if {$last >= $first - 1e-6} {
++      set x [expr {round(($target_x - $cluster_width / 2.0) / $site_width) * $site_width}]
++      set x [expr {min(max($x, $first), $last)}]
++      set distance [expr {abs($x + $cluster_width / 2.0 - $target_x) + abs($y + 1.89 - $target_y)}]
++      if {$distance < $best_distance} {
++        set best_distance $distance
++        set best [list $index $x $y $orient]
++      }
++    }
++    incr index
++  }
++  if {$best eq ""} {
++    error "no free stretch of rows holds a cluster of $cluster_width um"
++  }
++  lassign $best index x y orient
++  lassign [lindex $rows $index] x0 x1
++  set rest {}
++  if {$x - $x0 > 1e-6} {
++    lappend rest [list $x0 $x $y $orient]
++  }
++  if {$x1 - ($x + $cluster_width) > 1e-6} {
++    lappend rest [list [expr {$x + $cluster_width}] $x1 $y $orient]
++  }
++  set rows [lreplace $rows $index $index {*}$rest]
++  return [list $x $y $orient]
++}
++
++set clusters {}
++foreach key [lsort -dictionary [array names tile_length]] {
++  set centroid_x [expr {$tile_sum_x($key) / $tile_length($key)}]
++  set centroid_y [expr {$tile_sum_y($key) / $tile_length($key)}]
++  lassign [split $key ,] column row
++  lappend clusters [list $column $row {*}[take_place $centroid_x $centroid_y]]
++}
++puts "spares: [llength $clusters] tiles hold rows, one cluster each"
++
+ # Find the domain of every register
+ # The clock pin is traced up through leaf gates and buffers to one of the root gates.
+ set domain_nets {}
+@@ -197,6 +213,7 @@ foreach flop [find_insts sg13g2_sdf*] {
+ }
+ 
+ # Count each tile's registers by domain
++set cluster_count [llength $clusters]
+ array set tile_registers {}
+ foreach register $registers {
+   lassign $register domain register_x register_y
+@@ -210,75 +227,27 @@ proc tile_count {column row domain} {
+   return [expr {[info exists tile_registers($column,$row,$domain)] ? $tile_registers($column,$row,$domain) : 0}]
+ }
+ 
+-# Put each cluster on the free stretch nearest its tile's centroid
+-# Sites lie on a grid from the die's origin, and every cell is a whole number of sites wide.
+-# A tile cut by the macro column may keep only a narrow strip beside the halo, so the stretch may lie in the
+-# next tile, as close to the strip as the cluster fits.
+-proc take_place {target_x target_y cluster_width} {
+-  global rows site_width
+-  set best {}
+-  set best_distance 1e9
+-  set index 0
+-  foreach stretch $rows {
+-    lassign $stretch x0 x1 y orient
+-    set first [expr {ceil($x0 / $site_width - 1e-6) * $site_width}]
+-    set last [expr {floor($x1 / $site_width + 1e-6) * $site_width - $cluster_width}]
+-    if {$last >= $first - 1e-6} {
+-      set x [expr {round(($target_x - $cluster_width / 2.0) / $site_width) * $site_width}]
+-      set x [expr {min(max($x, $first), $last)}]
+-      set distance [expr {abs($x + $cluster_width / 2.0 - $target_x) + abs($y + 1.89 - $target_y)}]
+-      if {$distance < $best_distance} {
+-        set best_distance $distance
+-        set best [list $index $x $y $orient]
+-      }
+-    }
+-    incr index
+-  }
+-  if {$best eq ""} {
+-    error "no free stretch of rows holds a cluster of $cluster_width um"
+-  }
+-  lassign $best index x y orient
+-  lassign [lindex $rows $index] x0 x1
+-  set rest {}
+-  if {$x - $x0 > 1e-6} {
+-    lappend rest [list $x0 $x $y $orient]
+-  }
+-  if {$x1 - ($x + $cluster_width) > 1e-6} {
+-    lappend rest [list [expr {$x + $cluster_width}] $x1 $y $orient]
+-  }
+-  set rows [lreplace $rows $index $index {*}$rest]
+-  return [list $x $y $orient]
+-}
+-
+-# Make control clusters among the control registers
+-# A tile that holds many registers of both clk_seg and clk_q is in the register file or the trigger, where
+-# control changes need new state in both domains and more gates than a base cluster holds.
+-set control_registers 20
+-set clusters {}
++# Give a second flop to clusters among the control registers
++# Where a tile holds many registers of both clk_seg and clk_q, its cluster carries one flop of each, because
++# changes to control logic there usually need new state in both.
++set mixed_registers 20
+ array set cluster_domains {}
+-foreach key [lsort -dictionary [array names tile_length]] {
+-  set centroid_x [expr {$tile_sum_x($key) / $tile_length($key)}]
+-  set centroid_y [expr {$tile_sum_y($key) / $tile_length($key)}]
+-  lassign [split $key ,] column row
+-  set width $base_width
+-  if {[tile_count $column $row seg] >= $control_registers && [tile_count $column $row q] >= $control_registers} {
+-    set cluster_domains([llength $clusters]) $control_domains
+-    set width $control_width
++for {set index 0} {$index < $cluster_count} {incr index} {
++  lassign [lindex $clusters $index] column row
++  if {[tile_count $column $row seg] >= $mixed_registers && [tile_count $column $row q] >= $mixed_registers} {
++    set cluster_domains($index) {seg q}
+   }
+-  lappend clusters [list $column $row $width {*}[take_place $centroid_x $centroid_y $width]]
+ }
+-set cluster_count [llength $clusters]
+-puts "spares: $cluster_count tiles hold rows, one cluster each, [array size cluster_domains] of them control clusters"
+ 
+-# Give flops to other clusters by coverage
++# Choose the other flops' domains by coverage
+ # Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
+-# of their domain, until every register has one. The reach is taken 50 um short of the 300 um that the layout
+-# must keep, because placement still moves the registers. Clusters that no round takes get no flop.
+-set selection_reach 250.0
++# of their domain. The reach is taken 50 um short, because placement still moves the registers. Clusters
++# left over take the domain with the most registers in their tile.
++set selection_reach [expr {$flop_reach - 50.0}]
+ array set reach {}
+ for {set index 0} {$index < $cluster_count} {incr index} {
+-  lassign [lindex $clusters $index] column row width x y
+-  set center_x [expr {$x + $width / 2.0}]
++  lassign [lindex $clusters $index] column row x y
++  set center_x [expr {$x + $cluster_width / 2.0}]
+   set center_y [expr {$y + 1.89}]
+   foreach domain {fe seg q} {
+     set reach($index,$domain) {}
+@@ -329,91 +298,78 @@ while {1} {
+   }
+ }
+ set uncovered [expr {[llength $registers] - [array size covered]}]
+-if {$uncovered > 0} {
+-  error "$uncovered registers are beyond $selection_reach um of every cluster"
++puts "spares: $uncovered registers beyond $selection_reach um of a spare flop of their domain"
++
++for {set index 0} {$index < $cluster_count} {incr index} {
++  if {[info exists cluster_domains($index)]} {
++    continue
++  }
++  lassign [lindex $clusters $index] column row
++  set cluster_domains($index) fe
++  foreach domain {seg q} {
++    if {[tile_count $column $row $domain] > [tile_count $column $row $cluster_domains($index)]} {
++      set cluster_domains($index) $domain
++    }
++  }
+ }
+ 
+ # Create, tie and place the clusters
+-# Every input is tied and no output is loaded. Gate inputs go to the low ties, eight to a tie. A flop takes
+-# both D and RESET_B from the high tie, which then drives the eight flop pins of a control cluster. A flop
+-# sits on the ungated branch of its domain with its scan enable on scan_en, and is stitched into a chain like
+-# any other flop. The cells are locked where they stand, so that placement packs the logic around them.
++# Every input is tied and no output is loaded. A flop sits on the ungated branch of its domain with its scan
++# enable on scan_en, and is stitched into a chain like any other flop. A second flop takes its D from the high
++# tie, because the low ties are full. The cells are locked where they stand, so that placement packs the logic
++# around them.
+ set scan_enable [[$block findBTerm scan_en] getNet]
+ array set domain_count {fe 0 seg 0 q 0}
+-array set cell_count {}
+ for {set index 0} {$index < $cluster_count} {incr index} {
+-  lassign [lindex $clusters $index] column row width x y orient
++  lassign [lindex $clusters $index] column row x y orient
+   set prefix spare_${column}_${row}
+-  set domains [expr {[info exists cluster_domains($index)] ? $cluster_domains($index) : {}}]
+-  if {[llength $domains] > 1} {
+-    set cells $control_cells
+-  } elseif {[llength $domains] == 1} {
+-    set cells [concat $flop_cells $base_cells $high_cells]
+-  } else {
+-    set cells $base_cells
++  set low_nets [list [odb::dbNet_create $block ${prefix}_low_0] [odb::dbNet_create $block ${prefix}_low_1]]
++  set high_net [odb::dbNet_create $block ${prefix}_high]
++  set low_loads 0
++  set cells $cluster_cells
++  if {[llength $cluster_domains($index)] == 2} {
++    lappend cells flop_1 sg13g2_sdfrbpq_1 {}
+   }
+-  set low_nets {}
+-  set low_pins {}
+-  set high_net ""
+-  set high_pins {}
+-  set kept {}
+-  set flop_index 0
+   foreach {kind master_name inputs} $cells {
+     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$kind]
+     $inst setOrient $orient
+     $inst setLocation [dbu $x] [dbu $y]
+     $inst setPlacementStatus LOCKED
+     set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+-    set cell_count($master_name) [expr {[info exists cell_count($master_name)] ? $cell_count($master_name) + 1 : 1}]
++    foreach pin $inputs {
++      [$inst findITerm $pin] connect [lindex $low_nets [expr {$low_loads / $tie_fanout}]]
++      incr low_loads
++    }
+     switch -glob $kind {
+       flop* {
+-        set domain [lindex $domains $flop_index]
+-        incr flop_index
++        set domain [lindex $cluster_domains($index) [expr {$kind eq "flop" ? 0 : 1}]]
+         [$inst findITerm CLK] connect [dict get $domain_nets $domain]
++        [$inst findITerm RESET_B] connect $high_net
+         [$inst findITerm SCE] connect $scan_enable
+-        lappend high_pins [$inst findITerm D] [$inst findITerm RESET_B]
++        if {$kind ne "flop"} {
++          [$inst findITerm D] connect $high_net
++        }
+         incr domain_count($domain)
+       }
+       tielo_* {
+-        set net [odb::dbNet_create $block ${prefix}_low_[string range $kind 6 end]]
+-        [$inst findITerm L_LO] connect $net
+-        lappend low_nets $net
+-        lappend kept $inst
++        [$inst findITerm L_LO] connect [lindex $low_nets [string index $kind end]]
++        $inst setDoNotTouch 1
+       }
+       tiehi {
+-        set high_net [odb::dbNet_create $block ${prefix}_high]
+         [$inst findITerm L_HI] connect $high_net
+-        lappend kept $inst
++        $inst setDoNotTouch 1
+       }
+       default {
+-        foreach pin $inputs {
+-          lappend low_pins [$inst findITerm $pin]
+-        }
+-        lappend kept $inst
++        $inst setDoNotTouch 1
+       }
+     }
+   }
+-
+-  # Tie the inputs, now that the cluster's ties exist
+-  foreach {pins nets} [list $low_pins $low_nets $high_pins $high_net] {
+-    if {[llength $pins] > $tie_fanout * [llength $nets]} {
+-      error "cluster $prefix has [llength $pins] pins for [llength $nets] ties"
+-    }
+-    set load 0
+-    foreach iterm $pins {
+-      $iterm connect [lindex $nets [expr {$load / $tie_fanout}]]
+-      incr load
+-    }
+-  }
+-  foreach object [concat $kept $low_nets $high_net] {
+-    $object setDoNotTouch 1
++  foreach net [concat $low_nets [list $high_net]] {
++    $net setDoNotTouch 1
+   }
+ }
+ global_connect
+ puts [format "spares: %d clusters, spare flops on clk_fe %d, clk_seg %d, clk_q %d" \
+   $cluster_count $domain_count(fe) $domain_count(seg) $domain_count(q)]
+-foreach master_name [lsort [array names cell_count]] {
+-  puts "spares: $cell_count($master_name) $master_name"
+-}
+ 
+ write_stage spares 1
