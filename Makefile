@@ -18,12 +18,17 @@ SIGNOFF_CONFIG := signoff/ztu_g200.toml
 # The grade takes its pins from the floorplan of the 180 MHz layout
 REFERENCE_BUILD := build
 export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+# The grade's spares follow their own plan, and its report sets them beside the routed 180 MHz layout's
+SPARE_PLAN := 1.3
+SPARE_COMPARE := $(REFERENCE_BUILD)/final.def
+SPARE_COMPARE_PLAN := 1.1
 else ifeq ($(GRADE),180)
 BUILD ?= build
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu.toml
 unexport ZTU_PIN_REFERENCE
+SPARE_PLAN := 1.1
 else
 $(error GRADE is 180 or 200, not $(GRADE))
 endif
@@ -187,26 +192,43 @@ leaf-gates:
 	    $(if $(ECO_RECORD),--record $(ECO_RECORD))
 
 # Spare cells of the placed layout
-# The case removes one cluster from the placed layout, and the report must name its empty tile.
+# The case removes one cluster from the placed layout, and the report must name its empty tile. On the grade a
+# second case removes the second clk_q flop of a control cluster, and the report must name that cluster.
 SPARE_REPORT := scripts/spare_report.py
 SPARE_DEF ?= $(BUILD)/place.def
 SPARE_CASE_CLUSTER := 3_7
+SPARE_CONTROL_CASE := 3_8
 spare-report: $(SPARE_DEF)
 	@mkdir -p $(CHECK_DIR)
+ifdef SPARE_COMPARE
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish
+endif
 	python3 $(SPARE_REPORT) $(SPARE_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --report $(CHECK_DIR)/spares.rpt \
-	    $(if $(ECO_RECORD),--record $(ECO_RECORD))
+	    --plan $(SPARE_PLAN) $(if $(ECO_RECORD),--record $(ECO_RECORD)) \
+	    $(if $(SPARE_COMPARE),--compare $(SPARE_COMPARE) --compare-plan $(SPARE_COMPARE_PLAN))
 
 spare-report-case: $(BUILD)/place.def
 	@mkdir -p $(CHECK_DIR)/cases $(LOG_DIR)
 	python3 scripts/remove_spare_cluster.py $(BUILD)/place.def $(CHECK_DIR)/cases/spares_no_cluster.def \
 	    --prefix spare_$(SPARE_CASE_CLUSTER)_
 	@if python3 $(SPARE_REPORT) $(CHECK_DIR)/cases/spares_no_cluster.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --report $(CHECK_DIR)/cases/spares_no_cluster.rpt > $(LOG_DIR)/spares_case.log 2>&1; then \
+	    --plan $(SPARE_PLAN) --report $(CHECK_DIR)/cases/spares_no_cluster.rpt > $(LOG_DIR)/spares_case.log 2>&1; then \
 	    echo "FAIL the spare report passed a layout without cluster $(SPARE_CASE_CLUSTER)"; exit 1; \
 	elif line=$$(grep -m1 -o "tile $(SPARE_CASE_CLUSTER) has free rows .* but no cluster" $(LOG_DIR)/spares_case.log); then \
 	    echo "the spare report refuses a layout without cluster $(SPARE_CASE_CLUSTER): $$line"; \
 	else echo "FAIL the spare report failed without naming tile $(SPARE_CASE_CLUSTER)"; \
 	    grep -m3 FAIL $(LOG_DIR)/spares_case.log; exit 1; fi
+ifeq ($(SPARE_PLAN),1.3)
+	python3 scripts/remove_spare_cluster.py $(BUILD)/place.def $(CHECK_DIR)/cases/spares_no_control_flop.def \
+	    --prefix spare_$(SPARE_CONTROL_CASE)_flop_3
+	@if python3 $(SPARE_REPORT) $(CHECK_DIR)/cases/spares_no_control_flop.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --plan $(SPARE_PLAN) --report $(CHECK_DIR)/cases/spares_no_control_flop.rpt > $(LOG_DIR)/spares_control_case.log 2>&1; then \
+	    echo "FAIL the spare report passed control cluster $(SPARE_CONTROL_CASE) without its second clk_q flop"; exit 1; \
+	elif line=$$(grep -m1 -o "control cluster $(SPARE_CONTROL_CASE) .* lacks flop_3" $(LOG_DIR)/spares_control_case.log); then \
+	    echo "the spare report refuses control cluster $(SPARE_CONTROL_CASE) without its second clk_q flop: $$line"; \
+	else echo "FAIL the spare report failed without naming control cluster $(SPARE_CONTROL_CASE)"; \
+	    grep -m3 FAIL $(LOG_DIR)/spares_control_case.log; exit 1; fi
+endif
 
 # Spare report with an ECO record
 # Two gates of one cluster are connected as a record in tests/cases lists them. The report must pass that

@@ -15,9 +15,12 @@ CELL_REACH = 150.0
 FLOP_REACH = 300.0
 TIE_FANOUT = 8
 
-# Cluster contents by kind
-SPARE_CELLS = {
-    "flop": "sg13g2_sdfrbpq_1",
+# Spare plans by release
+# Each gives the cells by kind, the kinds of the cluster that every tile with rows holds, the kinds of a control
+# cluster with the domain of each of its flops, and the flop pins that the high tie drives. Other inputs take a
+# low tie. Release 1.1 gives some clusters a second flop, and release 1.3 gives a base cluster a flop where
+# coverage needs one.
+GATES_1_1 = {
     "mux": "sg13g2_mux2_1",
     "xor": "sg13g2_xor2_1",
     "nand": "sg13g2_nand2_1",
@@ -26,19 +29,60 @@ SPARE_CELLS = {
     "or": "sg13g2_or2_1",
     "inv": "sg13g2_inv_2",
     "buf": "sg13g2_buf_2",
+}
+BASE_1_3 = {
+    "mux": "sg13g2_mux2_1",
+    "nand": "sg13g2_nand2_1",
+    "nor": "sg13g2_nor2_1",
+    "and": "sg13g2_and2_1",
+    "or": "sg13g2_or2_1",
+    "inv": "sg13g2_inv_2",
+    "buf": "sg13g2_buf_4",
     "tielo_0": "sg13g2_tielo",
     "tielo_1": "sg13g2_tielo",
+}
+CONTROL_1_3 = {
+    **{f"flop{suffix}": "sg13g2_sdfrbpq_1" for suffix in ("", "_1", "_2", "_3")},
+    **{f"mux{suffix}": "sg13g2_mux2_1" for suffix in ("", "_1", "_2")},
+    **{f"{gate}{suffix}": f"sg13g2_{gate}2_1" for gate in ("nand", "nor", "and", "or") for suffix in ("", "_1")},
+    "xor": "sg13g2_xor2_1",
+    "inv": "sg13g2_inv_2",
+    "buf": "sg13g2_buf_4",
+    "buf_1": "sg13g2_buf_4",
+    **{f"tielo_{index}": "sg13g2_tielo" for index in range(4)},
     "tiehi": "sg13g2_tiehi",
 }
-# A cluster among the control registers carries a second flop, with D on the tiehi
-OPTIONAL_CELLS = {
-    "flop_1": "sg13g2_sdfrbpq_1",
+PLANS = {
+    "1.1": {
+        "cells": {"flop": "sg13g2_sdfrbpq_1", **GATES_1_1, "tielo_0": "sg13g2_tielo", "tielo_1": "sg13g2_tielo",
+                  "tiehi": "sg13g2_tiehi", "flop_1": "sg13g2_sdfrbpq_1"},
+        "base": ("flop", *GATES_1_1, "tielo_0", "tielo_1", "tiehi"),
+        "control": {},
+        "high": {"flop": ("RESET_B",), "flop_1": ("RESET_B", "D")},
+    },
+    "1.3": {
+        "cells": CONTROL_1_3,
+        "base": tuple(BASE_1_3),
+        "control": {"flop": "clk_seg", "flop_1": "clk_seg", "flop_2": "clk_q", "flop_3": "clk_q"},
+        "high": {kind: ("RESET_B", "D") for kind in ("flop", "flop_1", "flop_2", "flop_3")},
+    },
 }
-ALL_CELLS = {**SPARE_CELLS, **OPTIONAL_CELLS}
-FLOP_KINDS = ("flop", "flop_1")
-TIE_KINDS = ("tielo_0", "tielo_1", "tiehi")
-LOW_TIES = ("tielo_0", "tielo_1")
+# A tile with this many registers of each of clk_seg and clk_q is in the register file or the trigger
+CONTROL_REGISTERS = 20
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+
+
+def base_kind(kind):
+    return re.sub(r"_\d+$", "", kind)
+
+
+def is_flop(kind):
+    return base_kind(kind) == "flop"
+
+
+def is_tie(kind):
+    return kind.startswith("tie")
+
 
 # Clock structure
 ROOT_GATES = {
@@ -67,6 +111,11 @@ EXAMPLE_XOR = 8
 EXAMPLE_NAND_NOR = 16
 EXAMPLE_INV = 9
 EXAMPLE_AND = 1
+
+# Spares that the HOLDOFF change of release 1.2 took, by kind and by flop domain
+HOLDOFF_USE = {"mux": 24, "nand": 22, "or": 16, "and": 12, "nor": 12, "inv": 6, "xor": 2, "buf": 30}
+HOLDOFF_FLOPS = {"clk_q": 8, "clk_seg": 8}
+NEAR_FLOP = 150.0
 
 LIST_LIMIT = 10
 
@@ -279,9 +328,10 @@ def free_length(row, left, right, blockages):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, echo=True):
         self.failures = []
         self.lines = []
+        self.echo = echo
 
     def check(self, name, problems, detail):
         self.emit("FAIL" if problems else "PASS", name, problems, detail)
@@ -298,7 +348,8 @@ class Checks:
             shown.append(f"    and {len(items) - LIST_LIMIT} more")
         for line in shown:
             self.lines.append(line)
-            print(line, flush=True)
+            if self.echo:
+                print(line, flush=True)
 
 
 def read_record(path):
@@ -330,7 +381,7 @@ def example_cover(taken):
     kinds = Counter()
     flops = Counter()
     for cluster in taken:
-        kinds.update(cluster["kinds"])
+        kinds.update(base_kind(kind) for kind in cluster["kinds"].elements())
         flops.update(cluster["flop_domains"])
     missing = []
     for domain, need in EXAMPLE_FLOPS.items():
@@ -353,35 +404,30 @@ def example_cover(taken):
     return missing, build
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Spare cell report")
-    parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                      "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--record", help="ECO record of the spares taken")
-    args = parser.parse_args()
-    checks = Checks()
-    report = []
+def judge(def_file, plan_name, record_path, sites, cells, checks, report):
+    """Check one layout against its spare plan, and return its figures."""
+    plan = PLANS[plan_name]
+    all_cells = plan["cells"]
+    control_only = [kind for kind in all_cells
+                    if plan["control"] and kind not in plan["base"] and kind not in ("flop", "tiehi")]
+    figures = {"def": def_file, "plan": plan_name}
 
-    # Read the kit and the layout
-    print(f"reading cells from {args.lef}", flush=True)
-    sites, cells = read_lef(args.lef)
-    for master in SPARE_CELLS.values():
+    # Read the layout
+    for master in all_cells.values():
         if master not in cells:
             raise ReportError(f"spare master {master} is in no LEF")
-    print(f"reading {args.def_file}", flush=True)
-    layout = Layout(args.def_file, sites, cells)
+    print(f"reading {def_file}", flush=True)
+    layout = Layout(def_file, sites, cells)
     components = layout.components
     print(f"read {len(components)} cells, {len(layout.macros)} macros, {len(layout.terminals)} nets, "
           f"{len(layout.rows)} rows, {len(layout.blockages)} placement blockages", flush=True)
-    report.append(f"Spare cell report on {args.def_file}")
+    report.append(f"Spare cell report on {def_file}, plan of release {plan_name}")
     record, taken_spares = {}, {}
-    if args.record:
-        print(f"reading {args.record}", flush=True)
-        record, taken_spares = read_record(args.record)
+    if record_path:
+        print(f"reading {record_path}", flush=True)
+        record, taken_spares = read_record(record_path)
         print(f"the record takes {len(taken_spares)} spares", flush=True)
-        report.append(f"ECO record {args.record}, {len(taken_spares)} spares taken")
+        report.append(f"ECO record {record_path}, {len(taken_spares)} spares taken")
     report.append("")
 
     # Cut the core into tiles
@@ -417,15 +463,15 @@ def main():
         if not name.startswith("spare_"):
             continue
         match = SPARE_NAME.match(name)
-        if not match or match.group(3) not in ALL_CELLS:
+        if not match or match.group(3) not in all_cells:
             misnamed.append(f"{name} ({component['master']}) names no spare kind")
             continue
         column, row_index, kind = int(match.group(1)), int(match.group(2)), match.group(3)
         if column >= TILE_COLUMNS or row_index >= TILE_ROWS:
             misnamed.append(f"{name} names a tile outside the {TILE_COLUMNS} by {TILE_ROWS} grid")
             continue
-        if component["master"] != ALL_CELLS[kind]:
-            misnamed.append(f"{name} is a {component['master']}, not a {ALL_CELLS[kind]}")
+        if component["master"] != all_cells[kind]:
+            misnamed.append(f"{name} is a {component['master']}, not a {all_cells[kind]}")
             continue
         if component["centre"] is None:
             misnamed.append(f"{name} is not placed")
@@ -433,26 +479,64 @@ def main():
         clusters[(column, row_index)][kind] = name
     spares = {name for members in clusters.values() for name in members.values()}
     if not spares:
-        raise ReportError(f"{args.def_file} holds no spare cells")
+        raise ReportError(f"{def_file} holds no spare cells")
     print(f"found {len(spares)} spares in {len(clusters)} clusters", flush=True)
     checks.check("spare names", misnamed, f"{len(spares)} spares named spare_<column>_<row>_<kind> with their masters")
 
-    # Check a complete cluster in every tile with rows
+    # Find every register's domain
+    print("tracing register clocks", flush=True)
+    registers = defaultdict(list)
+    rootless = []
+    for name, component in components.items():
+        if (name in spares and name not in taken_spares) or not FLOP_CELLS.match(component["master"]):
+            continue
+        domain, gated = layout.trace_clock(layout.pin_net.get((name, "CLK")))
+        if domain is None:
+            rootless.append(f"{name} CLK reaches no root gate")
+        else:
+            registers[domain].append(name)
+    checks.check("register clocks", rootless, f"{sum(len(names) for names in registers.values())} registers on "
+                 + ", ".join(f"{domain} ({len(registers[domain])})" for domain in GATED_DOMAINS + ("clk_free",)))
+
+    # Count the control registers by tile
+    tile_registers = Counter()
+    for domain in ("clk_seg", "clk_q"):
+        for name in registers[domain]:
+            centre = components[name]["centre"]
+            tile = (int((centre[0] - core[0]) // tile_width), int((centre[1] - core[1]) // tile_height))
+            tile_registers[tile, domain] += 1
+    control_tiles = set()
+    if plan["control"]:
+        control_tiles = {tile for tile in tile_rows
+                         if min(tile_registers[tile, "clk_seg"], tile_registers[tile, "clk_q"]) >= CONTROL_REGISTERS}
+
+    # Check a complete cluster in every tile with rows, and a control cluster in every control tile
+    # A cluster that holds any kind of the control set is held to all of it.
     incomplete = []
+    control_clusters = set()
     for tile in sorted(tile_rows):
         members = clusters.get(tile, {})
-        lacking = [kind for kind in SPARE_CELLS if kind not in members]
-        if len(lacking) == len(SPARE_CELLS):
+        control = tile in control_tiles or any(kind in members for kind in control_only)
+        expected = list(all_cells) if control else list(plan["base"])
+        lacking = [kind for kind in expected if kind not in members]
+        if control:
+            control_clusters.add(tile)
+        label = (f"control cluster {tile[0]}_{tile[1]} ({tile_registers[tile, 'clk_seg']} clk_seg and "
+                 f"{tile_registers[tile, 'clk_q']} clk_q registers)" if control else f"cluster {tile[0]}_{tile[1]}")
+        if len(lacking) == len(expected):
             incomplete.append(f"tile {tile[0]}_{tile[1]} has free rows ({tile_rows[tile]:.0f} um2) but no cluster")
         elif lacking:
-            incomplete.append(f"cluster {tile[0]}_{tile[1]} lacks {', '.join(lacking)}")
+            incomplete.append(f"{label} lacks {', '.join(lacking)}")
     extra = sorted(tile for tile in clusters if tile not in tile_rows)
     # Taken cells stay in place, so a cluster with taken cells is still whole
     used_tiles = {tile for tile, members in clusters.items() if any(name in taken_spares for name in members.values())}
     checks.check("cluster per tile", incomplete,
                  f"{len(tile_rows) - len(incomplete)} of {len(tile_rows)} tiles with rows hold a complete cluster"
-                 + (f", {len(used_tiles)} of them with cells taken by the ECO" if args.record else "")
+                 + (f", {len(control_clusters)} of them control clusters" if plan["control"] else "")
+                 + (f", {len(used_tiles)} of them with cells taken by the ECO" if record_path else "")
                  + (f", {len(extra)} clusters in tiles without rows" if extra else ""))
+    figures["clusters"] = len(clusters)
+    figures["control clusters"] = len(control_clusters)
 
     # Place each cluster at the centre of its cells' bounding box
     places = {}
@@ -481,7 +565,7 @@ def main():
         for kind, name in members.items():
             kind_counts[kind] += 1
             spare_area += components[name]["area"]
-            if kind in FLOP_KINDS:
+            if is_flop(kind):
                 flop_domains[name] = layout.trace_clock(layout.pin_net.get((name, "CLK")))
     cell_area = sum(component["area"] for component in components.values() if not component["physical"])
     domain_counts = Counter(domain for domain, gated in flop_domains.values())
@@ -489,7 +573,7 @@ def main():
     report.append("")
     report.append("Spares by kind")
     report.append(f"  {'kind':<10} {'cell':<18} {'count':>6}")
-    for kind, master in ALL_CELLS.items():
+    for kind, master in all_cells.items():
         report.append(f"  {kind:<10} {master:<18} {kind_counts[kind]:>6}")
     report.append(f"  {'total':<10} {'':<18} {len(spares):>6}")
     report.append("")
@@ -504,6 +588,12 @@ def main():
     report.append(f"Spare area: {spare_area:.1f} um2 of {cell_area:.1f} um2 of standard cells ({share:.2f}%), "
                   f"{row_share:.2f}% of the free rows")
     print(f"spares {len(spares)}, area {spare_area:.1f} um2, {share:.2f}% of cells", flush=True)
+    figures["spares"] = len(spares)
+    figures["area"] = spare_area
+    figures["cell area"] = cell_area
+    figures["share"] = share
+    figures["masters"] = Counter(components[name]["master"] for name in spares)
+    figures["flops"] = domain_counts
 
     # Check the spare flops' clocks
     bad_clocks = []
@@ -512,6 +602,12 @@ def main():
             bad_clocks.append(f"{name} CLK reaches {domain or 'no root gate'}")
         elif gated:
             bad_clocks.append(f"{name} CLK passes a leaf gate below the {domain} root gate")
+    for tile in sorted(control_clusters):
+        for kind, wanted in plan["control"].items():
+            name = clusters.get(tile, {}).get(kind)
+            if name and flop_domains[name][0] != wanted:
+                bad_clocks.append(f"{name} CLK reaches {flop_domains[name][0]}, but {kind} of a control cluster is a "
+                                  f"{wanted} flop")
     checks.check("spare flop clocks", bad_clocks, f"{len(flop_domains) - len(bad_clocks)} of {len(flop_domains)} "
                  "spare flops on an ungated branch of "
                  f"{', '.join(f'{domain} ({domain_counts[domain]})' for domain in GATED_DOMAINS)}")
@@ -546,45 +642,46 @@ def main():
 
     untied = []
     for tile, members in sorted(clusters.items()):
-        low_ties = {members[kind] for kind in LOW_TIES if kind in members}
+        low_ties = {name for kind, name in members.items() if kind.startswith("tielo")}
         high_tie = members.get("tiehi")
         for kind, name in members.items():
-            if kind in TIE_KINDS:
+            if is_tie(kind):
                 continue
-            for pin in cells[ALL_CELLS[kind]]["inputs"]:
+            for pin in cells[all_cells[kind]]["inputs"]:
                 net = layout.pin_net.get((name, pin))
                 driver = layout.driver.get(net, (None, None))[0] if net else None
                 if net is None:
                     flag(untied, name, f"{name} {pin} is unconnected")
-                elif (kind == "flop" and pin == "RESET_B") or (kind == "flop_1" and pin in ("RESET_B", "D")):
+                elif pin in plan["high"].get(kind, ()):
                     if driver != high_tie:
                         flag(untied, name, f"{name} {pin} is on {net}, not on its cluster's tiehi")
-                elif kind in FLOP_KINDS and pin == "SCE":
+                elif is_flop(kind) and pin == "SCE":
                     if net not in scan_tree:
                         flag(untied, name, f"{name} {pin} is on {net}, outside the {SCAN_ENABLE} tree")
                     elif scan_tree[net]:
                         flag(untied, name, f"{name} {pin} is on {net}, which carries {SCAN_ENABLE} inverted")
-                elif kind in FLOP_KINDS and pin in ("SCD", "CLK"):
+                elif is_flop(kind) and pin in ("SCD", "CLK"):
                     if driver is None and not any(owner == "PIN" for owner, _ in layout.terminals[net]):
                         flag(untied, name, f"{name} {pin} is on {net}, which nothing drives")
                 elif driver not in low_ties:
                     flag(untied, name, f"{name} {pin} is on {net}, not on its cluster's tielo")
-    checks.check("spare inputs", untied, ("free spares: " if args.record else "") + "gate inputs and flop D on the cluster's tielo, RESET_B on its tiehi, "
-                 f"SCE on the {SCAN_ENABLE} tree, SCD and CLK connected")
+    high_pins = "flop D and RESET_B" if all("D" in pins for pins in plan["high"].values()) else "RESET_B"
+    low_pins = "gate inputs" if high_pins.startswith("flop D") else "gate inputs and flop D"
+    checks.check("spare inputs", untied, ("free spares: " if record_path else "") + f"{low_pins} on the cluster's "
+                 f"tielo, {high_pins} on its tiehi, SCE on the {SCAN_ENABLE} tree, SCD and CLK connected")
 
     # Check the tie fanout
     overloaded = []
     most = 0
     for tile, members in sorted(clusters.items()):
-        for kind in TIE_KINDS:
-            name = members.get(kind)
-            if not name:
+        for kind, name in members.items():
+            if not is_tie(kind):
                 continue
-            net = layout.pin_net.get((name, cells[SPARE_CELLS[kind]]["outputs"][0]))
+            net = layout.pin_net.get((name, cells[all_cells[kind]]["outputs"][0]))
             loads = len(layout.terminals[net]) - 1 if net else 0
             most = max(most, loads)
             if loads > TIE_FANOUT:
-                overflag(loaded, name, f"{name} drives {loads} pins on {net}")
+                overloaded.append(f"{name} drives {loads} pins on {net}")
     checks.check("tie fanout", overloaded, f"the spare ties drive at most {most} pins, limit {TIE_FANOUT}")
 
     # Check the spare outputs
@@ -612,13 +709,13 @@ def main():
     loaded = []
     for tile, members in sorted(clusters.items()):
         for kind, name in members.items():
-            if kind in TIE_KINDS:
+            if is_tie(kind):
                 continue
-            for pin in cells[ALL_CELLS[kind]]["outputs"]:
+            for pin in cells[all_cells[kind]]["outputs"]:
                 net = layout.pin_net.get((name, pin))
                 if net is None:
                     continue
-                if kind in FLOP_KINDS:
+                if is_flop(kind):
                     problem = chain_only(net, set())
                     if problem:
                         flag(loaded, name, f"{name} {pin} loads {problem}")
@@ -626,11 +723,11 @@ def main():
                     loads = [f"{owner} {load}" for owner, load in layout.terminals[net] if (owner, load) != (name, pin)]
                     if loads:
                         flag(loaded, name, f"{name} {pin} loads {', '.join(loads[:3])}")
-    checks.check("spare outputs", loaded, ("free spares: " if args.record else "")
+    checks.check("spare outputs", loaded, ("free spares: " if record_path else "")
                  + "no gate output is loaded, and flop Q reaches only SCD or scan_out")
 
     # Hold the taken spares to the record
-    if args.record:
+    if record_path:
         print("checking the taken spares against the record", flush=True)
         kind_of = {name: kind for members in clusters.values() for kind, name in members.items()}
         mismatched = []
@@ -650,13 +747,13 @@ def main():
                     mismatched.append(f"{name} is recorded with {key} {entry.get(key)}, not {value}")
             if entry.get("role") not in ROLES:
                 mismatched.append(f"{name} is recorded with role {entry.get('role')}, not one of {', '.join(ROLES)}")
-            if kind in FLOP_KINDS:
+            if is_flop(kind):
                 domain = flop_domains[name][0]
                 if entry.get("domain") != domain:
                     mismatched.append(f"{name} is recorded in {entry.get('domain')}, but its clock reaches {domain}")
                 if not entry.get("register"):
                     mismatched.append(f"{name} is recorded without its register")
-            if kind in TIE_KINDS:
+            if is_tie(kind):
                 mismatched.append(f"{name} is a tie cell, which no ECO takes")
                 continue
             if not departures[name]:
@@ -690,12 +787,13 @@ def main():
     # Measure the reach from logic cells to clusters
     # After an ECO the taken spares are logic cells, and a cluster counts while it keeps a free gate or flop.
     reach_places = places
-    if args.record:
+    if record_path:
         reach_places = {f"{tile[0]}_{tile[1]}": places[f"{tile[0]}_{tile[1]}"] for tile, members in clusters.items()
-                        if any(kind not in TIE_KINDS and name not in taken_spares for kind, name in members.items())}
+                        if any(not is_tie(kind) and name not in taken_spares for kind, name in members.items())}
     print(f"measuring the reach of {len(reach_places)} clusters", flush=True)
     worst_cell, worst_cell_gap, far_cells = None, 0.0, []
     unplaced = []
+    gaps = []
     for name, component in components.items():
         if (name in spares and name not in taken_spares) or component["physical"]:
             continue
@@ -703,6 +801,7 @@ def main():
             unplaced.append(name)
             continue
         gap, cluster = nearest(component["centre"], reach_places.items())
+        gaps.append(gap)
         if gap > worst_cell_gap:
             worst_cell, worst_cell_gap = (name, cluster), gap
         if gap > CELL_REACH:
@@ -712,29 +811,19 @@ def main():
     far_cells.sort(reverse=True)
     report.append("")
     report.append("Reach (x plus y between cell centres, a cluster at the centre of its cells' bounding box)")
-    free_text = " with free cells" if args.record else ""
+    free_text = " with free cells" if record_path else ""
+    mean_gap = sum(gaps) / len(gaps)
     report.append(f"  logic cell to nearest cluster{free_text}: {worst_cell_gap:.1f} um, {worst_cell[0]} to cluster "
-                  f"{worst_cell[1]} (limit {CELL_REACH:g} um)")
+                  f"{worst_cell[1]} (limit {CELL_REACH:g} um), {mean_gap:.1f} um on average")
+    figures["cell reach"] = worst_cell_gap
+    figures["cell reach mean"] = mean_gap
     # An ECO uses up clusters, so with a record the reach is a figure of the free set
-    measure = checks.note if args.record else checks.check
+    measure = checks.note if record_path else checks.check
     measure("cell reach", [f"{name} is {gap:.1f} um from cluster {cluster}" for gap, name, cluster in far_cells],
             f"the farthest logic cell is {worst_cell_gap:.1f} um from a cluster{free_text} ({worst_cell[0]}), "
-            f"limit {CELL_REACH:g} um" + (f", {len(far_cells)} cells beyond it" if args.record else ""))
+            f"limit {CELL_REACH:g} um" + (f", {len(far_cells)} cells beyond it" if record_path else ""))
 
     # Measure the reach from registers to spare flops of their domain
-    print("tracing register clocks", flush=True)
-    registers = defaultdict(list)
-    rootless = []
-    for name, component in components.items():
-        if (name in spares and name not in taken_spares) or not FLOP_CELLS.match(component["master"]):
-            continue
-        domain, gated = layout.trace_clock(layout.pin_net.get((name, "CLK")))
-        if domain is None:
-            rootless.append(f"{name} CLK reaches no root gate")
-        else:
-            registers[domain].append(name)
-    checks.check("register clocks", rootless, f"{sum(len(names) for names in registers.values())} registers on "
-                 + ", ".join(f"{domain} ({len(registers[domain])})" for domain in GATED_DOMAINS + ("clk_free",)))
     far_registers = []
     report.append(f"  clk_free registers: {len(registers['clk_free'])}, excluded because a change there "
                   "alters the clocking")
@@ -749,19 +838,23 @@ def main():
             report.append(f"  {domain} register to spare flop: no spare flop")
             continue
         worst, worst_gap = None, -1.0
+        beyond = Counter()
         for name in registers[domain]:
             gap, flop = nearest(components[name]["centre"], flops)
             if gap > worst_gap:
                 worst, worst_gap = (name, flop), gap
+            beyond[NEAR_FLOP] += gap > NEAR_FLOP
+            beyond[FLOP_REACH] += gap > FLOP_REACH
             if gap > FLOP_REACH:
                 far_registers.append(f"{name} ({domain}) is {gap:.1f} um from {flop}")
-        report.append(f"  {domain} register to {'free ' if args.record else ''}spare flop: {worst_gap:.1f} um, "
+        figures[domain] = (worst_gap, beyond[NEAR_FLOP], beyond[FLOP_REACH])
+        report.append(f"  {domain} register to {'free ' if record_path else ''}spare flop: {worst_gap:.1f} um, "
                       f"{worst[0]} to {worst[1]} ({len(registers[domain])} registers, {len(flops)} "
-                      f"{'free ' if args.record else ''}spare flops, limit {FLOP_REACH:g} um)")
+                      f"{'free ' if record_path else ''}spare flops, limit {FLOP_REACH:g} um)")
         print(f"{domain}: {len(registers[domain])} registers within {worst_gap:.1f} um of a "
-              f"{'free ' if args.record else ''}spare flop "
+              f"{'free ' if record_path else ''}spare flop "
               f"({worst[0]})", flush=True)
-    if args.record:
+    if record_path:
         checks.note("flop reach", far_registers, f"{len(far_registers)} clk_fe, clk_seg and clk_q registers are "
                     f"more than {FLOP_REACH:g} um from a free spare flop of their domain")
     else:
@@ -778,10 +871,38 @@ def main():
     for tile, members in clusters.items():
         place = places[f"{tile[0]}_{tile[1]}"]
         gap = min(distance(place, register) for register in holdoff)
-        domains = [flop_domains[members[kind]][0] for kind in FLOP_KINDS if kind in members]
+        domains = [flop_domains[name][0] for kind, name in members.items() if is_flop(kind)]
         order.append({"name": f"{tile[0]}_{tile[1]}", "gap": gap, "kinds": Counter(members.keys()),
                       "flop_domains": domains})
     order.sort(key=lambda cluster: (cluster["gap"], cluster["name"]))
+
+    # Serve the HOLDOFF change's use from the nearest clusters
+    held = Counter()
+    served = None
+    for count, cluster in enumerate(order, 1):
+        held.update(base_kind(kind) for kind in cluster["kinds"].elements())
+        held.update(cluster["flop_domains"])
+        if all(held[kind] >= need for kind, need in {**HOLDOFF_USE, **HOLDOFF_FLOPS}.items()):
+            served = (count, cluster["gap"])
+            break
+    use_text = ", ".join(f"{need} {kind}" for kind, need in {**HOLDOFF_FLOPS, **HOLDOFF_USE}.items())
+    lacking = [f"{need - held[kind]} {kind}" for kind, need in {**HOLDOFF_FLOPS, **HOLDOFF_USE}.items()
+               if held[kind] < need]
+    figures["holdoff"] = served
+    if not record_path:
+        report.append("")
+        report.append(f"HOLDOFF change of release 1.2: {use_text}")
+        if served:
+            report.append(f"  served by the {served[0]} clusters nearest the holdoff registers, the farthest "
+                          f"{served[1]:.1f} um away")
+        else:
+            report.append(f"  all {len(order)} clusters lack {', '.join(lacking)}")
+        print(f"the HOLDOFF change's use takes " + (f"{served[0]} clusters within {served[1]:.1f} um" if served
+                                                   else "more than the set holds"), flush=True)
+        if plan_name != "1.1":
+            checks.check("holdoff use", [f"the spares lack {', '.join(lacking)}"] if not served else [],
+                         f"{served[0]} clusters within {served[1]:.1f} um serve it" if served
+                         else "the spares cannot serve it")
     taken = []
     missing = ["no clusters"]
     for cluster in order:
@@ -789,7 +910,7 @@ def main():
         missing, build = example_cover(taken)
         if not missing:
             break
-    if not args.record:
+    if not record_path and plan_name == "1.1":
         report.append("")
         report.append(f"Worked example: holdoff widened to 24 bits, {len(holdoff)} holdoff registers")
         report.append(f"  needs {EXAMPLE_FLOPS['clk_q']} clk_q and {EXAMPLE_FLOPS['clk_seg']} clk_seg flops, "
@@ -807,7 +928,7 @@ def main():
                   f"{' '.join(cluster['name'] for cluster in taken)}", flush=True)
         checks.check("worked example", [f"the spares lack {', '.join(missing)}"] if missing else [],
                      f"{len(taken)} clusters cover the holdoff change" if not missing else "the spares cannot cover it")
-    else:
+    elif record_path:
         # List what the ECO took, by cluster
         print("listing the spares that the ECO took", flush=True)
         kind_of = {name: kind for members in clusters.values() for kind, name in members.items()}
@@ -845,7 +966,7 @@ def main():
             sibling = "-"
             register = entry.get("register") or "-"
             match = REGISTER_INDEX.match(register)
-            if kind_of[name] in FLOP_KINDS and match:
+            if is_flop(kind_of[name]) and match:
                 pattern = re.compile(re.escape(match.group(1)) + r"\[\d+\](\$|$)")
                 bits = [component["centre"] for other, component in components.items()
                         if other not in spares and pattern.match(other) and FLOP_CELLS.match(component["master"])]
@@ -863,8 +984,8 @@ def main():
         report.append("")
         report.append("Left after the ECO")
         report.append(f"  {'kind':<10} {'spares':>7} {'taken':>6} {'free':>6}")
-        for kind in ALL_CELLS:
-            if kind in TIE_KINDS:
+        for kind in all_cells:
+            if is_tie(kind):
                 continue
             report.append(f"  {kind:<10} {kind_counts[kind]:>7} {taken_kinds[kind]:>6} "
                           f"{kind_counts[kind] - taken_kinds[kind]:>6}")
@@ -903,6 +1024,70 @@ def main():
         checks.note("worked example", [], f"the ECO takes {len(taken_spares)} spares from {len(by_cluster)} clusters "
                     f"within {farthest:.1f} um of a holdoff register, the plan "
                     + (f"{len(taken)} clusters within {taken[-1]['gap']:.1f} um" if not missing else "finds no cover"))
+
+    return figures
+
+
+def comparison(figures, other):
+    """Set the figures of two layouts side by side."""
+    def served(entry):
+        return (f"{entry[0]} within {entry[1]:.1f}" if entry else "not served")
+
+    rows = [
+        ("clusters", figures["clusters"], other["clusters"]),
+        ("control clusters", figures["control clusters"], other["control clusters"]),
+        ("spare cells", figures["spares"], other["spares"]),
+        ("spare area (um2)", f"{figures['area']:.0f}", f"{other['area']:.0f}"),
+        ("share of the cell area (%)", f"{figures['share']:.2f}", f"{other['share']:.2f}"),
+        ("largest cell to cluster (um)", f"{figures['cell reach']:.1f}", f"{other['cell reach']:.1f}"),
+        ("mean cell to cluster (um)", f"{figures['cell reach mean']:.1f}", f"{other['cell reach mean']:.1f}"),
+    ]
+    for domain in GATED_DOMAINS:
+        rows.append((f"{domain} spare flops", figures["flops"][domain], other["flops"][domain]))
+        mine, theirs = figures.get(domain, (0.0, 0, 0)), other.get(domain, (0.0, 0, 0))
+        rows.append((f"{domain} largest register to flop (um)", f"{mine[0]:.1f}", f"{theirs[0]:.1f}"))
+        rows.append((f"{domain} registers beyond {NEAR_FLOP:g} um", mine[1], theirs[1]))
+        rows.append((f"{domain} registers beyond {FLOP_REACH:g} um", mine[2], theirs[2]))
+    for master in sorted(set(figures["masters"]) | set(other["masters"])):
+        rows.append((master, figures["masters"][master], other["masters"][master]))
+    rows.append(("HOLDOFF use: clusters within (um)", served(figures["holdoff"]), served(other["holdoff"])))
+
+    mine, theirs = f"plan {figures['plan']}", f"plan {other['plan']}"
+    lines = [f"Against the spares of release {other['plan']} ({other['def']})",
+             f"  {'figure':<40} {mine:>18} {theirs:>18}"]
+    lines.extend(f"  {item:<40} {str(value):>18} {str(base):>18}" for item, value, base in rows)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell report")
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--plan", choices=sorted(PLANS), default="1.1", help="spare plan of the layout")
+    parser.add_argument("--record", help="ECO record of the spares taken")
+    parser.add_argument("--compare", help="layout to measure beside this one, before any ECO")
+    parser.add_argument("--compare-plan", choices=sorted(PLANS), default="1.1", help="spare plan of that layout")
+    args = parser.parse_args()
+    checks = Checks()
+    report = []
+
+    # Read the kit and the layout
+    print(f"reading cells from {args.lef}", flush=True)
+    sites, cells = read_lef(args.lef)
+    figures = judge(args.def_file, args.plan, args.record, sites, cells, checks, report)
+
+    # Measure the other layout and set the two side by side
+    if args.compare:
+        print(f"measuring {args.compare} for comparison", flush=True)
+        other_checks = Checks(echo=False)
+        other = judge(args.compare, args.compare_plan, None, sites, cells, other_checks, [])
+        verdict = f"fails {', '.join(other_checks.failures)}" if other_checks.failures else "passes"
+        print(f"{args.compare} {verdict} the checks of its own plan", flush=True)
+        report.append("")
+        report.extend(comparison(figures, other))
+        report.append(f"  The layout of release {args.compare_plan} {verdict} the checks of its own plan.")
 
     # Write the report
     report.append("")
