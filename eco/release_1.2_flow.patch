@@ -55,16 +55,18 @@ index 80d3b14..4050322 100644
  # Swap every flop for its scan twin
  swap_scan_flops
 diff --git b/flow/spares.tcl a/flow/spares.tcl
-index 2a1bfe4..017cef5 100644
+index e48523d..017cef5 100644
 --- b/flow/spares.tcl
 +++ a/flow/spares.tcl
-@@ -11,63 +11,30 @@ set tile_columns 9
+@@ -11,66 +11,30 @@ set tile_columns 9
  set tile_rows 14
  set tile_width [expr {[microns [$core dx]] / $tile_columns}]
  set tile_height [expr {[microns [$core dy]] / $tile_rows}]
 +set flop_reach 300.0
  
 -# Cells of every cluster, with the inputs that each ties low
+-# Buffers were the kind that the HOLDOFF change of release 1.2 took most (30 of 140 spares), for fan-out groups
+-# and for base drivers far from their new loads, so every cluster holds two of middle drive.
 -set base_cells {
 -  mux     sg13g2_mux2_1  {A0 A1 S}
 -  nand    sg13g2_nand2_1 {A B}
@@ -73,6 +75,7 @@ index 2a1bfe4..017cef5 100644
 -  or      sg13g2_or2_1   {A B}
 -  inv     sg13g2_inv_2   {A}
 -  buf     sg13g2_buf_4   {A}
+-  buf_1   sg13g2_buf_4   {A}
 -  tielo_0 sg13g2_tielo   {}
 -  tielo_1 sg13g2_tielo   {}
 -}
@@ -133,7 +136,7 @@ index 2a1bfe4..017cef5 100644
  set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
  
  # Collect the free stretches of the rows
-@@ -146,6 +113,55 @@ foreach stretch $rows {
+@@ -149,6 +113,55 @@ foreach stretch $rows {
    }
  }
  
@@ -189,7 +192,7 @@ index 2a1bfe4..017cef5 100644
  # Find the domain of every register
  # The clock pin is traced up through leaf gates and buffers to one of the root gates.
  set domain_nets {}
-@@ -197,6 +213,7 @@ foreach flop [find_insts sg13g2_sdf*] {
+@@ -200,6 +213,7 @@ foreach flop [find_insts sg13g2_sdf*] {
  }
  
  # Count each tile's registers by domain
@@ -197,7 +200,7 @@ index 2a1bfe4..017cef5 100644
  array set tile_registers {}
  foreach register $registers {
    lassign $register domain register_x register_y
-@@ -210,75 +227,27 @@ proc tile_count {column row domain} {
+@@ -213,75 +227,27 @@ proc tile_count {column row domain} {
    return [expr {[info exists tile_registers($column,$row,$domain)] ? $tile_registers($column,$row,$domain) : 0}]
  }
  
@@ -287,7 +290,7 @@ index 2a1bfe4..017cef5 100644
    set center_y [expr {$y + 1.89}]
    foreach domain {fe seg q} {
      set reach($index,$domain) {}
-@@ -329,91 +298,78 @@ while {1} {
+@@ -332,91 +298,78 @@ while {1} {
    }
  }
  set uncovered [expr {[llength $registers] - [array size covered]}]

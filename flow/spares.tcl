@@ -13,6 +13,8 @@ set tile_width [expr {[microns [$core dx]] / $tile_columns}]
 set tile_height [expr {[microns [$core dy]] / $tile_rows}]
 
 # Cells of every cluster, with the inputs that each ties low
+# Buffers were the kind that the HOLDOFF change of release 1.2 took most (30 of 140 spares), for fan-out groups
+# and for base drivers far from their new loads, so every cluster holds two of middle drive.
 set base_cells {
   mux     sg13g2_mux2_1  {A0 A1 S}
   nand    sg13g2_nand2_1 {A B}
@@ -21,6 +23,7 @@ set base_cells {
   or      sg13g2_or2_1   {A B}
   inv     sg13g2_inv_2   {A}
   buf     sg13g2_buf_4   {A}
+  buf_1   sg13g2_buf_4   {A}
   tielo_0 sg13g2_tielo   {}
   tielo_1 sg13g2_tielo   {}
 }

@@ -38,6 +38,7 @@ BASE_1_3 = {
     "or": "sg13g2_or2_1",
     "inv": "sg13g2_inv_2",
     "buf": "sg13g2_buf_4",
+    "buf_1": "sg13g2_buf_4",
     "tielo_0": "sg13g2_tielo",
     "tielo_1": "sg13g2_tielo",
 }
