@@ -27,6 +27,8 @@ BUILD ?= build
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu.toml
+# A call from the grade's make must not take the grade's pin reference along
+ZTU_PIN_REFERENCE :=
 unexport ZTU_PIN_REFERENCE
 SPARE_PLAN := 1.1
 else
