@@ -96,17 +96,19 @@ tree-report-case:
 	$(call expect_failure,tree-report CHECK_DIR=$(CASE_DIR)/trees_scan_en_held CHECK_CORNERS=slow \
 	    TREE_SHIFT_SDC=$(CASES)/shift_scan_en_held/ztu_shift_slow.sdc,trees_scan_en_held,scan_en setup at flop SCE: no pin)
 
-# A clk_seg spare flop taken with RESET_B on a leaf of the clk_fe reset tree, which must be refused
-# The record names nets of the routed base layout, and the case layout is that layout as a DEF with the
-# flop connected, timed on wires estimated from placement.
+# A spare flop taken with RESET_B on a leaf of another domain's reset tree, which must be refused
+# The record names nets of the routed layout, and the case layout is that layout as a DEF with the flop
+# connected, timed on wires estimated from placement. Each grade has its own record, since the names differ.
 TREE_ECO_BASE ?= $(BUILD)/final.def
+TREE_ECO_CASE ?= tree_reset_wrong_domain
+TREE_ECO_MESSAGE ?= spare_4_9_flop .clk_seg. has RESET_B on reset_tree_3_direct_0_247_out
 tree-report-eco-case: $(TREE_ECO_BASE)
 	@mkdir -p $(CASE_DIR)
-	python3 $(CHECK_SCRIPTS)/connect_spares.py $(TREE_ECO_BASE) $(CASES)/tree_reset_wrong_domain.json \
-	    $(CASE_DIR)/tree_reset_wrong_domain.def
-	$(call expect_failure,tree-report CHECK_DIR=$(CASE_DIR)/trees_reset_wrong_domain CHECK_CORNERS=slow TREE_MODES=func \
-	    CHECK_LAYOUT=$(CASE_DIR)/tree_reset_wrong_domain.def ECO_RECORD=$(CASES)/tree_reset_wrong_domain.json \
-	    ,tree_reset_wrong_domain,spare_4_9_flop .clk_seg. has RESET_B on reset_tree_3_direct_0_247_out)
+	python3 $(CHECK_SCRIPTS)/connect_spares.py $(TREE_ECO_BASE) $(CASES)/$(TREE_ECO_CASE).json \
+	    $(CASE_DIR)/$(TREE_ECO_CASE).def
+	$(call expect_failure,tree-report CHECK_DIR=$(CASE_DIR)/$(TREE_ECO_CASE) CHECK_CORNERS=slow TREE_MODES=func \
+	    CHECK_LAYOUT=$(CASE_DIR)/$(TREE_ECO_CASE).def ECO_RECORD=$(CASES)/$(TREE_ECO_CASE).json \
+	    ,$(TREE_ECO_CASE),$(TREE_ECO_MESSAGE))
 
 # Read-back of the block's Liberty models of both modes against the routed netlist
 # A first session measures the mean clock arrivals and writes the port budgets as absolute delays, with the
@@ -284,6 +286,10 @@ define expect_failure
 	fi
 endef
 
+# A spare flop recorded in the wrong domain, which the leaf gate report must refuse, one record for each grade
+LEAF_GATE_ECO_CASE ?= leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE ?= spare_4_9_flop .clk_q. is clocked from .* not from the clk_q root gate
+
 check-cases: $(CHECK_DIR)/cells.v
 	@mkdir -p $(CASE_DIR)
 	$(call expect_failure,clock-tree CHECK_DIR=$(CASE_DIR) CHECK_CORNERS=slow \
@@ -296,8 +302,8 @@ check-cases: $(CHECK_DIR)/cells.v
 	$(call expect_failure,case-abstract-antenna CHECK_DIR=$(CASE_DIR),abstract_no_antenna,lack antenna figures)
 	$(call expect_failure,leaf-gates CHECK_DIR=$(CASE_DIR) LEAF_GATE_NETLIST=$(CASES)/leaf_gate_tied_test_enable.v \
 	    ,leaf_gate_tied_test_enable,takes its test enable from tie_low)
-	$(call expect_failure,leaf-gates CHECK_DIR=$(CASE_DIR) ECO_RECORD=$(CASES)/leaf_gate_eco_wrong_domain.json \
-	    ,leaf_gate_eco_wrong_domain,spare_4_9_flop .clk_q. is clocked from .* not from the clk_q root gate)
+	$(call expect_failure,leaf-gates CHECK_DIR=$(CASE_DIR) ECO_RECORD=$(CASES)/$(LEAF_GATE_ECO_CASE).json \
+	    ,$(LEAF_GATE_ECO_CASE),$(LEAF_GATE_ECO_MESSAGE))
 	@$(MAKE) --no-print-directory tree-report-case
 	@$(MAKE) --no-print-directory tree-report-eco-case
 
