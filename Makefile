@@ -18,6 +18,11 @@ SIGNOFF_CONFIG := signoff/ztu_g200.toml
 # The grade takes its pins from the floorplan of the 180 MHz layout
 REFERENCE_BUILD := build
 export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+# The checks' ECO cases name the grade's own spares and nets
+TREE_ECO_CASE := g200_tree_reset_wrong_domain
+TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 # The grade's spares follow their own plan, and its report sets them beside the routed 180 MHz layout's
 SPARE_PLAN := 1.3
 SPARE_COMPARE := $(REFERENCE_BUILD)/final.def
