@@ -1354,6 +1354,187 @@ report and the leaf gate report read the same record: a taken flop must take its
 domain's tree, which may then carry 8 loads, and its clock from its domain's root gate.
 
 
+Spare set of the 200 MHz grade
+------------------------------
+
+The 200 MHz grade keeps the grid of release 1.1: one cluster in every 150 um tile that holds rows (9 columns by 14
+rows of 148.0 by 142.6 um tiles, 93 clusters), placed on the free rows nearest the centroid of the tile's rows. Every
+logic cell then stays within 150 um of a cluster. The contents of the clusters are set from the first use of the
+release 1.1 set, the HOLDOFF change of release 1.2, which took the spares below from 32 clusters up to 752 um from
+the holdoff registers.
+
+.. list-table:: Spares taken by the HOLDOFF change of release 1.2
+   :header-rows: 1
+
+   * - Kind
+     - Taken
+   * - Flops
+     - 16 (8 ``clk_q``, 8 ``clk_seg``)
+   * - MUX2
+     - 24
+   * - NAND2
+     - 22
+   * - OR2
+     - 16
+   * - AND2, NOR2
+     - 12 each
+   * - INV
+     - 6
+   * - XOR2
+     - 2
+   * - BUF
+     - 30
+
+The change was held back by two things. Its flops and multiplexers lay in the register file and the trigger, where
+each cluster held one or two flops and one MUX2, so it had to reach far for them. It also needed 30 buffers, more
+than any other kind, because a spare gate of the smallest drive cannot drive a net that spans clusters, and new
+loads far from their base driver need one beside it. Meanwhile only 2 of the 93 XOR2 cells were used, and the
+flops in clusters far from any change stayed idle.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Every tile holds a base cluster. Tiles in the register file and the trigger region, which are those with at least 20
+``clk_seg`` and 20 ``clk_q`` registers after global placement, hold a control cluster instead. A base cluster gets a
+flop only where coverage needs one (see below).
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - Cell
+     - Base cluster
+     - Control cluster
+     - Reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 0 or 1
+     - 4 (2 ``clk_seg``, 2 ``clk_q``)
+     - Control changes add state in both domains, and elsewhere one flop per 250 um is enough
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - Load and hold of every new register bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 2 each
+     - General logic and decoding
+   * - ``sg13g2_xor2_1``
+     - 0
+     - 1
+     - Counters, used only in the control logic
+   * - ``sg13g2_inv_2``
+     - 1
+     - 1
+     - Inversion
+   * - ``sg13g2_buf_4``
+     - 2
+     - 2
+     - Drives a net that spans clusters, or new loads far from their driver
+   * - ``sg13g2_tielo``
+     - 2
+     - 4
+     - Ties the gate inputs (14 or 30), eight to a cell
+   * - ``sg13g2_tiehi``
+     - 1 with a flop
+     - 1
+     - Ties the flops' ``D`` and ``RESET_B``, eight pins at most
+
+A base cluster holds 10 cells and 101.6 um2, or 12 cells and 172.4 um2 with a flop. Each keeps room in its row for
+the flop and its tie, so a later plan can add one there. A control cluster holds 23 cells and 460.9 um2 in one row
+stretch of 121.9 um. Names follow ``spare_<column>_<row>_<kind>``, with repeats numbered from 1 (``flop``,
+``flop_1``, ``flop_2``, ``flop_3``, ``mux``, ``mux_1``, ``mux_2``, ``buf_1`` and so on). In a control cluster ``flop``
+and ``flop_1`` are ``clk_seg`` flops and ``flop_2`` and ``flop_3`` are ``clk_q`` flops.
+
+Every gate input is tied to the cluster's ``sg13g2_tielo`` cells and no gate output is loaded. A flop takes both
+``D`` and ``RESET_B`` from the cluster's ``sg13g2_tiehi``, so the four flops of a control cluster need one tie cell
+for their eight pins. The flops are scan flops on the ungated branch of their domain, with ``SCE`` on ``scan_en``,
+and are stitched into the chains like any other flop. All spare cells are locked where they stand.
+
+Flop coverage
+~~~~~~~~~~~~~
+
+Every ``clk_fe``, ``clk_seg`` and ``clk_q`` register must have a spare flop of its own domain within 300 um (x plus
+y) on the placed and routed layout. The control clusters' flops are counted first. The other flops are then given
+one at a time, each to the base cluster and domain that bring the most uncovered registers within 250 um, until
+every register is covered. The 50 um margin leaves room for placement to move the registers after the spares are
+placed. A base cluster that is not chosen gets no flop and no ``sg13g2_tiehi``.
+
+Figures
+~~~~~~~
+
+The figures come from the placed layouts of both grades (``place.def``), measured by the spare report in one run
+(``make GRADE=200 spare-report SPARE_COMPARE=build/place.def``). Distances run from a cell's centre to the centre of
+the cluster's cells.
+
+.. list-table:: Spare set of the 200 MHz grade against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 200 MHz grade
+     - Release 1.1
+   * - Clusters (control clusters)
+     - 93 (9)
+     - 93 (none)
+   * - Spare cells
+     - 1,128
+     - 1,126
+   * - Spare area
+     - 15,230 um2
+     - 16,159 um2
+   * - Share of the placed cell area
+     - 2.48%
+     - 2.65%
+   * - Spare flops (``clk_fe``, ``clk_seg``, ``clk_q``)
+     - 72 (18, 31, 23)
+     - 103 (39, 41, 23)
+   * - MUX2, NAND2, NOR2, AND2, OR2
+     - 111, 102, 102, 102, 102
+     - 93 each
+   * - XOR2, INV, BUF
+     - 9, 93, 186 (``buf_4``)
+     - 93, 93, 93 (``buf_2``)
+   * - Logic cell to nearest cluster, largest and mean
+     - 148.7 um, 71.5 um
+     - 147.6 um, 71.9 um
+   * - Register to a spare flop of its domain, largest (``clk_fe``, ``clk_seg``, ``clk_q``)
+     - 266.8, 290.7, 249.0 um
+     - 268.7, 220.3, 257.0 um
+   * - Registers beyond 150 um of a spare flop (``clk_fe``, ``clk_seg``, ``clk_q``)
+     - 533, 436, 197
+     - 173, 61, 158
+   * - Registers beyond 300 um of a spare flop
+     - 0
+     - 0
+   * - HOLDOFF change served from the nearest clusters
+     - 18 clusters within 265 um
+     - 30 clusters within 433 um
+
+The grade's set is 929 um2 smaller and serves the HOLDOFF change from 12 fewer clusters, 168 um nearer. The flops
+that it drops were spare capacity far from the hub, so a register is more often between 150 and 300 um from its
+nearest spare flop, and the 300 um limit still holds for every register. A flop that a change takes in the lanes
+therefore comes from farther away than on release 1.1, which the front end's ``clk_smp`` paths could not afford in
+any case.
+
+Checks
+~~~~~~
+
+The spare report (``make GRADE=200 spare-report``) judges the grade's set by its own plan. It fails when one of the
+following holds:
+
+- a tile with rows has no complete base cluster,
+- a tile with at least 20 ``clk_seg`` and 20 ``clk_q`` registers, or a cluster that holds any cell of the control
+  set, lacks a cell of the control cluster,
+- a control cluster's ``flop`` or ``flop_1`` is not a ``clk_seg`` flop, or its ``flop_2`` or ``flop_3`` not a
+  ``clk_q`` flop,
+- a logic cell is more than 150 um from a cluster,
+- a register is more than 300 um from a spare flop of its domain,
+- a spare input is not tied as above, a tie drives more than eight pins, or a spare output other than a flop's
+  ``Q`` into the chain is loaded,
+- the clusters nearest the holdoff registers cannot serve the HOLDOFF change's use.
+
+In the same run the report measures the routed 180 MHz layout by the plan of release 1.1 and prints both columns of
+the table above. ``make GRADE=200 spare-report-case`` must fail twice: on the placed layout less cluster 3_7, naming
+the empty tile, and on the placed layout less ``spare_3_8_flop_3``, naming control cluster 3_8 and the missing flop.
+
 Speed grades
 ============
 
@@ -1449,6 +1630,7 @@ the 2.7 ns limit, so the grade's tree must stay near the 2.0 ns of the 180 MHz l
 sign-off time these enables.
 
 The spare set of the grade is redesigned from the first use of the 180 MHz set and is described under Spare cells.
+Its clusters sit on the same grid, on the grade's own placement.
 
 Sizes and margins
 =================
