@@ -23,9 +23,9 @@ TREE_ECO_CASE := g200_tree_reset_wrong_domain
 TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
 LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
-# The grade's spares follow their own plan, and its report sets them beside the routed 180 MHz layout's
+# The grade's spares follow their own plan, and its report sets them beside the 180 MHz layout's, placed or routed
 SPARE_PLAN := 1.3
-SPARE_COMPARE := $(REFERENCE_BUILD)/final.def
+SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.1
 else ifeq ($(GRADE),180)
 BUILD ?= build
@@ -208,7 +208,7 @@ SPARE_CONTROL_CASE := 3_8
 spare-report: $(SPARE_DEF)
 	@mkdir -p $(CHECK_DIR)
 ifdef SPARE_COMPARE
-	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) $(if $(filter %/final.def,$(SPARE_COMPARE)),finish,place)
 endif
 	python3 $(SPARE_REPORT) $(SPARE_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --report $(CHECK_DIR)/spares.rpt \
 	    --plan $(SPARE_PLAN) $(if $(ECO_RECORD),--record $(ECO_RECORD)) \
@@ -538,7 +538,7 @@ signoff: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case \
 	    lef-compare lef-compare-case
 	$(MAKE) --no-print-directory GRADE=200 spare-report SPARE_DEF=$(BUILD)/final.def \
-	    CHECK_DIR=$(BUILD)/checks/final_spares
+	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
 # The grade's sign-off run under the release bars
 release: all finish gds views reference
