@@ -2,9 +2,10 @@
 Winneba-ZTU integration notes
 =================================
 
-Winneba-ZTU is delivered as one hard block with six SRAM macros inside. Its outline is 1352.16 um wide and
-2018.52 um tall, as the abstract gives it. It takes ``clk_smp`` from the ADC capture block and makes its 90 MHz and
-45 MHz clocks itself, so the chip routes only ``clk_smp`` and ``scan_clk`` to it. These notes give what you need to
+Winneba-ZTU is delivered as one hard block with six SRAM macros inside, in two speed grades with the same outline
+and pins (see Speed grades). Its outline is 1352.16 um wide and 2018.52 um tall, as the abstract gives it. It takes
+``clk_smp`` from the ADC capture block and makes its two slower clocks itself (90 MHz and 45 MHz in the 180 MHz
+grade), so the chip routes only ``clk_smp`` and ``scan_clk`` to it. These notes give what you need to
 place, connect and time the block. The ports and their behaviour are in the Winneba-ZTU interface specification.
 
 Figures named by a run come from the records in ``runs/``. The layout of run base-1 is the one described here, and
@@ -550,6 +551,55 @@ spare flops sit in the scan chains on the ungated branch of their domain, so a f
 and its chain position, and its reset can move to a free slot at a leaf of its domain's reset tree. The chain order
 is unchanged by an ECO. The spares add 16,159 um2 of cells (2.5% of the routed cell area) and the power of their clock pins.
 The block's leakage and idle power figures include them.
+
+Speed grades
+============
+
+The 200 MHz grade is a second layout of the block for a 3.2 GS/s converter, built with ``make GRADE=200`` into
+``build/g200`` with the same view names as the 180 MHz layout. It drops into the same place. Its outline, pins,
+macro places and power grid are those of the 180 MHz layout: the floorplan check compares both floorplans and grids
+shape for shape, and ``make GRADE=200 lef-compare`` compares both abstracts. Run signoff-13 found the same outline
+and the same 982 pins with 1,015 shapes on the same layers, and the sign-off command held the grade's ports, pin
+shapes, pin order and outline to the 180 MHz layout (its frozen check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 180 MHz grade (release 1.2)
+     - 200 MHz grade
+   * - ``clk_smp`` that you supply
+     - 180 MHz (5.555 ns)
+     - 200 MHz (5.0 ns)
+   * - ``clk_seg``, ``clk_q`` made inside
+     - 90 MHz, 45 MHz
+     - 100 MHz, 50 MHz
+   * - Functional constraints of the views
+     - from ``constraints/ztu_func.sdc``
+     - from ``constraints/ztu_g200_func.sdc``
+   * - Shift mode constraints
+     - ``constraints/ztu_shift.sdc``
+     - the same
+   * - Port budgets outside the block
+     - as under Port timing budgets
+     - the same
+   * - A ``clk_seg`` output at the pin, latest after its launching edge
+     - 6.11 ns
+     - 5.0 ns
+   * - Trigger latency to the launch of ``trig_valid``
+     - 10 or 11 ``clk_smp`` periods
+     - the same
+   * - Netlist, Liberty, SPEF and GDS
+     - of the release 1.2 layout
+     - of the grade's layout
+   * - Spare cells
+     - release 1.1 set, 140 taken by the HOLDOFF change
+     - the grade's set, all free
+
+The two layouts share no placement below the macros, so their timing models, parasitics and netlists differ, and a
+chip run must read the views of the grade that it holds. A metal-only change written for one layout does not apply
+to the other. The pre-trigger offset of the acquisition memory keeps its value in cycles, so the trigger reaches the
+port 10% sooner in ns at 200 MHz.
 
 What is estimated
 =================

@@ -17,13 +17,14 @@ setting where it matters.
 Clocks and phases
 =================
 
-Only ``clk_smp`` (180 MHz, 5.555 ns) enters the block in functional mode. Inside, a 2-bit divider on the free
+Only ``clk_smp`` (180 MHz, 5.555 ns, or 200 MHz, 5.0 ns, in the 200 MHz grade) enters the block in functional
+mode. Both grades behave the same, cycle for cycle, at every port. Inside, a 2-bit divider on the free
 clock branch counts ``clk_smp`` cycles. Its value during a ``clk_smp`` cycle is the *phase* of that cycle, and
 both phase ports show it during that same cycle (``seg_phase`` and ``reg_phase`` carry equal values).
 
-- ``clk_seg`` (90 MHz) rises at the ``clk_smp`` edge that ends a cycle of phase 1 or 3, but only while the block
+- ``clk_seg`` (90 or 100 MHz) rises at the ``clk_smp`` edge that ends a cycle of phase 1 or 3, but only while the block
   needs it. It stops in idle.
-- ``clk_q`` (45 MHz) rises at the ``clk_smp`` edge that ends a cycle of phase 3, always, except while ``rst_n``
+- ``clk_q`` (45 or 50 MHz) rises at the ``clk_smp`` edge that ends a cycle of phase 3, always, except while ``rst_n``
   holds the divider.
 
 Every ``clk_q`` edge is also a ``clk_seg`` edge and a ``clk_smp`` edge. A neighbour on a divided clock works
@@ -60,7 +61,7 @@ against ``scan_clk`` with 10 ns in and out.
      - 1
      -
      -
-     - Sample clock, 180 MHz, west edge
+     - Sample clock, 180 or 200 MHz by grade, west edge
    * - ``smp_data``
      - in
      - 640

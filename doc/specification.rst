@@ -1770,7 +1770,9 @@ sit beside their pins, and the phase flops beside theirs.
 Verification
 ============
 
-The self-checking testbench and its reference model are written from the interface specification. Its sustained
+The self-checking testbench and its reference model are written from the interface specification. Both grades run
+the same bench, each at its own ``clk_smp`` period from its design file (``design.json``, ``design_g200.json``), and
+must give the same results. Its sustained
 workload at ``k = 1`` prints ``FIGURE segment_rate``, the segments per channel per ``clk_seg`` cycle with
 ``seg_ready`` high, which must be at least 1.0, and gives the activity for the power figures. Every run that
 measures latency for zone sets after the trigger prints ``FIGURE trigger_latency``, the largest latency it saw in
