@@ -35,3 +35,21 @@ ztu-eco,setup_slack_ns,0.240641
 ztu-eco,synth_cells,28292
 ztu-eco,timed_endpoints,37450
 ztu-eco,wire_length_um,2.96543e+06
+ztu_g200,bench_idle_end_ns,19875
+ztu_g200,bench_idle_start_ns,4875
+ztu_g200,bench_mixed_latency_margin,12
+ztu_g200,bench_segment_rate,1
+ztu_g200,bench_trigger_latency,11
+ztu_g200,cell_area_um2,649827
+ztu_g200,core_area_um2,2.65846e+06
+ztu_g200,die_area_um2,2.72936e+06
+ztu_g200,excepted_endpoints,56
+ztu_g200,exceptions,8
+ztu_g200,hold_slack_ns,0.042498
+ztu_g200,max_delays_ns,5
+ztu_g200,period_ns,5
+ztu_g200,power_mw,61.4164
+ztu_g200,setup_slack_ns,0.437427
+ztu_g200,synth_cells,28505
+ztu_g200,timed_endpoints,37405
+ztu_g200,wire_length_um,2.92535e+06
