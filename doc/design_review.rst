@@ -445,7 +445,7 @@ findings below were fixed in the plan before the layout scripts changed.
      - The register port read path is the grade's first timing risk. Synthesis and repair see the grade's
        constraints, which carry the unchanged budget, and the path is read by class at placement and after
        routing. The interface answers on the edge that first samples the request, so no cycle can be added.
-     - runs g200-1 and g200-2 (read path by class), grade sign-off
+     - runs g200-1 (read path by class, +1.056 ns) and signoff-14
    * - 2
      - Paths on 10 ns lose 1.11 ns, not 0.555. The zone evaluator's compare paths, ``cfg_zone_start[1]`` to
        ``check_live_hit[0]`` (+1.146 to +0.036 ns), ``gran_valid`` to ``check_hist_hit[3]`` (+0.108 ns) and
@@ -453,15 +453,16 @@ findings below were fixed in the plan before the layout scripts changed.
      - medium
      - The compare paths are the second risk, read by class after routing. The routed change of release 1.2
        moved them by 0.03 to 0.05 ns, so they need that margin after routing.
-     - runs g200-1 and g200-2, grade sign-off
+     - runs g200-1 (+0.638 ns) and signoff-14 (+0.437 ns, the grade's worst path)
    * - 3
      - The root gates' enables come from ``clk_free`` leaves and are captured at the root, so every 0.1 ns of
        insertion below the root costs 0.105 ns of their slack. ``drain[1]`` to ``u_gate_fe`` has +0.509 ns at
        5.0 ns and fails above about 2.3 ns of insertion, well inside the 2.7 ns limit.
      - medium
-     - The grade keeps the tree of release 1.1 (2.03 ns), and the clock gating checks of sign-off time these
-       enables in every run. The insertion delay report gives the margin to 2.3 ns.
-     - grade sign-off (gating slack), clock tree report
+     - The grade's tree is built by the same commands as that of release 1.1 (2.03 ns) and reaches 2.05 ns, and
+       the clock gating checks of sign-off time these enables in every run. ``u_gate_fe``'s enable has +0.970 ns
+       in run g200-1.
+     - runs g200-1 and signoff-14 (gating slack), clock tree report
    * - 4
      - The spare plan claims that a detour of 0.25 ns fits the ``clk_seg`` and ``clk_q`` logic. The routed change
        of release 1.2 cost 1.25 ns on ``reg_rdata[22]`` and 4.5 ns on the holdoff borrow, which would be -1.98 and

@@ -558,7 +558,7 @@ Speed grades
 The 200 MHz grade is a second layout of the block for a 3.2 GS/s converter, built with ``make GRADE=200`` into
 ``build/g200`` with the same view names as the 180 MHz layout. It drops into the same place. Its outline, pins,
 macro places and power grid are those of the 180 MHz layout: the floorplan check compares both floorplans and grids
-shape for shape, and ``make GRADE=200 lef-compare`` compares both abstracts. Run signoff-13 found the same outline
+shape for shape, and ``make GRADE=200 lef-compare`` compares both abstracts. Run signoff-14 found the same outline
 and the same 982 pins with 1,015 shapes on the same layers, and the sign-off command held the grade's ports, pin
 shapes, pin order and outline to the 180 MHz layout (its frozen check).
 

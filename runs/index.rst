@@ -288,3 +288,48 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 644,400
+   * - `g200-1 <g200_1.rst>`__ (200 MHz grade, first layout, spare set of release 1.1)
+     - f94dffc
+     - GDS, sign-off checks slack, clocks and electrical
+     - +0.312
+     - 0.0
+     - +0.060
+     - 0
+     - 0
+     - not kept
+   * - `g200-2 <g200_2.rst>`__ (200 MHz grade, its own spare set)
+     - 63bc83a
+     - routed, spare report (flow's own slack)
+     - +0.63
+     - 0.0
+     - +0.06
+     - 0
+     - 0
+     - not kept
+   * - `signoff-13 <signoff_13.rst>`__ (200 MHz grade, layout of g200-2, with --record)
+     - 9560d08
+     - SIGNOFF PASS, own checks passed
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-14, release-4 <release_4.rst>`__ (clean checkout, release 1.3, 180 MHz grade)
+     - 1ad7639
+     - SIGNOFF PASS, own checks passed; release bars passed
+     - +0.241
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-14, release-4 <release_4.rst>`__ (clean checkout, release 1.3, 200 MHz grade)
+     - 1ad7639
+     - SIGNOFF PASS, own checks passed; release bars passed
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
