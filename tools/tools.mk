@@ -55,6 +55,20 @@ define eco_stage
 	@! grep -E 'STA-036[3-6]|STA-0473|ODB-03[67][0-9]' $(2)
 endef
 
+# Release 1.4 change on a released layout: 1 for the patched netlist alone, log file
+# The stage reads the current layout scripts, which keep the wires of changed nets.
+define disarm_stage
+	@mkdir -p $(DISARM_DIR)/logs
+	@echo "layout: release 1.4 change on $(DISARM_START)$(if $(filter 1,$(1)), (netlist only))"
+	@start=$$(date +%s); \
+	ZTU_BUILD=$(DISARM_START) ZTU_ECO_DIR=$(DISARM_DIR) ZTU_ECO_PATCH=$(DISARM_DIR)/patch.tcl \
+	    ZTU_ECO_PRUNE=$(DISARM_DIR)/prune.tcl ZTU_ECO_NETLIST_ONLY=$(1) \
+	    ZTU_THREADS=$(LAYOUT_THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_SHIFT_SDC=$(SHIFT_SDC) \
+	    laypnr -threads $(LAYOUT_THREADS) -exit flow/eco.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+	echo "layout: release 1.4 change took $$(($$(date +%s) - start)) s"
+	@! grep -E 'STA-036[3-6]|STA-0473|ODB-03[67][0-9]' $(2)
+endef
+
 # Hand-off views of the final layout: flow/SCRIPT.tcl, with one corner where VIEW names it
 define layout_view
 	@mkdir -p $(LOG_DIR)
