@@ -621,8 +621,56 @@ ignored, and one captured ``H + 1`` or more cycles after that edge is taken when
 With a crossing in every granule and no zone or envelope enabled, two qualifier pulses therefore come ``H + 4``
 ``clk_seg`` cycles apart.
 
-Writing ``trig_en`` or ``run`` to 0 and a ``clk_q`` reset do not end a holdoff, and a ``HOLDOFF`` value written
-during one applies from the next decision. A ``clk_seg`` reset ends it.
+A ``HOLDOFF`` value written during a holdoff applies from the next decision. A ``clk_seg`` reset ends a holdoff.
+
+Ending a holdoff
+~~~~~~~~~~~~~~~~
+
+From release 1.4, writing ``CTRL.trig_en`` to 0 ends a holdoff. Let ``W`` be the ``clk_q`` edge at which the write
+takes effect, the edge that launches its ``reg_ack``. ``W`` is also a ``clk_seg`` edge. The holdoff ends at the
+next ``clk_seg`` edge, ``W + 1``, where the trigger leaves its holdoff whatever the count holds. The trigger then
+arms as after any write of ``trig_en = 1``: once ``trig_en`` is written 1 at a ``clk_q`` edge ``R``, a crossing in a
+granule captured at ``R + 4`` or a later ``clk_seg`` edge is taken when the other arming conditions hold, and one
+captured at ``R`` or before is ignored. The next decision loads ``HOLDOFF`` afresh.
+
+.. list-table:: Outcomes around the write of ``trig_en = 0`` at ``W`` (release 1.4)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Decision at ``W`` (the edge that launches ``trig_valid``, or would launch it for a rejected candidate)
+     - The decision stands, with its ``trig_valid``, record and count. Its holdoff starts at ``W`` and ends at
+       ``W + 1``.
+   * - Decision due at ``W + 1`` or later
+     - The candidate is cancelled, as for any write of ``trig_en = 0`` during an evaluation. No ``trig_valid``,
+       record or count, and no holdoff.
+   * - Crossing in a granule captured at ``W`` or later
+     - Never a candidate before ``trig_en`` is written 1 again. A candidate that the trigger took at ``W`` is
+       cancelled, as above.
+   * - ``trig_en`` written 0 at ``W`` and 1 at ``R = W + 2`` ``clk_q`` edges, as fast as the port allows
+     - The holdoff ends at ``W + 1``, and a crossing captured at ``R + 4`` or later is taken.
+   * - ``CTRL.run`` written 0, ``trig_en`` still 1
+     - The holdoff does not end. The count runs while ``clk_seg`` runs and holds while it is stopped in idle.
+   * - ``clk_q`` reset alone, ``clk_seg`` running
+     - The reset clears ``CTRL``, so ``trig_en`` is 0 from the ``clk_q`` edge at which the domain enters reset, and
+       the holdoff ends at the next ``clk_seg`` edge. The trigger stays disarmed until ``run`` and ``trig_en``
+       are written 1 after the release.
+   * - ``clk_q`` reset alone, ``clk_seg`` stopped in idle
+     - A reset does not wake ``clk_seg``, so the holdoff ends at the first ``clk_seg`` edge that a write after the
+       release brings, provided that write leaves ``trig_en`` at 0. When the first write after the release sets
+       ``trig_en`` to 1, the holdoff runs on with the rest of its count. Write any other register, or ``CTRL`` with
+       ``trig_en = 0``, before you arm the trigger.
+   * - Single mode after a qualified trigger
+     - The write of ``trig_en = 0`` clears the single-trigger state and ends the holdoff, so after the write of
+       ``trig_en = 1`` the trigger arms without waiting for the holdoff.
+   * - ``clk_seg`` stopped in idle at ``W``
+     - The write wakes ``clk_seg``, which rises at ``W + 1`` to ``W + 3`` at least, so the holdoff ends at ``W + 1``
+       as when ``clk_seg`` runs. The count has held while ``clk_seg`` was stopped.
+
+Releases 1.2 and 1.3 behave differently. In them, writing ``trig_en`` or ``run`` to 0 and a ``clk_q`` reset do not
+end a holdoff, and only a ``clk_seg`` reset ends it. A trigger that the host stops and arms again therefore takes
+no candidate until the count has run out, up to 186 ms after the decision.
 
 
 Registers

@@ -174,8 +174,38 @@ timestamp into the queue and counts the trigger. A rejected candidate is counted
 Every decision, qualified or rejected, starts a holdoff. The 24-bit counter ``hold_count`` loads ``HOLDOFF`` at the
 decision edge and counts down once per ``clk_seg`` cycle, and the trigger arms again at the edge after the count
 has reached 0. A holdoff can therefore span a whole record at the coarsest decimation, as derived under sizes and
-margins. The count runs on when ``trig_en`` or ``run`` is written 0 and through a ``clk_q`` reset, and a new
-``HOLDOFF`` value is loaded only at the next decision. A ``clk_seg`` reset clears the count. The interface
+margins. A new ``HOLDOFF`` value is loaded only at the next decision. A ``clk_seg`` reset clears the count.
+
+From release 1.4 a holdoff also ends when the trigger sees ``CTRL.trig_en`` at 0. The state machine leaves its
+holdoff state for the arming state at the first ``clk_seg`` edge of such a cycle, whatever the count holds. The
+counter and its clock gate are left as they are, so the counter stops with the rest of its count, and the next
+decision loads ``HOLDOFF`` afresh. The trigger then arms under the usual rules, which need ``trig_en`` to be written
+1 again. In releases 1.2 and 1.3 the count ran on through a ``trig_en`` of 0, so that a trigger stopped and
+re-armed by the host stayed blind for up to 186 ms.
+
+.. list-table:: Events during a holdoff
+   :header-rows: 1
+
+   * - Event
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - ``trig_en`` written 0
+     - The count runs on
+     - The holdoff ends at the first ``clk_seg`` edge after the write
+   * - ``clk_q`` reset alone
+     - The count runs on, ``CTRL`` clears
+     - ``CTRL`` clears, and the holdoff ends at the first ``clk_seg`` edge that sees ``trig_en`` at 0
+   * - ``run`` written 0, ``trig_en`` still 1
+     - The count runs on while ``clk_seg`` runs and stops with it in idle
+     - The same
+   * - ``clk_seg`` reset
+     - The holdoff ends
+     - The same
+
+The trigger reads ``trig_en`` only at ``clk_seg`` edges. Every accepted register write wakes ``clk_seg`` for at
+least three edges, so a write of ``trig_en = 0`` is always seen, also in idle. A ``clk_q`` reset wakes nothing,
+so in idle the trigger sees the cleared ``trig_en`` only at the edges that the first write after the release
+brings. When that write sets ``trig_en`` to 1, the holdoff runs on with the rest of its count. The interface
 specification gives the exact cycle at which crossings are taken again.
 
 Any gap during the evaluation cancels the candidate with its zone, envelope and pass state, and restarts the
