@@ -490,6 +490,137 @@ base-case:
 	    echo "the base sources refuse a changed patch: $$line"; \
 	else echo "FAIL the base sources failed without naming the changed file"; cat $(BUILD)/cases/base.log; exit 1; fi
 
+# Metal-only change of release 1.4: clearing trig_en ends a holdoff
+# It is made on the released layout of each grade, release 1.2 at 180 MHz and release 1.3 at 200 MHz. The RTL and
+# bench change is eco/release_1.4.patch, applied to copies of rtl/, tb/ and the design description. Wires of changed
+# nets are kept but for the pieces to lost pins, and new wire stays below Metal5.
+DISARM_PATCH := eco/release_1.4.patch
+DISARM_DIR := $(BUILD)/disarm
+DISARM_SRC := $(DISARM_DIR)/src
+DISARM_DESIGN := $(DISARM_SRC)/$(DESIGN)
+DISARM_RTL := $(addprefix $(DISARM_SRC)/,$(RTL))
+DISARM_SYNTH := $(DISARM_DIR)/synth/ztu.v
+DISARM_SPARE_SYNTH := $(DISARM_DIR)/spare/ztu.v
+DISARM_HELD := Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
+DISARM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+ifeq ($(GRADE),200)
+DISARM_START := $(BUILD)
+DISARM_START_MANIFEST := eco/release_1.3.sha256
+DISARM_CONFIG := signoff/ztu_g200_disarm.toml
+DISARM_RECORD := $(DISARM_DIR)/record.json
+else
+DISARM_START := $(ECO_DIR)
+DISARM_START_MANIFEST := eco/release_1.2.sha256
+DISARM_BASE_RECORD := $(ECO_DIR)/record.json
+DISARM_CONFIG := signoff/ztu_disarm.toml
+# The spares of release 1.2 and of this change, for the checks
+DISARM_RECORD := $(DISARM_DIR)/record_all.json
+endif
+
+# Sources of the change
+INPUTS_disarm-sources := $(DISARM_PATCH) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
+    scripts/base_sources.py
+disarm-sources: $(DISARM_DESIGN)
+$(DISARM_DESIGN) $(DISARM_RTL) &: $(STAMP_DIR)/disarm-sources.sum
+	python3 scripts/base_sources.py --patch $(DISARM_PATCH) --design $(DESIGN) --out $(DISARM_SRC)
+
+# The start must be the routed layout of the grade's release, byte for byte
+INPUTS_disarm-start := $(DISARM_START)/final.def $(DISARM_START)/final.odb $(DISARM_START_MANIFEST)
+disarm-start: $(DISARM_DIR)/start.checked
+$(DISARM_DIR)/start.checked: $(STAMP_DIR)/disarm-start.sum
+	@mkdir -p $(DISARM_DIR)
+	@grep -E ' (final\.def|final\.odb)$$' $(DISARM_START_MANIFEST) | awk '{print $$1 "  $(DISARM_START)/" $$2}' | sha256sum -c
+	@touch $@
+
+# The new RTL with the whole library, as the reference, and with the spare kinds alone, as the source of the patch
+INPUTS_disarm-synth := $(DISARM_DESIGN) $(DISARM_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
+disarm-synth: $(DISARM_SYNTH)
+$(DISARM_SYNTH): $(STAMP_DIR)/disarm-synth.sum
+	$(call synthesize,$(DISARM_DIR)/synth,$(DISARM_RTL))
+
+INPUTS_disarm-spare := $(INPUTS_disarm-synth)
+disarm-spare: $(DISARM_SPARE_SYNTH)
+$(DISARM_SPARE_SYNTH): $(STAMP_DIR)/disarm-spare.sum
+	$(call synthesize,$(DISARM_DIR)/spare,$(DISARM_RTL),ZTU_ONLY_CELLS="$(SPARE_KINDS)" ZTU_SYNTH_PERIOD=$(ECO_SYNTH_PERIOD))
+
+# Patch, and the cut of the wires to lost pins
+INPUTS_disarm-patch := $(DISARM_DIR)/start.checked $(DISARM_START)/final.v $(DISARM_START)/final.def \
+    $(DISARM_SPARE_SYNTH) $(FUNC_SDC) $(DISARM_BASE_RECORD) scripts/eco_patch.py scripts/eco_prune.py scripts/merge_records.py
+disarm-patch: $(DISARM_DIR)/patch.tcl
+$(DISARM_DIR)/patch.tcl $(DISARM_DIR)/record.json $(DISARM_DIR)/pins.txt $(DISARM_DIR)/prune.tcl \
+    $(filter-out $(DISARM_DIR)/record.json,$(DISARM_RECORD)) &: \
+    $(STAMP_DIR)/disarm-patch.sum
+	@mkdir -p $(DISARM_DIR)
+	python3 scripts/eco_patch.py --base $(DISARM_START)/final.v --base-def $(DISARM_START)/final.def \
+	    $(if $(DISARM_BASE_RECORD),--base-record $(DISARM_BASE_RECORD)) --new $(DISARM_SPARE_SYNTH) \
+	    --liberty $(ECO_LIBERTY) --sdc $(FUNC_SDC) --second --net-prefix disarm_net_ \
+	    --tcl $(DISARM_DIR)/patch.tcl --record $(DISARM_DIR)/record.json --pins $(DISARM_DIR)/pins.txt \
+	    > $(DISARM_DIR)/patch.log 2>&1 || { tail -20 $(DISARM_DIR)/patch.log; exit 1; }
+	@grep -E '^patch: (spares taken|[0-9]+ new registers|.* AND |.* OR |.* held layer)' $(DISARM_DIR)/patch.log
+	python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_DIR)/patch.tcl \
+	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_DIR)/prune.tcl \
+	    --report $(DISARM_DIR)/prune.json > $(DISARM_DIR)/prune.log 2>&1 || { tail -20 $(DISARM_DIR)/prune.log; exit 1; }
+	@grep '^prune: ' $(DISARM_DIR)/prune.log
+ifdef DISARM_BASE_RECORD
+	python3 scripts/merge_records.py $(DISARM_BASE_RECORD) $(DISARM_DIR)/record.json $(DISARM_DIR)/patch.tcl \
+	    $(DISARM_RECORD)
+endif
+
+
+# Patched netlist before routing, proved equal to the new RTL
+INPUTS_disarm-netlist := $(DISARM_START)/final.odb $(DISARM_DIR)/patch.tcl $(DISARM_DIR)/prune.tcl $(FLOW_TIMED) \
+    flow/eco.tcl
+disarm-netlist: $(DISARM_DIR)/patched.v
+$(DISARM_DIR)/patched.v: $(STAMP_DIR)/disarm-netlist.sum
+	$(call disarm_stage,1,$(DISARM_DIR)/logs/netlist.log)
+
+INPUTS_disarm-equiv := $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_SYNTH) $(DISARM_RTL) \
+    scripts/name_spare_flops.py tools/equivalence.yaml.in tools/hooks/equivalence.sh tools/hooks/remove_ports.py
+disarm-equiv: $(DISARM_DIR)/patched.equivalent
+$(DISARM_DIR)/patched.equivalent: $(STAMP_DIR)/disarm-equiv.sum
+ifdef DISARM_BASE_RECORD
+	python3 scripts/name_spare_flops.py $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_DIR)/patched_named.v
+else
+	cp $(DISARM_DIR)/patched.v $(DISARM_DIR)/patched_named.v
+endif
+	$(call equivalence,$(DISARM_DIR)/patched_named.v,$(DISARM_RTL),$(DISARM_DIR)/synth/hints,$(DISARM_DIR)/equivalence,$(DISARM_EQUIV_SETTINGS))
+	@touch $@
+
+# Routed change
+INPUTS_disarm := $(DISARM_DIR)/start.checked $(DISARM_START)/final.odb $(DISARM_DIR)/patch.tcl $(DISARM_DIR)/prune.tcl \
+    $(FLOW_TIMED) flow/eco.tcl
+disarm: $(DISARM_DIR)/final.odb
+$(DISARM_DIR)/final.odb $(DISARM_DIR)/final.def $(DISARM_DIR)/final.v &: $(STAMP_DIR)/disarm.sum
+	$(call disarm_stage,0,$(DISARM_DIR)/logs/route.log)
+
+# GDS and views of the change
+disarm-views: $(DISARM_DIR)/final.odb
+	$(MAKE) --no-print-directory GRADE=$(GRADE) LAYOUT_DIR=$(DISARM_DIR) THREADS=$(THREADS) gds views
+
+disarm-all: disarm-synth disarm-views
+
+# Timing of every path through the change, one corner a session
+disarm-timing: $(DISARM_DIR)/pins.txt
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_DIR=$(DISARM_DIR) THREADS=$(THREADS) eco-timing
+
+# Cost of the change against its start
+disarm-report: $(DISARM_DIR)/final.def
+	@mkdir -p $(DISARM_DIR)/checks
+	$(ECO_REPORT) $(DISARM_START)/final.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(DISARM_DIR)/checks/eco_report.rpt
+
+# Sign-off of the change, then the project's own checks on it
+DISARM_CHECKS := LAYOUT_DIR=$(DISARM_DIR) ECO_RECORD=$(DISARM_RECORD)
+signoff-disarm: disarm-all
+	signoff run $(DISARM_CONFIG) -j $(THREADS) --out $(DISARM_DIR)/signoff
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) $(DISARM_CHECKS) checks disarm-timing disarm-report
+	$(MAKE) --no-print-directory GRADE=$(GRADE) $(DISARM_CHECKS) spare-report SPARE_DEF=$(DISARM_DIR)/final.def \
+	    SPARE_COMPARE= CHECK_DIR=$(DISARM_DIR)/checks/final_spares
+
+release-disarm: disarm-all
+	signoff run $(DISARM_CONFIG) -j $(THREADS) --release --out $(DISARM_DIR)/signoff-release
+
 # Bench on RTL
 bench:
 	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(BENCH_PLUSARGS))

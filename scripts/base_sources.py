@@ -15,7 +15,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True, help="difference from the current sources to the base's")
     parser.add_argument("--out", required=True, help="folder for the base's sources, below the project")
-    parser.add_argument("--manifest", required=True, help="hashes of the base's sources")
+    parser.add_argument("--manifest", help="hashes of the base's sources, which the copies must have")
+    parser.add_argument("--design", default="design.json", help="description of the design to point at the copies")
     parser.add_argument("--flow-patch", help="difference from the current layout scripts to a release's")
     parser.add_argument("--flow-manifest", help="hashes of that release's layout scripts")
     args = parser.parse_args()
@@ -31,7 +32,8 @@ def main():
     shutil.copytree(root / "rtl", out / "rtl", copy_function=shutil.copy)
     # The pending list is the project's, not a source of the release
     shutil.copytree(root / "tb", out / "tb", ignore=shutil.ignore_patterns("pending"), copy_function=shutil.copy)
-    shutil.copy(root / "design.json", out / "design.json")
+    for description in sorted(root.glob("design*.json")):
+        shutil.copy(description, out / description.name)
 
     # Apply the difference
     print(f"applying {args.patch} in {out}")
@@ -42,25 +44,12 @@ def main():
         sys.exit(f"FAIL the patch does not apply: {result.stderr.strip()}")
 
     # Compare the copies with the release's hashes
-    checked = 0
-    for line in open(root / args.manifest):
-        if line.startswith("#") or not line.strip():
-            continue
-        digest, name = line.split()
-        if not name.startswith(("rtl/", "tb/")):
-            continue
-        copy = out / name
-        if not copy.is_file() or hashlib.sha256(copy.read_bytes()).hexdigest() != digest:
-            sys.exit(f"FAIL {copy} differs from the release's {name}")
-        checked += 1
-    extra = [p for p in list((out / "rtl").iterdir()) + list((out / "tb").iterdir())
-             if f"{p.parent.name}/{p.name}" not in open(root / args.manifest).read()]
-    if extra or checked == 0:
-        sys.exit(f"FAIL the copies hold files the release lacks: {extra}")
-    print(f"base sources: {checked} files equal the release's")
+    if args.manifest:
+        check_manifest(root, out, args.manifest)
 
     # Point the description at the copies
-    design = json.load(open(out / "design.json"))
+    design = json.load(open(out / args.design))
+
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["bench"]["inc"] = [prefix + name for name in design["bench"]["inc"]]
@@ -68,7 +57,7 @@ def main():
     for name in design["files"] + design["bench"]["files"] + [design["model"]]:
         if not Path(name).is_file():
             sys.exit(f"FAIL {name} is missing after the patch")
-    json.dump(design, open(out / "design.json", "w"), indent=2)
+    json.dump(design, open(out / args.design, "w"), indent=2)
 
     # Point the fault patches at the copies
     (out / "faults").mkdir()
@@ -84,6 +73,25 @@ def main():
 
     if args.flow_patch:
         release_flow(root, out, Path(args.flow_patch), Path(args.flow_manifest))
+
+
+def check_manifest(root, out, manifest):
+    checked = 0
+    for line in open(root / manifest):
+        if line.startswith("#") or not line.strip():
+            continue
+        digest, name = line.split()
+        if not name.startswith(("rtl/", "tb/")):
+            continue
+        copy = out / name
+        if not copy.is_file() or hashlib.sha256(copy.read_bytes()).hexdigest() != digest:
+            sys.exit(f"FAIL {copy} differs from the release's {name}")
+        checked += 1
+    extra = [p for p in list((out / "rtl").iterdir()) + list((out / "tb").iterdir())
+             if f"{p.parent.name}/{p.name}" not in open(root / manifest).read()]
+    if extra or checked == 0:
+        sys.exit(f"FAIL the copies hold files the release lacks: {extra}")
+    print(f"base sources: {checked} files equal the release's")
 
 
 def release_flow(root, out, patch, manifest):

@@ -333,7 +333,11 @@ class Patch:
     def __init__(self, args):
         print("patch: reading the libraries and netlists")
         self.lib = read_liberty(args.liberty)
-        self.base = Design(args.base, self.lib, {args.scan_enable: 0})
+        base = args.base
+        self.held_loops = set()
+        if args.base_record:
+            base = self.name_taken_flops(args.base, args.base_record, args.tcl + ".base.v")
+        self.base = Design(base, self.lib, {args.scan_enable: 0})
         self.new = Design(args.new, self.lib, {args.scan_enable: 0})
         self.places = read_def(args.base_def)
         self.scan_enable = args.scan_enable
@@ -343,9 +347,28 @@ class Patch:
         self.edits = []
         self.notes = []
 
+    def name_taken_flops(self, netlist, record, output):
+        """Copy of the base in which the flops that an earlier change took carry their registers' names."""
+        text = open(netlist).read()
+        for spare in json.load(open(record))["spares"]:
+            if spare["role"] != "flop":
+                continue
+            name = spare["register"] + "$_DFF_PP0_"
+            text, count = re.subn(r"(\b%s\s+)%s(\s*\()" % (re.escape(spare["master"]), re.escape(spare["instance"])),
+                                  lambda match: match.group(1) + "\\" + name + " " + match.group(2), text)
+            if count != 1:
+                fail(f"{spare['instance']} of the earlier change appears {count} times in {netlist}")
+            self.held_loops.add(name)
+        open(output, "w").write(text)
+        print(f"patch: {len(self.held_loops)} flops of the earlier change named after their registers")
+        return output
+
     def fresh_net(self):
         self.nets += 1
-        return f"eco_net_{self.nets}"
+        name = f"{self.args.net_prefix}{self.nets}"
+        if name in self.base.driver or name in self.base.loads or name in self.base.key:
+            fail(f"the new net {name} exists in the base already")
+        return name
 
     # Signatures and cut candidates
     def signatures(self):
@@ -369,7 +392,7 @@ class Patch:
             if scan_sig.get(net) != value or value in (0, self.mask):
                 refused += 1
                 continue
-            if re.match(r"(spare_|reset_tree|scan_enable_tree|clknet|eco_)", net):
+            if re.match(r"(spare_|reset_tree|scan_enable_tree|clknet|eco_)", net) or net.startswith(self.args.net_prefix):
                 refused += 1
                 continue
             driver = self.base.driver.get(net)
@@ -429,6 +452,16 @@ class Patch:
             right ^= mask
         return "exact" if left == right else False
 
+    def gated_next(self, inst, net):
+        """Next state of a new register behind a clock gate: its data where the gate is enabled, else itself."""
+        cell, pins = self.new.instances[inst]
+        owner = self.new.key.get(pins["CLK"], "").rsplit("/", 1)[0]
+        if not self.new.instances.get(owner, ("",))[0].startswith("sg13g2_slgcp"):
+            return self.new_sig.get(net)
+        enable = self.new_sig[self.new.instances[owner][1]["GATE"]]
+        state = self.new_sig[self.new.net_of_key[f"{inst}/Q"]]
+        return (enable & self.new_sig[net]) | (~enable & state & self.mask)
+
     # Changed points
     def points(self):
         lib = self.lib
@@ -460,6 +493,12 @@ class Patch:
                 if inst not in self.base.instances:
                     fail(f"{inst} of the new netlist has no partner in the base")
                 base_net = self.base.instances[inst][1].get(pin)
+                if inst in self.held_loops and pin == "D":
+                    # An earlier change holds this register with a loop on the free clock, so its next state is
+                    # compared with the new register's gated one
+                    if depends.get(net) or self.base_sig.get(base_net) != self.gated_next(inst, net):
+                        fail(f"{inst} of the earlier change changes, which this script does not patch")
+                    continue
                 if depends.get(net) or self.new_sig.get(net) != self.base_sig.get(base_net):
                     points.append((inst, pin, net))
         for port, direction in self.new.ports.items():
@@ -548,13 +587,103 @@ class Patch:
                 return result
         return None
 
+    def rectify_mask(self, inst, pin, net):
+        """Old net AND a condition, or old net OR a condition, where a point only clears or only sets.
+
+        The condition is one register or input of the point's support, or two of them in an AND2 or OR2, either
+        possibly inverted, and is shared between points."""
+        if self.depends.get(net) or inst not in self.base.instances:
+            return None
+        old = self.base.instances[inst][1].get(pin)
+        if old not in self.base_sig:
+            return None
+        before, after = self.base_sig[old], self.new_sig[net]
+        clears, sets = before & ~after & self.mask, after & ~before & self.mask
+        if clears and sets:
+            return None
+        pool = []
+        for key in sorted(self.new.support(net, 64)):
+            base_net = self.base.net_of_key.get(key)
+            if base_net and key not in self.new.ports and base_net in self.base_sig:
+                pool.append(base_net)
+        terms = [(n, inverted) for n in pool for inverted in (False, True)]
+
+        # Take an inverted term from an existing net of the complement where one is proved equal, to save an
+        # inverter
+        def plain(term):
+            if not term[1]:
+                return term
+            if term in self.complements:
+                return self.complements[term]
+            self.complements[term] = complement(term)
+            return self.complements[term]
+
+        def complement(term):
+            options = sorted(self.candidates.get(self.base_sig[term[0]] ^ self.mask, []),
+                             key=lambda n: (len(self.base.loads[n]), n))
+            for candidate in options[:MAX_ALTERNATIVES]:
+                keys = self.base.support(candidate, EXACT_SUPPORT) | self.base.support(term[0], EXACT_SUPPORT)
+                if len(keys) > EXACT_SUPPORT:
+                    continue
+                values, mask = truth_tables(sorted(keys))
+                if self.base.evaluate(candidate, values, mask) == self.base.evaluate(term[0], values, mask) ^ mask:
+                    return (candidate, False)
+            return term
+
+        def value(term):
+            return self.base_sig[term[0]] ^ (self.mask if term[1] else 0)
+
+        def fits(condition):
+            return (before & condition) == after if clears else (before | condition) == after
+
+        # Take the condition that needs the fewest spare gates, counting an inverter for each inverted term
+        # that no existing net gives
+        options = [(term,) for term in terms if fits(value(term))]
+        for index, first in enumerate(terms):
+            for second in terms[index + 1:]:
+                if first[0] == second[0]:
+                    continue
+                for kind in ("or", "and"):
+                    both = value(first) | value(second) if kind == "or" else value(first) & value(second)
+                    if fits(both):
+                        options.append((first, second, kind))
+
+        def gates(option):
+            inverters = sum(1 for t in option if isinstance(t, tuple) and t[1] and plain(t)[1])
+            return (len(option) > 1) + inverters
+
+        found = min(options, key=gates) if options else None
+        if found is None:
+            return None
+        found = tuple(plain(t) if isinstance(t, tuple) else t for t in found)
+        if found not in self.conditions:
+            if len(found) == 1:
+                self.conditions[found] = ("base", found[0][0], found[0][1])
+            else:
+                first, second, kind = found
+                self.conditions[found] = self.add_gate(kind, f"sg13g2_{kind}2_1", {
+                    "A": ("base", first[0], first[1]), "B": ("base", second[0], second[1])}, "X", inst)
+        condition = self.conditions[found]
+        kind = "and" if clears else "or"
+        result = self.add_gate(kind, f"sg13g2_{kind}2_1", {"A": ("base", old, False), "B": condition}, "X", inst)
+        names = " ".join(("NOT " if t[1] else "") + t[0] for t in found if isinstance(t, tuple))
+        joined = f" {found[2].upper()} " if len(found) == 3 else ""
+        if len(found) == 3:
+            names = joined.join(("NOT " if t[1] else "") + t[0] for t in found[:2])
+        self.notes.append(f"{inst} {pin}: old net {old} {kind.upper()} ({names}), checked on the patterns")
+        return result
+
     def logic(self, points):
         self.cut = {}
         self.alternatives = {}
+        self.conditions = {}
+        self.complements = {}
         self.proofs = defaultdict(int)
         self.targets = {}
         for inst, pin, net in points:
             result = self.rectify(inst, pin, net)
+            if result is None and self.args.second:
+                result = self.rectify_mask(inst, pin, net)
             if result is None:
                 result = self.resolve(net)
             self.targets[(inst, pin)] = result
@@ -615,11 +744,19 @@ class Patch:
     def spares(self):
         self.free = defaultdict(list)
         self.spare_flops = []
+        taken = 0
         for inst, (cell, pins) in self.base.instances.items():
             match = re.match(r"spare_(\d+)_(\d+)_(flop|flop_1|mux|xor|nand|nor|and|or|inv|buf)$", inst)
             if not match:
                 continue
             kind = "flop" if match.group(3).startswith("flop") else match.group(3)
+            # On a base that a change has used, a spare is free while its inputs are tied, flops by their data
+            # input alone
+            inputs = ["D"] if kind == "flop" else self.lib[cell]["in"]
+            drivers = [self.base.driver.get(pins.get(pin), ("", ""))[0] for pin in inputs]
+            if self.args.second and not all(re.search(r"tie", self.base.instances.get(d, ("",))[0]) for d in drivers):
+                taken += 1
+                continue
             entry = {"instance": inst, "cluster": f"{match.group(1)}_{match.group(2)}", "kind": kind,
                      "master": cell, "place": self.places[inst]}
             if kind == "flop":
@@ -627,7 +764,7 @@ class Patch:
                 self.spare_flops.append(entry)
             else:
                 self.free[kind].append(entry)
-        print(f"patch: {len(self.spare_flops)} spare flops, "
+        print(f"patch: {taken} spares taken before, {len(self.spare_flops)} free spare flops, "
               + ", ".join(f"{len(v)} {k}" for k, v in sorted(self.free.items())))
 
     def sibling_place(self, register):
@@ -718,7 +855,8 @@ class Patch:
 
         free = {kind: list(entries) for kind, entries in self.free.items()}
         for gate in self.gates:
-            target = wanted(gate) or centre([f["place"] for f in self.flops.values()])
+            target = wanted(gate) or centre([f["place"] for f in self.flops.values()]
+                                            + [self.places.get(inst) for inst, _ in self.targets])
             options = free.get(gate["kind"], [])
             if not options:
                 fail(f"no spare {gate['kind']} is left")
@@ -822,6 +960,11 @@ class Patch:
             spread = max(distance(source, g["place"]) for g, _ in readers) if source else 0.0
             far = term[0] == "base" and existing > 0 and spread > FAR_LOAD_UM
 
+            # A far load is buffered only where a free buffer stands beside the driver, since a buffer a cluster
+            # away would add its own round trip
+            if far and source is not None and self.args.second:
+                near = [e for e in self.free_left.get("buf", []) if distance(e["place"], source) <= FAR_LOAD_UM / 2]
+                far = bool(near)
             if existing + len(readers) <= FANOUT_LIMIT and len(readers) <= NEW_LOADS_LIMIT and not far:
                 continue
             readers = sorted(readers, key=lambda reader: (reader[0]["place"][1], reader[0]["place"][0]))
@@ -994,6 +1137,11 @@ def main():
     parser.add_argument("--tcl", required=True, help="connection edits to write")
     parser.add_argument("--record", required=True, help="record of the spares taken")
     parser.add_argument("--pins", required=True, help="list of the pins whose paths the change makes")
+    parser.add_argument("--base-record", help="record of an earlier change on the base, whose flops it names")
+    parser.add_argument("--second", action="store_true",
+                        help="a later change: spares must be free, points that only set or clear take one gate on "
+                             "their old net, and far loads take a buffer only beside their driver")
+    parser.add_argument("--net-prefix", default="eco_net_", help="name of the new nets, before their number")
     args = parser.parse_args()
 
     patch = Patch(args)
