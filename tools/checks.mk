@@ -18,6 +18,10 @@ CHECK_SPEF_TYP ?= $(call final_spef,typ)
 check_env = ZTU_LAYOUT=$(CHECK_LAYOUT) ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(CHECK_DIR) ZTU_THREADS=$(CHECK_THREADS)
 # Record of the spares that an ECO took in the checked layout, empty where every spare is free
 ECO_RECORD ?=
+# RTL and bench of the checked layout, which a change may patch
+CHECK_RTL ?= $(RTL)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
+CHECK_BENCH_INC ?= $(BENCH_INC)
 
 .PHONY: checks clock-tree crossing-slack tree-report tree-report-case tree-report-eco-case idle-power activity \
     scan-flush reset-outputs check-cases
@@ -219,10 +223,11 @@ ACTIVITY_BENCH := $(CHECK_DIR)/activity/ztu_tb
 ACTIVITY_SCOPE := ztu_tb/dut
 activity: $(CHECK_DIR)/workload.saif $(CHECK_DIR)/idle.saif
 
-$(ACTIVITY_BENCH): $(CHECK_DIR)/cells.v $(CHECK_NETLIST) $(BENCH_FILES) $(CHECK_SCRIPTS)/activity_window.sv
+$(ACTIVITY_BENCH): $(CHECK_DIR)/cells.v $(CHECK_NETLIST) $(CHECK_BENCH_FILES) $(CHECK_SCRIPTS)/activity_window.sv
 	@mkdir -p $(dir $@)
 	@echo "activity: building the testbench on $(CHECK_NETLIST)"
-	$(VERILATE) --trace-saif --trace-underscore --top-module $(BENCH_TOP) -Itb $(CHECK_NETLIST) $(BENCH_FILES) \
+	$(VERILATE) --trace-saif --trace-underscore --top-module $(BENCH_TOP) $(addprefix -I,$(CHECK_BENCH_INC)) $(CHECK_NETLIST) \
+	    $(CHECK_BENCH_FILES) \
 	    $(CHECK_SCRIPTS)/activity_window.sv $(NETLIST_SIM_MODELS) --Mdir $(dir $@)obj -o $(abspath $@) \
 	    > $@.build.log 2>&1 || { tail -20 $@.build.log; exit 1; }
 
@@ -271,7 +276,7 @@ define reset_outputs
 endef
 
 reset-outputs:
-	$(call reset_outputs,$(RTL),$(CHECK_DIR)/reset_outputs.log)
+	$(call reset_outputs,$(CHECK_RTL),$(CHECK_DIR)/reset_outputs.log)
 
 # Each check on an input that it must refuse
 CASES := tests/cases

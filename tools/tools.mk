@@ -61,8 +61,8 @@ define disarm_stage
 	@mkdir -p $(DISARM_DIR)/logs
 	@echo "layout: release 1.4 change on $(DISARM_START)$(if $(filter 1,$(1)), (netlist only))"
 	@start=$$(date +%s); \
-	ZTU_BUILD=$(DISARM_START) ZTU_ECO_DIR=$(DISARM_DIR) ZTU_ECO_PATCH=$(DISARM_DIR)/patch.tcl \
-	    ZTU_ECO_PRUNE=$(DISARM_DIR)/prune.tcl ZTU_ECO_NETLIST_ONLY=$(1) \
+	ZTU_BUILD=$(DISARM_START) ZTU_ECO_DIR=$(DISARM_DIR) ZTU_ECO_PATCH=$(DISARM_PATCH_TCL) \
+	    ZTU_ECO_PRUNE=$(DISARM_PRUNE_TCL) ZTU_ECO_NETLIST_ONLY=$(1) \
 	    ZTU_THREADS=$(LAYOUT_THREADS) ZTU_SDC=$(FUNC_SDC) ZTU_SHIFT_SDC=$(SHIFT_SDC) \
 	    laypnr -threads $(LAYOUT_THREADS) -exit flow/eco.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
 	echo "layout: release 1.4 change took $$(($$(date +%s) - start)) s"
@@ -96,6 +96,9 @@ define layout_netlist
 	    laypnr -exit $(TOOLS_DIR)/hooks/write_netlist.tcl > $(LOG_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 endef
+
+# The checker's verdict on a netlist that differs from the RTL, as its log gives it
+EQUIVALENCE_REFUSED := Verdict: NOT-EQUIVALENT
 
 # Equivalence of a netlist with the RTL: netlist, RTL files, synthesis hints, work folder, extra job lines
 define equivalence
