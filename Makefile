@@ -56,6 +56,7 @@ RTL := $(call design,' '.join(d['files']))
 MACROS := $(call design,' '.join(d['macros']))
 BENCH_TOP := $(call design,d['bench']['top'])
 BENCH_FILES := $(call design,' '.join(d['bench']['files']))
+BENCH_INC := $(call design,' '.join(d['bench']['inc']))
 BENCH_PLUSARGS := $(call design,' '.join(d['bench']['plusargs']))
 CLK_SMP_PERIOD := $(call design,d['clocks'][0]['period_ns'])
 CLOCK_PORTS := $(call design,' '.join(c['port'] for c in d['clocks']))
@@ -95,6 +96,10 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
+.PHONY: disarm-sources disarm-start disarm-synth disarm-spare disarm-patch disarm-netlist disarm-equiv disarm \
+        disarm-equiv-signoff disarm-picture \
+        disarm-views disarm-all disarm-timing disarm-report disarm-cases disarm-lef-compare signoff-disarm \
+        release-disarm signoff-ci-disarm signoff-eco release-eco signoff-grade release-grade
 .PHONY: reference lef-compare lef-compare-case all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates spare-report spare-report-case spare-report-eco-case net-resistance \
         net-resistance-case cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
@@ -441,6 +446,7 @@ eco-timing: $(ECO_DIR)/pins.txt
 	    echo "timing of the change at the $$corner corner"; \
 	    ( env ZTU_LAYOUT=$(ECO_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_DIR)/checks ZTU_THREADS=$(CHECK_THREADS) \
 	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_DIR)/pins.txt \
+	        ZTU_ECO_CLEAR_PATHS='$(ECO_CLEAR_PATHS)' \
 	        $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_DIR)/checks/eco_timing_$$corner.log) ) \
 	        || failed=$$((failed + 1)); \
 	    tail -n 2 $(ECO_DIR)/checks/eco_timing_$$corner.rpt; \
@@ -498,7 +504,7 @@ DISARM_PATCH := eco/release_1.4.patch
 DISARM_DIR := $(BUILD)/disarm
 DISARM_SRC := $(DISARM_DIR)/src
 DISARM_DESIGN := $(DISARM_SRC)/$(DESIGN)
-DISARM_RTL := $(addprefix $(DISARM_SRC)/,$(RTL))
+DISARM_RTL := $(addprefix $(DISARM_SRC)/,$(call design,' '.join(d['files'])))
 DISARM_SYNTH := $(DISARM_DIR)/synth/ztu.v
 DISARM_SPARE_SYNTH := $(DISARM_DIR)/spare/ztu.v
 DISARM_HELD := Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
@@ -509,11 +515,14 @@ DISARM_START := $(BUILD)
 DISARM_START_MANIFEST := eco/release_1.3.sha256
 DISARM_CONFIG := signoff/ztu_g200_disarm.toml
 DISARM_RECORD := $(DISARM_DIR)/record.json
+DISARM_EQUIV_DECIDES := yes
 else
 DISARM_START := $(ECO_DIR)
 DISARM_START_MANIFEST := eco/release_1.2.sha256
 DISARM_BASE_RECORD := $(ECO_DIR)/record.json
 DISARM_CONFIG := signoff/ztu_disarm.toml
+# The flops of release 1.2 hold their value through a multiplexer where the RTL gates their clock
+DISARM_EQUIV_SETTINGS := $(ECO_EQUIV_SETTINGS)
 # The spares of release 1.2 and of this change, for the checks
 DISARM_RECORD := $(DISARM_DIR)/record_all.json
 endif
@@ -569,10 +578,11 @@ endif
 
 
 # Patched netlist before routing, proved equal to the new RTL
-INPUTS_disarm-netlist := $(DISARM_START)/final.odb $(DISARM_DIR)/patch.tcl $(DISARM_DIR)/prune.tcl $(FLOW_TIMED) \
-    flow/eco.tcl
+DISARM_PATCH_TCL ?= $(DISARM_DIR)/patch.tcl
+DISARM_PRUNE_TCL ?= $(DISARM_DIR)/prune.tcl
+INPUTS_disarm-netlist := $(DISARM_START)/final.odb $(DISARM_PATCH_TCL) $(DISARM_PRUNE_TCL) $(FLOW_TIMED) flow/eco.tcl
 disarm-netlist: $(DISARM_DIR)/patched.v
-$(DISARM_DIR)/patched.v: $(STAMP_DIR)/disarm-netlist.sum
+$(DISARM_DIR)/patched.v $(DISARM_DIR)/patched.def &: $(STAMP_DIR)/disarm-netlist.sum
 	$(call disarm_stage,1,$(DISARM_DIR)/logs/netlist.log)
 
 INPUTS_disarm-equiv := $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_SYNTH) $(DISARM_RTL) \
@@ -584,7 +594,15 @@ ifdef DISARM_BASE_RECORD
 else
 	cp $(DISARM_DIR)/patched.v $(DISARM_DIR)/patched_named.v
 endif
-	$(call equivalence,$(DISARM_DIR)/patched_named.v,$(DISARM_RTL),$(DISARM_DIR)/synth/hints,$(DISARM_DIR)/equivalence,$(DISARM_EQUIV_SETTINGS))
+	$(call equivalence,$(DISARM_DIR)/patched_named.v,$(DISARM_RTL),$(dir $(DISARM_SYNTH))hints,$(DISARM_DIR)/equivalence,$(DISARM_EQUIV_SETTINGS))
+	@touch $@
+
+# The sign-off command's equivalence check on the patched layout before routing
+# It stands in where the project's own proof ends without an answer (the flops of release 1.2 at 180 MHz).
+INPUTS_disarm-equiv-signoff := $(DISARM_DIR)/patched.def $(DISARM_SYNTH) $(DISARM_RTL) $(DISARM_CONFIG)
+disarm-equiv-signoff: $(DISARM_DIR)/patched.signed
+$(DISARM_DIR)/patched.signed: $(STAMP_DIR)/disarm-equiv-signoff.sum
+	signoff run $(DISARM_CONFIG) -j $(THREADS) --only equiv -D layout=patched --out $(DISARM_DIR)/signoff-equiv
 	@touch $@
 
 # Routed change
@@ -601,8 +619,11 @@ disarm-views: $(DISARM_DIR)/final.odb
 disarm-all: disarm-synth disarm-views
 
 # Timing of every path through the change, one corner a session
+# A clk_q reset clears trig_en, which now ends a holdoff, so the clear is timed into the state register too.
+DISARM_CLEAR_PATHS := u_reset_sync/q_aligned* u_regfile/cfg_trig_en*/RESET_B u_trigger/state*_DFF_PP0_/D 2
 disarm-timing: $(DISARM_DIR)/pins.txt
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_DIR=$(DISARM_DIR) THREADS=$(THREADS) eco-timing
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_DIR=$(DISARM_DIR) THREADS=$(THREADS) \
+	    ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
 
 # Cost of the change against its start
 disarm-report: $(DISARM_DIR)/final.def
@@ -610,16 +631,81 @@ disarm-report: $(DISARM_DIR)/final.def
 	$(ECO_REPORT) $(DISARM_START)/final.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(DISARM_DIR)/checks/eco_report.rpt
 
-# Sign-off of the change, then the project's own checks on it
-DISARM_CHECKS := LAYOUT_DIR=$(DISARM_DIR) ECO_RECORD=$(DISARM_RECORD)
+# Abstract of the change against that of its released layout, which must have the same outline and pins
+disarm-lef-compare: $(DISARM_DIR)/ztu.lef
+	python3 scripts/compare_lef.py $(DISARM_DIR)/ztu.lef $(DISARM_START)/ztu.lef
+
+# The change's own checks on inputs that they must refuse
+# The report must refuse a start in which one cell stands elsewhere, the timing a pin that the layout lacks, the
+# cut an edit of a cell that the layout lacks, and equivalence a patch that takes the state register's
+# condition from the wrong net, with a decided answer.
+DISARM_CASES := $(DISARM_DIR)/cases
+define disarm_refused
+	@if $(1) > $(DISARM_CASES)/$(2).log 2>&1; then echo "FAIL $(2): the check passed"; exit 1; \
+	elif line=$$(grep -m1 -E '$(3)' $(DISARM_CASES)/$(2).log); then echo "pass $(2): refused, $$line"; \
+	else echo "FAIL $(2): failed without the expected message, see $(DISARM_CASES)/$(2).log"; exit 1; fi
+endef
+
+disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/patched.signed $(if $(DISARM_EQUIV_DECIDES),$(DISARM_DIR)/patched.equivalent)
+	@mkdir -p $(DISARM_CASES)
+	@sed -E '0,/^ +- spare_3_7_mux sg13g2_mux2_1 \+ FIXED \( [0-9]+ /s//&4/' $(DISARM_START)/final.def > $(DISARM_CASES)/moved.def
+	$(call disarm_refused,$(ECO_REPORT) $(DISARM_CASES)/moved.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(DISARM_CASES)/moved.rpt,moved_cell,FAIL cells differ)
+	@echo spare_3_7_absent/X > $(DISARM_CASES)/pins.txt
+	$(call disarm_refused,( env ZTU_LAYOUT=$(DISARM_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(DISARM_CASES) \
+	    ZTU_CORNERS=slow ZTU_SPEF_SLOW=$(DISARM_DIR)/final_slow.spef ZTU_ECO_PINS=$(DISARM_CASES)/pins.txt \
+	    $(call run_layout_script,scripts/eco_timing.tcl,$(DISARM_CASES)/pins_session.log) ),absent_pin,\
+	    no pin spare_3_7_absent/X)
+	@sed '0,/^eco_connect {\(spare_[0-9_]*\)_\(and\|or\)}/s//eco_connect {\1_absent}/' $(DISARM_DIR)/patch.tcl \
+	    > $(DISARM_CASES)/absent_cell.tcl
+	$(call disarm_refused,python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_CASES)/absent_cell.tcl \
+	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_CASES)/prune.tcl \
+	    --report $(DISARM_CASES)/prune.json,absent_cell,the edits name spare_[0-9_]*_absent)
+	@mkdir -p $(DISARM_CASES)/wrong/stamps
+	@sed -E '0,/^(eco_connect [{]spare_[0-9_]+_or[}] B) [{][^}]*[}]/s//\1 {u_regfile\/cfg_run}/' $(DISARM_DIR)/patch.tcl \
+	    > $(DISARM_CASES)/wrong/wrong_patch.tcl
+	@if cmp -s $(DISARM_CASES)/wrong/wrong_patch.tcl $(DISARM_DIR)/patch.tcl; then \
+	    echo "FAIL the wrong patch is the patch"; exit 1; fi
+	@cp -p $(STAMP_DIR)/disarm-sources.sum $(STAMP_DIR)/disarm-synth.sum $(DISARM_CASES)/wrong/stamps/
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong \
+	    STAMP_DIR=$(DISARM_CASES)/wrong/stamps DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
+	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl disarm-netlist
+ifdef DISARM_EQUIV_DECIDES
+	$(call disarm_refused,$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong \
+	    STAMP_DIR=$(DISARM_CASES)/wrong/stamps DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
+	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl \
+	    disarm-equiv,wrong_patch,$(EQUIVALENCE_REFUSED))
+endif
+	$(call disarm_refused,signoff run $(DISARM_CONFIG) -j $(THREADS) --only equiv \
+	    -D layout=$(patsubst $(DISARM_DIR)/%,%,$(DISARM_CASES))/wrong/patched --out $(DISARM_CASES)/wrong/signoff-equiv \
+	    ,wrong_patch_signoff,FAIL +equiv)
+
+# Layout picture of the change: its nets in one colour and its spares and registers in another
+disarm-picture: $(DISARM_DIR)/final.def $(DISARM_DIR)/record.json
+	python3 scripts/change_objects.py $(DISARM_DIR)/record.json $(DISARM_DIR)/pins.txt $(DISARM_DIR)/picture.txt
+	QT_QPA_PLATFORM=offscreen ZTU_DEF=$(DISARM_DIR)/final.def ZTU_CHANGE=$(DISARM_DIR)/picture.txt \
+	    ZTU_PICTURE=$(DISARM_DIR)/change.png openroad -gui -exit -no_splash scripts/change_picture.tcl \
+	    > $(DISARM_DIR)/picture.log 2>&1 || { tail -5 $(DISARM_DIR)/picture.log; exit 1; }
+	@grep '^drawing' $(DISARM_DIR)/picture.log
+
+# Sign-off of the change, then the project's own checks on it, each on its bad input as well
+# The checks read the patched RTL and bench. The grade's spare report sets the 180 MHz change beside it.
+DISARM_CHECKS = LAYOUT_DIR=$(DISARM_DIR) ECO_RECORD=$(DISARM_RECORD) LEAF_GATE_NETLIST=$(DISARM_DIR)/final.v CHECK_RTL="$(DISARM_RTL)" \
+    CHECK_BENCH_FILES="$(addprefix $(DISARM_SRC)/,$(BENCH_FILES))" CHECK_BENCH_INC="$(addprefix $(DISARM_SRC)/,$(BENCH_INC))"
+DISARM_SPARE_COMPARE := $(if $(filter 200,$(GRADE)),SPARE_COMPARE=$(REFERENCE_BUILD)/disarm/final.def,SPARE_COMPARE=)
 signoff-disarm: disarm-all
 	signoff run $(DISARM_CONFIG) -j $(THREADS) --out $(DISARM_DIR)/signoff
-	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) $(DISARM_CHECKS) checks disarm-timing disarm-report
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) $(DISARM_CHECKS) checks check-cases disarm-timing \
+	    disarm-report disarm-cases disarm-lef-compare
 	$(MAKE) --no-print-directory GRADE=$(GRADE) $(DISARM_CHECKS) spare-report SPARE_DEF=$(DISARM_DIR)/final.def \
-	    SPARE_COMPARE= CHECK_DIR=$(DISARM_DIR)/checks/final_spares
+	    $(DISARM_SPARE_COMPARE) CHECK_DIR=$(DISARM_DIR)/checks/final_spares
 
 release-disarm: disarm-all
 	signoff run $(DISARM_CONFIG) -j $(THREADS) --release --out $(DISARM_DIR)/signoff-release
+
+# The change's function on its patched sources, for continuous integration
+signoff-ci-disarm: $(DISARM_DESIGN)
+	signoff run $(DISARM_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(DISARM_DIR)/signoff-ci
 
 # Bench on RTL
 bench:
@@ -662,17 +748,25 @@ lef-compare-case: $(BUILD)/ztu.lef
 $(ZTU_PIN_REFERENCE): FORCE
 	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
 
-# The whole sign-off of the grade, then the project's own checks of what it does not measure, and each of them
-# on its bad input
-signoff: all finish gds views reference
+# The whole sign-off of release 1.3, the grade's own layout, then the project's own checks of what it does not
+# measure, and each of them on its bad input
+signoff-grade: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case \
 	    lef-compare lef-compare-case
 	$(MAKE) --no-print-directory GRADE=200 spare-report SPARE_DEF=$(BUILD)/final.def \
 	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
-# The grade's sign-off run under the release bars
+# Release 1.4 on the grade: the layout of release 1.3 and the change on it, signed off with the project's checks
+signoff: all finish gds views reference
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff-disarm
+
+# The release bars on the change
 release: all finish gds views reference
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) release-disarm
+
+# The release bars on release 1.3
+release-grade: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 else
 # The placement check measures the die for the area goal, so this run reads the placed layout.
@@ -682,15 +776,20 @@ signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,bench,placement,goals -D layout=place \
 	    --out $(BUILD)/signoff-ci-base
 
-# The whole sign-off of release 1.2, then the project's own checks of what it does not measure, on the change,
-# and then the same for the 200 MHz grade
-ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR) ECO_RECORD=$(ECO_DIR)/record.json
+# Release 1.4: the release 1.1 base, the HOLDOFF change of release 1.2 and the change of release 1.4 on it, signed
+# off with the project's own checks of what the command does not measure, each on its bad input; then the same
+# on the 200 MHz grade
 signoff: all finish gds views eco-all
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-disarm
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
+
+# The whole sign-off of release 1.2, with the project's own checks on the change
+ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR) ECO_RECORD=$(ECO_DIR)/record.json
+signoff-eco: all finish gds views eco-all
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_CHECKS) checks eco-timing eco-report eco-cases
 	$(MAKE) --no-print-directory $(ECO_CHECKS) spare-report SPARE_DEF=$(ECO_DIR)/final.def \
 	    CHECK_DIR=$(ECO_DIR)/checks/final_spares
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
 
 # The whole sign-off of the release 1.1 base, with its own checks
 signoff-base: all finish gds views
@@ -698,10 +797,14 @@ signoff-base: all finish gds views
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
-# The sign-off runs of release 1.2 and of the 200 MHz grade under the release bars, in which nothing may be open
+# The release bars on the change of release 1.4 at both grades, in which nothing may be open
 release: all finish gds views eco-all
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
+	$(MAKE) --no-print-directory THREADS=$(THREADS) release-disarm
 	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) release
+
+# The release bars on release 1.2
+release-eco: all finish gds views eco-all
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 
 # Any target of the 200 MHz grade
 grade-%:
@@ -718,31 +821,51 @@ floorplan-check-cases:
 	done
 
 # Continuous integration
-# Steps after a failed layout step are counted as failed without running, since each needs the one before.
-# The 200 MHz grade's steps follow, as grade-STEP, and a failed flow step stops only its own grade's steps.
+# The 180 MHz steps and the 200 MHz grade's steps (grade-STEP) run side by side, each step's output in a log of its
+# own. Steps after a failed layout step are counted as failed without running, since each needs the one before, and
+# a failed flow step stops only its own grade's steps. The grade's floorplan takes its pins from the 180 MHz
+# floorplan, so the grade waits past its synthesis until the 180 MHz placement is done or has failed.
 CI_FLOW := synth floorplan pdn global spares place layout-check equiv
 CI_AFTER := signoff-ci early spare-report spare-report-case spare-report-eco-case floorplan-check \
-    floorplan-check-cases leaf-gates check-cases net-resistance-case base-case
+    floorplan-check-cases leaf-gates check-cases net-resistance-case base-case signoff-ci-disarm
 CI_GRADE_FLOW := $(addprefix grade-,$(CI_FLOW))
-CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check)
+CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check signoff-ci-disarm)
+CI_LOGS := $(LOG_DIR)/ci
 ci:
-	@mkdir -p $(LOG_DIR); \
-	passed=0; failed=0; broken_base=""; broken_grade=""; \
-	step() { \
-	    case $$1 in grade-*) grade=grade;; *) grade=base;; esac; \
-	    eval "broken=\$$broken_$$grade"; \
-	    if [ -n "$$broken" ]; then echo "== $$1: not run after $$broken failed"; failed=$$((failed + 1)); return; fi; \
-	    echo "== $$1"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$1; then \
-	        passed=$$((passed + 1)); echo "== $$1 passed in $$(($$(date +%s) - start)) s"; \
-	    else \
-	        failed=$$((failed + 1)); echo "== $$1 FAILED in $$(($$(date +%s) - start)) s"; \
-	        case " $(CI_FLOW) $(CI_GRADE_FLOW) " in *" $$1 "*) eval "broken_$$grade=$$1";; esac; \
-	    fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	chain() { \
+	    name=$$1; shift; passed=0; failed=0; broken=""; \
+	    for step in "$$@"; do \
+	        if [ "$$step" = grade-floorplan ]; then \
+	            while [ ! -e $(CI_LOGS)/base-placed ]; do sleep 5; done; \
+	        fi; \
+	        if [ -n "$$broken" ]; then \
+	            echo "== $$step: not run after $$broken failed"; failed=$$((failed + 1)); \
+	        else \
+	            start=$$(date +%s); \
+	            if $(MAKE) --no-print-directory THREADS=$(THREADS) $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	                passed=$$((passed + 1)); echo "== $$step passed in $$(($$(date +%s) - start)) s"; \
+	            else \
+	                failed=$$((failed + 1)); \
+	                echo "== $$step FAILED in $$(($$(date +%s) - start)) s, the end of $(CI_LOGS)/$$step.log:"; \
+	                tail -n 30 $(CI_LOGS)/$$step.log | sed 's/^/   /'; \
+	                case " $(CI_FLOW) $(CI_GRADE_FLOW) " in *" $$step "*) broken=$$step;; esac; \
+	            fi; \
+	        fi; \
+	        if [ "$$step" = place ] || { [ -n "$$broken" ] && [ "$$name" = base ]; }; then \
+	            touch $(CI_LOGS)/base-placed; \
+	        fi; \
+	    done; \
+	    touch $(CI_LOGS)/base-placed; \
+	    echo "$$passed $$failed" > $(CI_LOGS)/$$name.count; \
 	}; \
-	for name in $(CI_FLOW) $(CI_AFTER) $(CI_GRADE_FLOW) $(CI_GRADE_AFTER); do step $$name; done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	chain base $(CI_FLOW) $(CI_AFTER) & \
+	chain grade $(CI_GRADE_FLOW) $(CI_GRADE_AFTER) & \
+	wait; \
+	read base_passed base_failed < $(CI_LOGS)/base.count; \
+	read grade_passed grade_failed < $(CI_LOGS)/grade.count; \
+	echo "$$((base_passed + grade_passed)) passed, $$((base_failed + grade_failed)) failed"; \
+	test $$((base_failed + grade_failed)) -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -479,3 +479,87 @@ findings below were fixed in the plan before the layout scripts changed.
      - The grade's constraints derive both bounds from the period. The specification gives both grades' figures
        in one table, and the reset output bench takes the period from the design file.
      - specification, grade constraints, reset output check
+
+Release 1.4 change review
+=========================
+
+The behaviour of release 1.4 (a write of ``trig_en = 0`` ends a holdoff, in the specification and the interface
+specification) and the plan of its metal-only change were reviewed before the patch was written, by a reviewer
+who had no part in them and had the statement of work, the specification, the plan and both released layouts. The
+reviewer worked the cases that the plan listed first: the counter behind its own leaf gate, the crossing of
+``trig_en`` from ``clk_q`` to ``clk_seg`` at both grades, the free spares near the holdoff logic, room on Metal1 to
+Metal4 in the hub, and the nets that gain or lose a load. Two more faults in the specification were found while the
+bench was written from it (6 and 7).
+
+Cases that held: the counter needs no clear, since the holdoff state is entered only by a decision, which reloads
+the count at the same edge, and no register reads the count. The first ``clk_seg`` edge to see the new value is
+``W + 1`` at both grades, one ``clk_seg`` period after the write (11.11 and 10.0 ns). Within 50 um of the state
+register Metal4 is 61 to 67% used, Metal2 39 to 50% and Metal3 about 14%. The gate form matches the patched RTL
+in all four state codes, the state flops keep their own scan multiplexers, and the rows of the case table for a
+decision at ``W``, a decision due at ``W + 1``, 0 then 1 at port speed, ``run`` written 0, single mode and the
+``R + 4`` rule hold against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - On the 180 MHz layout the net that drives ``state[1]`` (``eco_net_63``, made by release 1.2) reaches the
+       register through a branch of 150.5 um that serves that pin alone and holds 12.5 um of Metal5 and two Via4.
+       Cutting the branch, as the plan says, changes Metal5 and Via4, so the change costs nine masks and fails its
+       ``[frozen]`` layers. ``state[1]``'s output net carries 73.9 um of Metal5 as well.
+     - high
+     - The branch is cut from the kept wire below the held layers, and its pieces up to them stay as an open
+       stub of the net, held as special wire while the router works. The condition takes ``NOT state[1]`` from the
+       existing inverter (``_00519_``, ``_03033_``), so the output nets of the state register gain no load.
+     - runs disarm-1 and signoff-15 (frozen layers)
+   * - 2
+     - On the 180 MHz layout no free AND2, OR2, NAND2, NOR2, MUX2 or buffer lies within 300 um of the state
+       register, only 3 INV and 7 XOR2. The nearest usable gates are 352 to 384 um away, and the nearest free buffer
+       508 um, so each state data path gains about 700 um of wire and a buffer beside a far driver cannot be had.
+     - medium
+     - The patch takes one OR2 and two AND2 from clusters 4_7 and 3_6 and no buffer. A buffer for far loads is
+       taken only where one stands beside the driver. The state data paths are timed on the routed change at both
+       corners.
+     - runs disarm-1 and signoff-15 (change timing)
+   * - 3
+     - The case "a 0 overwritten with 1 while ``clk_seg`` is stopped in idle ends nothing" cannot happen: every
+       accepted register write wakes ``clk_seg`` for at least three edges, which all see ``trig_en = 0``, and the
+       earliest write of 1 comes two ``clk_q`` edges later.
+     - medium
+     - The specification and the interface say that the write wakes ``clk_seg``, so the holdoff ends at ``W + 1``
+       also in idle.
+     - bench, test ``latency`` part ``stopped``
+   * - 4
+     - A ``clk_q`` reset alone in idle does not end the holdoff when the first write after the release sets
+       ``trig_en``: the reset wakes nothing, so no ``clk_seg`` edge sees the cleared ``trig_en``, and the trigger
+       stays blind for the rest of the count.
+     - medium
+     - Stated as an exception in both documents, with the advice to write another register, or ``CTRL`` with
+       ``trig_en = 0``, before arming. Adding the reset to the wake of ``clk_seg`` would take gates on the free
+       clock's enable logic and was not done.
+     - bench, test ``latency`` parts ``idle_reset`` and ``idle_write``; known weakness in the release note
+   * - 5
+     - The clear of ``cfg_trig_en`` by a ``clk_q`` reset reaches the state register through the new gates, and no
+       timing run looks through a register's clear pin.
+     - low
+     - The change's own timing turns the clear arcs on and times the path from the reset register through the
+       clear pin to the state register, with the two ``clk_smp`` periods that the reset register's enable gives.
+     - ``make disarm-timing``, runs disarm-1 and signoff-15
+   * - 6
+     - A readback request after a ``clk_q`` release also wakes ``clk_seg``, so the exception of case 4 holds only
+       when the first access of any kind is the write that sets ``trig_en``.
+     - low
+     - The interface row names every access that wakes ``clk_seg``.
+     - bench, test ``latency`` part ``idle_reset``
+   * - 7
+     - "A ``HOLDOFF`` value written during a holdoff applies from the next decision" cannot happen from release
+       1.4: ``HOLDOFF`` is refused while ``trig_en`` is 1, and writing ``trig_en = 0`` ends the holdoff.
+     - low
+     - The interface keeps the sentence for releases 1.2 and 1.3 only.
+     - interface specification, "Holdoff"

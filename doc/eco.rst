@@ -101,7 +101,8 @@ new RTL through ``design.json`` and the netlist synthesized from it, and has a `
 routed DEF as start, keeping ports, pins, pin order, outline, clock tree and base layers. Its goals hold
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` to 0 and record ``nets_rerouted``.
 
-``make signoff`` builds the base, checks it against release 1.1, applies and routes the change, writes its views,
-runs the sign-off of the change and then the project's own checks on the change's layout. ``make signoff-base``
-runs the base's own sign-off (``signoff/ztu.toml``) and checks as release 1.1 did. ``make release`` runs the
-sign-off of the change under the release bars.
+``make signoff-eco`` builds the base, checks it against release 1.1, applies and routes the change, writes its
+views, runs the sign-off of the change and then the project's own checks on the change's layout. ``make
+signoff-base`` runs the base's own sign-off (``signoff/ztu.toml``) and checks as release 1.1 did. ``make
+release-eco`` runs the sign-off of the change under the release bars. From release 1.4, ``make signoff`` goes on
+to the change of release 1.4 on this layout (``doc/eco_disarm.rst``).

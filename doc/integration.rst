@@ -590,16 +590,32 @@ shapes, pin order and outline to the 180 MHz layout (its frozen check).
      - 10 or 11 ``clk_smp`` periods
      - the same
    * - Netlist, Liberty, SPEF and GDS
-     - of the release 1.2 layout
-     - of the grade's layout
+     - of the release 1.4 layout (release 1.2 with the change of release 1.4)
+     - of the release 1.4 layout (release 1.3 with the change of release 1.4)
    * - Spare cells
-     - release 1.1 set, 140 taken by the HOLDOFF change
-     - the grade's set, all free
+     - release 1.1 set, 140 taken by the HOLDOFF change and 3 by the change of release 1.4
+     - the grade's set, 3 taken by the change of release 1.4
 
 The two layouts share no placement below the macros, so their timing models, parasitics and netlists differ, and a
 chip run must read the views of the grade that it holds. A metal-only change written for one layout does not apply
 to the other. The pre-trigger offset of the acquisition memory keeps its value in cycles, so the trigger reaches the
 port 10% sooner in ns at 200 MHz.
+
+Release 1.4
+===========
+
+Release 1.4 changes the behaviour at the register port: a write of ``CTRL.trig_en = 0`` ends a running holdoff
+(interface specification, "Ending a holdoff"). Both grades get it as a metal-only change on their released layout,
+so the block's outline, pins, cells, clock tree and every layer from Metal5 up are those of releases 1.2 and 1.3,
+and only Metal1 to Metal4 and Via1 to Via3 change (``doc/eco_disarm.rst``). ``make disarm-views`` (``make
+grade-disarm-views`` for the grade) writes the same set of views for the changed layouts, into ``build/disarm`` and
+``build/g200/disarm``, and ``make disarm-lef-compare`` holds each abstract to the released one in outline and pins.
+Use these views for a chip that takes release 1.4. A chip that keeps releases 1.2 or 1.3 keeps their views, which
+``make eco-views`` and ``make grade-views`` still rebuild.
+
+A ``clk_q`` reset now ends a running holdoff too, since it clears ``trig_en``. If ``clk_seg`` is stopped in idle
+during that reset and the host's first access after the release is a write that sets ``trig_en``, the holdoff runs
+on. Write another register first, as the interface specification advises.
 
 What is estimated
 =================

@@ -621,7 +621,9 @@ ignored, and one captured ``H + 1`` or more cycles after that edge is taken when
 With a crossing in every granule and no zone or envelope enabled, two qualifier pulses therefore come ``H + 4``
 ``clk_seg`` cycles apart.
 
-A ``HOLDOFF`` value written during a holdoff applies from the next decision. A ``clk_seg`` reset ends a holdoff.
+A ``clk_seg`` reset ends a holdoff. In releases 1.2 and 1.3 a ``HOLDOFF`` value written during a holdoff applies
+from the next decision. From release 1.4 that write cannot meet a running holdoff, because ``HOLDOFF`` is refused
+while ``trig_en`` is 1 and writing ``trig_en = 0`` ends the holdoff.
 
 Ending a holdoff
 ~~~~~~~~~~~~~~~~
@@ -657,10 +659,11 @@ captured at ``R`` or before is ignored. The next decision loads ``HOLDOFF`` afre
        the holdoff ends at the next ``clk_seg`` edge. The trigger stays disarmed until ``run`` and ``trig_en``
        are written 1 after the release.
    * - ``clk_q`` reset alone, ``clk_seg`` stopped in idle
-     - A reset does not wake ``clk_seg``, so the holdoff ends at the first ``clk_seg`` edge that a write after the
-       release brings, provided that write leaves ``trig_en`` at 0. When the first write after the release sets
-       ``trig_en`` to 1, the holdoff runs on with the rest of its count. Write any other register, or ``CTRL`` with
-       ``trig_en = 0``, before you arm the trigger.
+     - A reset does not wake ``clk_seg``, so the holdoff ends at the first ``clk_seg`` edge that an access after
+       the release brings (a register write, a readback request or a ``TEMPLATE`` access), provided ``trig_en``
+       is still 0 then. When the first such access is a write that sets ``trig_en`` to 1, the holdoff runs on with
+       the rest of its count. Write any other register, or ``CTRL`` with ``trig_en = 0``, before you arm the
+       trigger.
    * - Single mode after a qualified trigger
      - The write of ``trig_en = 0`` clears the single-trigger state and ends the holdoff, so after the write of
        ``trig_en = 1`` the trigger arms without waiting for the holdoff.

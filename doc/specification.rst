@@ -204,8 +204,8 @@ re-armed by the host stayed blind for up to 186 ms.
 
 The trigger reads ``trig_en`` only at ``clk_seg`` edges. Every accepted register write wakes ``clk_seg`` for at
 least three edges, so a write of ``trig_en = 0`` is always seen, also in idle. A ``clk_q`` reset wakes nothing,
-so in idle the trigger sees the cleared ``trig_en`` only at the edges that the first write after the release
-brings. When that write sets ``trig_en`` to 1, the holdoff runs on with the rest of its count. The interface
+so in idle the trigger sees the cleared ``trig_en`` only at the edges that the first access after the release
+brings. When that access is a write that sets ``trig_en`` to 1, the holdoff runs on with the rest of its count. The interface
 specification gives the exact cycle at which crossings are taken again.
 
 Any gap during the evaluation cancels the candidate with its zone, envelope and pass state, and restarts the

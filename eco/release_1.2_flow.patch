@@ -1,10 +1,10 @@
 Layout scripts of the release at commit 2a8b01e, from the current ones; written by scripts/flow_release.sh patch 2a8b01e
 
 diff --git b/flow/eco.tcl a/flow/eco.tcl
-index 98dfeb3..371e82c 100644
+index b27d545..371e82c 100644
 --- b/flow/eco.tcl
 +++ a/flow/eco.tcl
-@@ -64,212 +64,33 @@ proc eco_rename_net {old_name new_name} {
+@@ -64,213 +64,33 @@ proc eco_rename_net {old_name new_name} {
    $net rename $new_name
  }
  
@@ -194,6 +194,7 @@ index 98dfeb3..371e82c 100644
 -    eco_connect_now {*}$join
 -  }
    write_verilog [file join $eco_dir patched.v]
+-  write_def [file join $eco_dir patched.def]
    puts "eco: patched netlist written"
    exit
  }
@@ -231,7 +232,7 @@ index 98dfeb3..371e82c 100644
  
  # Route the changed nets
  set congestion_report [file join $eco_dir congestion.rpt]
-@@ -285,26 +106,6 @@ if {$overflows > 0} {
+@@ -286,26 +106,6 @@ if {$overflows > 0} {
    error "global routing overflows in $overflows gcells, see $congestion_report"
  }
  
@@ -258,7 +259,7 @@ index 98dfeb3..371e82c 100644
  # Route in detail, then cure antennas with metal bridges alone
  # Diodes would add cells, which a metal-only change must not do.
  set violations_report [file join $eco_dir route_drc.rpt]
-@@ -314,15 +115,6 @@ if {[check_antennas] > 0} {
+@@ -315,15 +115,6 @@ if {[check_antennas] > 0} {
    detailed_route -output_drc $violations_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
      -skip_antennas
  }
@@ -274,7 +275,7 @@ index 98dfeb3..371e82c 100644
  set antenna_violations [check_antennas]
  if {$antenna_violations > 0} {
    error "$antenna_violations antenna violations are left after the metal bridges"
-@@ -330,38 +122,6 @@ if {$antenna_violations > 0} {
+@@ -331,38 +122,6 @@ if {$antenna_violations > 0} {
  foreach object $::eco_kept {
    $object setDoNotTouch 1
  }

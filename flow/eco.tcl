@@ -248,6 +248,7 @@ if {[info exists ::env(ZTU_ECO_NETLIST_ONLY)] && $::env(ZTU_ECO_NETLIST_ONLY)} {
     eco_connect_now {*}$join
   }
   write_verilog [file join $eco_dir patched.v]
+  write_def [file join $eco_dir patched.def]
   puts "eco: patched netlist written"
   exit
 }

@@ -235,6 +235,9 @@ def main():
     print(f"prune: {len(edits)} edits, {len(macros)} macros and {len(lef_vias)} vias in the libraries")
     moved = {(inst, pin): net for inst, pin, net in edits}
     components, def_vias, all_nets = read_def(args.def_file, Everything())
+    for inst, pin, _ in edits:
+        if inst not in components:
+            fail(f"the edits name {inst}, which the layout lacks")
     owners = {}
     for net, routing in all_nets.items():
         for pin in pins_of(routing):

@@ -5,9 +5,13 @@ include = "signoff/ztu.limits.toml"
 name = "ztu-disarm"
 design = "build/disarm/src/design.json"
 
+# The equivalence run before routing reads the patched layout with -D layout=patched
+[vars]
+layout = "final"
+
 [files]
 synth = "build/disarm/synth/ztu.v"
-def = "build/disarm/final.def"
+def = "build/disarm/$layout.def"
 gds = "build/disarm/final.gds"
 
 # The change keeps every cell of release 1.2 in its place, fill included, its clock tree and Metal5 with all above it

@@ -5,9 +5,13 @@ include = "signoff/ztu_g200.limits.toml"
 name = "ztu_g200-disarm"
 design = "build/g200/disarm/src/design_g200.json"
 
+# The equivalence run before routing reads the patched layout with -D layout=patched
+[vars]
+layout = "final"
+
 [files]
 synth = "build/g200/disarm/synth/ztu.v"
-def = "build/g200/disarm/final.def"
+def = "build/g200/disarm/$layout.def"
 gds = "build/g200/disarm/final.gds"
 
 # The change keeps every cell of release 1.3 in its place, fill included, its clock tree and Metal5 with all above it
