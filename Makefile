@@ -439,17 +439,18 @@ eco-views: $(ECO_DIR)/final.odb
 eco-all: eco-synth eco-views
 
 # Timing of every path through the change, one corner a session
-eco-timing: $(ECO_DIR)/pins.txt
-	@mkdir -p $(ECO_DIR)/checks
+ECO_TIMING_DIR ?= $(ECO_DIR)
+eco-timing: $(ECO_TIMING_DIR)/pins.txt
+	@mkdir -p $(ECO_TIMING_DIR)/checks
 	@failed=0; for corner in slow fast; do \
-	    spef=$(ECO_DIR)/final_$$corner.spef; \
+	    spef=$(ECO_TIMING_DIR)/final_$$corner.spef; \
 	    echo "timing of the change at the $$corner corner"; \
-	    ( env ZTU_LAYOUT=$(ECO_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_DIR)/checks ZTU_THREADS=$(CHECK_THREADS) \
-	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_DIR)/pins.txt \
+	    ( env ZTU_LAYOUT=$(ECO_TIMING_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_TIMING_DIR)/checks ZTU_THREADS=$(CHECK_THREADS) \
+	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_TIMING_DIR)/pins.txt \
 	        ZTU_ECO_CLEAR_PATHS='$(ECO_CLEAR_PATHS)' \
-	        $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_DIR)/checks/eco_timing_$$corner.log) ) \
+	        $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/checks/eco_timing_$$corner.log) ) \
 	        || failed=$$((failed + 1)); \
-	    tail -n 2 $(ECO_DIR)/checks/eco_timing_$$corner.rpt; \
+	    tail -n 2 $(ECO_TIMING_DIR)/checks/eco_timing_$$corner.rpt; \
 	done; test $$failed -eq 0
 
 # Cost of the change: spares, nets rerouted, layers changed, longest new net
@@ -622,14 +623,15 @@ disarm-all: disarm-synth disarm-views
 # A clk_q reset clears trig_en, which now ends a holdoff, so the clear is timed into the state register too.
 DISARM_CLEAR_PATHS := u_reset_sync/q_aligned* u_regfile/cfg_trig_en*/RESET_B u_trigger/state*_DFF_PP0_/D 2
 disarm-timing: $(DISARM_DIR)/pins.txt
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_DIR=$(DISARM_DIR) THREADS=$(THREADS) \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_TIMING_DIR=$(DISARM_DIR) THREADS=$(THREADS) \
 	    ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
 
 # Cost of the change against its start
 disarm-report: $(DISARM_DIR)/final.def
 	@mkdir -p $(DISARM_DIR)/checks
-	$(ECO_REPORT) $(DISARM_START)/final.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(DISARM_DIR)/checks/eco_report.rpt
+	$(ECO_REPORT) $(DISARM_START)/final.def $(DISARM_DIR)/final.def --record $(DISARM_DIR)/record.json \
+	    --prune $(DISARM_DIR)/prune.json --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --report $(DISARM_DIR)/checks/eco_report.rpt
 
 # Abstract of the change against that of its released layout, which must have the same outline and pins
 disarm-lef-compare: $(DISARM_DIR)/ztu.lef
@@ -637,8 +639,8 @@ disarm-lef-compare: $(DISARM_DIR)/ztu.lef
 
 # The change's own checks on inputs that they must refuse
 # The report must refuse a start in which one cell stands elsewhere, the timing a pin that the layout lacks, the
-# cut an edit of a cell that the layout lacks, and equivalence a patch that takes the state register's
-# condition from the wrong net, with a decided answer.
+# cut an edit of a cell that the layout lacks, the abstract comparison a pin moved by a track, and equivalence a
+# patch that takes the state register's condition from the wrong net, with a decided answer.
 DISARM_CASES := $(DISARM_DIR)/cases
 define disarm_refused
 	@if $(1) > $(DISARM_CASES)/$(2).log 2>&1; then echo "FAIL $(2): the check passed"; exit 1; \
@@ -646,7 +648,7 @@ define disarm_refused
 	else echo "FAIL $(2): failed without the expected message, see $(DISARM_CASES)/$(2).log"; exit 1; fi
 endef
 
-disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/patched.signed $(if $(DISARM_EQUIV_DECIDES),$(DISARM_DIR)/patched.equivalent)
+disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/ztu.lef $(DISARM_DIR)/patched.signed $(if $(DISARM_EQUIV_DECIDES),$(DISARM_DIR)/patched.equivalent)
 	@mkdir -p $(DISARM_CASES)
 	@sed -E '0,/^ +- spare_3_7_mux sg13g2_mux2_1 \+ FIXED \( [0-9]+ /s//&4/' $(DISARM_START)/final.def > $(DISARM_CASES)/moved.def
 	$(call disarm_refused,$(ECO_REPORT) $(DISARM_CASES)/moved.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
@@ -661,6 +663,10 @@ disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/patched.signed $(if $(DISARM
 	$(call disarm_refused,python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_CASES)/absent_cell.tcl \
 	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_CASES)/prune.tcl \
 	    --report $(DISARM_CASES)/prune.json,absent_cell,the edits name spare_[0-9_]*_absent)
+	@awk '/^  PIN trig_valid/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
+	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(DISARM_DIR)/ztu.lef > $(DISARM_CASES)/moved_pin.lef
+	$(call disarm_refused,python3 scripts/compare_lef.py $(DISARM_CASES)/moved_pin.lef \
+	    $(DISARM_START)/ztu.lef,moved_pin,FAIL pin shapes: .* first trig_valid)
 	@mkdir -p $(DISARM_CASES)/wrong/stamps
 	@sed -E '0,/^(eco_connect [{]spare_[0-9_]+_or[}] B) [{][^}]*[}]/s//\1 {u_regfile\/cfg_run}/' $(DISARM_DIR)/patch.tcl \
 	    > $(DISARM_CASES)/wrong/wrong_patch.tcl

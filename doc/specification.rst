@@ -1565,6 +1565,41 @@ In the same run the report measures the routed 180 MHz layout by the plan of rel
 the table above. ``make GRADE=200 spare-report-case`` must fail twice: on the placed layout less cluster 3_7, naming
 the empty tile, and on the placed layout less ``spare_3_8_flop_3``, naming control cluster 3_8 and the missing flop.
 
+Use by the change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change of release 1.4 (``doc/eco_disarm.rst``) is the first use of the grade's set. It needs one OR2 and two
+AND2 beside the trigger's state register. The table compares the two layouts after the change (run disarm-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 180 MHz grade (release 1.1 set, after the HOLDOFF change)
+     - 200 MHz grade
+   * - Spares taken
+     - 2 AND2, 1 OR2, no buffer
+     - the same
+   * - Clusters, distance from the state register
+     - 4_7 and 3_6, 389 to 504 um
+     - 4_8 and 3_8, 24 to 53 um
+   * - New wire
+     - 956 um in 3 new nets, and 1,491 um added to nets of the start
+     - 82 um in 3 new nets, and 130 um added to nets of the start
+   * - Nets rerouted, neighbours among them
+     - 9, none
+     - 10, none
+   * - Masks
+     - 7 (Metal1 to Metal4, Via1 to Via3)
+     - the same
+   * - Registers more than 300 um from a free spare flop of their domain
+     - 299, as before the change
+     - 0
+
+The grade's control clusters served the change from the two clusters next to the state register. On the 180 MHz
+layout the HOLDOFF change had taken every free AND2, OR2, NAND2, NOR2, MUX2 and buffer within 300 um of it, so the
+gates came from clusters up to 504 um away.
+
 Speed grades
 ============
 

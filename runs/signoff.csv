@@ -17,6 +17,24 @@ ztu,setup_slack_ns,0.685693
 ztu,synth_cells,28306
 ztu,timed_endpoints,37386
 ztu,wire_length_um,2.91836e+06
+ztu-disarm,bench_idle_end_ns,22085
+ztu-disarm,bench_idle_start_ns,5417
+ztu-disarm,bench_mixed_latency_margin,12
+ztu-disarm,bench_segment_rate,1
+ztu-disarm,bench_trigger_latency,11
+ztu-disarm,cell_area_um2,644400
+ztu-disarm,core_area_um2,2.65846e+06
+ztu-disarm,die_area_um2,2.72936e+06
+ztu-disarm,excepted_endpoints,56
+ztu-disarm,exceptions,8
+ztu-disarm,hold_slack_ns,0.063939
+ztu-disarm,max_delays_ns,5.555
+ztu-disarm,period_ns,5.555
+ztu-disarm,power_mw,55.6616
+ztu-disarm,setup_slack_ns,0.234239
+ztu-disarm,synth_cells,28298
+ztu-disarm,timed_endpoints,37450
+ztu-disarm,wire_length_um,2.96787e+06
 ztu-eco,bench_idle_end_ns,22085
 ztu-eco,bench_idle_start_ns,5417
 ztu-eco,bench_mixed_latency_margin,12
@@ -53,3 +71,21 @@ ztu_g200,setup_slack_ns,0.437427
 ztu_g200,synth_cells,28505
 ztu_g200,timed_endpoints,37405
 ztu_g200,wire_length_um,2.92535e+06
+ztu_g200-disarm,bench_idle_end_ns,19875
+ztu_g200-disarm,bench_idle_start_ns,4875
+ztu_g200-disarm,bench_mixed_latency_margin,12
+ztu_g200-disarm,bench_segment_rate,1
+ztu_g200-disarm,bench_trigger_latency,11
+ztu_g200-disarm,cell_area_um2,649827
+ztu_g200-disarm,core_area_um2,2.65846e+06
+ztu_g200-disarm,die_area_um2,2.72936e+06
+ztu_g200-disarm,excepted_endpoints,56
+ztu_g200-disarm,exceptions,8
+ztu_g200-disarm,hold_slack_ns,0.042498
+ztu_g200-disarm,max_delays_ns,5
+ztu_g200-disarm,period_ns,5
+ztu_g200-disarm,power_mw,61.4169
+ztu_g200-disarm,setup_slack_ns,0.437427
+ztu_g200-disarm,synth_cells,28413
+ztu_g200-disarm,timed_endpoints,37405
+ztu_g200-disarm,wire_length_um,2.92556e+06

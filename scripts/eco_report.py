@@ -75,6 +75,44 @@ def shapes(routing):
     return found
 
 
+def pieces(routing):
+    """Wire segments, and vias and patches at their points, of a net's routing."""
+    segments, points = [], []
+    if "+ ROUTED" not in routing and "+ FIXED" not in routing:
+        return segments, points
+    body = routing[routing.index("+ "):]
+    for part in re.split(r"\+ ROUTED|\+ FIXED|\bNEW\b", body)[1:]:
+        tokens = part.replace(";", " ").split()
+        if not tokens:
+            continue
+        layer, rest = tokens[0], " ".join(tokens[1:])
+        found, previous = [], None
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", rest):
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            found.append((x, y))
+            previous = (x, y)
+        for start, end in zip(found, found[1:]):
+            segments.append((layer, min(start, end), max(start, end)))
+        if re.search(r"\)\s+(RECT|[A-Za-z]\w*)", rest) and found:
+            points.append((layer, found[-1]))
+    return segments, points
+
+
+def covered(segment, segments):
+    """Whether the union of segments on the same layer and line covers a segment."""
+    layer, start, end = segment
+    axis = 1 if start[0] == end[0] else 0
+    other = 1 - axis
+    spans = sorted((min(s[1][axis], s[2][axis]), max(s[1][axis], s[2][axis])) for s in segments
+                   if s[0] == layer and s[1][other] == s[2][other] == start[other])
+    reach = start[axis]
+    for low, high in spans:
+        if low <= reach:
+            reach = max(reach, high)
+    return reach >= end[axis]
+
+
 def wire_length(routing):
     total = 0.0
     body = routing[routing.index("+ "):] if "+ " in routing else ""
@@ -118,6 +156,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEFs that define the vias")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prune", help="pieces that the change cut from the wires of nets that lose pins")
     args = parser.parse_args()
 
     print(f"change report: reading {args.base} and {args.changed}")
@@ -178,6 +217,43 @@ def main():
     unknown = [name for name in layers if name not in order]
     if unknown:
         failed.append(f"shapes on unknown layers or vias: {unknown}")
+
+    # Old wire of the changed nets: kept, cut to lost pins, or moved by the router
+    if args.prune:
+        cut = set()
+        for net, entry in json.load(open(args.prune))["nets"].items():
+            for text in entry["cut"]:
+                layer, points = text.split(" ", 1)
+                points = [tuple(int(v) for v in pair) for pair in re.findall(r"\((-?\d+), (-?\d+)\)", points)]
+                cut.add((net, layer, tuple(sorted(points))))
+        counts = defaultdict(int)
+        moved_by_net = defaultdict(int)
+        for name in rerouted:
+            if name not in base_nets or name not in nets:
+                continue
+            old_segments, old_points = pieces(base_nets[name])
+            new_segments, new_points = pieces(nets[name])
+            for segment in old_segments:
+                if covered(segment, new_segments):
+                    counts["kept"] += 1
+                elif (name, segment[0], tuple(sorted([segment[1], segment[2]]))) in cut:
+                    counts["cut"] += 1
+                else:
+                    counts["moved"] += 1
+                    moved_by_net[name] += 1
+            for point in old_points:
+                if point in new_points:
+                    counts["kept"] += 1
+                elif (name, point[0], (point[1],)) in cut:
+                    counts["cut"] += 1
+                else:
+                    counts["moved"] += 1
+                    moved_by_net[name] += 1
+        lines.append("")
+        lines.append(f"Old wire of the changed nets: {sum(counts.values())} pieces, {counts['kept']} kept, "
+                     f"{counts['cut']} cut to lost pins, {counts['moved']} moved by the router")
+        for name, count in sorted(moved_by_net.items()):
+            lines.append(f"  {name}: {count} pieces moved")
 
     # Longest new net, and the wire that the change adds to nets of the base
     new_nets = [name for name in nets if name not in base_nets]
