@@ -110,9 +110,9 @@ Reports and checks
 - The spare report, the tree report and the leaf gate report read the record of every spare taken so far (on the
   180 MHz layout, release 1.2's record with the edits of this change merged in, ``record_all.json``).
 - ``make disarm-cases`` shows the change report refusing a start with one cell moved, the timing refusing a pin
-  that the layout lacks, the cut refusing an edit of a cell that the layout lacks, and both equivalence checks
-  refusing a patch that feeds the OR2 from ``cfg_run`` with a decided answer (the project's own checker on the
-  200 MHz layout only).
+  that the layout lacks, the cut refusing an edit of a cell that the layout lacks, the abstract comparison refusing
+  a pin moved by a track, and both equivalence checks refusing a patch that feeds the OR2 from ``cfg_run`` with a
+  decided answer (the project's own checker on the 200 MHz layout only).
 
 Sign-off
 ========
