@@ -333,3 +333,57 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 649,827
+   * - `disarm-1 <disarm_1.rst>`__ (release 1.4 change, 180 MHz, eight attempts on the held layers)
+     - 44ee777
+     - metal-only change routed, 7 masks
+     - +2.061 (through the change)
+     - 0.0
+     - +0.478 (through the change)
+     - 0
+     - 0
+     - 644,400
+   * - `disarm-1 <disarm_1.rst>`__ (release 1.4 change, 200 MHz)
+     - 44ee777
+     - metal-only change routed, 7 masks
+     - +5.359 (through the change)
+     - 0.0
+     - +0.267 (through the change)
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-15 <signoff_15.rst>`__ (release 1.4 change, 180 MHz, then --record)
+     - 44ee777
+     - SIGNOFF FAIL on record alone, row written
+     - +0.234
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-15 <signoff_15.rst>`__ (release 1.4 change, 200 MHz, with --record)
+     - 44ee777
+     - SIGNOFF PASS, own checks passed
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-16, release-5 <release_5.rst>`__ (clean checkout, release 1.4, 180 MHz change)
+     - c1a6e53
+     - SIGNOFF PASS, own checks passed; release bars passed
+     - +0.234
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-16, release-5 <release_5.rst>`__ (clean checkout, release 1.4, 200 MHz change)
+     - c1a6e53
+     - SIGNOFF PASS, own checks passed; release bars passed
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
