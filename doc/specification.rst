@@ -1051,8 +1051,9 @@ Idle means ``clk_smp`` running, the trigger disarmed and the ports quiet. The ru
 - ``fe_on`` is ``run_sync`` or a drain counter that loads 15 when ``run_sync`` falls and counts down. It enables
   the front-end gate.
 - ``seg_on`` (a flop) is ``fe_on``, or front-end work in flight, or ``clk_seg`` work in flight (a record, the
-  segment buffer, ``seg_valid`` high, a history or queue write), or a memory request from ``clk_q`` (a readback, a
-  template access, a queue refill, an error clear). ``clk_seg`` is enabled by ``div[0]`` and ``seg_on``.
+  segment buffer, ``seg_valid`` high, a history or queue write), or a request from ``clk_q`` (a readback, a
+  template access, a queue refill, or any accepted register write, which also carries an error clear or a change
+  of ``trig_en`` to ``clk_seg``). ``clk_seg`` is enabled by ``div[0]`` and ``seg_on``.
 
 Stopping is ordered. When ``run`` clears, blocks become invalid, the segment being built is abandoned, and the
 front end runs 15 more cycles, which is longer than its pipeline, so that it holds no valid block when its gate

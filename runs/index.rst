@@ -387,3 +387,12 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 649,827
+   * - `bench-disarm <bench_disarm.rst>`__ (patched bench on the patched RTL and on release 1.3's trigger)
+     - before 6dc4b72
+     - bench, coverage and mutants on RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
