@@ -563,3 +563,91 @@ decision at ``W``, a decision due at ``W + 1``, 0 then 1 at port speed, ``run`` 
      - low
      - The interface keeps the sentence for releases 1.2 and 1.3 only.
      - interface specification, "Holdoff"
+
+Compact derivative review
+=========================
+
+The plan of the compact derivative (outline, floorplan, pins, power grid and spare set, before any layout script was
+changed) was reviewed by a reviewer who had no part in it and had the statement of work, the specification with the
+plan, the macro and cell views and the layouts of release 1.4. The reviewer worked the cases that the plan listed
+first: where the hub goes beside the column, the wire from the lanes to the hub and from the hub to the macro pins,
+the pin channels, the sample pins and their input budget, the hub's routing demand, static IR drop, the spare grid
+and the clock root. The outline arithmetic (79.84% of the released die), the wire from the hub to the farthest
+data pins (1,400 and 1,511 um, against 1,558 and 1,725 um on the 180 MHz layout), the lanes-to-hub paths, the
+sample pins (two Metal3 tracks apart at least, input buffers within 37 um of their pins), the channel mouths
+(about 300 nets through about 750 tracks), the spare share (at most 2.5%), static IR drop (about 4 mV against 30 mV)
+and the clock root (366 um from ``clk_smp``, shorter wires to every SRAM clock pin) held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan sized the lane band from 150,000 um2 of front-end cells, which are only its flops and clock gates.
+       Traced through the netlist to the registers they feed, the front end holds about 260,600 um2 placed and
+       276,000 um2 routed. At 55% the band is then about 282 um wide, and the hub beside the banks 179 um and
+       beside the template 78 um, not 240, 220 and 120 um.
+     - high
+     - The specification gives the band and hub widths from the whole front end. The floorplan script reports the
+       rows and their density, and the placed densities by region are read in the run record.
+     - run compact-1 (densities by region)
+   * - 2
+     - The plan's densities are averages over rows the placer leaves empty. The logic west of the banks already
+       stands at 53% on the 180 MHz layout and would rise to about 67%, and the middle pin channel from 45% to
+       about 75%. Scaled from the routes of release 1.0, the turns into the channels would need 22 to 23 of 20
+       derated tracks, and the plan named no trial.
+     - high
+     - The flow was judged at global routing before any detailed routing. The first trial overflowed 139 gcells,
+       all but 15 of them in the 12 um strip east of the column. An east corridor of two gcells, channels sized by
+       load, keep-out bands beside the bank pairs and derates of 50% on Metal2 over the rows and 10% on Metal4 and
+       Metal5 brought it to none, and detailed routing is clean.
+     - run compact-1 (overflow by trial), sign-off routing
+   * - 3
+     - Snapping the banks to the routing grid makes equal channels 194.8, 187.2 and 178.9 um tall, not about 192,
+       and the loads differ: the middle channel holds 45% of the channel cells. The script's only stop, a channel
+       under 117.8 um, cannot fire.
+     - medium
+     - The derivative's channels take 29%, 45% and 26% of the free height, 173.2, 259.2 and 135.7 um once the
+       banks are on the grid. The script prints every channel, and the floorplan check holds each to 10 rows
+       between the halos.
+     - floorplan check (``make GRADE=compact floorplan-check``)
+   * - 4
+     - The 8 by 12 spare grid reaches 148.5 um from a tile's centre, and a cluster stands up to 3.4 um off it, so
+       a cell can lie 151.9 um from its cluster.
+     - medium
+     - The derivative's grid is the fewest tiles that reach no more than 140 um from the centre, 8 by 14, because
+       its channels leave some tiles only a strip of rows far from the centre. The spare report holds every logic
+       cell to 150 um.
+     - spare report (``make GRADE=compact spare-report``)
+   * - 5
+     - The statement of work's starting utilization of 53% cannot hold with the die goal: at 53% the core would be
+       2,582,764 um2 and the die about 97% of the released one. The derivative starts at 64.7%.
+     - medium
+     - The specification states that the die area goal replaces the 53% starting utilization for the derivative,
+       and why. The floorplan check holds the derivative to its own outline.
+     - specification, Compact derivative; floorplan check
+   * - 6
+     - The plan put the sample pins over the whole west edge at a 2.78 um pitch. They stand in four packed groups,
+       at least two Metal3 tracks apart, and the mapping scales them by 0.892 about the south edge, from 262.5 to
+       1634.2 um. The script pushes pins apart to two tracks rather than stopping.
+     - low
+     - The specification describes the pins as they are placed.
+     - floorplan check (pin edges and order)
+   * - 7
+     - The widths beside the column already excluded the halo, and the clock root stands inside the hub, not at its
+       west edge.
+     - low
+     - Reworded.
+     - specification
+   * - 8
+     - The derivative had no sign-off configuration, and the plan did not say what its frozen check compares.
+     - low
+     - ``signoff/ztu_compact.toml`` keeps the ports and the pin order (edge and order) of the 180 MHz layout of
+       release 1.4. Positions and outline are the derivative's own, and the abstract comparison holds edge, order,
+       layer and size.
+     - sign-off frozen check, ``make GRADE=compact lef-compare``

@@ -960,6 +960,19 @@ their budgets, and a ``clk_q`` port drops its ready at the same edge as the doma
 clear the run state inside a root gate's setup window and clip a clock pulse, or change SRAM controls at an edge
 of a domain that keeps running. In test mode a bypass mux replaces each output with the ``rst_n`` pin.
 
+From release 1.4 a ``clk_q`` reset clears ``CTRL.trig_en``, which ends a holdoff, so the clear reaches the trigger's
+state register on ``clk_seg``. That path is timed over two ``clk_smp`` periods, because the register that releases
+the reset changes only at a ``clk_smp`` edge that is also a ``clk_q`` edge, and the next ``clk_seg`` edge comes two
+``clk_smp`` periods later. ``make reset-alignment`` proves this on the RTL of ``ztu_clock_gen`` and
+``ztu_reset_sync``: both registered resets change only at a ``clk_smp`` rising edge at which ``clk_q`` also rises,
+apart from their asynchronous clear by the block reset, a ``clk_seg`` reset change falls on a ``clk_seg`` edge unless
+that branch is stopped, and no ``clk_seg`` edge comes at the first ``clk_smp`` edge after a ``clk_q`` reset change.
+``clk_q`` and ``clk_seg`` come from a model of the root gate cell (a latch and an AND), not from an assumption. Only
+``test_mode`` and ``scan_en`` are held at 0, every other input is free and every register starts in any state. The
+proof is unbounded (PDR) and takes about a second. It has no delays, so skew between the branches is left to the clock
+tree limits. ``make reset-alignment-case`` makes the ``clk_q`` reset load at divider count 2 in a copy, and passes only
+when the proof fails there with a counterexample.
+
 .. list-table:: What a domain reset alone does
    :header-rows: 1
 
@@ -1697,6 +1710,121 @@ sign-off time these enables.
 
 The spare set of the grade is redesigned from the first use of the 180 MHz set and is described under Spare cells.
 Its clusters sit on the same grid, on the grade's own placement.
+
+Compact derivative
+==================
+
+The compact derivative is the 180 MHz block, with the function of release 1.4, laid out anew from RTL for the smaller
+trigger-unit slot of the low-cost member of the scope family. Its die must be at most 80% of the released die
+(2,183,000 um2). The released die was sized at 53% starting utilization, so its standard cells fill only about a third
+of the rows that the macros leave. The derivative recovers that area. Clocks, uncertainties, port budgets, latency
+and every other limit are those of the 180 MHz grade. It builds with ``make GRADE=compact`` in ``build/compact``, from
+``rtl/`` with the release 1.4 RTL change applied to a copy there, at 5.555 ns.
+
+Outline
+-------
+
+The outline is derived as the released one was, from the area goal instead of a utilization. With a margin of 21
+sites (10.08 um) on the west and east and 3 rows (11.34 um) on the south and north, and a core 1.5 times as tall as
+it is wide, a die of 2,183,000 um2 gives
+
+``(w + 20.16) * (1.5 w + 22.68) = 2,183,000``, so ``w = 1188.73 um``
+
+The width is rounded down to whole sites (2476 of 0.48 um, 1188.48 um) and the height ``1.5 w`` down to whole rows
+(471 of 3.78 um, 1780.38 um). 472 rows would make the die 2,183,819 um2, over the goal. The die is 1208.64 by
+1803.06 um, 2,179,250 um2, 79.8% of the released die.
+
+The die area goal replaces the starting utilization of 53% for the derivative. At 53% the core would need
+2,582,764 um2 and the die about 97% of the released one, so no outline can meet both. The derivative starts at 64.7%.
+
+.. list-table:: Area against the 180 MHz layout
+   :header-rows: 1
+
+   * - Figure
+     - 180 MHz layout
+     - Compact derivative
+   * - Die
+     - 1352.16 × 2018.52 um, 2,729,362 um2
+     - 1208.64 × 1803.06 um, 2,179,250 um2 (79.8%)
+   * - Core
+     - 1332.00 × 1995.84 um, 2,658,459 um2
+     - 1188.48 × 1780.38 um, 2,115,946 um2 (79.6%)
+   * - Starting utilization, cells at the floorplan (545,312 um2 for release 1.3, flops at their scan twins' size) and
+       macros (823,553 um2) over the core
+     - 51.5%
+     - 64.7%
+   * - Utilization with the routed cells of release 1.3 (649,827 um2)
+     - 55.4%
+     - 69.6%
+   * - Rows outside the macros, their halos and the keep-outs
+     - 1,576,841 um2
+     - 1,018,002 um2
+   * - Local density in the rows, floorplan cells
+     - 34.4%
+     - 53.4%
+
+The floorplan script builds this core for every netlist and reports the utilization and the rows that result. The
+floorplan check holds the derivative's die and core to these figures.
+
+Floorplan
+---------
+
+The data flow is that of the 180 MHz layout: samples enter on the west, the four lanes reduce them to segments, the
+hub evaluates zones and envelope against the history banks and the template, and the segment stream and trigger leave
+on the east. The derivative keeps that floorplan, scaled to the smaller core, and keeps the macro column whole,
+because no two banks (685.49 um wide) or the template (784.48 um) fit side by side in a core of 1188.48 um, and a
+rotated macro would put its 300 signal pins on an edge 220 um tall.
+
+- **Macro column.** The six macros keep their order, orientation and 40 um halos in one column at the east edge:
+  queue (R0), banks 0 and 1 back to back (MX, R0), banks 2 and 3 (MX, R0), and the template (MX) on the south edge.
+  The column stands two gcells (14.4 um) west of the core's east edge. Nets between the east ends of the pin channels
+  run up the strip between the column and the die edge, and with the column flush with the core that strip overflowed
+  in every gcell along the column at the first global routing.
+- **Pin channels.** The macros stack to 1204.3 um, so the three channels share 576.1 um. They take 29%, 45% and 26%
+  of it, by the load of each: the middle channel holds the segment stream, the east pins and 45% of the cells in the
+  channels on the 180 MHz layout. Once the banks stand on the 7.2 um grid of global routing, the channels are 173.2,
+  259.2 and 135.7 um tall, with 93, 179 and 56 um of rows between the halos. Each channel serves the two macros that
+  face it, and its mouth keeps the soft blockage of the 180 MHz layout, 30 um deep.
+- **Keep-out bands.** Beside each bank pair, a band 30 um deep west of the halo is kept free of cells. With the
+  channel mouths, the column's whole west side is then left to the nets between the channels, which overflowed
+  Metal2 there where cell pins took part of it.
+- **Room beside the column.** West of the halos and bands lie 533 um of core beside the queue, 417 um beside the
+  banks and 346 um beside the template.
+- **Lanes.** The four lanes keep the west band, channel 0 at the north, each beside its 160 sample pins. The front end
+  holds about 276,000 um2 of cells once routed, so at about 55% the band is about 282 um (0.24 of the width) wide.
+- **Hub.** The hub stays between the lanes and the column, at mid-height beside the banks, where the column leaves
+  the most room: about 135 um between the lanes and the keep-out beside the banks, and about 250 um beside the queue.
+  It reaches east into the three pin channels, where the macros' interface registers sit. Beside the template the
+  lanes meet the column's keep-out. Placement is not fenced: the placer follows the connections, as on the 180 MHz
+  layout.
+- **Clock root.** The clock mux and the four root gates stand side by side in one row at mid-height, at 0.3 of the
+  width (357 um), inside the hub and about 350 um from the ``clk_smp`` pin. Placing them by the same fractions as on
+  the 180 MHz layout keeps the root at the centre of the logic, so insertion delay falls with the shorter distances.
+- **Routing capacity.** Global routing keeps 50% of Metal2 over the rows for pin access, against 45% on the 180 MHz
+  layout, and derates Metal4 and Metal5 by 10%, against 15%. With the stock derates a few gcells of the hub overflowed
+  Metal2, and the corners where the middle channel turns around the banks overflowed Metal4, while the other vertical
+  layer had room. Detailed routing is clean with these derates.
+- **Pins.** Every pin keeps its edge, layer, size and its order along the edge from the 180 MHz floorplan. The floorplan
+  takes each edge's group of pins from that floorplan and maps it onto the derivative's edge. The sample pins and
+  ``clk_smp`` keep their four packed groups, scaled by 0.892 about the core's south edge (262.5 to 1634.2 um). The
+  segment stream and trigger pins keep their spacing at the mouth of the middle channel, the register, timestamp and
+  read-back ports keep theirs on the north edge up to the queue's halo, and scan, test and reset pins are scaled onto
+  the south edge between 0.1 of the width and the template's halo. Pins then go to the nearest track and are pushed
+  apart to two tracks where rounding brought them closer. The floorplan check and the abstract comparison hold every
+  pin to its edge and its order, and sign-off's frozen check keeps ports and pin order against the routed 180 MHz
+  layout of release 1.4.
+- **Power grid.** The grid keeps its pattern: Metal1 rails, horizontal Metal5 stripes (2.0 um at a 75.6 um pitch),
+  vertical TopMetal1 stripes (4.0 um at a 75.6 um pitch) as the supply pins, and Metal5 stripes at an 18.9 um pitch over
+  each macro's Metal4 supply pins. The pitches stay the same, so the current per stripe rises only by the share of
+  cells per stripe. Static IR drop is checked by sign-off at full load.
+- **Spare clusters.** The spares follow the plan of the 200 MHz grade (control clusters where a tile holds at least
+  20 ``clk_seg`` and 20 ``clk_q`` registers after global placement, flops placed for coverage), on a grid recomputed for
+  the outline: the fewest tiles whose farthest point lies within 140 um of the centre, 8 columns by 14 rows of 148.56
+  by 127.17 um. The released outline keeps 146 um. The derivative's pin channels leave some tiles only a strip of rows
+  far from the centre, where a cluster measured 150.5 um from a cell on a grid of 142.8 um. A base cluster may hold
+  one flop of each domain, because a register at a channel's east end can have only one cluster within reach. Flops
+  are chosen for registers within 200 um, since read-back registers moved 62 um towards their pins after the spares
+  were placed. Spare cells stay at most 2.65% of the placed cell area.
 
 Sizes and margins
 =================
