@@ -18,6 +18,8 @@ SIGNOFF_CONFIG := signoff/ztu_g200.toml
 # The grade takes its pins from the floorplan of the 180 MHz layout
 REFERENCE_BUILD := build
 export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+ZTU_PLAN :=
+unexport ZTU_PLAN
 # The checks' ECO cases name the grade's own spares and nets
 TREE_ECO_CASE := g200_tree_reset_wrong_domain
 TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
@@ -32,12 +34,31 @@ BUILD ?= build
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu.toml
-# A call from the grade's make must not take the grade's pin reference along
+# A call from the grade's or the derivative's make must not take its pin reference or plan along
 ZTU_PIN_REFERENCE :=
 unexport ZTU_PIN_REFERENCE
+ZTU_PLAN :=
+unexport ZTU_PLAN
 SPARE_PLAN := 1.1
+else ifeq ($(GRADE),compact)
+# The compact derivative: the 180 MHz block with the function of release 1.4, laid out in its own smaller outline
+BUILD ?= build/compact
+DESIGN := design.json
+FUNC_SDC := constraints/ztu_func.sdc
+SIGNOFF_CONFIG := signoff/ztu_compact.toml
+REFERENCE_BUILD := build
+export ZTU_PLAN := compact
+# Pins keep the edges and order of the 180 MHz floorplan
+export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+TREE_ECO_CASE := compact_tree_reset_wrong_domain
+TREE_ECO_MESSAGE := has RESET_B on
+LEAF_GATE_ECO_CASE := compact_leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+SPARE_PLAN := compact
+SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
+SPARE_COMPARE_PLAN := 1.1
 else
-$(error GRADE is 180 or 200, not $(GRADE))
+$(error GRADE is 180, 200 or compact, not $(GRADE))
 endif
 SIGNOFF_LIMITS := $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG))
 LOG_DIR := $(BUILD)/logs
@@ -81,6 +102,13 @@ ifeq ($(GRADE),200)
 FLOW_DIR := flow
 SYNTH_DESIGN := $(DESIGN)
 SYNTH_RTL := $(RTL)
+else ifeq ($(GRADE),compact)
+# The derivative is synthesized from the sources of release 1.4, which eco/release_1.4.patch gives from copies of
+# rtl/, tb/ and the design description
+FLOW_DIR := flow
+COMPACT_SRC := $(BUILD)/src
+SYNTH_DESIGN := $(COMPACT_SRC)/$(DESIGN)
+SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(RTL))
 else
 FLOW_DIR := $(BASE_DIR)/flow
 SYNTH_DESIGN := $(BASE_DIR)/design.json
@@ -124,7 +152,16 @@ $(BASE_DIR)/design.json $(BASE_RTL) $(RELEASE_FLOW) &: $(STAMP_DIR)/base.sum
 	python3 scripts/base_sources.py --patch $(BASE_PATCH) --manifest $(BASE_MANIFEST) \
 	    --flow-patch $(RELEASE_FLOW_PATCH) --flow-manifest $(RELEASE_FLOW_MANIFEST) --out $(BASE_DIR)
 
-# Synthesis, from the base's sources or the grade's
+# Sources of the compact derivative
+ifeq ($(GRADE),compact)
+INPUTS_compact-sources := eco/release_1.4.patch $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
+    scripts/base_sources.py
+compact-sources: $(SYNTH_DESIGN)
+$(SYNTH_DESIGN) $(SYNTH_RTL) &: $(STAMP_DIR)/compact-sources.sum
+	python3 scripts/base_sources.py --patch eco/release_1.4.patch --design $(DESIGN) --out $(COMPACT_SRC)
+endif
+
+# Synthesis, from the base's sources, the grade's or the derivative's
 INPUTS_synth := $(SYNTH_DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
@@ -192,6 +229,9 @@ ifeq ($(GRADE),200)
 	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) pdn
 	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
 	    --reference $(REFERENCE_BUILD)/floorplan.def --grid $(BUILD)/pdn.def --reference-grid $(REFERENCE_BUILD)/pdn.def
+else ifeq ($(GRADE),compact)
+	python3 $(FLOORPLAN_CHECK) --plan compact --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def \
+	    --placed $(BUILD)/place.def --pin-order $(ZTU_PIN_REFERENCE)
 else
 	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
 endif
@@ -209,14 +249,18 @@ leaf-gates:
 SPARE_REPORT := scripts/spare_report.py
 SPARE_DEF ?= $(BUILD)/place.def
 SPARE_CASE_CLUSTER := 3_7
-SPARE_CONTROL_CASE := 3_8
+SPARE_CONTROL_CASE ?= 3_8
+# The derivative's control tiles are chosen on the layout after global placement, so its report counts them there
+SPARE_GLOBAL := $(if $(filter compact,$(SPARE_PLAN)),--global-def $(BUILD)/spares.def)
 spare-report: $(SPARE_DEF)
 	@mkdir -p $(CHECK_DIR)
 ifdef SPARE_COMPARE
+ifndef REFERENCE_BUILT
 	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) $(if $(filter %/final.def,$(SPARE_COMPARE)),finish,place)
 endif
+endif
 	python3 $(SPARE_REPORT) $(SPARE_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --report $(CHECK_DIR)/spares.rpt \
-	    --plan $(SPARE_PLAN) $(if $(ECO_RECORD),--record $(ECO_RECORD)) \
+	    --plan $(SPARE_PLAN) $(if $(ECO_RECORD),--record $(ECO_RECORD)) $(SPARE_GLOBAL) \
 	    $(if $(SPARE_COMPARE),--compare $(SPARE_COMPARE) --compare-plan $(SPARE_COMPARE_PLAN))
 
 spare-report-case: $(BUILD)/place.def
@@ -224,17 +268,17 @@ spare-report-case: $(BUILD)/place.def
 	python3 scripts/remove_spare_cluster.py $(BUILD)/place.def $(CHECK_DIR)/cases/spares_no_cluster.def \
 	    --prefix spare_$(SPARE_CASE_CLUSTER)_
 	@if python3 $(SPARE_REPORT) $(CHECK_DIR)/cases/spares_no_cluster.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --plan $(SPARE_PLAN) --report $(CHECK_DIR)/cases/spares_no_cluster.rpt > $(LOG_DIR)/spares_case.log 2>&1; then \
+	    --plan $(SPARE_PLAN) $(SPARE_GLOBAL) --report $(CHECK_DIR)/cases/spares_no_cluster.rpt > $(LOG_DIR)/spares_case.log 2>&1; then \
 	    echo "FAIL the spare report passed a layout without cluster $(SPARE_CASE_CLUSTER)"; exit 1; \
 	elif line=$$(grep -m1 -o "tile $(SPARE_CASE_CLUSTER) has free rows .* but no cluster" $(LOG_DIR)/spares_case.log); then \
 	    echo "the spare report refuses a layout without cluster $(SPARE_CASE_CLUSTER): $$line"; \
 	else echo "FAIL the spare report failed without naming tile $(SPARE_CASE_CLUSTER)"; \
 	    grep -m3 FAIL $(LOG_DIR)/spares_case.log; exit 1; fi
-ifeq ($(SPARE_PLAN),1.3)
+ifneq ($(SPARE_PLAN),1.1)
 	python3 scripts/remove_spare_cluster.py $(BUILD)/place.def $(CHECK_DIR)/cases/spares_no_control_flop.def \
 	    --prefix spare_$(SPARE_CONTROL_CASE)_flop_3
 	@if python3 $(SPARE_REPORT) $(CHECK_DIR)/cases/spares_no_control_flop.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --plan $(SPARE_PLAN) --report $(CHECK_DIR)/cases/spares_no_control_flop.rpt > $(LOG_DIR)/spares_control_case.log 2>&1; then \
+	    --plan $(SPARE_PLAN) $(SPARE_GLOBAL) --report $(CHECK_DIR)/cases/spares_no_control_flop.rpt > $(LOG_DIR)/spares_control_case.log 2>&1; then \
 	    echo "FAIL the spare report passed control cluster $(SPARE_CONTROL_CASE) without its second clk_q flop"; exit 1; \
 	elif line=$$(grep -m1 -o "control cluster $(SPARE_CONTROL_CASE) .* lacks flop_3" $(LOG_DIR)/spares_control_case.log); then \
 	    echo "the spare report refuses control cluster $(SPARE_CONTROL_CASE) without its second clk_q flop: $$line"; \
@@ -440,13 +484,14 @@ eco-all: eco-synth eco-views
 
 # Timing of every path through the change, one corner a session
 ECO_TIMING_DIR ?= $(ECO_DIR)
-eco-timing: $(ECO_TIMING_DIR)/pins.txt
+ECO_PINS ?= $(ECO_TIMING_DIR)/pins.txt
+eco-timing: $(ECO_PINS)
 	@mkdir -p $(ECO_TIMING_DIR)/checks
 	@failed=0; for corner in slow fast; do \
 	    spef=$(ECO_TIMING_DIR)/final_$$corner.spef; \
 	    echo "timing of the change at the $$corner corner"; \
 	    ( env ZTU_LAYOUT=$(ECO_TIMING_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_TIMING_DIR)/checks ZTU_THREADS=$(CHECK_THREADS) \
-	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_TIMING_DIR)/pins.txt \
+	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_PINS) \
 	        ZTU_ECO_CLEAR_PATHS='$(ECO_CLEAR_PATHS)' \
 	        $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/checks/eco_timing_$$corner.log) ) \
 	        || failed=$$((failed + 1)); \
@@ -663,7 +708,7 @@ disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/ztu.lef $(DISARM_DIR)/patche
 	$(call disarm_refused,python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_CASES)/absent_cell.tcl \
 	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_CASES)/prune.tcl \
 	    --report $(DISARM_CASES)/prune.json,absent_cell,the edits name spare_[0-9_]*_absent)
-	@awk '/^  PIN trig_valid/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
+	@awk '/^  PIN trig_valid/ {pin = 1} pin && $$1 == "RECT" && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
 	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(DISARM_DIR)/ztu.lef > $(DISARM_CASES)/moved_pin.lef
 	$(call disarm_refused,python3 scripts/compare_lef.py $(DISARM_CASES)/moved_pin.lef \
 	    $(DISARM_START)/ztu.lef,moved_pin,FAIL pin shapes: .* first trig_valid)
@@ -731,8 +776,12 @@ signoff-ci:
 
 # The 180 MHz layout that the grade must match: floorplan, grid, pins and outline, and the abstract of
 # release 1.2
+ifndef REFERENCE_BUILT
 reference:
 	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish eco-views
+else
+reference:
+endif
 
 # Abstract of the grade against that of release 1.2, which must have the same outline and pins
 # The case moves one pin's shape by a track, which the comparison must refuse.
@@ -743,7 +792,7 @@ lef-compare: $(BUILD)/ztu.lef
 
 lef-compare-case: $(BUILD)/ztu.lef
 	@mkdir -p $(BUILD)/cases
-	@awk '/^  PIN trig_valid/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
+	@awk '/^  PIN trig_valid/ {pin = 1} pin && $$1 == "RECT" && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
 	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(BUILD)/ztu.lef > $(BUILD)/cases/lef_moved_pin.lef
 	@if python3 $(LEF_COMPARE) $(BUILD)/cases/lef_moved_pin.lef $(LEF_REFERENCE) > $(BUILD)/cases/lef_moved_pin.log 2>&1; then \
 	    echo "FAIL the abstract comparison passed a moved pin"; exit 1; \
@@ -751,8 +800,10 @@ lef-compare-case: $(BUILD)/ztu.lef
 	    echo "the abstract comparison refuses a moved pin: $${line%%:*}"; \
 	else echo "FAIL the abstract comparison failed without naming trig_valid"; exit 1; fi
 
+ifndef REFERENCE_BUILT
 $(ZTU_PIN_REFERENCE): FORCE
 	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
+endif
 
 # The whole sign-off of release 1.3, the grade's own layout, then the project's own checks of what it does not
 # measure, and each of them on its bad input
@@ -774,6 +825,80 @@ release: all finish gds views reference
 # The release bars on release 1.3
 release-grade: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
+else ifeq ($(GRADE),compact)
+# The derivative's function on its RTL
+signoff-ci: $(SYNTH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# The 180 MHz floorplan gives the pins' edges and order. A run that has built it already passes REFERENCE_BUILT=1,
+# so that layouts signed off side by side leave the 180 MHz build alone.
+ifndef REFERENCE_BUILT
+$(ZTU_PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
+
+# The 180 MHz layout of release 1.4, whose ports and pin order the derivative keeps
+reference:
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) disarm-views
+else
+reference:
+endif
+
+# Floorplan check on a floorplan with two east pins swapped, which it must refuse
+floorplan-check-order-case: $(BUILD)/floorplan.odb
+	@mkdir -p $(BUILD)/cases
+	@sed -E '/^PINS/,/^END PINS/{s/^( +- )seg_data\[3\] \+ NET seg_data\[3\] /\1SWAPPED /;s/^( +- )seg_data\[4\] \+ NET seg_data\[4\] /\1seg_data[3] + NET seg_data[3] /;s/^( +- )SWAPPED /\1seg_data[4] + NET seg_data[4] /}' \
+	    $(BUILD)/floorplan.def > $(BUILD)/cases/swapped_pins.def
+	@if cmp -s $(BUILD)/cases/swapped_pins.def $(BUILD)/floorplan.def; then echo "FAIL no pins were swapped"; exit 1; fi
+	@if python3 $(FLOORPLAN_CHECK) --plan compact --flow $(FLOW_DIR) --floorplan $(BUILD)/cases/swapped_pins.def \
+	    --pin-order $(ZTU_PIN_REFERENCE) > $(BUILD)/cases/swapped_pins.log 2>&1; then \
+	    echo "FAIL the floorplan check passed two swapped east pins"; exit 1; \
+	elif line=$$(grep -m1 "FAIL floorplan pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/swapped_pins.log); then \
+	    echo "the floorplan check refuses two swapped east pins: $$line"; \
+	else echo "FAIL the floorplan check failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
+
+# Abstract against that of the 180 MHz layout of release 1.4: the same pins, layers and sizes, on the same edges in
+# the same order. The case swaps two east pins, which the comparison must refuse.
+LEF_COMPARE := scripts/compare_lef.py
+LEF_REFERENCE := $(REFERENCE_BUILD)/disarm/ztu.lef
+lef-compare: $(BUILD)/ztu.lef
+	python3 $(LEF_COMPARE) --order-only $(BUILD)/ztu.lef $(LEF_REFERENCE)
+
+lef-compare-case: $(BUILD)/ztu.lef
+	@mkdir -p $(BUILD)/cases
+	@sed -E 's/^(  (PIN|END) )seg_data\[3\]$$/\1SWAPPED/; s/^(  (PIN|END) )seg_data\[4\]$$/\1seg_data[3]/; s/^(  (PIN|END) )SWAPPED$$/\1seg_data[4]/' \
+	    $(BUILD)/ztu.lef > $(BUILD)/cases/lef_swapped_pins.lef
+	@if python3 $(LEF_COMPARE) --order-only $(BUILD)/cases/lef_swapped_pins.lef $(LEF_REFERENCE) \
+	    > $(BUILD)/cases/lef_swapped_pins.log 2>&1; then \
+	    echo "FAIL the abstract comparison passed two swapped pins"; exit 1; \
+	elif line=$$(grep -m1 "FAIL pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/lef_swapped_pins.log); then \
+	    echo "the abstract comparison refuses two swapped pins: $$line"; \
+	else echo "FAIL the abstract comparison failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
+
+# Timing of the trigger's state register, and of the reset's clear of trig_en into it
+# The derivative has the logic of release 1.4, in which clearing trig_en ends a holdoff, so a clk_q reset reaches
+# the state register through the clear of cfg_trig_en. That path is timed with two clk_smp periods, as the reset
+# register loads only at clk_q edges (make reset-alignment proves it).
+clear-timing: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+	@mkdir -p $(BUILD)/checks
+	@echo 'u_trigger/state*_DFF_PP0_/D' > $(BUILD)/checks/state_pins.txt
+	$(MAKE) --no-print-directory GRADE=compact ECO_TIMING_DIR=$(BUILD) THREADS=$(THREADS) \
+	    ECO_PINS=$(BUILD)/checks/state_pins.txt ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
+
+# The whole sign-off of the derivative, then the project's own checks of what it does not measure, and each of them
+# on its bad input
+signoff: all finish gds views reference
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
+	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
+	    CHECK_BENCH_INC="$(addprefix $(COMPACT_SRC)/,$(BENCH_INC))" checks check-cases floorplan-check \
+	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing \
+	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)"
+	$(MAKE) --no-print-directory GRADE=compact spare-report SPARE_DEF=$(BUILD)/final.def \
+	    SPARE_COMPARE=$(REFERENCE_BUILD)/disarm/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+
+# The release bars on the derivative
+release: all finish gds views reference
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 else
 # The placement check measures the die for the area goal, so this run reads the placed layout.
 # Function of release 1.2 on its RTL, and the placed base against the area goal
@@ -782,12 +907,29 @@ signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,bench,placement,goals -D layout=place \
 	    --out $(BUILD)/signoff-ci-base
 
-# Release 1.4: the release 1.1 base, the HOLDOFF change of release 1.2 and the change of release 1.4 on it, signed
-# off with the project's own checks of what the command does not measure, each on its bad input; then the same
-# on the 200 MHz grade
-signoff: all finish gds views eco-all
-	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-disarm
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
+# Release 1.5: every layout that it ships, each signed off with the project's own checks of what the command does not
+# measure, each on its bad input. They are the release 1.4 change on the HOLDOFF change of release 1.2 on the
+# release 1.1 base, the release 1.4 change on the 200 MHz layout of release 1.3, and the compact derivative. All
+# three are built first, one after the other, and then signed off side by side, each with a third of the threads
+# and a log of its own. REFERENCE_BUILT keeps the runs of the other two out of the 180 MHz build.
+SIDE_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 > 2 ? ($(THREADS) + 2) / 3 : 2 )))
+SIDE_LOGS := $(LOG_DIR)/release
+define side_by_side
+	@rm -rf $(SIDE_LOGS); mkdir -p $(SIDE_LOGS); \
+	run() { name=$$1; shift; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) REFERENCE_BUILT=1 "$$@" > $(SIDE_LOGS)/$$name.log 2>&1; \
+	    then echo "== $$name passed in $$(($$(date +%s) - start)) s"; \
+	    else echo "== $$name FAILED in $$(($$(date +%s) - start)) s, the end of $(SIDE_LOGS)/$$name.log:"; \
+	        tail -n 30 $(SIDE_LOGS)/$$name.log | sed 's/^/   /'; echo failed > $(SIDE_LOGS)/$$name.failed; fi; }; \
+	run 180 $(1) & run 200 GRADE=200 $(2) & run compact GRADE=compact $(3) & wait; \
+	grep -h -E '^SIGNOFF ' $(SIDE_LOGS)/*.log; \
+	test -z "$$(ls $(SIDE_LOGS)/*.failed 2>/dev/null)"
+endef
+
+signoff: all finish gds views eco-all disarm-all
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
+	$(call side_by_side,signoff-disarm,signoff-disarm,signoff)
 
 # The whole sign-off of release 1.2, with the project's own checks on the change
 ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR) ECO_RECORD=$(ECO_DIR)/record.json
@@ -803,19 +945,70 @@ signoff-base: all finish gds views
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
-# The release bars on the change of release 1.4 at both grades, in which nothing may be open
-release: all finish gds views eco-all
-	$(MAKE) --no-print-directory THREADS=$(THREADS) release-disarm
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) release
+# The release bars on every layout of release 1.5, in which nothing may be open
+release: all finish gds views eco-all disarm-all
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
+	$(call side_by_side,release-disarm,release-disarm,release)
+
+# Release 1.4 alone: the change on both layouts, one after the other
+signoff-release-1.4: all finish gds views eco-all
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-disarm
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
 
 # The release bars on release 1.2
 release-eco: all finish gds views eco-all
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 
-# Any target of the 200 MHz grade
+# Any target of the 200 MHz grade, or of the compact derivative
 grade-%:
 	@$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $*
+
+compact-%:
+	@$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) $*
 endif
+
+# Reset alignment proof
+# q_aligned and seg_aligned must change only at a clk_smp edge that is also a clk_q edge, because the clear of
+# cfg_trig_en into the trigger's state register is timed over two clk_smp periods. ALIGNMENT_RTL names the RTL to
+# prove, from which the proof takes the clock generator, the reset synchronizers and the cells they instantiate.
+.PHONY: reset-alignment reset-alignment-case
+ALIGNMENT_RTL ?= $(RTL)
+ALIGNMENT_FILES := ztu_sync.sv ztu_clock_gate.sv ztu_clock_mux.sv ztu_reset_sync.sv ztu_clock_gen.sv
+ALIGNMENT_SBY := formal/reset_alignment.sby
+ALIGNMENT_DIR := $(BUILD)/formal
+
+# Proof: RTL files, work folder, log
+define alignment_proof
+	ZTU_ALIGNMENT_RTL="$(abspath $(1))" TMPDIR=/tmp sby -f -d $(2) $(ALIGNMENT_SBY) > $(3) 2>&1
+endef
+
+reset-alignment:
+	@mkdir -p $(ALIGNMENT_DIR)
+	@echo "reset alignment: proving on $(filter $(addprefix %/,$(ALIGNMENT_FILES)),$(ALIGNMENT_RTL))"
+	@if $(call alignment_proof,$(ALIGNMENT_RTL),$(ALIGNMENT_DIR)/reset_alignment,$(ALIGNMENT_DIR)/reset_alignment.log) \
+	    && grep -q "DONE (PASS, rc=0)" $(ALIGNMENT_DIR)/reset_alignment.log; then \
+	    echo "reset alignment proved: $$(grep -c 'Proved output' $(ALIGNMENT_DIR)/reset_alignment.log) properties, unbounded"; \
+	else echo "FAIL reset alignment not proved: $$(grep -m1 -E 'failed assertion|DONE|ERROR|Error' \
+	    $(ALIGNMENT_DIR)/reset_alignment.log || tail -n1 $(ALIGNMENT_DIR)/reset_alignment.log) (log $(ALIGNMENT_DIR)/reset_alignment.log)"; exit 1; fi
+
+# The proof on a copy in which q_aligned loads at div 2, which it must refuse with a counterexample
+ALIGNMENT_CASE := tests/cases/q_aligned_wrong_phase.patch
+ALIGNMENT_CASE_DIR := $(ALIGNMENT_DIR)/case
+reset-alignment-case:
+	@rm -rf $(ALIGNMENT_CASE_DIR)
+	@mkdir -p $(ALIGNMENT_CASE_DIR)/rtl
+	@cp $(filter $(addprefix %/,$(ALIGNMENT_FILES)),$(ALIGNMENT_RTL)) $(ALIGNMENT_CASE_DIR)/rtl/
+	@patch -p1 --forward --batch --no-backup-if-mismatch -d $(ALIGNMENT_CASE_DIR) -i $(abspath $(ALIGNMENT_CASE)) \
+	    > $(ALIGNMENT_CASE_DIR)/patch.log 2>&1 || { echo "FAIL $(ALIGNMENT_CASE) does not apply"; exit 1; }
+	@echo "reset alignment: proving on the copy patched with $(ALIGNMENT_CASE)"
+	@if $(call alignment_proof,$(addprefix $(ALIGNMENT_CASE_DIR)/rtl/,$(ALIGNMENT_FILES)),$(ALIGNMENT_CASE_DIR)/proof,$(ALIGNMENT_CASE_DIR)/proof.log); then \
+	    echo "FAIL the reset alignment proof passed $(ALIGNMENT_CASE)"; exit 1; \
+	elif grep -q "DONE (FAIL, rc=2)" $(ALIGNMENT_CASE_DIR)/proof.log && grep -q "counterexample trace" $(ALIGNMENT_CASE_DIR)/proof.log \
+	    && line=$$(grep -m1 -o "failed assertion .*q_load_at_clk_q.*" $(ALIGNMENT_CASE_DIR)/proof.log); then \
+	    echo "the reset alignment proof refused $(ALIGNMENT_CASE): $$line"; \
+	else echo "FAIL the reset alignment proof ended without a counterexample on q_aligned: $$(grep -m1 -E 'DONE|ERROR|Error' \
+	    $(ALIGNMENT_CASE_DIR)/proof.log || tail -n1 $(ALIGNMENT_CASE_DIR)/proof.log) (log $(ALIGNMENT_CASE_DIR)/proof.log)"; exit 1; fi
 
 # Floorplan check on its bad inputs, each of which must fail
 floorplan-check-cases:
@@ -827,22 +1020,26 @@ floorplan-check-cases:
 	done
 
 # Continuous integration
-# The 180 MHz steps and the 200 MHz grade's steps (grade-STEP) run side by side, each step's output in a log of its
-# own. Steps after a failed layout step are counted as failed without running, since each needs the one before, and
-# a failed flow step stops only its own grade's steps. The grade's floorplan takes its pins from the 180 MHz
-# floorplan, so the grade waits past its synthesis until the 180 MHz placement is done or has failed.
+# The 180 MHz steps, the 200 MHz grade's steps (grade-STEP) and the compact derivative's (compact-STEP) run side by
+# side, each step's output in a log of its own. Steps after a failed layout step are counted as failed without
+# running, since each needs the one before, and a failed flow step stops only its own chain. The grade's and the
+# derivative's floorplans take their pins from the 180 MHz floorplan, so both wait past their synthesis until the
+# 180 MHz placement is done or has failed.
 CI_FLOW := synth floorplan pdn global spares place layout-check equiv
 CI_AFTER := signoff-ci early spare-report spare-report-case spare-report-eco-case floorplan-check \
     floorplan-check-cases leaf-gates check-cases net-resistance-case base-case signoff-ci-disarm
 CI_GRADE_FLOW := $(addprefix grade-,$(CI_FLOW))
 CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check signoff-ci-disarm)
+CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
+CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
+    floorplan-check-order-case) reset-alignment reset-alignment-case
 CI_LOGS := $(LOG_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	chain() { \
 	    name=$$1; shift; passed=0; failed=0; broken=""; \
 	    for step in "$$@"; do \
-	        if [ "$$step" = grade-floorplan ]; then \
+	        if [ "$$step" = grade-floorplan ] || [ "$$step" = compact-floorplan ]; then \
 	            while [ ! -e $(CI_LOGS)/base-placed ]; do sleep 5; done; \
 	        fi; \
 	        if [ -n "$$broken" ]; then \
@@ -855,7 +1052,7 @@ ci:
 	                failed=$$((failed + 1)); \
 	                echo "== $$step FAILED in $$(($$(date +%s) - start)) s, the end of $(CI_LOGS)/$$step.log:"; \
 	                tail -n 30 $(CI_LOGS)/$$step.log | sed 's/^/   /'; \
-	                case " $(CI_FLOW) $(CI_GRADE_FLOW) " in *" $$step "*) broken=$$step;; esac; \
+	                case " $(CI_FLOW) $(CI_GRADE_FLOW) $(CI_COMPACT_FLOW) " in *" $$step "*) broken=$$step;; esac; \
 	            fi; \
 	        fi; \
 	        if [ "$$step" = place ] || { [ -n "$$broken" ] && [ "$$name" = base ]; }; then \
@@ -867,11 +1064,13 @@ ci:
 	}; \
 	chain base $(CI_FLOW) $(CI_AFTER) & \
 	chain grade $(CI_GRADE_FLOW) $(CI_GRADE_AFTER) & \
+	chain compact $(CI_COMPACT_FLOW) $(CI_COMPACT_AFTER) & \
 	wait; \
 	read base_passed base_failed < $(CI_LOGS)/base.count; \
 	read grade_passed grade_failed < $(CI_LOGS)/grade.count; \
-	echo "$$((base_passed + grade_passed)) passed, $$((base_failed + grade_failed)) failed"; \
-	test $$((base_failed + grade_failed)) -eq 0
+	read compact_passed compact_failed < $(CI_LOGS)/compact.count; \
+	echo "$$((base_passed + grade_passed + compact_passed)) passed, $$((base_failed + grade_failed + compact_failed)) failed"; \
+	test $$((base_failed + grade_failed + compact_failed)) -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

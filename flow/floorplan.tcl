@@ -11,9 +11,15 @@ set row_height 3.78
 # Frozen outline
 # The core was sized once, from the first full netlist at 53% utilization and an aspect of 1.5, and is held
 # from then on as whole sites and rows, so the utilization below is reported and not targeted. A margin
-# of 21 sites and 3 rows around it holds the pins.
-set core_sites 2775
-set core_rows 528
+# of 21 sites and 3 rows around it holds the pins. The compact derivative's core is derived from its die area goal
+# of 2,183,000 um2 at the same aspect and margins.
+if {$::layout_plan eq "compact"} {
+  set core_sites 2476
+  set core_rows 471
+} else {
+  set core_sites 2775
+  set core_rows 528
+}
 set core_llx [expr {21 * $site_width}]
 set core_lly [expr {3 * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
@@ -75,21 +81,39 @@ foreach {inst orient gap} $column {
   set stacked_height [expr {$stacked_height + [microns [[$inst getMaster] getHeight]]}]
 }
 set channel_height [expr {($core_height - $stacked_height) / 3.0}]
-if {$channel_height < 2 * $macro_halo + 10 * $row_height} {
-  error [format "pin channels of %.1f um leave no rows between the macro halos" $channel_height]
+set channel_heights [list $channel_height $channel_height $channel_height]
+
+# Share the compact derivative's channels by their load
+# Its channels are too short to share equally. The middle channel holds the segment stream and the east pins, and
+# the north one the queue's and bank 0's interface, so they take 45% and 29% of the height and the south one 26%.
+if {$::layout_plan eq "compact"} {
+  set channel_heights [lmap share {0.29 0.45 0.26} {expr {$share * ($core_height - $stacked_height)}}]
 }
-puts [format "pin channels %.1f um tall" $channel_height]
+foreach height $channel_heights {
+  if {$height < 2 * $macro_halo + 10 * $row_height} {
+    error [format "a pin channel of %.1f um leaves no rows between the macro halos" $height]
+  }
+}
+puts [format "pin channels %s um tall" [join [lmap height $channel_heights {format %.1f $height}] ", "]]
 
 # Put the column and the banks' pin edges on the global routing grid
 # A gcell that a macro edge cuts keeps a sliver of its tracks, and global routing overflowed in such gcells at the
 # corners where the channels' traffic turns around the banks. The gcells are 15 Metal2 pitches wide and high. Each
-# bank moves down by less than a gcell from its place in the stack, so every pin channel stays 250 um or taller.
+# bank moves down by less than a gcell from its place in the stack, so every pin channel stays 250 um or taller on
+# the released outline.
 set gcell_size 7.2
 set top $core_ury
+set channel_index 0
+
+# Leave a routing corridor east of the compact derivative's column
+# Between the macros' east edges and the die edge only about 12 um are left, and nets between the east ends of the
+# pin channels run there. On the compact outline they overflowed every gcell of that strip, so its column stands two
+# gcells further west.
+set east_corridor [expr {$::layout_plan eq "compact" ? 2 * $gcell_size : 0.0}]
 foreach {inst orient gap} $column {
   set master [$inst getMaster]
   set height [microns [$master getHeight]]
-  set x [snap_down [expr {$core_urx - [microns [$master getWidth]]}] $gcell_size]
+  set x [snap_down [expr {$core_urx - $east_corridor - [microns [$master getWidth]]}] $gcell_size]
   set y [expr {$core_lly + [snap_down [expr {$top - $height - $core_lly}] $row_height]}]
   if {$gap eq "end"} {
     set y $core_lly
@@ -102,11 +126,27 @@ foreach {inst orient gap} $column {
   $inst setPlacementStatus FIRM
   set macro_box([$inst getName]) [list $x $placed_y [expr {$x + [microns [$master getWidth]]}] [expr {$placed_y + $height}]]
   puts [format "%-40s %s at %.2f %.2f" [$inst getName] $orient $x $placed_y]
-  set top [expr {$y - ($gap eq "channel" ? $channel_height : $pair_gap)}]
+  if {$gap eq "channel"} {
+    set top [expr {$y - [lindex $channel_heights $channel_index]}]
+    incr channel_index
+  } else {
+    set top [expr {$y - $pair_gap}]
+  }
 }
 
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Report the row area and the cells' density in it
+if {$::layout_plan eq "compact"} {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  puts [format "rows %.0f um2 outside the macros and halos, local density %.1f %%" $row_area \
+    [expr {100.0 * $cell_area / $row_area}]]
+}
 
 # Place the clock root in the hub near clk_smp
 # The clock mux and the four root gates stand side by side in one row at mid-height.
@@ -140,7 +180,7 @@ foreach inst [find_insts sg13g2_slgcp* *u_clock_gen*u_gate_free*] {
 # Every macro signal leaves its channel at the west end, where global routing overflows once the
 # placer packs logic there. Each blockage reaches a halo's depth past the channel on both sides, because the
 # traffic along the column turns into the channel at the macros' corners. The blockages are soft, so repair
-# buffers may still go in.
+# buffers may still go in, but for the compact derivative, which keeps them hard as explained below.
 set mouth_depth 30.0
 set channel_mouths {}
 foreach {upper lower} [list $queue [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] \
@@ -151,8 +191,26 @@ foreach {upper lower} [list $queue [lindex $banks 0] [lindex $banks 1] [lindex $
   set blockage [odb::dbBlockage_create $block [dbu [expr {$mouth_x - $mouth_depth}]] \
     [dbu [expr {[lindex $lower_box 3] - $macro_halo}]] [dbu $mouth_x] \
     [dbu [expr {[lindex $upper_box 1] + $macro_halo}]]]
-  $blockage setSoft
+  if {$::layout_plan ne "compact"} {
+    $blockage setSoft
+  }
   lappend channel_mouths [list [lindex $lower_box 3] [lindex $upper_box 1]]
+}
+
+# Keep cells out of a band beside the compact derivative's bank pairs
+# Nets between the pin channels run up the column's west side, and on the compact outline they overflowed Metal2
+# beside banks 0 and 1, where cell pins take part of Metal2. With the channel mouths, a band as deep as a mouth's
+# blockage beside each pair leaves the column's whole west side to that traffic. Bands and mouths are hard on the
+# derivative, because repair and tie insertion put cells into soft ones more than 150 um from any spare cluster.
+if {$::layout_plan eq "compact"} {
+  foreach {upper lower} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+    set upper_box $macro_box([$upper getName])
+    set lower_box $macro_box([$lower getName])
+    set band_x [expr {min([lindex $upper_box 0], [lindex $lower_box 0]) - $macro_halo}]
+    set blockage [odb::dbBlockage_create $block [dbu [expr {$band_x - $mouth_depth}]] \
+      [dbu [expr {[lindex $lower_box 1] + $macro_halo}]] [dbu $band_x] \
+      [dbu [expr {[lindex $upper_box 3] - $macro_halo}]]]
+  }
 }
 
 # Constrain the pins to their edges
@@ -193,8 +251,10 @@ set east_channel [lindex $channel_mouths 1]
 constrain_pins {seg_* trig_*} \
   right:[expr {[lindex $east_channel 0] + 5}]-[expr {[lindex $east_channel 1] - 5}]
 
+# The compact derivative's north edge is shorter, so its register ports start further west.
 set queue_x [lindex $macro_box([$queue getName]) 0]
-constrain_pins {reg_* ts_* rb_*} top:[expr {$core_llx + 0.25 * $core_width}]-[expr {$queue_x - $macro_halo}]
+set north_start [expr {$core_llx + ($::layout_plan eq "compact" ? 0.15 : 0.25) * $core_width}]
+constrain_pins {reg_* ts_* rb_*} top:$north_start-[expr {$queue_x - $macro_halo}]
 
 set template_x [lindex $macro_box([$template getName]) 0]
 constrain_pins {scan_* test_mode rst_*} \
@@ -245,7 +305,120 @@ proc place_pins_from {def_file} {
   puts "pins: $placed pins placed as in $def_file"
 }
 
-if {[info exists ::env(ZTU_PIN_REFERENCE)] && $::env(ZTU_PIN_REFERENCE) ne ""} {
+# Map each edge's pins onto the derivative's edges in their order
+# Each group keeps its edge, layer and size from the reference, and its order along the edge. A group whose span
+# fits its region keeps its spacing and ends at the region's east or north end, nearest the macro column. A longer
+# one is scaled onto the region, and the sample pins with the core's height about its south edge. Pins then go to the nearest track, at least two tracks
+# apart.
+proc read_pins {def_file} {
+  set input [open $def_file]
+  set text [read $input]
+  close $input
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]
+      || ![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> pins]
+      || ![regexp {DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)} $text -> die_x die_y]} {
+    error "$def_file has no units, no pins or no die area from the origin"
+  }
+  set found [list [expr {$die_x / double($units)}] [expr {$die_y / double($units)}]]
+  foreach statement [split $pins ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> \
+            layer x0 y0 x1 y1]
+        || ![regexp {PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\M} $statement -> x y]} {
+      error "pin $name of $def_file has no layer, box or placement with orientation N"
+    }
+    lappend found [list [string map {\\ {}} $name] $layer [expr {($x + ($x0 + $x1) / 2.0) / $units}] \
+      [expr {($y + ($y0 + $y1) / 2.0) / $units}] [expr {($x1 - $x0) / double($units)}] \
+      [expr {($y1 - $y0) / double($units)}]]
+  }
+  return $found
+}
+
+proc place_pins_mapped {def_file groups} {
+  set pins [lassign [read_pins $def_file] reference_x reference_y]
+  set die [[ord::get_db_block] getDieArea]
+  set die_x [microns [$die xMax]]
+  set die_y [microns [$die yMax]]
+  set placed 0
+  foreach {patterns axis low high scale} $groups {
+    set members {}
+    foreach pin $pins {
+      foreach pattern $patterns {
+        if {[string match $pattern [lindex $pin 0]]} {
+          lappend members $pin
+          break
+        }
+      }
+    }
+    set index [expr {$axis eq "y" ? 3 : 2}]
+    set members [lsort -real -index $index $members]
+    set first [lindex $members 0 $index]
+    set last [lindex $members end $index]
+    if {$scale ne "fit"} {
+      set offset [expr {$low * (1.0 - $scale)}]
+    } elseif {$last - $first > $high - $low} {
+      set scale [expr {($high - $low) / ($last - $first)}]
+      set offset [expr {$low - $first * $scale}]
+    } else {
+      set scale 1.0
+      set offset [expr {$high - $last}]
+    }
+    set pitch [expr {$axis eq "y" ? 0.42 : 0.48}]
+    set positions {}
+    set previous -1e9
+    foreach pin $members {
+      set position [expr {round(([lindex $pin $index] * $scale + $offset) / $pitch) * $pitch}]
+      set previous [expr {max($position, $previous + 2 * $pitch, ceil($low / $pitch - 1e-6) * $pitch)}]
+      lappend positions $previous
+    }
+
+    # Push back from the region's end where the spacing ran over it
+    set next [expr {floor($high / $pitch + 1e-6) * $pitch + 2 * $pitch}]
+    for {set member [expr {[llength $positions] - 1}]} {$member >= 0} {incr member -1} {
+      set next [expr {min([lindex $positions $member], $next - 2 * $pitch)}]
+      lset positions $member $next
+    }
+
+    foreach pin $members position $positions {
+      lassign $pin name layer x y width height
+      if {$x > $reference_x / 2} {
+        set x [expr {$x - $reference_x + $die_x}]
+      }
+      if {$y > $reference_y / 2} {
+        set y [expr {$y - $reference_y + $die_y}]
+      }
+      if {$position < $low - 1e-6 || $position > $high + 1e-6} {
+        error [format "pin %s maps to %.2f, outside %.2f to %.2f" $name $position $low $high]
+      }
+      if {$axis eq "y"} {
+        set y $position
+      } else {
+        set x $position
+      }
+      place_pin -pin_name $name -layer $layer -placed_status -location [list $x $y] -pin_size [list $width $height]
+      incr placed
+    }
+    puts [format "pins: %d of %s from %.2f to %.2f, scale %.4f" [llength $members] [lindex $patterns 0] \
+      [lindex $positions 0] [lindex $positions end] $scale]
+  }
+  set signal_ports [llength [lsearch -all -not -inline -regexp \
+    [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signal_ports} {
+    error "$def_file maps $placed pins, and this block has $signal_ports signal ports"
+  }
+}
+
+if {$::layout_plan eq "compact"} {
+  set reference_height [expr {528 * $row_height}]
+  set west_scale [expr {$core_height / $reference_height}]
+  place_pins_mapped $::env(ZTU_PIN_REFERENCE) [list \
+    {smp_data* clk_smp} y $core_lly $core_ury $west_scale \
+    {seg_* trig_*} y [expr {[lindex $east_channel 0] + 5}] [expr {[lindex $east_channel 1] - 5}] fit \
+    {reg_* ts_* rb_*} x $north_start [expr {$queue_x - $macro_halo}] fit \
+    {scan_* test_mode rst_*} x [expr {$core_llx + 0.1 * $core_width}] [expr {$template_x - $macro_halo}] fit]
+} elseif {[info exists ::env(ZTU_PIN_REFERENCE)] && $::env(ZTU_PIN_REFERENCE) ne ""} {
   place_pins_from $::env(ZTU_PIN_REFERENCE)
 } else {
   place_pins -hor_layers Metal3 -ver_layers Metal4

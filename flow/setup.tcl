@@ -14,6 +14,12 @@ set sram_masters {
 
 set_thread_count $::env(ZTU_THREADS)
 
+# Layout plan: the released outline, or the compact derivative's
+set ::layout_plan [expr {[info exists ::env(ZTU_PLAN)] && $::env(ZTU_PLAN) ne "" ? $::env(ZTU_PLAN) : "release"}]
+if {$::layout_plan ni {release compact}} {
+  error "unknown layout plan $::layout_plan"
+}
+
 # Read timing views by corner
 define_corners slow fast
 foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
@@ -51,12 +57,21 @@ proc apply_layer_settings {} {
   # Over the cell rows Metal2 keeps 45% of its tracks for global routing and Metal3 50%. At 35% on Metal2 a few
   # gcells of the west band and of the hub beside the middle pin channel overflowed. The macro halos hold no row
   # and no pin, so there both layers keep every track, which the traffic along the macro column needs.
+  #
+  # The compact derivative's traffic beside the macro column overflowed Metal2 in a few gcells of the hub and
+  # Metal4 at the corners where the middle channel turns around the banks, while the other vertical layer of each
+  # gcell had room. It keeps 50% of Metal2 over the rows and 90% of Metal4 and Metal5.
+  set compact [expr {$::layout_plan eq "compact"}]
   set_global_routing_layer_adjustment Metal2-Metal3 0.0
   foreach box [row_blocks] {
-    set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.55
+    set_global_routing_region_adjustment $box -layer Metal2 -adjustment [expr {$compact ? 0.5 : 0.55}]
     set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.5
   }
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  if {$compact} {
+    set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  } else {
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  }
 }
 
 # Return the rows as a few rectangles, joining rows of equal extent that touch

@@ -7,8 +7,21 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_llx [microns [$core xMin]]
 set core_lly [microns [$core yMin]]
-set tile_columns 9
-set tile_rows 14
+# Split the core into the fewest tiles whose farthest point lies near enough to the centre
+# A cluster stands at the centroid of its tile's free rows, not at the centre. On the released outline it has
+# measured up to 3.4 um farther from a cell than the centre would be, so the 150 um reach keeps 4 um for that. The
+# compact derivative's pin channels leave some tiles only a strip of rows far from the centre, where a cluster
+# measured 150.5 um from a cell at 142.8 um of centre reach, so its tiles keep 10 um.
+set tile_reach [expr {$::layout_plan eq "compact" ? 140.0 : 146.0}]
+set tile_columns [expr {int(ceil([microns [$core dx]] / 150.0))}]
+set tile_rows [expr {int(ceil([microns [$core dy]] / 150.0))}]
+while {[microns [$core dx]] / $tile_columns / 2 + [microns [$core dy]] / $tile_rows / 2 > $tile_reach} {
+  if {($tile_columns + 1) * $tile_rows <= $tile_columns * ($tile_rows + 1)} {
+    incr tile_columns
+  } else {
+    incr tile_rows
+  }
+}
 set tile_width [expr {[microns [$core dx]] / $tile_columns}]
 set tile_height [expr {[microns [$core dy]] / $tile_rows}]
 
@@ -70,6 +83,15 @@ proc cells_width {cells} {
 set flop_cells {flop sg13g2_sdfrbpq_1 {}}
 set high_cells {tiehi sg13g2_tiehi {}}
 set base_width [expr {[cells_width $base_cells] + [cells_width [concat $flop_cells $high_cells]]}]
+
+# Let a base cluster of the compact derivative take a flop of each domain
+# Its pin channels are long and narrow, so a register at a channel's east end can have only one cluster within
+# reach, which may already hold a flop of another domain. Each base cluster keeps room for three.
+set base_flops [expr {$::layout_plan eq "compact" ? 3 : 1}]
+set more_flop_cells {flop_1 sg13g2_sdfrbpq_1 {} flop_2 sg13g2_sdfrbpq_1 {}}
+if {$base_flops == 3} {
+  set base_width [expr {$base_width + [cells_width $more_flop_cells]}]
+}
 set control_width [cells_width $control_cells]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
@@ -188,6 +210,56 @@ proc clock_domain {flop} {
   error "register [$flop getName] reaches no root clock gate"
 }
 
+# Count a register that global placement left over a macro or its halo at the halo's nearest edge
+# At the compact derivative's density a few registers start there, and legalization moves them out.
+set halo_boxes {}
+if {$::layout_plan eq "compact"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend halo_boxes [list [expr {[microns [$box xMin]] - 40.0}] [expr {[microns [$box yMin]] - 40.0}] \
+        [expr {[microns [$box xMax]] + 40.0}] [expr {[microns [$box yMax]] + 40.0}]]
+    }
+  }
+}
+proc inside_halo {x y} {
+  global halo_boxes
+  foreach box $halo_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc out_of_halos {x y} {
+  global halo_boxes core_llx core_lly core
+  if {![inside_halo $x $y]} {
+    return [list $x $y]
+  }
+  set core_urx [microns [$core xMax]]
+  set core_ury [microns [$core yMax]]
+  set best {}
+  foreach box $halo_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $point px py
+      if {$px < $core_llx || $px > $core_urx || $py < $core_lly || $py > $core_ury || [inside_halo $px $py]} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place outside the macro halos near $x $y"
+  }
+  return [lrange $best 1 2]
+}
+
 set registers {}
 foreach flop [find_insts sg13g2_sdf*] {
   set domain [clock_domain $flop]
@@ -195,8 +267,8 @@ foreach flop [find_insts sg13g2_sdf*] {
     continue
   }
   set box [$flop getBBox]
-  lappend registers [list $domain [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  lappend registers [list $domain {*}[out_of_halos [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
 }
 
 # Count each tile's registers by domain
@@ -266,6 +338,7 @@ foreach key [lsort -dictionary [array names tile_length]] {
   set width $base_width
   if {[tile_count $column $row seg] >= $control_registers && [tile_count $column $row q] >= $control_registers} {
     set cluster_domains([llength $clusters]) $control_domains
+    set control_cluster([llength $clusters]) 1
     set width $control_width
   }
   lappend clusters [list $column $row $width {*}[take_place $centroid_x $centroid_y $width]]
@@ -276,8 +349,9 @@ puts "spares: $cluster_count tiles hold rows, one cluster each, [array size clus
 # Give flops to other clusters by coverage
 # Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
 # of their domain, until every register has one. The reach is taken 50 um short of the 300 um that the layout
-# must keep, because placement still moves the registers. Clusters that no round takes get no flop.
-set selection_reach 250.0
+# must keep, because placement still moves the registers. Clusters that no round takes get no flop. On the compact
+# derivative read-back registers moved 62 um towards their north pins after this stage, so it keeps 100 um.
+set selection_reach [expr {$::layout_plan eq "compact" ? 200.0 : 250.0}]
 array set reach {}
 for {set index 0} {$index < $cluster_count} {incr index} {
   lassign [lindex $clusters $index] column row width x y
@@ -306,10 +380,14 @@ foreach index [array names cluster_domains] {
 while {1} {
   set best_gain 0
   for {set index 0} {$index < $cluster_count} {incr index} {
-    if {[info exists cluster_domains($index)]} {
+    if {[info exists control_cluster($index)]
+        || ([info exists cluster_domains($index)] && [llength $cluster_domains($index)] >= $base_flops)} {
       continue
     }
     foreach domain {fe seg q} {
+      if {[info exists cluster_domains($index)] && $domain in $cluster_domains($index)} {
+        continue
+      }
       set gain 0
       foreach register_index $reach($index,$domain) {
         if {![info exists covered($register_index)]} {
@@ -326,13 +404,18 @@ while {1} {
     break
   }
   lassign $best index domain
-  set cluster_domains($index) $domain
+  lappend cluster_domains($index) $domain
   foreach register_index $reach($index,$domain) {
     set covered($register_index) 1
   }
 }
 set uncovered [expr {[llength $registers] - [array size covered]}]
 if {$uncovered > 0} {
+  for {set register_index 0} {$register_index < [llength $registers]} {incr register_index} {
+    if {![info exists covered($register_index)]} {
+      puts "uncovered [lindex $registers $register_index]"
+    }
+  }
   error "$uncovered registers are beyond $selection_reach um of every cluster"
 }
 
@@ -348,8 +431,11 @@ for {set index 0} {$index < $cluster_count} {incr index} {
   lassign [lindex $clusters $index] column row width x y orient
   set prefix spare_${column}_${row}
   set domains [expr {[info exists cluster_domains($index)] ? $cluster_domains($index) : {}}]
-  if {[llength $domains] > 1} {
+  if {[info exists control_cluster($index)]} {
     set cells $control_cells
+  } elseif {[llength $domains] > 1} {
+    set cells [concat $flop_cells [lrange $more_flop_cells 0 [expr {3 * [llength $domains] - 4}]] $base_cells \
+      $high_cells]
   } elseif {[llength $domains] == 1} {
     set cells [concat $flop_cells $base_cells $high_cells]
   } else {

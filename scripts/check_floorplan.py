@@ -7,15 +7,12 @@ import re
 import sys
 from pathlib import Path
 
-DIE_SIZE = (1352.16, 2018.52)
-CORE_BOX = (10.08, 11.34, 1342.08, 2007.18)
 TARGET_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 MIN_HALO = 40.0
 CHAIN_COUNT = 8
 ROW_HEIGHT = 3.78
 GCELL_SIZE = 7.2
-CHANNEL_RANGE = (200.0, 320.0)
 TOP_SIGNAL_LAYER = "Metal5"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -38,6 +35,26 @@ PIN_EDGES = [
 ]
 
 SYNC_PATTERN = "u_reset_sync"
+
+
+class Plan:
+    def __init__(self, name, die, core, channels, east_gcells, column_start):
+        self.name = name
+        self.die = die
+        self.core = core
+        self.channels = channels
+        self.east_gcells = east_gcells
+        self.column_start = column_start
+
+
+# Outlines by layout plan
+# The compact column stands two gcells west of the core edge to leave a routing corridor, and the snap to the
+# gcell grid can add a third. Its channels need only hold ten rows between the halos.
+PLANS = {
+    "release": Plan("release", (1352.16, 2018.52), (10.08, 11.34, 1342.08, 2007.18), (200.0, 320.0), 1, 0.35),
+    "compact": Plan("compact", (1208.64, 1803.06), (10.08, 11.34, 1198.56, 1791.72),
+                    (2 * MIN_HALO + 10 * ROW_HEIGHT, 320.0), 3, 0.3),
+}
 
 
 class CheckFailed(Exception):
@@ -150,11 +167,16 @@ class Def:
         self.net_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", section(text, "NETS")))
 
         self.blockages = []
+        self.partial_blockages = []
         for stmt in statements(section(text, "BLOCKAGES")):
             if stmt.startswith("- PLACEMENT"):
                 box = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stmt)
                 if box:
                     self.blockages.append([int(v) / self.scale for v in box.groups()])
+                partial = re.search(r"\+\s+PARTIAL\s+([\d.]+)", stmt)
+                if box and partial:
+                    self.partial_blockages.append([int(v) / self.scale for v in box.groups()]
+                                                  + [float(partial.group(1))])
 
 
 def gap(a, b):
@@ -164,7 +186,7 @@ def gap(a, b):
     return max(dx, dy) if dx == 0 or dy == 0 else (dx * dx + dy * dy) ** 0.5
 
 
-def check_settings(report, flow):
+def check_settings(report, flow, plan):
     setup = (flow / "setup.tcl").read_text()
     floorplan = (flow / "floorplan.tcl").read_text()
     place = (flow / "place.tcl").read_text()
@@ -176,9 +198,22 @@ def check_settings(report, flow):
             raise CheckFailed(f"the flow sets no {name}")
         return float(match.group(1))
 
-    sites, rows = value(floorplan, "core_sites"), value(floorplan, "core_rows")
-    report.check("settings core", abs(sites * 0.48 - (CORE_BOX[2] - CORE_BOX[0])) < 0.005
-                 and abs(rows * ROW_HEIGHT - (CORE_BOX[3] - CORE_BOX[1])) < 0.005, f"floorplan sets a core of {sites:g} sites by {rows:g} rows")
+    def plan_value(text, name):
+        """Take a setting from the branch of the layout plan, or from the whole script where it has none."""
+        branches = r'if\s*\{\$::layout_plan\s+eq\s+"compact"\}\s*\{([^{}]*)\}\s*else\s*\{([^{}]*)\}'
+        for branch in re.finditer(branches, text):
+            body = branch.group(1) if plan.name == "compact" else branch.group(2)
+            if re.search(rf"^\s*set\s+{name}\s", branch.group(0), re.M):
+                return value(body, name)
+        if plan.name != "release":
+            raise CheckFailed(f"the flow sets no {name} for the {plan.name} plan")
+        return value(text, name)
+
+    core_box = plan.core
+    sites, rows = plan_value(floorplan, "core_sites"), plan_value(floorplan, "core_rows")
+    report.check("settings core", abs(sites * 0.48 - (core_box[2] - core_box[0])) < 0.005
+                 and abs(rows * ROW_HEIGHT - (core_box[3] - core_box[1])) < 0.005,
+                 f"floorplan sets a core of {sites:g} sites by {rows:g} rows")
     halo = value(floorplan, "macro_halo")
     report.check("settings halo", halo >= MIN_HALO, f"macro halo {halo:g} um")
     chains = re.search(r"stitch_scan_chains\s+(\d+)", place)
@@ -197,18 +232,25 @@ def check_settings(report, flow):
                  if "TopMetal2" not in re.sub(r"#.*", "", pdn) else "the power grid names TopMetal2")
 
 
-def check_floorplan(report, layout, label):
+def check_floorplan(report, layout, label, plan):
+    die_size = plan.die
+    core_box = plan.core
     core = layout.core
     width, height = core[2] - core[0], core[3] - core[1]
     area = sum(c["width"] * c["height"] for c in layout.components.values())
     utilization = 100 * area / (width * height)
-    report.check(f"{label} die", all(abs(a - b) < 0.005 for a, b in zip(layout.die, (0.0, 0.0) + DIE_SIZE)),
+    report.check(f"{label} die", all(abs(a - b) < 0.005 for a, b in zip(layout.die, (0.0, 0.0) + die_size)),
                  f"{layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um "
-                 f"(frozen {DIE_SIZE[0]} x {DIE_SIZE[1]})")
-    report.check(f"{label} core", all(abs(a - b) < 0.005 for a, b in zip(core, CORE_BOX)),
+                 f"(frozen {die_size[0]} x {die_size[1]})")
+    report.check(f"{label} core", all(abs(a - b) < 0.005 for a, b in zip(core, core_box)),
                  f"({core[0]:.2f} {core[1]:.2f}) to ({core[2]:.2f} {core[3]:.2f}) um "
-                 f"(frozen ({CORE_BOX[0]} {CORE_BOX[1]}) to ({CORE_BOX[2]} {CORE_BOX[3]}))")
+                 f"(frozen ({core_box[0]} {core_box[1]}) to ({core_box[2]} {core_box[3]}))")
     print(f"INFO {label} utilization {utilization:.2f} % of a {width:.2f} x {height:.2f} um core")
+    if plan.name == "compact":
+        cells = sum(c["width"] * c["height"] for c in layout.components.values() if not c["block"])
+        rows = sum((row[2] - row[0]) * (row[3] - row[1]) for row in layout.rows)
+        print(f"INFO {label} local density {100 * cells / rows:.2f} % of {rows:.0f} um2 of rows outside the macros "
+              "and halos")
     aspect = height / width
     report.check(f"{label} aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE, f"height / width = {aspect:.4f}")
 
@@ -227,9 +269,10 @@ def check_floorplan(report, layout, label):
             faults.append(f"expected {master}{' ' + pattern if pattern else ''} here")
         if macro["orient"] != orient:
             faults.append(f"orientation {macro['orient']}, planned {orient}")
-        if core[2] - box[2] > GCELL_SIZE or box[2] > core[2] + 1e-6:
-            faults.append(f"east edge {box[2]:.2f} more than a gcell from the core edge at {core[2]:.2f}")
-        if box[0] - core[0] < 0.35 * width:
+        if core[2] - box[2] > plan.east_gcells * GCELL_SIZE or box[2] > core[2] + 1e-6:
+            reach = "a gcell" if plan.east_gcells == 1 else f"{plan.east_gcells} gcells"
+            faults.append(f"east edge {box[2]:.2f} more than {reach} from the core edge at {core[2]:.2f}")
+        if box[0] - core[0] < plan.column_start * width:
             faults.append(f"west edge {box[0]:.2f} is west of the column")
         report.check(f"{label} macro {name}", not faults,
                      "; ".join(faults) or f"{macro['orient']} at {box[0]:.2f} {box[1]:.2f}")
@@ -240,7 +283,7 @@ def check_floorplan(report, layout, label):
                  f"{boxes[-1][1] - core[1]:.2f} um above the core edge")
     channels = [(boxes[i + 1][3], boxes[i][1]) for i in (0, 2, 4)]
     for index, (low, high) in enumerate(channels):
-        report.check(f"{label} pin channel {index}", CHANNEL_RANGE[0] <= high - low <= CHANNEL_RANGE[1],
+        report.check(f"{label} pin channel {index}", plan.channels[0] <= high - low <= plan.channels[1],
                      f"{high - low:.1f} um tall")
 
     # Halos: no rows and no cells within the halo
@@ -260,6 +303,17 @@ def check_floorplan(report, layout, label):
                  and b[2] >= west - 2 * MIN_HALO]
         report.check(f"{label} keep-out channel {index}", bool(found),
                      f"{len(found)} placement blockage(s) at the mouth" if found else "no blockage at the mouth")
+
+    # Keep-out bands beside the compact bank pairs
+    if plan.name == "compact":
+        for pair in (1, 3):
+            upper, lower = boxes[pair], boxes[pair + 1]
+            east = min(upper[0], lower[0]) - MIN_HALO
+            found = [b for b in layout.blockages if abs(b[1] - (lower[1] + MIN_HALO)) < 0.01
+                     and abs(b[3] - (upper[3] - MIN_HALO)) < 0.01 and abs(b[2] - east) < 0.01 and b[0] < b[2]]
+            report.check(f"{label} keep-out band banks {pair - 1} and {pair}", bool(found),
+                         f"{found[0][2] - found[0][0]:.1f} um deep from {found[0][1]:.2f} to {found[0][3]:.2f} um"
+                         if found else "no placement blockage beside the pair")
 
     # Pin edges
     die = layout.die
@@ -331,6 +385,51 @@ def compare_floorplans(report, layout, reference, label):
                  "orientations" if ours and not differ else f"differ: {', '.join(differ) or 'no macros'}")
     report.check(f"{label} keep-outs", sorted(layout.blockages) == sorted(reference.blockages),
                  f"{len(layout.blockages)} placement blockages against {len(reference.blockages)}")
+
+
+def compare_pin_order(report, layout, reference, label):
+    """Hold each edge's signal pins to the set and order of another floorplan, wherever the pins stand."""
+    def by_edge(d):
+        edges = {}
+        die = d.die
+        for name, pin in d.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["at"] is None:
+                edges.setdefault("unplaced", []).append((0.0, name))
+                continue
+            x, y = pin["at"]
+            edge = ("west" if abs(x - die[0]) < 1 else "east" if abs(x - die[2]) < 1 else
+                    "south" if abs(y - die[1]) < 1 else "north" if abs(y - die[3]) < 1 else "inside")
+            edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+        return {edge: sorted(pins) for edge, pins in edges.items()}
+
+    def shared(pins):
+        return [f"{a} and {b}" for (at_a, a), (at_b, b) in zip(pins, pins[1:]) if abs(at_a - at_b) < 0.001]
+
+    ours, theirs = by_edge(layout), by_edge(reference)
+    order = ["west", "east", "north", "south", "inside", "unplaced"]
+    for edge in [e for e in order if e in ours or e in theirs]:
+        names = [name for _, name in ours.get(edge, [])]
+        reference_names = [name for _, name in theirs.get(edge, [])]
+        missing = sorted(set(reference_names) - set(names))
+        extra = sorted(set(names) - set(reference_names))
+        ties = shared(ours.get(edge, [])) + shared(theirs.get(edge, []))
+        moved = [(name, expected) for name, expected in zip(names, reference_names) if name != expected]
+        direction = "south to north" if edge in ("west", "east") else "west to east"
+        if edge in ("inside", "unplaced"):
+            detail = f"{len(names)} pins {edge}: {', '.join(names[:8]) or 'none'}"
+        elif missing or extra:
+            detail = f"missing {missing[:8] or 'none'}, extra {extra[:8] or 'none'}"
+        elif ties:
+            detail = f"pins share a position, so their order is undefined: {'; '.join(ties[:4])}"
+        elif moved:
+            detail = (f"{len(moved)} pins out of order, first {moved[0][0]} where the reference has {moved[0][1]}: "
+                      f"{', '.join(name for name, _ in moved[:8])}")
+        else:
+            detail = f"{len(names)} pins in the reference order from {direction}"
+        ok = edge not in ("inside", "unplaced") and not missing and not extra and not ties and not moved
+        report.check(f"{label} pin order {edge}", ok, detail)
 
 
 def compare_grids(report, grid, reference, label):
@@ -436,6 +535,8 @@ def main():
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"),
                         help="folder of the flow scripts")
     parser.add_argument("--reference", help="floorplan DEF of another layout that this one must equal")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="release", help="layout plan of the outline")
+    parser.add_argument("--pin-order", help="floorplan DEF whose pins each edge must keep in the same order")
     parser.add_argument("--grid", help="DEF written by the power grid stage")
     parser.add_argument("--reference-grid", help="power grid DEF of the other layout")
     args = parser.parse_args()
@@ -446,14 +547,22 @@ def main():
     lefs = [Path(flow_home) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] + \
         [sram / f"{master}.lef" for master in sorted({m for m, _, _ in COLUMN})]
 
+    plan = PLANS[args.plan]
     report = Report()
     try:
+        if plan.name != "release":
+            print(f"checking the {plan.name} plan", flush=True)
         print("checking the flow settings", flush=True)
-        check_settings(report, Path(args.flow))
+        check_settings(report, Path(args.flow), plan)
         sizes = read_lef_sizes(lefs)
         print(f"checking {args.floorplan}", flush=True)
         floorplan = Def(args.floorplan, sizes)
-        check_floorplan(report, floorplan, "floorplan")
+        check_floorplan(report, floorplan, "floorplan", plan)
+        pin_reference = None
+        if args.pin_order:
+            print(f"comparing the pin order with {args.pin_order}", flush=True)
+            pin_reference = Def(args.pin_order, sizes)
+            compare_pin_order(report, floorplan, pin_reference, "floorplan")
         if args.reference:
             print(f"comparing with {args.reference}", flush=True)
             compare_floorplans(report, floorplan, Def(args.reference, sizes), "same floorplan")
@@ -464,7 +573,9 @@ def main():
         if args.placed:
             print(f"checking {args.placed}", flush=True)
             placed = Def(args.placed, sizes)
-            check_floorplan(report, placed, "placed")
+            check_floorplan(report, placed, "placed", plan)
+            if pin_reference:
+                compare_pin_order(report, placed, pin_reference, "placed")
             check_chains(report, placed)
     except (OSError, CheckFailed, ValueError, IndexError, UnicodeDecodeError) as error:
         report.check("input", False, str(error))

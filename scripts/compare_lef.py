@@ -54,19 +54,95 @@ def read_macro(path, name):
     return macro
 
 
+def pin_edges(macro):
+    """Sort the signal pins onto the outline's edges, each edge in order along it."""
+    width, height = macro["size"]
+    left, bottom = -macro["origin"][0], -macro["origin"][1]
+    edges = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        x0 = min(box[0] for _, box in pin["shapes"])
+        y0 = min(box[1] for _, box in pin["shapes"])
+        x1 = max(box[2] for _, box in pin["shapes"])
+        y1 = max(box[3] for _, box in pin["shapes"])
+        reach = {"west": x0 - left, "east": left + width - x1, "south": y0 - bottom, "north": bottom + height - y1}
+        edge = min(reach, key=reach.get)
+        if abs(reach[edge]) > 0.01:
+            edge = "off the outline"
+        along = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+        edges.setdefault(edge, []).append((along, name))
+    return {edge: sorted(pins) for edge, pins in edges.items()}
+
+
+def shape_sizes(pin):
+    return sorted((layer, round(box[2] - box[0], 4), round(box[3] - box[1], 4)) for layer, box in pin["shapes"])
+
+
+def compare_order(ours, theirs, check):
+    """Hold pins to their edges and their order along them, with the same layers and shape sizes."""
+    edges, reference_edges = pin_edges(ours), pin_edges(theirs)
+    order = ("west", "east", "north", "south", "off the outline")
+    for edge in [e for e in order if e in edges or e in reference_edges]:
+        names = [name for _, name in edges.get(edge, [])]
+        reference_names = [name for _, name in reference_edges.get(edge, [])]
+        missing = sorted(set(reference_names) - set(names))
+        extra = sorted(set(names) - set(reference_names))
+        ties = [f"{a} and {b}" for pins in (edges.get(edge, []), reference_edges.get(edge, []))
+                for (at_a, a), (at_b, b) in zip(pins, pins[1:]) if abs(at_a - at_b) < 0.001]
+        moved = [(name, expected) for name, expected in zip(names, reference_names) if name != expected]
+        direction = "south to north" if edge in ("west", "east") else "west to east"
+        if edge == "off the outline":
+            detail = f"{len(names)} pins inside or across the outline: {', '.join(names[:8]) or 'none'}"
+        elif missing or extra:
+            detail = f"missing {missing[:8] or 'none'}, extra {extra[:8] or 'none'}"
+        elif ties:
+            detail = f"pins share a position, so their order is undefined: {'; '.join(ties[:4])}"
+        elif moved:
+            detail = (f"{len(moved)} pins out of order, first {moved[0][0]} where the reference has {moved[0][1]}: "
+                      f"{', '.join(name for name, _ in moved[:8])}")
+        else:
+            detail = f"{len(names)} pins in the same order from {direction}"
+        ok = edge != "off the outline" and not missing and not extra and not ties and not moved
+        check(f"pin order {edge}", ok, detail)
+
+    def kind(pin):
+        return pin["direction"], pin["use"], shape_sizes(pin)
+
+    common = sorted(set(ours["pins"]) & set(theirs["pins"]))
+    differ = [name for name in common if kind(ours["pins"][name]) != kind(theirs["pins"][name])]
+    signal = [name for name in common if ours["pins"][name]["use"] not in ("POWER", "GROUND")]
+    supply = [name for name in common if name not in signal]
+    differ_signal = [name for name in differ if name in signal]
+    check("pin layers and sizes", not differ_signal, f"{len(signal)} signal pins with the same layers, shape sizes, "
+          "directions and uses" if not differ_signal else f"{len(differ_signal)} pins differ, first {differ_signal[0]}: "
+          f"{kind(ours['pins'][differ_signal[0]])} against {kind(theirs['pins'][differ_signal[0]])}")
+
+    # Supply stripes follow the outline, so only their layers and uses are held
+    def layers(pin):
+        return pin["direction"], pin["use"], sorted({layer for layer, _ in pin["shapes"]})
+    differ_supply = [name for name in supply if layers(ours["pins"][name]) != layers(theirs["pins"][name])]
+    check("supply pins", bool(supply) and not differ_supply, f"{', '.join(supply)} on the same layers"
+          if supply and not differ_supply else f"differ: {differ_supply or 'no supply pins'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract of this layout")
     parser.add_argument("reference", help="abstract of the layout that it must equal")
     parser.add_argument("--macro", default="ztu")
+    parser.add_argument("--order-only", action="store_true",
+                        help="hold pins to their edges and order, and let the outline and positions differ")
     args = parser.parse_args()
 
     failed = 0
+    passed = 0
 
     def check(name, ok, detail):
-        nonlocal failed
+        nonlocal failed, passed
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
         failed += 0 if ok else 1
+        passed += 1 if ok else 0
 
     try:
         print(f"comparing {args.lef} with {args.reference}", flush=True)
@@ -75,6 +151,17 @@ def main():
     except (OSError, LefError) as error:
         print(f"FAIL input: {error}")
         return 1
+
+    if args.order_only:
+        print(f"INFO outline {ours['size'][0]} x {ours['size'][1]} um at {ours['origin']} against "
+              f"{theirs['size'][0]} x {theirs['size'][1]} um at {theirs['origin']}")
+        missing = sorted(set(theirs["pins"]) - set(ours["pins"]))
+        extra = sorted(set(ours["pins"]) - set(theirs["pins"]))
+        check("pin names", not missing and not extra, f"{len(ours['pins'])} pins in both" if not missing and not extra
+              else f"missing {missing[:8]}, extra {extra[:8]}")
+        compare_order(ours, theirs, check)
+        print(f"{passed} passed, {failed} failed")
+        return 1 if failed or not passed else 0
 
     check("outline", ours["size"] == theirs["size"] and ours["origin"] == theirs["origin"],
           f"{ours['size'][0]} x {ours['size'][1]} um at {ours['origin']} against "

@@ -3,15 +3,18 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-TILE_COLUMNS = 9
-TILE_ROWS = 14
 CELL_REACH = 150.0
+# A cluster stands at the centroid of its tile's free rows, up to 3.4 um off the centre, so the tiles are sized for
+# 146 um to keep the 150 um reach. The compact derivative's channels leave some tiles a strip of rows far from the
+# centre, so its tiles are sized for 140 um.
+TILE_REACH = 146.0
 FLOP_REACH = 300.0
 TIE_FANOUT = 8
 
@@ -19,7 +22,8 @@ TIE_FANOUT = 8
 # Each gives the cells by kind, the kinds of the cluster that every tile with rows holds, the kinds of a control
 # cluster with the domain of each of its flops, and the flop pins that the high tie drives. Other inputs take a
 # low tie. Release 1.1 gives some clusters a second flop, and release 1.3 gives a base cluster a flop where
-# coverage needs one.
+# coverage needs one. The compact derivative keeps the cells of release 1.3 and lets a base cluster take up to
+# three flops, each of another domain.
 GATES_1_1 = {
     "mux": "sg13g2_mux2_1",
     "xor": "sg13g2_xor2_1",
@@ -66,11 +70,36 @@ PLANS = {
         "base": tuple(BASE_1_3),
         "control": {"flop": "clk_seg", "flop_1": "clk_seg", "flop_2": "clk_q", "flop_3": "clk_q"},
         "high": {kind: ("RESET_B", "D") for kind in ("flop", "flop_1", "flop_2", "flop_3")},
+        "base flops": ("flop",),
+    },
+    "compact": {
+        "cells": CONTROL_1_3,
+        "base": tuple(BASE_1_3),
+        "control": {"flop": "clk_seg", "flop_1": "clk_seg", "flop_2": "clk_q", "flop_3": "clk_q"},
+        "high": {kind: ("RESET_B", "D") for kind in ("flop", "flop_1", "flop_2", "flop_3")},
+        "base flops": ("flop", "flop_1", "flop_2"),
+        "tile reach": 140.0,
     },
 }
+PLAN_TITLES = {"compact": "the compact derivative"}
 # A tile with this many registers of each of clk_seg and clk_q is in the register file or the trigger
 CONTROL_REGISTERS = 20
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+
+
+def plan_title(plan_name):
+    return PLAN_TITLES.get(plan_name, f"release {plan_name}")
+
+
+def tile_grid(width, height, reach=TILE_REACH):
+    """Fewest tiles whose farthest point lies within reach of the centre, adding columns on a tie."""
+    columns, rows = math.ceil(width / CELL_REACH), math.ceil(height / CELL_REACH)
+    while width / columns / 2 + height / rows / 2 > reach:
+        if (columns + 1) * rows <= columns * (rows + 1):
+            columns += 1
+        else:
+            rows += 1
+    return columns, rows
 
 
 def base_kind(kind):
@@ -117,6 +146,10 @@ EXAMPLE_AND = 1
 HOLDOFF_USE = {"mux": 24, "nand": 22, "or": 16, "and": 12, "nor": 12, "inv": 6, "xor": 2, "buf": 30}
 HOLDOFF_FLOPS = {"clk_q": 8, "clk_seg": 8}
 NEAR_FLOP = 150.0
+
+# Spares that the change of release 1.4 takes beside the trigger's state register
+DISARM_REGISTERS = re.compile(r"u_trigger/state")
+DISARM_USE = {"and": 2, "or": 1}
 
 LIST_LIMIT = 10
 
@@ -201,9 +234,10 @@ class Layout:
             raise ReportError(f"{path} has no ROW")
 
         # Read placement blockages
+        # A partial blockage counts as a full one, because the flow places no cluster under any blockage.
         self.blockages = []
         for statement in section(text, "BLOCKAGES", path):
-            if not statement.startswith("- PLACEMENT") or "PARTIAL" in statement:
+            if not statement.startswith("- PLACEMENT"):
                 continue
             for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
                 self.blockages.append(tuple(int(value) / scale for value in box))
@@ -405,12 +439,13 @@ def example_cover(taken):
     return missing, build
 
 
-def judge(def_file, plan_name, record_path, sites, cells, checks, report):
+def judge(def_file, plan_name, record_path, sites, cells, checks, report, global_def=None):
     """Check one layout against its spare plan, and return its figures."""
     plan = PLANS[plan_name]
     all_cells = plan["cells"]
+    base_flops = plan.get("base flops", ("flop",))
     control_only = [kind for kind in all_cells
-                    if plan["control"] and kind not in plan["base"] and kind not in ("flop", "tiehi")]
+                    if plan["control"] and kind not in plan["base"] and kind not in base_flops and kind != "tiehi"]
     figures = {"def": def_file, "plan": plan_name}
 
     # Read the layout
@@ -422,7 +457,7 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
     components = layout.components
     print(f"read {len(components)} cells, {len(layout.macros)} macros, {len(layout.terminals)} nets, "
           f"{len(layout.rows)} rows, {len(layout.blockages)} placement blockages", flush=True)
-    report.append(f"Spare cell report on {def_file}, plan of release {plan_name}")
+    report.append(f"Spare cell report on {def_file}, plan of {plan_title(plan_name)}")
     record, taken_spares = {}, {}
     if record_path:
         print(f"reading {record_path}", flush=True)
@@ -434,11 +469,12 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
     # Cut the core into tiles
     core = (min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
             max(row[2] for row in layout.rows), max(row[3] for row in layout.rows))
-    tile_width = (core[2] - core[0]) / TILE_COLUMNS
-    tile_height = (core[3] - core[1]) / TILE_ROWS
+    grid_columns, grid_rows = tile_grid(core[2] - core[0], core[3] - core[1], plan.get("tile reach", TILE_REACH))
+    tile_width = (core[2] - core[0]) / grid_columns
+    tile_height = (core[3] - core[1]) / grid_rows
     tile_rows = {}
-    for column in range(TILE_COLUMNS):
-        for row_index in range(TILE_ROWS):
+    for column in range(grid_columns):
+        for row_index in range(grid_rows):
             left = core[0] + column * tile_width
             bottom = core[1] + row_index * tile_height
             box = (left, bottom, left + tile_width, bottom + tile_height)
@@ -452,9 +488,9 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
                 tile_rows[(column, row_index)] = area
     free_row_area = sum(tile_rows.values())
     print(f"core {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f}, tiles {tile_width:.2f} by "
-          f"{tile_height:.2f} um, {len(tile_rows)} of {TILE_COLUMNS * TILE_ROWS} hold free rows", flush=True)
+          f"{tile_height:.2f} um, {len(tile_rows)} of {grid_columns * grid_rows} hold free rows", flush=True)
     report.append(f"Core: {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f} um")
-    report.append(f"Tiles: {TILE_COLUMNS} columns by {TILE_ROWS} rows of {tile_width:.2f} by {tile_height:.2f} um, "
+    report.append(f"Tiles: {grid_columns} columns by {grid_rows} rows of {tile_width:.2f} by {tile_height:.2f} um, "
                   f"{len(tile_rows)} with free rows ({free_row_area:.0f} um2)")
 
     # Group the spares into clusters
@@ -468,8 +504,8 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
             misnamed.append(f"{name} ({component['master']}) names no spare kind")
             continue
         column, row_index, kind = int(match.group(1)), int(match.group(2)), match.group(3)
-        if column >= TILE_COLUMNS or row_index >= TILE_ROWS:
-            misnamed.append(f"{name} names a tile outside the {TILE_COLUMNS} by {TILE_ROWS} grid")
+        if column >= grid_columns or row_index >= grid_rows:
+            misnamed.append(f"{name} names a tile outside the {grid_columns} by {grid_rows} grid")
             continue
         if component["master"] != all_cells[kind]:
             misnamed.append(f"{name} is a {component['master']}, not a {all_cells[kind]}")
@@ -500,10 +536,19 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
                  + ", ".join(f"{domain} ({len(registers[domain])})" for domain in GATED_DOMAINS + ("clk_free",)))
 
     # Count the control registers by tile
+    # The flow chooses control tiles after global placement, so where that layout is given the registers are counted
+    # where it put them.
+    register_places = components
+    if global_def:
+        print(f"reading {global_def} for the registers' places after global placement", flush=True)
+        register_places = Layout(global_def, sites, cells).components
+        report.append(f"Control tiles counted on {global_def}")
     tile_registers = Counter()
     for domain in ("clk_seg", "clk_q"):
         for name in registers[domain]:
-            centre = components[name]["centre"]
+            if name not in register_places or not register_places[name]["centre"]:
+                raise ReportError(f"register {name} is not placed in {global_def}")
+            centre = register_places[name]["centre"]
             tile = (int((centre[0] - core[0]) // tile_width), int((centre[1] - core[1]) // tile_height))
             tile_registers[tile, domain] += 1
     control_tiles = set()
@@ -512,7 +557,8 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
                          if min(tile_registers[tile, "clk_seg"], tile_registers[tile, "clk_q"]) >= CONTROL_REGISTERS}
 
     # Check a complete cluster in every tile with rows, and a control cluster in every control tile
-    # A cluster that holds any kind of the control set is held to all of it.
+    # A cluster that holds any kind of the control set is held to all of it. The flops that a base cluster may
+    # take are numbered from flop on, without a gap.
     incomplete = []
     control_clusters = set()
     for tile in sorted(tile_rows):
@@ -528,6 +574,11 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
             incomplete.append(f"tile {tile[0]}_{tile[1]} has free rows ({tile_rows[tile]:.0f} um2) but no cluster")
         elif lacking:
             incomplete.append(f"{label} lacks {', '.join(lacking)}")
+        if not control:
+            held = [kind for kind in base_flops if kind in members]
+            if held != list(base_flops[:len(held)]):
+                incomplete.append(f"{label} holds {', '.join(held)}, not the first {len(held)} of "
+                                  f"{', '.join(base_flops)}")
     extra = sorted(tile for tile in clusters if tile not in tile_rows)
     # Taken cells stay in place, so a cluster with taken cells is still whole
     used_tiles = {tile for tile, members in clusters.items() if any(name in taken_spares for name in members.values())}
@@ -609,9 +660,23 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
             if name and flop_domains[name][0] != wanted:
                 bad_clocks.append(f"{name} CLK reaches {flop_domains[name][0]}, but {kind} of a control cluster is a "
                                   f"{wanted} flop")
+    for tile, members in sorted(clusters.items()):
+        if tile in control_clusters:
+            continue
+        first_of = {}
+        for kind in base_flops:
+            name = members.get(kind)
+            if not name:
+                continue
+            domain = flop_domains[name][0]
+            if domain in first_of:
+                bad_clocks.append(f"{name} CLK reaches {domain}, as does {first_of[domain]} of base cluster "
+                                  f"{tile[0]}_{tile[1]}")
+            first_of.setdefault(domain, name)
     checks.check("spare flop clocks", bad_clocks, f"{len(flop_domains) - len(bad_clocks)} of {len(flop_domains)} "
                  "spare flops on an ungated branch of "
-                 f"{', '.join(f'{domain} ({domain_counts[domain]})' for domain in GATED_DOMAINS)}")
+                 f"{', '.join(f'{domain} ({domain_counts[domain]})' for domain in GATED_DOMAINS)}"
+                 + (", each base cluster's flops of different domains" if len(base_flops) > 1 else ""))
 
     # Check the spare inputs
     print("checking spare connections", flush=True)
@@ -904,6 +969,38 @@ def judge(def_file, plan_name, record_path, sites, cells, checks, report):
             checks.check("holdoff use", [f"the spares lack {', '.join(lacking)}"] if not served else [],
                          f"{served[0]} clusters within {served[1]:.1f} um serve it" if served
                          else "the spares cannot serve it")
+
+    # Serve the change of release 1.4 from the clusters nearest the trigger's state register
+    state = [components[name]["centre"] for name, component in components.items()
+             if DISARM_REGISTERS.match(name) and FLOP_CELLS.match(component["master"])]
+    if not state:
+        raise ReportError("no state register of the trigger (u_trigger/state) found")
+    nearby = []
+    for tile, members in clusters.items():
+        name = f"{tile[0]}_{tile[1]}"
+        nearby.append((min(distance(places[name], register) for register in state), name, members))
+    nearby.sort(key=lambda cluster: cluster[:2])
+    held = Counter()
+    disarm = []
+    for gap, name, members in nearby:
+        held.update(base_kind(kind) for kind in members)
+        disarm.append((name, gap))
+        if all(held[kind] >= need for kind, need in DISARM_USE.items()):
+            break
+    disarm_served = all(held[kind] >= need for kind, need in DISARM_USE.items())
+    figures["disarm"] = (len(disarm), disarm[-1][1]) if disarm_served else None
+    disarm_text = ", ".join(f"{name} at {gap:.1f} um" for name, gap in disarm)
+    if not record_path and plan_name != "1.1":
+        report.append("")
+        report.append(f"Change of release 1.4: {', '.join(f'{need} {kind}' for kind, need in DISARM_USE.items())} "
+                      f"beside the trigger's state register ({len(state)} flops)")
+        if disarm_served:
+            report.append(f"  served by the clusters nearest the state register: {disarm_text}")
+        else:
+            lacking = [f"{need - held[kind]} {kind}" for kind, need in DISARM_USE.items() if held[kind] < need]
+            report.append(f"  all {len(clusters)} clusters lack {', '.join(lacking)}")
+        print("the release 1.4 change's use takes " + (f"clusters {disarm_text}" if disarm_served
+                                                       else "more than the set holds"), flush=True)
     taken = []
     missing = ["no clusters"]
     for cluster in order:
@@ -1052,9 +1149,10 @@ def comparison(figures, other):
     for master in sorted(set(figures["masters"]) | set(other["masters"])):
         rows.append((master, figures["masters"][master], other["masters"][master]))
     rows.append(("HOLDOFF use: clusters within (um)", served(figures["holdoff"]), served(other["holdoff"])))
+    rows.append(("release 1.4 use: clusters within (um)", served(figures["disarm"]), served(other["disarm"])))
 
     mine, theirs = f"plan {figures['plan']}", f"plan {other['plan']}"
-    lines = [f"Against the spares of release {other['plan']} ({other['def']})",
+    lines = [f"Against the spares of {plan_title(other['plan'])} ({other['def']})",
              f"  {'figure':<40} {mine:>18} {theirs:>18}"]
     lines.extend(f"  {item:<40} {str(value):>18} {str(base):>18}" for item, value, base in rows)
     return lines
@@ -1068,6 +1166,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--plan", choices=sorted(PLANS), default="1.1", help="spare plan of the layout")
     parser.add_argument("--record", help="ECO record of the spares taken")
+    parser.add_argument("--global-def", help="the layout after global placement, where control tiles are chosen")
     parser.add_argument("--compare", help="layout to measure beside this one, before any ECO")
     parser.add_argument("--compare-plan", choices=sorted(PLANS), default="1.1", help="spare plan of that layout")
     args = parser.parse_args()
@@ -1077,7 +1176,7 @@ def main():
     # Read the kit and the layout
     print(f"reading cells from {args.lef}", flush=True)
     sites, cells = read_lef(args.lef)
-    figures = judge(args.def_file, args.plan, args.record, sites, cells, checks, report)
+    figures = judge(args.def_file, args.plan, args.record, sites, cells, checks, report, args.global_def)
 
     # Measure the other layout and set the two side by side
     if args.compare:
@@ -1088,7 +1187,7 @@ def main():
         print(f"{args.compare} {verdict} the checks of its own plan", flush=True)
         report.append("")
         report.extend(comparison(figures, other))
-        report.append(f"  The layout of release {args.compare_plan} {verdict} the checks of its own plan.")
+        report.append(f"  The layout of {plan_title(args.compare_plan)} {verdict} the checks of its own plan.")
 
     # Write the report
     report.append("")
