@@ -51,10 +51,11 @@ export ZTU_PLAN := compact
 # Pins keep the edges and order of the 180 MHz floorplan
 export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
 TREE_ECO_CASE := compact_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := has RESET_B on
+TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_199_out
 LEAF_GATE_ECO_CASE := compact_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
+SPARE_CONTROL_CASE := 1_7
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.1
 else
@@ -626,15 +627,18 @@ endif
 # Patched netlist before routing, proved equal to the new RTL
 DISARM_PATCH_TCL ?= $(DISARM_DIR)/patch.tcl
 DISARM_PRUNE_TCL ?= $(DISARM_DIR)/prune.tcl
-INPUTS_disarm-netlist := $(DISARM_START)/final.odb $(DISARM_PATCH_TCL) $(DISARM_PRUNE_TCL) $(FLOW_TIMED) flow/eco.tcl
+# A case of its own names its stamps by DISARM_TAG, so that it reuses the stamps of the build it checks.
+DISARM_TAG ?=
+INPUTS_disarm-netlist$(DISARM_TAG) := $(DISARM_START)/final.odb $(DISARM_PATCH_TCL) $(DISARM_PRUNE_TCL) $(FLOW_TIMED) \
+    flow/eco.tcl
 disarm-netlist: $(DISARM_DIR)/patched.v
-$(DISARM_DIR)/patched.v $(DISARM_DIR)/patched.def &: $(STAMP_DIR)/disarm-netlist.sum
+$(DISARM_DIR)/patched.v $(DISARM_DIR)/patched.def &: $(STAMP_DIR)/disarm-netlist$(DISARM_TAG).sum
 	$(call disarm_stage,1,$(DISARM_DIR)/logs/netlist.log)
 
-INPUTS_disarm-equiv := $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_SYNTH) $(DISARM_RTL) \
+INPUTS_disarm-equiv$(DISARM_TAG) := $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_SYNTH) $(DISARM_RTL) \
     scripts/name_spare_flops.py tools/equivalence.yaml.in tools/hooks/equivalence.sh tools/hooks/remove_ports.py
 disarm-equiv: $(DISARM_DIR)/patched.equivalent
-$(DISARM_DIR)/patched.equivalent: $(STAMP_DIR)/disarm-equiv.sum
+$(DISARM_DIR)/patched.equivalent: $(STAMP_DIR)/disarm-equiv$(DISARM_TAG).sum
 ifdef DISARM_BASE_RECORD
 	python3 scripts/name_spare_flops.py $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_DIR)/patched_named.v
 else
@@ -712,18 +716,17 @@ disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/ztu.lef $(DISARM_DIR)/patche
 	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(DISARM_DIR)/ztu.lef > $(DISARM_CASES)/moved_pin.lef
 	$(call disarm_refused,python3 scripts/compare_lef.py $(DISARM_CASES)/moved_pin.lef \
 	    $(DISARM_START)/ztu.lef,moved_pin,FAIL pin shapes: .* first trig_valid)
-	@mkdir -p $(DISARM_CASES)/wrong/stamps
+	@mkdir -p $(DISARM_CASES)/wrong
 	@sed -E '0,/^(eco_connect [{]spare_[0-9_]+_or[}] B) [{][^}]*[}]/s//\1 {u_regfile\/cfg_run}/' $(DISARM_DIR)/patch.tcl \
 	    > $(DISARM_CASES)/wrong/wrong_patch.tcl
 	@if cmp -s $(DISARM_CASES)/wrong/wrong_patch.tcl $(DISARM_DIR)/patch.tcl; then \
 	    echo "FAIL the wrong patch is the patch"; exit 1; fi
-	@cp -p $(STAMP_DIR)/disarm-sources.sum $(STAMP_DIR)/disarm-synth.sum $(DISARM_CASES)/wrong/stamps/
-	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong \
-	    STAMP_DIR=$(DISARM_CASES)/wrong/stamps DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong DISARM_TAG=-wrong \
+	    DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
 	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl disarm-netlist
 ifdef DISARM_EQUIV_DECIDES
 	$(call disarm_refused,$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong \
-	    STAMP_DIR=$(DISARM_CASES)/wrong/stamps DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
+	    DISARM_TAG=-wrong DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
 	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl \
 	    disarm-equiv,wrong_patch,$(EQUIVALENCE_REFUSED))
 endif
@@ -874,6 +877,13 @@ lef-compare-case: $(BUILD)/ztu.lef
 	    echo "the abstract comparison refuses two swapped pins: $$line"; \
 	else echo "FAIL the abstract comparison failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
 
+# Pin table of the derivative's abstract for the integration notes, which must equal the committed one
+PIN_TABLE := doc/compact_pins.csv
+pin-table: $(BUILD)/ztu.lef
+	python3 scripts/pin_table.py $(BUILD)/ztu.lef $(BUILD)/pins.csv
+	@cmp $(BUILD)/pins.csv $(PIN_TABLE) && echo "$(PIN_TABLE) equals the pins of $(BUILD)/ztu.lef" \
+	    || { echo "FAIL $(PIN_TABLE) differs from the pins of $(BUILD)/ztu.lef"; exit 1; }
+
 # Timing of the trigger's state register, and of the reset's clear of trig_en into it
 # The derivative has the logic of release 1.4, in which clearing trig_en ends a holdoff, so a clk_q reset reaches
 # the state register through the clear of cfg_trig_en. That path is timed with two clk_smp periods, as the reset
@@ -891,10 +901,10 @@ signoff: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
 	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
 	    CHECK_BENCH_INC="$(addprefix $(COMPACT_SRC)/,$(BENCH_INC))" checks check-cases floorplan-check \
-	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing \
+	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing pin-table \
 	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)"
 	$(MAKE) --no-print-directory GRADE=compact spare-report SPARE_DEF=$(BUILD)/final.def \
-	    SPARE_COMPARE=$(REFERENCE_BUILD)/disarm/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
 # The release bars on the derivative
 release: all finish gds views reference
