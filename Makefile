@@ -920,9 +920,10 @@ signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
 # Release 1.5: every layout that it ships, each signed off with the project's own checks of what the command does not
 # measure, each on its bad input. They are the release 1.4 change on the HOLDOFF change of release 1.2 on the
 # release 1.1 base, the release 1.4 change on the 200 MHz layout of release 1.3, and the compact derivative. All
-# three are built first, one after the other, and then signed off side by side, each with a third of the threads
-# and a log of its own. REFERENCE_BUILT keeps the runs of the other two out of the 180 MHz build.
-SIDE_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 > 2 ? ($(THREADS) + 2) / 3 : 2 )))
+# three are built first, one after the other, and then signed off side by side, each with a third of the machine's
+# 15 cores and a log of its own. Synthesis keeps THREADS, since the released netlists were made with it.
+# REFERENCE_BUILT keeps the runs of the other two out of the 180 MHz build.
+SIDE_THREADS ?= 5
 SIDE_LOGS := $(LOG_DIR)/release
 define side_by_side
 	@rm -rf $(SIDE_LOGS); mkdir -p $(SIDE_LOGS); \
