@@ -53,6 +53,24 @@ ztu-eco,setup_slack_ns,0.240641
 ztu-eco,synth_cells,28292
 ztu-eco,timed_endpoints,37450
 ztu-eco,wire_length_um,2.96543e+06
+ztu_compact,bench_idle_end_ns,22085
+ztu_compact,bench_idle_start_ns,5417
+ztu_compact,bench_mixed_latency_margin,12
+ztu_compact,bench_segment_rate,1
+ztu_compact,bench_trigger_latency,11
+ztu_compact,cell_area_um2,647291
+ztu_compact,core_area_um2,2.11595e+06
+ztu_compact,die_area_um2,2.17925e+06
+ztu_compact,excepted_endpoints,56
+ztu_compact,exceptions,8
+ztu_compact,hold_slack_ns,0.055216
+ztu_compact,max_delays_ns,5.555
+ztu_compact,period_ns,5.555
+ztu_compact,power_mw,56.9155
+ztu_compact,setup_slack_ns,0.568281
+ztu_compact,synth_cells,28298
+ztu_compact,timed_endpoints,37450
+ztu_compact,wire_length_um,3.12346e+06
 ztu_g200,bench_idle_end_ns,19875
 ztu_g200,bench_idle_start_ns,4875
 ztu_g200,bench_mixed_latency_margin,12
