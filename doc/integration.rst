@@ -3,7 +3,8 @@ Winneba-ZTU integration notes
 =================================
 
 Winneba-ZTU is delivered as one hard block with six SRAM macros inside, in two speed grades with the same outline
-and pins (see Speed grades). Its outline is 1352.16 um wide and 2018.52 um tall, as the abstract gives it. It takes
+and pins (see Speed grades), and as a compact derivative of the 180 MHz grade in a smaller outline with the same
+ports and pin order (see Compact derivative). Its outline is 1352.16 um wide and 2018.52 um tall, as the abstract gives it. It takes
 ``clk_smp`` from the ADC capture block and makes its two slower clocks itself (90 MHz and 45 MHz in the 180 MHz
 grade), so the chip routes only ``clk_smp`` and ``scan_clk`` to it. These notes give what you need to
 place, connect and time the block. The ports and their behaviour are in the Winneba-ZTU interface specification.
@@ -616,6 +617,63 @@ Use these views for a chip that takes release 1.4. A chip that keeps releases 1.
 A ``clk_q`` reset now ends a running holdoff too, since it clears ``trig_en``. If ``clk_seg`` is stopped in idle
 during that reset and the host's first access after the release is a write that sets ``trig_en``, the holdoff runs
 on. Write another register first, as the interface specification advises.
+
+Compact derivative
+==================
+
+The compact derivative is the 180 MHz block with the function of release 1.4 in a smaller outline, for the smaller
+trigger-unit slot of the low-cost member of the family. It is built with ``make GRADE=compact`` into
+``build/compact``, with the same view names as the 180 MHz layout (``make GRADE=compact finish gds views``). Its
+ports, their behaviour, its clocks and every port budget are those of the 180 MHz layout of release 1.4, so a chip
+that drives that layout drives this one with the same constraints. Read its own views: no placement is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 180 MHz layout (release 1.4)
+     - Compact derivative
+   * - Outline (die)
+     - 1352.16 × 2018.52 um
+     - 1208.64 × 1803.06 um
+   * - Core
+     - (10.08, 11.34) to (1342.08, 2007.18)
+     - (10.08, 11.34) to (1198.56, 1791.72)
+   * - West pins: ``smp_data``, ``clk_smp`` (Metal3)
+     - y 292.74 to 1829.94, ``clk_smp`` at y 1009.26
+     - y 262.50 to 1634.22, ``clk_smp`` at y 901.32
+   * - East pins: segment stream, trigger, ``seg_phase`` (Metal3)
+     - y 953.82 to 1161.30
+     - y 831.60 to 1038.66
+   * - North pins: register port, ``reg_phase``, timestamp, read-back (Metal4)
+     - x 343.20 to 701.28
+     - x 188.64 to 542.88
+   * - South pins: scan, test, resets (Metal4)
+     - x 143.52 to 514.08
+     - x 129.12 to 355.68
+   * - Supply stripes, TopMetal1, 4 um wide at a 75.6 um pitch
+     - 17 ``VDD``, 18 ``VSS``
+     - 15 ``VDD``, 16 ``VSS``
+   * - Constraints of the views
+     - ``constraints/ztu_func.sdc``, ``constraints/ztu_shift.sdc``
+     - the same
+   * - Netlist, Liberty, SPEF and GDS
+     - of the release 1.4 layout
+     - its own, from the sources of release 1.4
+
+Pin coordinates are given as the centre of each pin's shape. ``doc/compact_pins.csv`` lists every signal pin with its
+edge, layer and centre, written by ``scripts/pin_table.py`` from the derivative's LEF, and ``make GRADE=compact
+pin-table`` fails if the committed table differs from the layout's. The LEF stays the exact source. Every pin keeps
+its edge, layer, shape size and order along the edge from the 180 MHz layout. ``make GRADE=compact lef-compare``
+holds the two abstracts to that, and sign-off's frozen check holds the ports and the pin order. Pin positions and the
+supply stripes follow the smaller outline, so a chip floorplan made for the 180 MHz layout must move its routes to
+the block's pins and its grid connections to the block's stripes. The sample pins keep their four packed groups,
+now 0.892 times as far from the south edge, so the ADC capture block still sits against the west edge, nearer the
+block's south end. The segment stream and trigger pins keep their spacing, lower on the east edge, at the middle pin
+channel's mouth. The register port pins move 155 um west on the north edge with their spacing kept, and the scan and
+reset pins close up on the south edge.
+
+The derivative's own figures (timing, power, IR drop, clock tree, spares) are in its release note and in the README.
 
 What is estimated
 =================

@@ -1784,10 +1784,11 @@ rotated macro would put its 300 signal pins on an edge 220 um tall.
   of it, by the load of each: the middle channel holds the segment stream, the east pins and 45% of the cells in the
   channels on the 180 MHz layout. Once the banks stand on the 7.2 um grid of global routing, the channels are 173.2,
   259.2 and 135.7 um tall, with 93, 179 and 56 um of rows between the halos. Each channel serves the two macros that
-  face it, and its mouth keeps the soft blockage of the 180 MHz layout, 30 um deep.
-- **Keep-out bands.** Beside each bank pair, a band 30 um deep west of the halo is kept free of cells. With the
-  channel mouths, the column's whole west side is then left to the nets between the channels, which overflowed
-  Metal2 there where cell pins took part of it.
+  face it, and its mouth keeps a blockage 30 um deep, as on the 180 MHz layout, but hard, so that no repair buffer or
+  tie cell lands there out of reach of the spare clusters.
+- **Keep-out bands.** Beside each bank pair, a band 30 um deep west of the halo is kept free of cells by a hard
+  blockage. With the channel mouths, the column's whole west side is then left to the nets between the channels, which
+  overflowed Metal2 there where cell pins took part of it.
 - **Room beside the column.** West of the halos and bands lie 533 um of core beside the queue, 417 um beside the
   banks and 346 um beside the template.
 - **Lanes.** The four lanes keep the west band, channel 0 at the north, each beside its 160 sample pins. The front end
@@ -1825,6 +1826,12 @@ rotated macro would put its 300 signal pins on an edge 220 um tall.
   one flop of each domain, because a register at a channel's east end can have only one cluster within reach. Flops
   are chosen for registers within 200 um, since read-back registers moved 62 um towards their pins after the spares
   were placed. Spare cells stay at most 2.65% of the placed cell area.
+
+On the routed derivative (run signoff-18) the set holds 887 cells in 68 clusters, 8 of them control clusters, 2.10% of
+the cell area, against 2.51% on the 180 MHz layout. Every cell lies within 138.6 um of a cluster and every register
+within 300 um of a spare flop of its domain. The HOLDOFF change of release 1.2 would take the 18 clusters nearest the
+holdoff registers, up to 264 um away (30 clusters up to 433 um on the 180 MHz layout), and the change of release 1.4
+would take its two AND2 and one OR2 from control cluster 3_7, 57 um from the trigger's state register.
 
 Sizes and margins
 =================

@@ -396,3 +396,48 @@ that decided something is linked in the first column.
      - not run
      - not run
      - not run
+   * - `compact-1 <compact_1.rst>`__ (compact derivative, trial a: the plan as reviewed)
+     - before 65b564b
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 139 gcells
+     - not run
+     - not recorded
+   * - compact-1, trials b to e (east corridor, channels by load, keep-out bands, derates)
+     - before 65b564b
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 2, 8, 4, then 0 and 1 after repair
+     - not run
+     - not recorded
+   * - compact-1, trials f to h (routed, spare report failed)
+     - before 03905e4
+     - detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - compact-1, trial i
+     - 03905e4
+     - detailed routing
+     - +0.40 (placed)
+     - 0.0
+     - +0.06 (flow's estimate)
+     - 0
+     - 0
+     - 607,294 (placed)
+   * - `signoff-17 <signoff_17.rst>`__ (compact derivative, layout of compact-1 trial i, then --record)
+     - 054a3c1
+     - sign-off
+     - +0.568
+     - 0.0
+     - +0.055
+     - 0
+     - 0
+     - 647,291
