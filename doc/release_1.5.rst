@@ -30,8 +30,9 @@ What changed from 1.4
   signs off release 1.4 alone.
 - Checks. The floorplan check, the spare report and the abstract comparison take the derivative's plan. The
   comparison holds the derivative's abstract to the 180 MHz one in pins, edges, order, layers and shape sizes, and
-  the floorplan check holds the pin order to the 180 MHz floorplan. ``make GRADE=compact clear-timing`` times the
-  reset's clear of ``trig_en`` into the trigger's state register on the derivative. Each has a bad input.
+  the floorplan check holds the pin order to the 180 MHz floorplan. Each of these has a bad input of the derivative.
+  ``make GRADE=compact clear-timing`` times the reset's clear of ``trig_en`` into the trigger's state register on the
+  derivative with the timing script of the release 1.4 change, whose bad input runs in ``make disarm-cases``.
 - Proof. ``make reset-alignment`` proves on the RTL that the ``clk_q`` and ``clk_seg`` resets change only at a
   ``clk_smp`` edge that is also a ``clk_q`` edge, which is the reason for the two ``clk_smp`` periods that the clear
   of ``trig_en`` is timed with. ``make reset-alignment-case`` must see it fail on a copy that loads the ``clk_q`` reset

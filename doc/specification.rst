@@ -1777,7 +1777,8 @@ rotated macro would put its 300 signal pins on an edge 220 um tall.
 
 - **Macro column.** The six macros keep their order, orientation and 40 um halos in one column at the east edge:
   queue (R0), banks 0 and 1 back to back (MX, R0), banks 2 and 3 (MX, R0), and the template (MX) on the south edge.
-  The column stands two gcells (14.4 um) west of the core's east edge. Nets between the east ends of the pin channels
+  The column stands two gcells (14.4 um) and its snap to the routing grid west of the core's east edge, so the banks
+  end 16.3 um short of it. Nets between the east ends of the pin channels
   run up the strip between the column and the die edge, and with the column flush with the core that strip overflowed
   in every gcell along the column at the first global routing.
 - **Pin channels.** The macros stack to 1204.3 um, so the three channels share 576.1 um. They take 29%, 45% and 26%
@@ -1802,7 +1803,7 @@ rotated macro would put its 300 signal pins on an edge 220 um tall.
   width (357 um), inside the hub and about 350 um from the ``clk_smp`` pin. Placing them by the same fractions as on
   the 180 MHz layout keeps the root at the centre of the logic, so insertion delay falls with the shorter distances.
 - **Routing capacity.** Global routing keeps 50% of Metal2 over the rows for pin access, against 45% on the 180 MHz
-  layout, and derates Metal4 and Metal5 by 10%, against 15%. With the stock derates a few gcells of the hub overflowed
+  layout, and derates Metal4 and Metal5 by 10%, against 15%. With the 180 MHz derates a few gcells of the hub overflowed
   Metal2, and the corners where the middle channel turns around the banks overflowed Metal4, while the other vertical
   layer had room. Detailed routing is clean with these derates.
 - **Pins.** Every pin keeps its edge, layer, size and its order along the edge from the 180 MHz floorplan. The floorplan

@@ -441,3 +441,30 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 647,291
+   * - `signoff-18, release-6 <release_6.rst>`__ (clean checkout, release 1.5, 180 MHz change)
+     - 050f158
+     - sign-off
+     - +0.234
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-18, release-6 <release_6.rst>`__ (clean checkout, release 1.5, 200 MHz change)
+     - 050f158
+     - sign-off
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-18, release-6 <release_6.rst>`__ (clean checkout, release 1.5, compact derivative)
+     - 050f158
+     - sign-off
+     - +0.568
+     - 0.0
+     - +0.055
+     - 0
+     - 0
+     - 647,291

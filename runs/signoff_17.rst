@@ -49,6 +49,41 @@ hand-off parasitics):
    * - 180 MHz layout, worst: ``u_history/u_bank0/u_macro/A_DIN[9]``
      - +0.060
 
+The worst setup path of each class at the slow corner, from the project's own timing with the hand-off parasitics
+(which reads up to 0.07 ns below sign-off), against the routed 180 MHz layout of release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, worst endpoint on the derivative
+     - 180 MHz layout (ns)
+     - Derivative (ns)
+   * - Min-max tree, ``gen_channel[2]`` ``group_max_q[36]``
+     - +0.614
+     - +0.500
+   * - Crossing interpolator, ``gen_channel[2]`` level 0 ``frac[0]``
+     - +0.671
+     - +0.569
+   * - Zone evaluator, ``pre_min[30]``
+     - +1.074
+     - +0.743
+   * - History leaf gate enable, ``gen_record[0]``
+     - +1.474
+     - +0.837
+   * - Segment stream, ``err_seg_drop``
+     - +1.855
+     - +1.016
+   * - Timestamp queue data input ``A_DIN[47]``
+     - +1.552
+     - +1.186
+   * - Register file
+     - +0.197 (read-back of ``HOLDOFF`` bit 22 through the spares of release 1.2)
+     - +1.473 (leaf gate enable of the template)
+
+Every class has slack, so none needed a fix. Most classes lost 0.1 to 0.8 ns against the 180 MHz layout. The hub's
+and the channels' paths lost most, where the cells stand at 60 to 70% of the rows. The register file gained, since
+the derivative has the logic of release 1.4 from synthesis and no spare gates on its paths.
+
 The own checks, each also on its bad input:
 
 - Clock tree at the slow corner: insertion 2.18 ns on ``clk_smp``, 2.25 and 2.20 ns on ``clk_seg`` and ``clk_q``,

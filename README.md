@@ -4,20 +4,35 @@ Winneba-ZTU is the zone and envelope trigger unit of a four-channel long-memory 
 built in IHP SG13G2. On every cycle of the sample clock it takes sixteen 10-bit samples per channel, reduces them
 to min/max segments for the acquisition memory, finds level crossings to 1/64 sample, and qualifies trigger
 candidates against eight time-voltage zones and a stored envelope. It is one flat block with six SRAM macros, three
-synchronous clocks from one pin and 109 leaf clock gates, in a frozen die of 1352.16 x 2018.52 um, with 93
-clusters of spare cells for metal-only fixes. It comes in two speed grades with the same RTL, outline and pins:
-180 MHz (the release 1.1 layout, changed in metal only by releases 1.2 and 1.4) and 200 MHz (the release 1.3
-layout, changed in metal only by release 1.4).
+synchronous clocks from one pin and 109 leaf clock gates, with clusters of spare cells for metal-only fixes. It comes
+in three layouts with the same ports and pin order: the 180 MHz grade (the release 1.1 layout, changed in metal only
+by releases 1.2 and 1.4) and the 200 MHz grade (the release 1.3 layout, changed in metal only by release 1.4), both in
+a die of 1352.16 x 2018.52 um, and the compact derivative of release 1.5, the 180 MHz block with the function of
+release 1.4 in a die of 1208.64 x 1803.06 um (79.8% of the area).
 
-<img src="runs/final.png" alt="Routed layout, 180 MHz grade" width="300"> <img src="runs/final_g200.png" alt="Routed layout, 200 MHz grade" width="300">
+<img src="runs/final.png" alt="Routed layout, 180 MHz grade" width="260"> <img src="runs/final_g200.png" alt="Routed layout, 200 MHz grade" width="260"> <img src="runs/final_compact.png" alt="Routed layout, compact derivative" width="233">
 
-The pictures show the routed layouts of the 180 MHz grade (left, run eco-3, which keeps every cell of release 1.1)
-and of the 200 MHz grade (right, run g200-2): the four channel lanes on the west, the hub, and the macro column on
-the east (timestamp queue, four history banks, envelope template) with its three pin channels. The change of
-release 1.4 is drawn in [runs/disarm_180.png](runs/disarm_180.png) and [runs/disarm_200.png](runs/disarm_200.png):
-its nets in green and its spares and the state register in yellow.
+The pictures show the routed layouts of the 180 MHz grade (left, run eco-3, which keeps every cell of release 1.1),
+of the 200 MHz grade (middle, run g200-2) and of the compact derivative (right, to the same scale, run signoff-17,
+whose layout run signoff-18 rebuilt byte for byte): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
+queue, four history banks, envelope template) with its three pin channels. The change of release 1.4 is drawn in
+[runs/disarm_180.png](runs/disarm_180.png) and [runs/disarm_200.png](runs/disarm_200.png): its nets in green and
+its spares and the state register in yellow.
 
 ## Releases
+
+Release 1.5 is commit 050f158. It adds the compact derivative, for the smaller trigger-unit slot of the low-cost
+member of the scope family: the 180 MHz block with the function of release 1.4, laid out anew from RTL in a die of
+2,179,250 um2, 79.8% of the released one, under a die area goal of at most 80% (2,183,000 um2). The ports, clocks,
+port budgets and latency are those of the 180 MHz layout of release 1.4, and every pin keeps its edge and its order
+along the edge. It builds with `make GRADE=compact` from `rtl/` with `eco/release_1.4.patch` applied to a copy, as the
+changes of release 1.4 are. From a clean checkout of commit 050f158, `make signoff` rebuilt the release 1.1 base,
+the HOLDOFF change of release 1.2 and the release 1.3 layout, each byte for byte, made the change of release 1.4 on
+both, built the derivative, and signed off the three shipped layouts side by side (run signoff-18): SIGNOFF PASS for
+each with nothing pending, and the project's own checks passed on each, each also on its bad input. `make release`
+gave SIGNOFF PASS under the release bars for all three (run release-6). Later commits change only documents and run
+records. [doc/release_1.5.rst](doc/release_1.5.rst) lists what changed, the area saved, the derivative's figures
+against the 180 MHz layout, the known weaknesses and what was not run.
 
 Release 1.4 is commit c1a6e53. A write of `CTRL.trig_en = 0` now ends a running holdoff, so a trigger that the
 host stops and arms again takes a candidate four `clk_seg` cycles after the write of `trig_en = 1` instead of up to
@@ -64,12 +79,39 @@ from there. [doc/release_1.0.rst](doc/release_1.0.rst) describes it.
 
 ## Targets and results
 
-Every figure below comes from run signoff-16, `make signoff` from a clean checkout of commit c1a6e53, unless the row
-names another run. That run rebuilt the release 1.1 layout of run base-1, the HOLDOFF change of release 1.2 (run
-eco-3) and the layout of release 1.3 (run g200-2), each equal to its release byte for byte, made the change of
-release 1.4 on both released layouts (run disarm-1), ran the whole sign-off of each change with nothing pending and
-the project's own checks on each changed layout, each of them also on its bad input. The runs are described in
+The figures of the compact derivative come from run signoff-18, `make signoff` from a clean checkout of commit
+050f158, unless the row names another run. The figures of the two release 1.4 layouts come from run signoff-16, `make
+signoff` from a clean checkout of commit c1a6e53. Run signoff-18 rebuilt both of them byte for byte and signed them off
+again with the same checks (runs/release_6.rst gives both runs' figures side by side). The runs are described in
 [runs/](runs/index.rst).
+
+### Compact derivative (release 1.5 layout)
+
+The limits are those of the 180 MHz grade, with the die area goal at 2,183,000 um2.
+
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Die area | at most 2,183,000 um2, aspect 1.5 | 2,179,250 um2, 1208.64 x 1803.06 um, core 1188.48 x 1780.38 um (1.498) | signoff-18 | 050f158 |
+| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4 | equal (frozen check; floorplan check and abstract comparison on 980 signal pins) | signoff-18 | 050f158 |
+| Function | that of release 1.4 at the ports, cycle for cycle | the patched bench passes unchanged on the RTL and on the routed netlist at 5.555 ns; equivalence with the patched RTL proved | signoff-18 | 050f158 |
+| Placed cells | about 33,000 | 37,797, 887 of them spares (LEVELS = 1) | signoff-18 | 050f158 |
+| Starting utilization, local density | 53% for the released outline; the die goal replaces it | 64.6%, 53.4% in the rows at the floorplan; 69.5% and 63.6% with the routed cells | signoff-18 | 050f158 |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.568 ns | signoff-18 | 050f158 |
+| Hold, slow and fast corners, both modes | slack >= 0 | +0.055 ns (fast corner, into the timestamp queue's data input) | signoff-18 | 050f158 |
+| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.743 ns, hold +0.068 ns worst | signoff-18 | 050f158 |
+| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +4.952 ns (slow), hold +0.880 ns (fast); the two periods proved by `make reset-alignment` | signoff-18 | 050f158 |
+| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.18 / 2.25 and 2.20 ns at most (slow corner) | signoff-18 | 050f158 |
+| Skew within and between domains | 0.6 ns | 0.42 ns worst (clk_seg), 0.39 ns at crossing flops (slow corner) | signoff-18 | 050f158 |
+| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-18 | 050f158 |
+| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | signoff-18 | 050f158 |
+| Idle standard-cell power | 15% of full load | 9.2% (3.37 of 36.67 mW, typical corner) | signoff-18 | 050f158 |
+| Full-load power, routed wire | reported against the 180 MHz layout | 56.92 mW against 55.66 mW; 3.12 against 2.97 million um | signoff-18, signoff-16 | 050f158, c1a6e53 |
+| Static IR drop | 2.5% per rail | 0.32% | signoff-18 | 050f158 |
+| Global routing | no gcell over its derated capacity | none | compact-1, signoff-18 | 03905e4, 050f158 |
+| DRC, LVS, router and antenna violations | none | none | signoff-18 | 050f158 |
+| Coverage of lines and branches | 90% | 99.4%, 99.5% | signoff-18 | 050f158 |
+| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | signoff-18 | 050f158 |
+| Spare cells | a cluster within 150 um of every cell, a spare flop within 300 um of every register, at most 2.65% of the cell area | 138.6 um worst; every register within 300 um; 2.10% of the routed cell area in 68 clusters, 8 of them control clusters; the HOLDOFF change served by 18 clusters within 264 um, the change of release 1.4 by one cluster 57 um from the state register | signoff-18 | 050f158 |
 
 ### 180 MHz grade (release 1.4 layout)
 
@@ -144,20 +186,29 @@ Closed: the specification, interface and review tables (doc/), the RTL of every 
 root and leaf clock gates, the testbench with its reference model, the flow from synthesis to GDS with the spare
 cells, the kept reset and scan enable trees and the hand-off views, the metal-only HOLDOFF change of release 1.2,
 the 200 MHz grade of release 1.3, the metal-only change of release 1.4 on both layouts with its patched sources,
-sign-off configurations and views, the whole sign-off runs of both changes with nothing pending (`tb/pending` is
-empty), and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
+sign-off configurations and views, the compact derivative of release 1.5 with its plan, review, floorplan, sign-off
+configuration, views, pin table and checks, the whole sign-off runs of the three shipped layouts with nothing pending
+(`tb/pending` is empty), the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
 enable trees, clock insertion and skew, cross-domain slack, idle power, scan shift through every chain, reset
 outputs, the Liberty read-back of both modes, each change's timing, cost and cut of wires, the sources and layouts
 that the changes start from, the grade's floorplan and abstract against the 180 MHz layout, each changed abstract
-against its release's, and the net resistance by hand, each shown to fail on its bad input. The frozen outline
+against its release's, the derivative's floorplan, pin order, spare set and abstract against the 180 MHz layout, and
+the net resistance by hand, each shown to fail on its bad input. The frozen outline
 holds since the first RTL freeze. The RTL freeze is at commit 13bb44b. The two RTL changes since, the 24-bit
 holdoff and the end of a holdoff by `trig_en`, are made in metal only.
 
-Open: nothing that sign-off or the specification's targets ask for, in either grade. The project's own pre-route
+Open: nothing that sign-off or the specification's targets ask for, in any of the three layouts. The die area goal of
+the derivative replaces the statement of work's starting utilization of 53% for it, since no outline can meet both
+(specification, "Compact derivative"). The project's own pre-route
 proof of the patches on the 180 MHz layout (`make eco-equiv`, `make disarm-equiv`) ends without an answer and stays
 listed below.
 
 Known weaknesses, found while building and checking the block:
+
+- The compact derivative's hold slack is +0.055 ns, into the SRAMs' data and address inputs and scan inputs. Its
+  routed wire, clock tree depth and idle combinational power are above the 180 MHz layout's, for causes not traced,
+  and its global routing is clean only with derates of 50% on Metal2 over the rows and 10% on Metal4 and Metal5.
+  Its pin channels hold cells at 68 to 71% of their rows.
 
 - `make eco-equiv` and `make disarm-equiv`, the project's own proofs of the patched netlists before routing on the
   180 MHz layout, end without an answer: the checker relates no register for the flops of release 1.2, which hold
@@ -194,8 +245,6 @@ Known weaknesses, found while building and checking the block:
   a derate on its clock-to-output arcs. Against the sign-off parasitics the functional models of release 1.2 are up
   to 0.074 ns optimistic at the ports, from the capacitance (doc/integration.rst). Those of release 1.4 were not
   compared by hand.
-- The wrong-patch case of `make disarm-cases` rebuilds the grade's layout stages in place, byte for byte, because
-  its sub-make keeps stamps of its own (run signoff-16). It costs about five minutes.
 - No ATPG was run. The scan check shifts a pattern through every chain.
 - Mutants that no port can show stay listed with their arguments in `tb/README.rst`.
 
@@ -207,8 +256,10 @@ the project's sign-off. The tools folder says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, with the 180 MHz and the 200 MHz steps side by side: for each grade the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; and every own check on its bad input |
+| `make ci` | The test command, with the 180 MHz, the 200 MHz and the compact derivative's steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof; and every own check on its bad input |
 | `make GRADE=200 TARGET`, `make grade-TARGET` | Any target below for the 200 MHz grade, in `build/g200` |
+| `make GRADE=compact TARGET`, `make compact-TARGET` | Any target below for the compact derivative, in `build/compact`; its `signoff` and `release` sign off the derivative alone, and `lef-compare`, `clear-timing` and `pin-table` hold its abstract, its clear of `trig_en` and its pin table |
+| `make reset-alignment`, `make reset-alignment-case` | The proof that the `clk_q` and `clk_seg` resets change only at `clk_q` edges, and the same on a copy that must fail |
 | `make place` | Synthesis, floorplan, power grid, scan, the first placement, the spare cells, the reset and scan enable trees and placement |
 | `make finish gds views` | Clock tree, routing, fill, the GDS and the hand-off views (netlist, LEF, Liberty and SPEF per corner, SDC per mode) of the grade's own layout |
 | `make base` | The sources of release 1.1 and the layout scripts of release 1.2 in `build/base`, checked against the releases' hashes |
@@ -217,8 +268,9 @@ the project's sign-off. The tools folder says which tool runs each step.
 | `make disarm-timing`, `make disarm-report`, `make disarm-cases` | The paths through the change and the reset's clear at both corners; its spares, nets, wire and masks; each of its checks on a bad input |
 | `make disarm-equiv`, `make disarm-equiv-signoff` | The patched netlist before routing proved against the patched RTL, by the project's checker and by the sign-off command |
 | `make spare-report`, `make tree-report` | The spare report (`SPARE_DEF` and `ECO_RECORD` for a routed or changed layout), and the reset and scan enable trees |
-| `make signoff` | Release 1.4: the base, the HOLDOFF change and the change of release 1.4 at 180 MHz, signed off (`signoff/ztu_disarm.toml`) with the project's own checks, then the release 1.3 layout and its change at 200 MHz (`signoff/ztu_g200_disarm.toml`) the same way |
-| `make release` | Both changes' sign-off runs under the release bars |
+| `make signoff` | Release 1.5: the base, the HOLDOFF change and the change of release 1.4 at 180 MHz, the release 1.3 layout and its change at 200 MHz, and the compact derivative, built one after the other and then signed off side by side (`signoff/ztu_disarm.toml`, `signoff/ztu_g200_disarm.toml`, `signoff/ztu_compact.toml`), each with the project's own checks; each run's output is in `build/logs/release/` |
+| `make release` | The three sign-off runs under the release bars, side by side |
+| `make signoff-release-1.4` | Release 1.4 alone: both changes signed off one after the other |
 | `make signoff-eco`, `make signoff-base`, `make grade-signoff-grade` | The sign-off runs of release 1.2 (`signoff/ztu_eco.toml`), the release 1.1 base (`signoff/ztu.toml`) and release 1.3 (`signoff/ztu_g200.toml`), each with its own checks |
 | `make release-eco`, `make grade-release-grade` | Releases 1.2 and 1.3 under the release bars |
 | `make bench` | Every testbench run of release 1.3 on the RTL in the four-state simulator |
@@ -228,12 +280,15 @@ The block is flat, so no flat-timing script across levels is needed.
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, pipeline, clocking and leaf clock gates, resets and
-  their trees, floorplan, power grid, scan, the spare cells of both grades and the speed grades.
+  their trees, floorplan, power grid, scan, the spare cells of both grades, the speed grades and the compact
+  derivative.
 - [doc/interface.rst](doc/interface.rst): ports, registers and transfer rules.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator.
 - [doc/eco.rst](doc/eco.rst): how the metal-only HOLDOFF change of release 1.2 is derived, routed and checked.
 - [doc/eco_disarm.rst](doc/eco_disarm.rst): the same for the change of release 1.4 on both layouts.
+- [doc/release_1.5.rst](doc/release_1.5.rst): what changed in release 1.5, the area saved and the derivative's
+  figures against the 180 MHz layout.
 - [doc/release_1.4.rst](doc/release_1.4.rst): what changed in release 1.4, its cost on each layout, and the figures
   against releases 1.2 and 1.3.
 - [doc/release_1.3.rst](doc/release_1.3.rst): what changed in release 1.3, the figures of both grades.
