@@ -112,3 +112,9 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 2183000
+
+# Full-load power of the derivative on the bench's workload at the typical corner: at most 52.5 mW, 7.8% below
+# the 56.92 mW of release 1.5, for the supply budget of the low-cost member that it serves
+[[goal]]
+figure = "power_mw"
+max = 52.5
