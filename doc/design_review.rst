@@ -651,3 +651,62 @@ and the clock root (366 um from ``clk_smp``, shorter wires to every SRAM clock p
        release 1.4. Positions and outline are the derivative's own, and the abstract comparison holds edge, order,
        layer and size.
      - sign-off frozen check, ``make GRADE=compact lef-compare``
+
+Power recovery review
+=====================
+
+The power-recovery plan of release 1.6 (breakdown, measures, estimated gains and risks, before any RTL or layout
+script was changed) was reviewed by a reviewer who had no part in it and had the statement of work, the
+specification with the plan, the RTL that the plan changes, and the per-cell power, workload activity and power map
+of the release 1.5 derivative. The reviewer walked the crossing pipeline edge by edge (first and second block of a
+granule, ``first_frac``, back-to-back crossings in channel 3, ``pair_valid`` after a gap, a front-end reset alone, a
+random start and four-state runs, decimation changes) and found the group, divider, level and ``min_quad`` gating
+exact at the ports. The plan's flop counts and power figures matched the data, every new group lies within 4 to 64
+flops, and hold at the gate pins, the fraction's setup, insertion and skew held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The group gates' enable ``group_found[g]`` was argued against the sample selection, but a gate's clock
+       arrives about 0.6 ns before its flops' and the gating check asks up to 0.25 ns. The enable then has 0.45 to
+       0.65 ns less than ``group_after_q``, which could leave it at -0.05 to +0.15 ns. Without the 16 group gates,
+       measure 1 gives about 2.0 mW and the plan misses 52.5 mW.
+     - medium
+     - The enable paths were timed at the tree stage before the layout went on: the worst group gate enable had
+       +0.528 ns at the slow corner, against +0.553 ns at ``group_after_q``. The specification lists the enable
+       paths.
+     - run power-1 (tree stage), sign-off setup
+   * - 2
+     - The plan did not define the enable of the gate of ``min_start`` and ``hist_need``. Comparing ``min_start``
+       alone leaves ``hist_need`` one load behind (a start of -100 at k = 1 gives a need of 0, not 5) and misses a
+       change of k (3 to 1 keeps a need of 2, not 5), so the trigger arms at the wrong edge.
+     - medium
+     - The enable compares the next values of ``min_start``, ``hist_need`` and ``need_error`` with the registers,
+       the need from the present ``min_start`` and ``cfg_k``.
+     - ``make power-equivalence`` (zone evaluator, ``cfg_k`` free)
+   * - 3
+     - Measure 1's 4.7 mW needs about 0.9 mW from the leaf buffers behind the new gates, which the plan did not
+       state. Channel 3 keeps its gates open at 81 to 97% of edges and gives back about 0.1 mW. Measure 3's upper
+       bound exceeded the whole tree excess over the 180 MHz layout. The total is about 51.4 to 51.6 mW, a margin
+       of about 0.9 mW.
+     - low
+     - The specification states the tree share and the margin, and caps measure 3.
+     - own estimate at the tree stage, sign-off power
+   * - 4
+     - The added cells are about 5,000 um2, 0.77% of the routed cell area, not 0.05%, and there are 38 new gates,
+       not 40.
+     - low
+     - Corrected in the specification.
+     - global routing of each trial, spare report
+   * - 5
+     - With 5.7 to 6.2 mW saved in standard cells, the idle ratio is 10.9 to 11.1%, not 10.5%.
+     - low
+     - Corrected in the specification.
+     - idle power check on the new layout

@@ -1834,6 +1834,230 @@ within 300 um of a spare flop of its domain. The HOLDOFF change of release 1.2 w
 holdoff registers, up to 264 um away (30 clusters up to 433 um on the 180 MHz layout), and the change of release 1.4
 would take its two AND2 and one OR2 from control cluster 3_7, 57 um from the trigger's state register.
 
+Power recovery of the compact derivative
+========================================
+
+Release 1.6 lays the compact derivative out again to bring its full-load power on the bench's workload to at most
+52.5 mW at the typical corner, for the supply budget of the low-cost member. Release 1.5 used 56.92 mW (run
+signoff-18), 1.26 mW more than the 180 MHz layout of release 1.4 on a die a fifth smaller. Every other limit stays:
+clocks, uncertainties, OCV, port budgets and exceptions, the spare plan, the leaf gates, the reset and scan-enable
+trees, full scan, the insertion and skew limits, hold at the fast corner in both modes, the idle ratio and the die.
+
+Breakdown
+---------
+
+``scripts/power_map.tcl`` names each cell of a layout by group (clock tree, clock gate, register, spare, logic,
+SRAM), by clock branch and level, and by the unit that it serves. A cell without a hierarchical name takes the unit
+of the first named cell that it drives. ``scripts/power_breakdown.py`` joins that map with a power file of one row a
+cell, either sign-off's or the project's own estimate (``make power-estimate``). The tables below come from sign-off's
+files of run signoff-18.
+
+.. list-table:: Power by group at the typical corner on the workload (mW, run signoff-18)
+   :header-rows: 1
+
+   * - Group
+     - 180 MHz layout, release 1.4
+     - Release 1.5 derivative
+     - Difference
+   * - Clock tree buffers (internal, switching)
+     - 9.030 (4.23, 4.80)
+     - 9.473 (4.42, 5.05)
+     - +0.443
+   * - Clock gates
+     - 0.446
+     - 0.446
+     - 0
+   * - Registers (internal, switching)
+     - 24.819 (22.90, 1.92)
+     - 25.084 (22.90, 2.18)
+     - +0.265
+   * - Spare cells
+     - 0.540
+     - 0.373
+     - −0.167
+   * - Logic (internal, switching)
+     - 7.660 (2.76, 4.90)
+     - 8.374 (2.63, 5.74)
+     - +0.714
+   * - SRAMs
+     - 13.166
+     - 13.166
+     - 0
+   * - Total (leakage 0.010 in each)
+     - 55.662
+     - 56.916
+     - +1.254
+
+The extra 1.25 mW is switching power of wire: 0.25 mW on the clock nets, 0.26 mW on register outputs and 0.84 mW in
+logic, against 0.13 mW less internal power in logic. By unit, the front end gained 0.78 mW, the clock tree 0.44 mW and
+the hub (zone evaluator, envelope, segment stream) 0.09 mW. Idle logic power rose for the same reason: in idle the
+front end and the hub are stopped, and what still switches are the nets of the free branch, the register port and
+the reset and phase logic, which are longer in the taller, denser outline.
+
+.. list-table:: Clock tree by branch on the release 1.5 derivative (run signoff-18, 180 MHz layout in parentheses)
+   :header-rows: 1
+
+   * - Branch
+     - Buffers
+     - Levels below the root gate
+     - Sinks
+     - Clock wire (mm)
+     - Wire a sink (um)
+     - Tree power (mW)
+   * - ``clk_fe``
+     - 396 (409)
+     - 8 (5)
+     - 2349
+     - 60.7 (57.3)
+     - 26
+     - 6.73 (6.50)
+   * - ``clk_seg``
+     - 417 (394)
+     - 10 (8)
+     - 1698
+     - 75.6 (63.1)
+     - 45
+     - 2.44 (2.27)
+   * - ``clk_q``
+     - 317 (309)
+     - 8 (9)
+     - 1115
+     - 74.4 (71.2)
+     - 67
+     - 0.45 (0.44)
+   * - ``clk_free``
+     - 13 (7)
+     - 3 (3)
+     - 22
+     - 3.3 (2.3)
+     - 150
+     - 0.25 (0.22)
+
+The tree has 1,158 buffers (156 of them ``sg13g2_buf_16``) and 215 mm of clock wire for 5,184 sinks, 41 um a sink,
+against 38 um on the 180 MHz layout and about 34 um at the leaf-gating run of release 1.0. The derivative's leaf gates
+stand on average 62 um from the centre of the registers that they clock, against 30 um on the 180 MHz layout. The
+deeper ``clk_fe`` and ``clk_seg`` branches and the longer wire cost 0.44 mW.
+
+Cases of the breakdown:
+
+- **Spare flops.** 87 spare flops hang on the live trees (22 on ``clk_fe``, 35 on ``clk_seg``, 30 on ``clk_q``), so
+  an ECO finds a balanced clock at each. They cost 0.37 mW with the rest of the spare cells, and about 11 leaf
+  buffers' worth of the tree (about 0.1 mW). They stay, because the spare plan needs a flop of each domain within
+  reach on a live branch.
+- **SRAMs.** The four history banks use 13.14 mW of the SRAMs' 13.17 mW: each is written at 94% of ``clk_seg`` edges,
+  one record a segment, which the function needs. Their read ports, the template and the queue are idle in most
+  cycles, and in those cycles ``A_MEN``/``B_MEN`` are low, so the models charge nothing at the clock pins or at the
+  address and data pins. The enables do nothing that can be cut.
+- **Registers.** A register clocked at every ``clk_fe`` edge costs about 7.6 uW with a constant value, 3.8 uW on
+  ``clk_seg``. The crossing interpolator of each channel loads 160 flops at every ``clk_fe`` edge, although in
+  channels 0 to 2 of the workload a crossing is found in under 1% of cycles (channel 3 in about 95%): the
+  selected samples of each group of four (``group_before_q``, ``group_after_q``, ``group_index_q``, 352 flops in
+  the four channels, 2.98 mW) and the three divider stages and the fraction (288 flops, 2.50 mW). Their values are used only when a crossing
+  is found. The copies of the level and slope next to the comparators (44 flops, 0.34 mW) and the zone evaluator's
+  earliest zone start (``min_quad``, ``min_start``, ``hist_need``, 106 flops on ``clk_seg``, 0.40 mW) hold their
+  values in every cycle of the workload and load at every edge.
+- **Sizing.** Repair added 5,152 buffers (39,070 um2, 1.44 mW: 3,691 rebuffers, 854 hold buffers, 501 fanout
+  buffers), and 410 flops were sized up to ``sg13g2_sdfrbpq_2`` (26,781 um2, 3.32 mW, about 0.6 mW more than at size
+  1), although the worst setup path has +0.568 ns and most front-end paths more.
+
+Measures
+--------
+
+Estimated gains are sign-off figures, from the per-cell power of run signoff-18 and the workload's activity.
+
+.. list-table:: Measures in the order applied
+   :header-rows: 1
+
+   * - Measure
+     - Change
+     - Estimated gain (mW)
+   * - 1. Crossing interpolator gating
+     - RTL change ``eco/release_1.6.patch``: each group of four gets a leaf gate on its own ``group_found`` for its
+       selected samples and index (22 flops), each divider stage a leaf gate that opens only when its input may have
+       changed (20, 22, 24 and 6 flops), and the level and slope copies a leaf gate that opens when the register
+       file's value differs from the copy (11 flops). 36 leaf gates and 16 flops that mark the divider stages, in the
+       four channels.
+     - 4.5, of which about 3.6 in registers and 0.9 in the leaf buffers behind the new gates. Channel 3 finds a
+       crossing in 81 to 97% of cycles and gives back about 0.1 mW.
+   * - 2. Zone start gating
+     - Same patch: ``min_quad`` (64 flops) gets a leaf gate that opens when either next value differs, and
+       ``min_start``, ``hist_need`` and ``need_error`` (43 flops) one that opens when any of their next values
+       differs (``u_leaf_gate_need``).
+     - 0.4
+   * - 3. Clock tree for power
+     - Layout: the tree's buffer list and skew bound chosen from the own estimate at the tree stage.
+     - up to 0.4, the tree's excess over the 180 MHz layout less what measure 1 takes
+   * - 4. Sizing recovery
+     - Layout: after setup repair at the tree stage, cells on paths with slack are sized down (``repair_timing
+       -recover_power``), keeping the setup margin of the flow, before hold repair.
+     - 0.3 to 0.6
+   * - Total
+     -
+     - 5.2 to 5.9, to 51.0 to 51.7 mW, a margin of 0.8 to 1.5 mW
+
+Measures 1 and 2 do exactly what release 1.4 does at the ports, cycle for cycle, because each patched module gives
+the same outputs as release 1.4's in every cycle:
+
+- The level, slope and zone-start registers load whenever their next value differs, so they hold the same value in
+  every cycle as registers loaded at every edge.
+- A group's sample pair and index are read only through ``group_found_q``, which loads at the same edge as the
+  group's gate opens. ``before_value``, ``after_value`` and the index are therefore the same in every cycle.
+- A divider stage loads only when its mark is set. The first mark is set after an edge at which a group loaded, the
+  found groups changed or the level changed, since only then can the stage's input change, and each later stage's
+  mark follows the one before it. A stage whose input has not changed would load the value that it holds. The marks
+  reset to 1, so every stage loads once after reset, as at every edge in release 1.4. The fraction is therefore the
+  same in every cycle too, and the lane needs no argument about when it reads it.
+
+``make power-equivalence`` proves each patched module (the crossing interpolator and the zone evaluator) equal at
+every output in every cycle to release 1.4's, from reset, unbounded, with the level, ``cfg_k`` and ``scan_en``
+free. The clock gate is modelled as the latch and AND of the kit's cell. A copy with a defective patch must fail
+with a counterexample. The locked bench runs on the patched RTL and on its netlists. Each new gate is a
+``ztu_clock_gate`` with ``scan_en`` as its test enable, its enable ORed with the inverted reset like every leaf gate,
+and its flops stay scan flops in their chains.
+
+.. list-table:: Enable paths of the new gates
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Path
+   * - 16 group gates
+     - ``group_found[g]``
+     - ``sample_reg`` through the comparators and the transition logic, one ``clk_fe`` period less the gate's early
+       clock
+   * - 4 first-stage gates
+     - ``stage1_dirty``
+     - a flop on ``clk_fe``
+   * - 12 later stage gates
+     - ``stage2_dirty``, ``stage3_dirty``, ``frac_dirty``
+     - a flop on ``clk_fe``
+   * - 4 level gates
+     - ``level_load``
+     - ``cfg_level`` and ``cfg_slope`` on ``clk_q`` to ``clk_fe``, one ``clk_smp`` period
+   * - 2 zone-start gates
+     - ``quad_load``, ``need_load``
+     - zone settings on ``clk_q`` and the registers on ``clk_seg``, through the minimum tree and the compare
+
+Risks, by measure:
+
+- **Hold** (+0.055 ns now). Measures 1 and 2 add a gate above 790 flops that had none, which the tree builder
+  balances with the other gated groups. Measure 4 slows cells, which helps hold. Hold repair runs after each measure,
+  and the thinnest hold paths are read again after the tree changes.
+- **Insertion delay and skew.** New gates sit at the level of the existing leaf gates, so insertion stays that of a
+  gated branch (2.18 to 2.25 ns now, limits 2.7 and 3.2 ns). Measure 3 can raise skew, so each trial is checked by
+  the clock tree script.
+- **Setup.** A gate's clock arrives about 0.6 ns before its flops', so the group gates' enables have less time than
+  the sample selection that ends at the group's flops. These enable paths are timed at the tree stage. Measure 4
+  keeps a 0.05 ns setup margin.
+- **Idle ratio** (9.2% now, limit 15%). The full load falls by 5 to 6 mW of standard-cell power while idle power
+  stays, so the ratio rises to about 11%.
+- **Global routing margin.** Measures 1 and 2 add about 290 cells and 5,000 um2 (38 gates, 16 marks, enable logic
+  and compares), 0.77% of the cell area, most in the lanes. Measure 4 shrinks cells. Overflow is judged at global
+  routing, with the derates of release 1.5 and with those of the released layouts.
+- **Spare reach.** The spare plan is unchanged (reach 140 um a tile, 150 um limit, share at most 2.65%), and the spare
+  report checks it on the new layout.
+- **Scan.** New gates pass the clock in shift through ``scan_en``, and the scan flush runs through every chain.
+
 Sizes and margins
 =================
 

@@ -304,6 +304,23 @@ proc run_power {run file} {
     set leaf_total [expr {$leaf_total + [lindex $figures 3]}]
   }
   dict set groups Leaf [expr {$leaf_total * 1000.0}]
+
+  # Write every cell's power where a file is asked for
+  set variable ZTU_[string toupper $run]_INSTANCES
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set out [open $::env($variable) w]
+    puts $out "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach cell [get_cells *] {
+      set figures [sta::instance_power $cell $scene]
+      if {[llength $figures] != 4} {
+        close $out
+        error "cannot read the power of [get_full_name $cell] in the $run run: $figures"
+      }
+      puts $out [join [concat [list [get_full_name $cell] [get_property $cell ref_name]] $figures] "\t"]
+    }
+    close $out
+    puts "$run run: wrote the power of each cell to $::env($variable)"
+  }
   return $groups
 }
 
