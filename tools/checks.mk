@@ -253,16 +253,46 @@ $(CHECK_DIR)/idle.saif: $(ACTIVITY_BENCH)
 	mv $@.new $@
 
 # Idle power against the workload's
+POWER_INSTANCES ?=
 define idle_power
 	@mkdir -p $(CHECK_DIR)
 	@echo "idle power on $(CHECK_LAYOUT)"
 	@$(check_env) ZTU_CORNERS=typ ZTU_SPEF_TYP=$(CHECK_SPEF_TYP) ZTU_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
-	    ZTU_WORKLOAD_ACTIVITY=$(1) ZTU_IDLE_ACTIVITY=$(2) \
+	    ZTU_WORKLOAD_ACTIVITY=$(1) ZTU_IDLE_ACTIVITY=$(2) ZTU_WORKLOAD_INSTANCES=$(POWER_INSTANCES) \
 	    $(call run_layout_script,$(CHECK_SCRIPTS)/idle_power.tcl,$(3))
 endef
 
 idle-power: $(CHECK_DIR)/workload.saif $(CHECK_DIR)/idle.saif
 	$(call idle_power,$(CHECK_DIR)/workload.saif,$(CHECK_DIR)/idle.saif,$(CHECK_DIR)/idle_power.log)
+
+# Own power estimate of a layout stage on the workload
+# The stage's netlist runs the workload and idle tests, and the idle power script gives the power by group and of each
+# cell, with wires estimated from placement before routing and extracted on the final layout. The power map and
+# breakdown follow, beside a reference map and power file where POWER_REFERENCE names them.
+POWER_STAGE ?= cts
+POWER_DIR = $(BUILD)/power/$(POWER_STAGE)
+POWER_LAYOUT = $(if $(filter final,$(POWER_STAGE)),$(LAYOUT_DIR)/final.odb,$(BUILD)/$(POWER_STAGE).odb)
+POWER_REFERENCE ?=
+.PHONY: power-estimate power-map
+power-estimate: $(POWER_LAYOUT)
+	@mkdir -p $(POWER_DIR)
+	@echo "power estimate: writing the netlist of $(POWER_LAYOUT)"
+	$(call layout_netlist,$(POWER_LAYOUT),$(POWER_DIR)/netlist.v.new)
+	@if cmp -s $(POWER_DIR)/netlist.v.new $(POWER_DIR)/netlist.v; then rm $(POWER_DIR)/netlist.v.new; \
+	    else mv $(POWER_DIR)/netlist.v.new $(POWER_DIR)/netlist.v; fi
+	@$(MAKE) --no-print-directory CHECK_DIR=$(POWER_DIR) CHECK_NETLIST=$(POWER_DIR)/netlist.v \
+	    CHECK_LAYOUT=$(POWER_LAYOUT) CHECK_SPEF_TYP=$(if $(filter final,$(POWER_STAGE)),$(LAYOUT_DIR)/final_typ.spef) \
+	    POWER_INSTANCES=$(POWER_DIR)/workload_instances.tsv idle-power
+	@$(MAKE) --no-print-directory POWER_STAGE=$(POWER_STAGE) power-map
+
+power-map: $(POWER_LAYOUT)
+	@mkdir -p $(POWER_DIR)
+	@echo "power map of $(POWER_LAYOUT)"
+	@ZTU_LAYOUT=$(POWER_LAYOUT) ZTU_POWER_MAP=$(POWER_DIR)/power_map.tsv \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/power_map.tcl,$(POWER_DIR)/power_map.log)
+	python3 $(CHECK_SCRIPTS)/power_breakdown.py --layout $(POWER_STAGE) $(POWER_DIR)/workload_instances.tsv \
+	    $(POWER_DIR)/power_map.tsv $(if $(POWER_REFERENCE),--layout reference $(POWER_REFERENCE)) \
+	    | tee $(POWER_DIR)/breakdown.txt
 
 # Known control outputs after reset, in four states
 define reset_outputs
