@@ -105,11 +105,15 @@ SYNTH_DESIGN := $(DESIGN)
 SYNTH_RTL := $(RTL)
 else ifeq ($(GRADE),compact)
 # The derivative is synthesized from the sources of release 1.4, which eco/release_1.4.patch gives from copies of
-# rtl/, tb/ and the design description
+# rtl/, tb/ and the design description, with the clock gating of release 1.6 from eco/release_1.6.patch
 FLOW_DIR := flow
 COMPACT_SRC := $(BUILD)/src
 SYNTH_DESIGN := $(COMPACT_SRC)/$(DESIGN)
 SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(RTL))
+# The checks simulate the derivative's own sources
+CHECK_RTL ?= $(SYNTH_RTL)
+CHECK_BENCH_FILES ?= $(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))
+CHECK_BENCH_INC ?= $(addprefix $(COMPACT_SRC)/,$(BENCH_INC))
 else
 FLOW_DIR := $(BASE_DIR)/flow
 SYNTH_DESIGN := $(BASE_DIR)/design.json
@@ -155,11 +159,12 @@ $(BASE_DIR)/design.json $(BASE_RTL) $(RELEASE_FLOW) &: $(STAMP_DIR)/base.sum
 
 # Sources of the compact derivative
 ifeq ($(GRADE),compact)
-INPUTS_compact-sources := eco/release_1.4.patch $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
+COMPACT_PATCHES := eco/release_1.4.patch eco/release_1.6.patch
+INPUTS_compact-sources := $(COMPACT_PATCHES) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
     scripts/base_sources.py
 compact-sources: $(SYNTH_DESIGN)
 $(SYNTH_DESIGN) $(SYNTH_RTL) &: $(STAMP_DIR)/compact-sources.sum
-	python3 scripts/base_sources.py --patch eco/release_1.4.patch --design $(DESIGN) --out $(COMPACT_SRC)
+	python3 scripts/base_sources.py $(addprefix --patch ,$(COMPACT_PATCHES)) --design $(DESIGN) --out $(COMPACT_SRC)
 endif
 
 # Synthesis, from the base's sources, the grade's or the derivative's
@@ -983,6 +988,65 @@ endif
 # q_aligned and seg_aligned must change only at a clk_smp edge that is also a clk_q edge, because the clear of
 # cfg_trig_en into the trigger's state register is timed over two clk_smp periods. ALIGNMENT_RTL names the RTL to
 # prove, from which the proof takes the clock generator, the reset synchronizers and the cells they instantiate.
+# Equivalence of each module that the release 1.6 patch changes with its copy of release 1.4, at every output in every
+# cycle from reset, unbounded. The reference copies take the prefix reference_. The clock gate is modelled by the
+# latch and AND of formal/cells.sv, and the clocks become inputs sampled at every step.
+.PHONY: power-equivalence power-equivalence-case
+POWER_PROOF_DIR := $(BUILD)/formal/power
+POWER_PROOF_MODULES := ztu_crossing:clk:rst_n ztu_zone_eval:clk_seg:rst_seg_sync_n
+POWER_PROOF_SOURCES := $(BUILD)/src/rtl
+POWER_PROOF_LIMITS := -F 10 -T 1800
+
+# Proof: module, clock, reset, folder of the patched module, work folder
+define power_proof
+	@mkdir -p $(5)
+	@python3 scripts/power_miter.py --module $(1) --file $(4)/$(1).sv \
+	    --reference-file $(POWER_PROOF_DIR)/reference/reference_$(1).sv --reset $(3) --clock $(2) --out $(5)/miter.sv
+	@yosys -q -l $(5)/miter.log -p "read_slang --top power_miter formal/cells.sv \
+	    $(POWER_PROOF_DIR)/reference/reference_ztu_clock_gate.sv $(POWER_PROOF_DIR)/reference/reference_$(1).sv \
+	    $(4)/ztu_clock_gate.sv $(4)/$(1).sv $(5)/miter.sv; hierarchy -top power_miter; proc; flatten; clk2fflogic; \
+	    techmap; opt -fast; setundef -undriven -zero; setundef -init -zero; aigmap; opt_clean; \
+	    write_aiger -zinit $(5)/miter.aig" > /dev/null 2>&1 || { tail -5 $(5)/miter.log; exit 1; }
+	@echo "power equivalence: proving $(1) against release 1.4"
+	@TMPDIR=/tmp timeout 2400 yosys-abc -c "read_aiger $(5)/miter.aig; print_stats; dprove -v $(POWER_PROOF_LIMITS)" \
+	    > $(5)/proof.log 2>&1; echo "exit $$?" >> $(5)/proof.log
+endef
+
+power-equivalence: $(SYNTH_DESIGN)
+	@rm -rf $(POWER_PROOF_DIR)
+	@mkdir -p $(POWER_PROOF_DIR)/reference
+	@python3 scripts/base_sources.py --patch eco/release_1.4.patch --design $(DESIGN) \
+	    --out $(POWER_PROOF_DIR)/release_1.4 > $(POWER_PROOF_DIR)/reference.log
+	@for file in $(POWER_PROOF_DIR)/release_1.4/rtl/*.sv; do \
+	    sed -E 's/\bztu_/reference_ztu_/g' $$file > $(POWER_PROOF_DIR)/reference/reference_$$(basename $$file); done
+	$(foreach entry,$(POWER_PROOF_MODULES),$(call power_proof_checked,$(subst :, ,$(entry))))
+
+define power_proof_checked
+$(call power_proof,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(POWER_PROOF_SOURCES),$(POWER_PROOF_DIR)/$(word 1,$(1)))
+	@if grep -q "^Networks are equivalent" $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log; then \
+	    echo "power equivalence: $(word 1,$(1)) equals release 1.4 at every output, $$(grep -m1 '^Networks' \
+	    $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log)"; \
+	else echo "FAIL power equivalence of $(word 1,$(1)) not proved: $$(grep -m1 -E '^Networks|rror|exit [1-9]' \
+	    $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log || tail -n1 $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log)"; exit 1; fi
+
+endef
+
+# The proof on a copy in which the first divider stage ignores a change of level, which it must refuse
+POWER_PROOF_CASE := tests/cases/power_stage_without_level.patch
+POWER_PROOF_CASE_DIR := $(POWER_PROOF_DIR)/case
+power-equivalence-case: power-equivalence
+	@rm -rf $(POWER_PROOF_CASE_DIR)
+	@mkdir -p $(POWER_PROOF_CASE_DIR)/rtl
+	@cp $(POWER_PROOF_SOURCES)/ztu_crossing.sv $(POWER_PROOF_SOURCES)/ztu_clock_gate.sv $(POWER_PROOF_CASE_DIR)/rtl/
+	@patch -p1 --forward --batch --no-backup-if-mismatch -d $(POWER_PROOF_CASE_DIR) -i $(abspath $(POWER_PROOF_CASE)) \
+	    > $(POWER_PROOF_CASE_DIR)/patch.log 2>&1 || { echo "FAIL $(POWER_PROOF_CASE) does not apply"; exit 1; }
+	$(call power_proof,ztu_crossing,clk,rst_n,$(POWER_PROOF_CASE_DIR)/rtl,$(POWER_PROOF_CASE_DIR)/proof)
+	@if grep -q "^Networks are NOT EQUIVALENT" $(POWER_PROOF_CASE_DIR)/proof/proof.log; then \
+	    echo "the power equivalence proof refused $(POWER_PROOF_CASE): $$(grep -m1 '^Networks' \
+	    $(POWER_PROOF_CASE_DIR)/proof/proof.log)"; \
+	else echo "FAIL the power equivalence proof did not refuse $(POWER_PROOF_CASE): $$(grep -m1 -E '^Networks|rror' \
+	    $(POWER_PROOF_CASE_DIR)/proof/proof.log || tail -n1 $(POWER_PROOF_CASE_DIR)/proof/proof.log)"; exit 1; fi
+
 .PHONY: reset-alignment reset-alignment-case
 ALIGNMENT_RTL ?= $(RTL)
 ALIGNMENT_FILES := ztu_sync.sv ztu_clock_gate.sv ztu_clock_mux.sv ztu_reset_sync.sv ztu_clock_gen.sv

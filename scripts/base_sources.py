@@ -13,7 +13,8 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True, help="difference from the current sources to the base's")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="difference from the current sources to the base's, applied in the order given")
     parser.add_argument("--out", required=True, help="folder for the base's sources, below the project")
     parser.add_argument("--manifest", help="hashes of the base's sources, which the copies must have")
     parser.add_argument("--design", default="design.json", help="description of the design to point at the copies")
@@ -35,13 +36,14 @@ def main():
     for description in sorted(root.glob("design*.json")):
         shutil.copy(description, out / description.name)
 
-    # Apply the difference
-    print(f"applying {args.patch} in {out}")
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out),
-                             "-i", str(root / args.patch)], capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0 or "FAILED" in result.stdout or "Reversed" in result.stdout:
-        sys.exit(f"FAIL the patch does not apply: {result.stderr.strip()}")
+    # Apply the differences
+    for patch in args.patch:
+        print(f"applying {patch} in {out}")
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out),
+                                 "-i", str(root / patch)], capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0 or "FAILED" in result.stdout or "Reversed" in result.stdout:
+            sys.exit(f"FAIL {patch} does not apply: {result.stderr.strip()}")
 
     # Compare the copies with the release's hashes
     if args.manifest:
