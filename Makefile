@@ -993,15 +993,17 @@ endif
 # latch and AND of formal/cells.sv, and the clocks become inputs sampled at every step.
 .PHONY: power-equivalence power-equivalence-case
 POWER_PROOF_DIR := $(BUILD)/formal/power
-POWER_PROOF_MODULES := ztu_crossing:clk:rst_n ztu_zone_eval:clk_seg:rst_seg_sync_n
+POWER_PROOF_MODULES := ztu_regfile:clk_q:rst_q_sync_n:LEVELS=1 ztu_crossing:clk:rst_n ztu_zone_eval:clk_seg:rst_seg_sync_n ztu_sample_ctrl:clk:rst_n \
+    ztu_trigger:clk_seg:rst_seg_sync_n:LEVELS=1
 POWER_PROOF_SOURCES := $(BUILD)/src/rtl
 POWER_PROOF_LIMITS := -F 10 -T 1800
 
-# Proof: module, clock, reset, folder of the patched module, work folder
+# Proof: module, clock, reset, folder of the patched module, work folder, parameters as the top sets them
 define power_proof
 	@mkdir -p $(5)
 	@python3 scripts/power_miter.py --module $(1) --file $(4)/$(1).sv \
-	    --reference-file $(POWER_PROOF_DIR)/reference/reference_$(1).sv --reset $(3) --clock $(2) --out $(5)/miter.sv
+	    --reference-file $(POWER_PROOF_DIR)/reference/reference_$(1).sv --reset $(3) --clock $(2) \
+	    $(addprefix --parameter ,$(6)) --out $(5)/miter.sv
 	@yosys -q -l $(5)/miter.log -p "read_slang --top power_miter formal/cells.sv \
 	    $(POWER_PROOF_DIR)/reference/reference_ztu_clock_gate.sv $(POWER_PROOF_DIR)/reference/reference_$(1).sv \
 	    $(4)/ztu_clock_gate.sv $(4)/$(1).sv $(5)/miter.sv; hierarchy -top power_miter; proc; flatten; clk2fflogic; \
@@ -1012,17 +1014,21 @@ define power_proof
 	    > $(5)/proof.log 2>&1; echo "exit $$?" >> $(5)/proof.log
 endef
 
-power-equivalence: $(SYNTH_DESIGN)
-	@rm -rf $(POWER_PROOF_DIR)
+# Copies of release 1.4 with the prefix
+.PHONY: power-reference
+power-reference:
+	@rm -rf $(POWER_PROOF_DIR)/reference $(POWER_PROOF_DIR)/release_1.4
 	@mkdir -p $(POWER_PROOF_DIR)/reference
 	@python3 scripts/base_sources.py --patch eco/release_1.4.patch --design $(DESIGN) \
 	    --out $(POWER_PROOF_DIR)/release_1.4 > $(POWER_PROOF_DIR)/reference.log
 	@for file in $(POWER_PROOF_DIR)/release_1.4/rtl/*.sv; do \
 	    sed -E 's/\bztu_/reference_ztu_/g' $$file > $(POWER_PROOF_DIR)/reference/reference_$$(basename $$file); done
+
+power-equivalence: $(SYNTH_DESIGN) power-reference
 	$(foreach entry,$(POWER_PROOF_MODULES),$(call power_proof_checked,$(subst :, ,$(entry))))
 
 define power_proof_checked
-$(call power_proof,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(POWER_PROOF_SOURCES),$(POWER_PROOF_DIR)/$(word 1,$(1)))
+$(call power_proof,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(POWER_PROOF_SOURCES),$(POWER_PROOF_DIR)/$(word 1,$(1)),$(word 4,$(1)))
 	@if grep -q "^Networks are equivalent" $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log; then \
 	    echo "power equivalence: $(word 1,$(1)) equals release 1.4 at every output, $$(grep -m1 '^Networks' \
 	    $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log)"; \
@@ -1034,7 +1040,7 @@ endef
 # The proof on a copy in which the first divider stage ignores a change of level, which it must refuse
 POWER_PROOF_CASE := tests/cases/power_stage_without_level.patch
 POWER_PROOF_CASE_DIR := $(POWER_PROOF_DIR)/case
-power-equivalence-case: power-equivalence
+power-equivalence-case: $(SYNTH_DESIGN) power-reference
 	@rm -rf $(POWER_PROOF_CASE_DIR)
 	@mkdir -p $(POWER_PROOF_CASE_DIR)/rtl
 	@cp $(POWER_PROOF_SOURCES)/ztu_crossing.sv $(POWER_PROOF_SOURCES)/ztu_clock_gate.sv $(POWER_PROOF_CASE_DIR)/rtl/
@@ -1107,7 +1113,7 @@ CI_GRADE_FLOW := $(addprefix grade-,$(CI_FLOW))
 CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check signoff-ci-disarm)
 CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
 CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
-    floorplan-check-order-case) reset-alignment reset-alignment-case
+    floorplan-check-order-case power-equivalence power-equivalence-case) reset-alignment reset-alignment-case
 CI_LOGS := $(LOG_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \

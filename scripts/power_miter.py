@@ -19,8 +19,6 @@ def read_ports(path, module):
     match = re.search(rf"^module\s+{module}\s*(#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S | re.M)
     if not match:
         fail(f"no module {module} in {path}")
-    if match.group(1):
-        fail(f"{module} has parameters, which the miter does not set")
     ports = []
     for line in match.group(2).splitlines():
         if not line.strip() or line.strip().startswith("//"):
@@ -42,6 +40,8 @@ def main():
     parser.add_argument("--reference-prefix", default="reference_", help="prefix of the reference copy's modules")
     parser.add_argument("--reset", required=True, help="active-low reset, held low until the first clock edge")
     parser.add_argument("--clock", required=True, help="clock whose first edge ends the reset")
+    parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
+                        help="parameter of both copies, as the top sets it")
     parser.add_argument("--out", required=True, help="miter source to write")
     args = parser.parse_args()
 
@@ -69,8 +69,20 @@ def main():
 
     # Hold both copies in reset until the first clock edge, then flag any output that differs
     lines = ["// Equivalence miter of " + args.module, "", "module power_miter ("]
+    header_parameters = [entry.partition("=") for entry in args.parameter]
+    if header_parameters:
+        lines[-1] = "module power_miter #(" + ", ".join(f"parameter int {name} = {value}" for name, _, value in
+                                                     header_parameters) + ") ("
     lines += [f"  input  logic {width + ' ' if width else ''}{name}," for width, name in inputs]
     lines += ["  output logic mismatch", ");", ""]
+    parameters = []
+    for entry in args.parameter:
+        name, _, value = entry.partition("=")
+        if not name or not value:
+            fail(f"cannot read the parameter '{entry}'")
+        parameters.append((name, value))
+    if parameters:
+        lines.append("")
     for width, name in outputs:
         lines.append(f"  logic {width + ' ' if width else ''}reference_{name};")
         lines.append(f"  logic {width + ' ' if width else ''}patched_{name};")
@@ -88,7 +100,8 @@ def main():
     lines.append("")
     for prefix, instance in ((args.reference_prefix, "u_reference"), ("", "u_patched")):
         label = "reference_" if instance == "u_reference" else "patched_"
-        lines.append(f"  {prefix}{args.module} {instance} (")
+        setting = ", ".join(f".{name}({name})" for name, _ in parameters)
+        lines.append(f"  {prefix}{args.module} {'#(' + setting + ') ' if setting else ''}{instance} (")
         connections = [f"    .{name} ({'reset_held_n' if name == args.reset else name})" for _, name in inputs
                        if instance == "u_patched" or name in reference_inputs]
         connections += [f"    .{name} ({label}{name})" for _, name in outputs]
