@@ -18,8 +18,10 @@ distribute scan_enable_tree [buffer_port scan_en sg13g2_buf_8] 8 1
 # Place again around the chains and trees
 # The spares and the trees add about 2,700 cells after the first placement. Spreading to 80% of the derated
 # routing capacity here left one gcell of the hub over it with 8 threads, and 75% left none with 4, 6 or 8.
+# The compact derivative's clock gating of release 1.6 adds about 300 cells, most in the hub, where 75% left one
+# Metal4 gcell over by a track, so it spreads to 70%.
 set place_density 0.62
-set routing_target 0.75
+set routing_target [expr {$::layout_plan eq "compact" ? 0.7 : 0.75}]
 global_placement -incremental -density $place_density -routability_target_rc_metric $routing_target
 
 # Buffer the ports and repair slew, load and fanout
