@@ -274,7 +274,7 @@ POWER_DIR = $(BUILD)/power/$(POWER_STAGE)
 POWER_LAYOUT = $(if $(filter final,$(POWER_STAGE)),$(LAYOUT_DIR)/final.odb,$(BUILD)/$(POWER_STAGE).odb)
 POWER_REFERENCE ?=
 .PHONY: power-estimate power-map
-power-estimate: $(POWER_LAYOUT)
+power-estimate: $(POWER_LAYOUT) $(if $(filter final,$(POWER_STAGE)),$(LAYOUT_DIR)/final_typ.spef)
 	@mkdir -p $(POWER_DIR)
 	@echo "power estimate: writing the netlist of $(POWER_LAYOUT)"
 	$(call layout_netlist,$(POWER_LAYOUT),$(POWER_DIR)/netlist.v.new)
