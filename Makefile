@@ -55,7 +55,7 @@ TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_
 LEAF_GATE_ECO_CASE := compact_leaf_gate_eco_wrong_domain
 LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
-SPARE_CONTROL_CASE := 1_7
+SPARE_CONTROL_CASE := 3_7
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.1
 else
@@ -903,13 +903,18 @@ clear-timing: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.sp
 # on its bad input
 signoff: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) own-checks
+
+# The project's own checks of the derivative, each also on its bad input
+own-checks: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
 	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
 	    CHECK_BENCH_INC="$(addprefix $(COMPACT_SRC)/,$(BENCH_INC))" checks check-cases floorplan-check \
 	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing pin-table \
-	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)"
+	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)" power-equivalence power-equivalence-case
 	$(MAKE) --no-print-directory GRADE=compact spare-report SPARE_DEF=$(BUILD)/final.def \
 	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) power-estimate POWER_STAGE=final
 
 # The release bars on the derivative
 release: all finish gds views reference

@@ -58,19 +58,19 @@ ztu_compact,bench_idle_start_ns,5417
 ztu_compact,bench_mixed_latency_margin,12
 ztu_compact,bench_segment_rate,1
 ztu_compact,bench_trigger_latency,11
-ztu_compact,cell_area_um2,647291
+ztu_compact,cell_area_um2,663544
 ztu_compact,core_area_um2,2.11595e+06
 ztu_compact,die_area_um2,2.17925e+06
 ztu_compact,excepted_endpoints,56
 ztu_compact,exceptions,8
-ztu_compact,hold_slack_ns,0.055216
+ztu_compact,hold_slack_ns,0.054806
 ztu_compact,max_delays_ns,5.555
 ztu_compact,period_ns,5.555
-ztu_compact,power_mw,56.9155
-ztu_compact,setup_slack_ns,0.568281
-ztu_compact,synth_cells,28298
+ztu_compact,power_mw,51.7936
+ztu_compact,setup_slack_ns,0.425725
+ztu_compact,synth_cells,28864
 ztu_compact,timed_endpoints,37450
-ztu_compact,wire_length_um,3.12346e+06
+ztu_compact,wire_length_um,3.26489e+06
 ztu_g200,bench_idle_end_ns,19875
 ztu_g200,bench_idle_start_ns,4875
 ztu_g200,bench_mixed_latency_margin,12
