@@ -2008,10 +2008,9 @@ the same outputs as release 1.4's in every cycle:
   reset to 1, so every stage loads once after reset, as at every edge in release 1.4. The fraction is therefore the
   same in every cycle too, and the lane needs no argument about when it reads it.
 
-``make power-equivalence`` proves each patched module (the crossing interpolator and the zone evaluator) equal at
-every output in every cycle to release 1.4's, from reset, unbounded, with the level, ``cfg_k`` and ``scan_en``
-free. The clock gate is modelled as the latch and AND of the kit's cell. A copy with a defective patch must fail
-with a counterexample. The locked bench runs on the patched RTL and on its netlists. Each new gate is a
+``make power-equivalence`` proves each patched module equal at every output in every cycle to release 1.4's, from
+reset, unbounded, with every input, ``scan_en`` included, free. The clock gate is modelled as the latch and AND of
+the kit's cell. A copy with a defective patch must fail with a counterexample. The locked bench runs on the patched RTL and on its netlists. Each new gate is a
 ``ztu_clock_gate`` with ``scan_en`` as its test enable, its enable ORed with the inverted reset like every leaf gate,
 and its flops stay scan flops in their chains.
 
@@ -2057,6 +2056,92 @@ Risks, by measure:
 - **Spare reach.** The spare plan is unchanged (reach 140 um a tile, 150 um limit, share at most 2.65%), and the spare
   report checks it on the new layout.
 - **Scan.** New gates pass the clock in shift through ``scan_en``, and the scan flush runs through every chain.
+
+As built
+--------
+
+The layouts of run power-1 changed the plan in four places:
+
+- The ``min_quad`` gate was taken out. Its enable compares the output of the whole minimum tree, from the zone
+  settings on ``clk_q``, and missed the ``clk_seg`` period by 0.36 ns at sign-off. The tree's registers load at every
+  edge again, and the ``need`` gate keeps ``min_start``, ``hist_need`` and ``need_error``.
+- The upper bits of the granule numbers, the timebase and the zone evaluator's counts were gated as a further
+  measure, applied third. These bits change once in 16 or 32 granules or less but loaded at every edge.
+- The clock tree was kept as release 1.5 builds it. No trial lowered its power within the skew limits (see the run
+  record).
+- The compact derivative's second placement spreads to 70% of the derated routing capacity instead of 75%, because
+  the new cells left one Metal4 gcell of the hub over its capacity by a track.
+
+A gated register always loads its exact next value when its gate opens, so a gate that opens more often, as in
+shift or reset, changes nothing. The equivalence proof found the one place that first broke this rule: the
+timebase's upper bits added 1 instead of the low bits' carry, and an edge from the test enable would have counted.
+
+.. list-table:: Leaf gates of the release 1.6 patch
+   :header-rows: 1
+
+   * - Group
+     - Module, gate
+     - Registers
+     - Enable
+     - Domain
+     - Flops
+   * - Crossing group ``g``
+     - ``ztu_crossing`` ``c``, ``gen_group[g].u_leaf_gate_group``
+     - ``group_before_q``, ``group_after_q``, ``group_index_q`` of group ``g``
+     - ``group_found[g]``
+     - ``clk_fe``
+     - 16 × 22
+   * - Divider stage 1
+     - ``ztu_crossing`` ``c``, ``u_leaf_gate_stage1``
+     - ``remainder1``, ``divisor1``
+     - ``stage1_dirty``: a group loaded, the found groups changed or ``level_load``, at the edge before
+     - ``clk_fe``
+     - 4 × 20
+   * - Divider stages 2, 3 and fraction
+     - ``ztu_crossing`` ``c``, ``u_leaf_gate_stage2``, ``u_leaf_gate_stage3``, ``u_leaf_gate_frac``
+     - ``remainder2``, ``divisor2``, ``quotient2``; ``remainder3``, ``divisor3``, ``quotient3``; ``frac``
+     - ``stage2_dirty``, ``stage3_dirty``, ``frac_dirty``, each the mark before it one edge later
+     - ``clk_fe``
+     - 4 × (22 + 24 + 6)
+   * - Level copy
+     - ``ztu_crossing`` ``c``, ``u_leaf_gate_level``
+     - ``level_q``, ``slope_q``
+     - ``level_load``: ``level != level_q || slope != slope_q``
+     - ``clk_fe``
+     - 4 × 11
+   * - History need
+     - ``ztu_zone_eval``, ``u_leaf_gate_need``
+     - ``min_start``, ``hist_need``, ``need_error``
+     - ``need_load``: any of their next values differs
+     - ``clk_seg``
+     - 43
+   * - Evaluation counts
+     - ``ztu_zone_eval``, ``u_leaf_gate_index``
+     - ``gran_index``, ``gran_prior``
+     - ``index_load``: ``eval_start``, counting, or either count away from its rest value
+     - ``clk_seg``
+     - 56
+   * - Granule numbers, upper bits
+     - ``ztu_sample_ctrl``, ``u_leaf_gate_live_upper``, ``u_leaf_gate_accumulate_upper``, ``u_leaf_gate_record_upper``
+     - ``live_gran[36:5]``, ``acc_gran[36:5]``, ``rec_num[36:5]``
+     - ``phase_odd`` and the next value differs
+     - ``clk_fe``
+     - 3 × 32
+   * - Trigger granule number, upper bits
+     - ``ztu_trigger``, ``u_leaf_gate_gran_upper``
+     - ``gran_num[36:5]``
+     - ``live_gran[36:5] != gran_num[36:5]``
+     - ``clk_seg``
+     - 32
+   * - Timebase, upper bits
+     - ``ztu_regfile``, ``u_leaf_gate_timebase_upper``
+     - ``timebase[35:4]``
+     - ``&timebase[3:0]``
+     - ``clk_q``
+     - 32
+
+43 leaf gates in all. ``make power-equivalence`` proves the register file, the crossing interpolator, the zone
+evaluator, the sample control and the trigger against their release 1.4 copies.
 
 Sizes and margins
 =================
