@@ -673,7 +673,15 @@ block's south end. The segment stream and trigger pins keep their spacing, lower
 channel's mouth. The register port pins move 155 um west on the north edge with their spacing kept, and the scan and
 reset pins close up on the south edge.
 
-The derivative's own figures (timing, power, IR drop, clock tree, spares) are in its release note and in the README.
+The derivative's own figures (timing, power, IR drop, clock tree, spares) are in its release notes and in the README.
+
+Release 1.6 lays the derivative out again with 43 more leaf clock gates and the same abstract: the abstract comparison
+and the pin table hold every pin to release 1.5's, so a chip floorplan made for release 1.5 takes it unchanged. Its
+full-load power on the bench's workload is 51.79 mW at the typical corner, against 56.92 mW in release 1.5, of which
+the four history banks take 13.14 mW. Static IR drop at full load is 0.28% (3.4 mV) on the worst rail, against
+0.32%, with the supplies taken as ideal at the block's TopMetal1 pins. Idle standard-cell power is 10.0% of full load.
+The clock insertion delay grew by 0.17 to 0.25 ns to 2.43 ns on ``clk_smp``, and the block's Liberty models carry it.
+The new views replace the release 1.5 views as a whole.
 
 What is estimated
 =================

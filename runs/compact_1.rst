@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run compact-1: first layouts of the compact derivative
-=====================================================
+======================================================
 
 The compact derivative was synthesized from the sources of release 1.4 at 5.555 ns (28,304 cells, 5,091 of them
 registers) and laid out in its own outline, 1208.64 by 1803.06 um. Each trial ran from the floorplan to the first

@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Run disarm-1: the release 1.4 change on both released layouts
-==========================================================
+=============================================================
 
 This run built the change of release 1.4 (``doc/eco_disarm.rst``) on the released layouts: release 1.2 at 180 MHz
 (``build/eco``) and release 1.3 at 200 MHz (``build/g200``). ``make disarm-start`` found both starts equal to the

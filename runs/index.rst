@@ -468,3 +468,138 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 647,291
+   * - `power-1 <power_1.rst>`__ trial 1 (patch 1)
+     - 72c9333 working
+     - sign-off power
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 trial 2 (sizing recovery to 0.05 ns)
+     - 72c9333 working
+     - sign-off slack, power
+     - -0.362
+     - -0.362
+     - +0.041
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 trial 3 (patch 2, recovery to 0.2 ns)
+     - 72c9333 working
+     - sign-off slack, power
+     - +0.304
+     - 0.0
+     - +0.056
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 trial 4 (patch 2, recovery to 0.05 ns)
+     - 72c9333 working
+     - sign-off slack, power
+     - +0.213
+     - 0.0
+     - +0.060
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 trial 5 (patch 3)
+     - c2ce8c9 working
+     - global route
+     - not run
+     - not run
+     - not run
+     - 1 gcell
+     - not run
+     - not run
+   * - power-1 trial 6 (spread 70%, recovery to 0.05 ns)
+     - c2ce8c9 working
+     - sign-off slack, power
+     - -0.171
+     - -0.175
+     - +0.054
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 trial 7 (spread 70%, recovery to 0.2 ns)
+     - c2ce8c9 working
+     - sign-off slack, power
+     - +0.039
+     - 0.0
+     - +0.063
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 M1 (crossing gating)
+     - c2ce8c9 working
+     - sign-off slack, power
+     - +0.278
+     - 0.0
+     - +0.068
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 M2 (and the history need)
+     - c2ce8c9 working
+     - sign-off slack, power
+     - +0.563
+     - 0.0
+     - +0.053
+     - 0
+     - 0 (router)
+     - not run
+   * - power-1 M3 (patch 3 whole, kept)
+     - c2ce8c9 working
+     - sign-off slack, power
+     - +0.426
+     - 0.0
+     - +0.055
+     - 0
+     - 0 (router)
+     - 663,544
+   * - `signoff-19 <signoff_19.rst>`__ (release 1.6 derivative)
+     - 0c096bf working
+     - sign-off
+     - +0.426
+     - 0.0
+     - +0.055
+     - 0
+     - 0
+     - 663,544
+   * - `signoff-20, signoff-21, release-8 <release_7.rst>`__ (clean checkouts, release 1.6, 180 MHz change)
+     - 1fb5e31
+     - sign-off
+     - +0.234
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-20, signoff-21, release-8 <release_7.rst>`__ (clean checkouts, release 1.6, 200 MHz change)
+     - 1fb5e31
+     - sign-off
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-20, signoff-21, release-8 <release_7.rst>`__ (clean checkouts, release 1.6, compact derivative)
+     - 1fb5e31
+     - sign-off
+     - +0.426
+     - 0.0
+     - +0.055
+     - 0
+     - 0
+     - 663,544
+   * - `release-7 <release_7.rst>`__ (cut off when its machine was replaced)
+     - 1fb5e31
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

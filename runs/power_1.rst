@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 Run power-1: power recovery trials of the compact derivative
-===========================================================
+============================================================
 
 Release 1.5's derivative used 56.92 mW on the workload at the typical corner (run signoff-18). Each trial below was
 synthesized from its patch, laid out to the routed database, and judged by sign-off's slack and power checks alone

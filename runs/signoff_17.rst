@@ -1,6 +1,6 @@
-===========================================================
+==============================================================
 Run signoff-17: first whole sign-off of the compact derivative
-===========================================================
+==============================================================
 
 Run signoff-17 was the first whole sign-off of the compact derivative, on the layout of trial i of run compact-1, in
 the working build folder of commit 054a3c1. The project's own checks and their bad inputs ran on the same layout in

@@ -8,18 +8,35 @@ synchronous clocks from one pin and 109 leaf clock gates, with clusters of spare
 in three layouts with the same ports and pin order: the 180 MHz grade (the release 1.1 layout, changed in metal only
 by releases 1.2 and 1.4) and the 200 MHz grade (the release 1.3 layout, changed in metal only by release 1.4), both in
 a die of 1352.16 x 2018.52 um, and the compact derivative of release 1.5, the 180 MHz block with the function of
-release 1.4 in a die of 1208.64 x 1803.06 um (79.8% of the area).
+release 1.4 in a die of 1208.64 x 1803.06 um (79.8% of the area), laid out again in release 1.6 with 43 more leaf
+clock gates for 9% less power at full load.
 
 <img src="runs/final.png" alt="Routed layout, 180 MHz grade" width="260"> <img src="runs/final_g200.png" alt="Routed layout, 200 MHz grade" width="260"> <img src="runs/final_compact.png" alt="Routed layout, compact derivative" width="233">
 
 The pictures show the routed layouts of the 180 MHz grade (left, run eco-3, which keeps every cell of release 1.1),
-of the 200 MHz grade (middle, run g200-2) and of the compact derivative (right, to the same scale, run signoff-17,
-whose layout run signoff-18 rebuilt byte for byte): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
+of the 200 MHz grade (middle, run g200-2) and of the compact derivative of release 1.6 (right, to the same scale,
+run signoff-19, whose layout run signoff-20 rebuilt byte for byte): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
 queue, four history banks, envelope template) with its three pin channels. The change of release 1.4 is drawn in
 [runs/disarm_180.png](runs/disarm_180.png) and [runs/disarm_200.png](runs/disarm_200.png): its nets in green and
 its spares and the state register in yellow.
 
 ## Releases
+
+Release 1.6 is commit 1fb5e31. It lays the compact derivative out again for the supply budget of the low-cost member
+of the scope family: full-load power on the bench's workload falls from 56.92 mW to 51.79 mW at the typical corner,
+under the goal of 52.5 mW, with the outline, pins, clocks, port budgets and every other limit of release 1.5.
+`eco/release_1.6.patch`, applied after the release 1.4 patch in the derivative's build, adds 43 leaf clock gates in
+front of 943 flops that held their value or went unread in most cycles, and `make power-equivalence` proves each
+patched module equal to its release 1.4 copy at every output in every cycle. `rtl/` and `tb/` stay at release 1.3.
+From a clean checkout of commit 1fb5e31, `make signoff` rebuilt the release 1.1 base, the HOLDOFF change of release
+1.2 and the release 1.3 layout, each byte for byte, made the change of release 1.4 on both, built the new derivative,
+and signed off the three shipped layouts side by side (run signoff-20): SIGNOFF PASS for each with nothing pending,
+the power goal included, and the project's own checks passed on each, each also on its bad input. On a replacement
+machine, run signoff-21 did the same from a new clean checkout of commit 1fb5e31, with every layout equal to run
+signoff-20's byte for byte, and `make release` then gave SIGNOFF PASS under the release bars for all three (run
+release-8). Run release-7, on the first machine, was cut off with it. Later commits change only documents and run
+records. [doc/release_1.6.rst](doc/release_1.6.rst) gives the power before and after by group, unit and measure, the
+other figures against release 1.5, the known weaknesses and what was not run. Release 1.5 still builds at its commit.
 
 Release 1.5 is commit 050f158. It adds the compact derivative, for the smaller trigger-unit slot of the low-cost
 member of the scope family: the 180 MHz block with the function of release 1.4, laid out anew from RTL in a die of
@@ -79,39 +96,41 @@ from there. [doc/release_1.0.rst](doc/release_1.0.rst) describes it.
 
 ## Targets and results
 
-The figures of the compact derivative come from run signoff-18, `make signoff` from a clean checkout of commit
-050f158, unless the row names another run. The figures of the two release 1.4 layouts come from run signoff-16, `make
-signoff` from a clean checkout of commit c1a6e53. Run signoff-18 rebuilt both of them byte for byte and signed them off
-again with the same checks (runs/release_6.rst gives both runs' figures side by side). The runs are described in
+The figures of the compact derivative come from run signoff-20, `make signoff` from a clean checkout of commit
+1fb5e31, unless the row names another run. The figures of the two release 1.4 layouts come from run signoff-16, `make
+signoff` from a clean checkout of commit c1a6e53. Runs signoff-18 and signoff-20 rebuilt both of them byte for byte and
+signed them off again with the same checks (runs/release_6.rst and runs/release_7.rst give the runs' figures side by
+side). The runs are described in
 [runs/](runs/index.rst).
 
-### Compact derivative (release 1.5 layout)
+### Compact derivative (release 1.6 layout)
 
-The limits are those of the 180 MHz grade, with the die area goal at 2,183,000 um2.
+The limits are those of the 180 MHz grade, with the die area goal at 2,183,000 um2 and the full-load power goal at
+52.5 mW.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Die area | at most 2,183,000 um2, aspect 1.5 | 2,179,250 um2, 1208.64 x 1803.06 um, core 1188.48 x 1780.38 um (1.498) | signoff-18 | 050f158 |
-| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4 | equal (frozen check; floorplan check and abstract comparison on 980 signal pins) | signoff-18 | 050f158 |
-| Function | that of release 1.4 at the ports, cycle for cycle | the patched bench passes unchanged on the RTL and on the routed netlist at 5.555 ns; equivalence with the patched RTL proved | signoff-18 | 050f158 |
-| Placed cells | about 33,000 | 37,797, 887 of them spares (LEVELS = 1) | signoff-18 | 050f158 |
-| Starting utilization, local density | 53% for the released outline; the die goal replaces it | 64.6%, 53.4% in the rows at the floorplan; 69.5% and 63.6% with the routed cells | signoff-18 | 050f158 |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.568 ns | signoff-18 | 050f158 |
-| Hold, slow and fast corners, both modes | slack >= 0 | +0.055 ns (fast corner, into the timestamp queue's data input) | signoff-18 | 050f158 |
-| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.743 ns, hold +0.068 ns worst | signoff-18 | 050f158 |
-| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +4.952 ns (slow), hold +0.880 ns (fast); the two periods proved by `make reset-alignment` | signoff-18 | 050f158 |
-| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.18 / 2.25 and 2.20 ns at most (slow corner) | signoff-18 | 050f158 |
-| Skew within and between domains | 0.6 ns | 0.42 ns worst (clk_seg), 0.39 ns at crossing flops (slow corner) | signoff-18 | 050f158 |
-| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-18 | 050f158 |
-| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | signoff-18 | 050f158 |
-| Idle standard-cell power | 15% of full load | 9.2% (3.37 of 36.67 mW, typical corner) | signoff-18 | 050f158 |
-| Full-load power, routed wire | reported against the 180 MHz layout | 56.92 mW against 55.66 mW; 3.12 against 2.97 million um | signoff-18, signoff-16 | 050f158, c1a6e53 |
-| Static IR drop | 2.5% per rail | 0.32% | signoff-18 | 050f158 |
-| Global routing | no gcell over its derated capacity | none | compact-1, signoff-18 | 03905e4, 050f158 |
-| DRC, LVS, router and antenna violations | none | none | signoff-18 | 050f158 |
-| Coverage of lines and branches | 90% | 99.4%, 99.5% | signoff-18 | 050f158 |
-| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | signoff-18 | 050f158 |
-| Spare cells | a cluster within 150 um of every cell, a spare flop within 300 um of every register, at most 2.65% of the cell area | 138.6 um worst; every register within 300 um; 2.10% of the routed cell area in 68 clusters, 8 of them control clusters; the HOLDOFF change served by 18 clusters within 264 um, the change of release 1.4 by one cluster 57 um from the state register | signoff-18 | 050f158 |
+| Full-load power, typical corner, on the workload | at most 52.5 mW | 51.79 mW (56.92 mW in release 1.5): clock tree 8.62, clock gates 0.62, registers 20.33, logic 8.65, spares 0.40, SRAMs 13.17 mW | signoff-20 | 1fb5e31 |
+| Die area | at most 2,183,000 um2, aspect 1.5 | 2,179,250 um2, 1208.64 x 1803.06 um, core 1188.48 x 1780.38 um (1.498), as release 1.5 | signoff-20 | 1fb5e31 |
+| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4 | equal (frozen check; floorplan check and abstract comparison on 980 signal pins); the pin table equals release 1.5's | signoff-20 | 1fb5e31 |
+| Function | that of release 1.4 at the ports, cycle for cycle | each patched module proved equal to its release 1.4 copy at every output; the patched bench passes unchanged on the RTL and on the routed netlist; equivalence with the patched RTL proved | signoff-20 | 1fb5e31 |
+| Placed cells | about 33,000 | 39,448, 907 of them spares (LEVELS = 1) | signoff-20 | 1fb5e31 |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.426 ns | signoff-20 | 1fb5e31 |
+| Hold, slow and fast corners, both modes | slack >= 0 | +0.055 ns (fast corner, shift mode, sample inputs); +0.070 ns in functional mode | signoff-20 | 1fb5e31 |
+| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.801 ns, hold +0.085 ns worst | signoff-20 | 1fb5e31 |
+| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +6.181 ns (slow), hold +0.799 ns (fast); the two periods proved by `make reset-alignment` | signoff-20 | 1fb5e31 |
+| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.43 / 2.42 and 2.42 ns at most (slow corner) | signoff-20 | 1fb5e31 |
+| Skew within and between domains | 0.6 ns | 0.42 ns worst (clk_seg), 0.42 ns at crossing flops (slow corner) | signoff-20 | 1fb5e31 |
+| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-20 | 1fb5e31 |
+| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | signoff-20 | 1fb5e31 |
+| Idle standard-cell power | 15% of full load | 10.0% (3.34 of 33.56 mW, typical corner, own estimate) | signoff-20 | 1fb5e31 |
+| Clock gating throughout | root and leaf gates | 4 root and 152 leaf gates, 69.4% of the design's flops behind leaf gates | signoff-20 | 1fb5e31 |
+| Static IR drop | 2.5% per rail | 0.28% | signoff-20 | 1fb5e31 |
+| Global routing | no gcell over its derated capacity | none, with the derivative's derates (power-1 gives the margin) | power-1, signoff-20 | c2ce8c9, 1fb5e31 |
+| DRC, LVS, router and antenna violations | none | none | signoff-20 | 1fb5e31 |
+| Coverage of lines and branches | 90% | 99.4%, 99.6% | signoff-20 | 1fb5e31 |
+| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | signoff-20 | 1fb5e31 |
+| Spare cells | a cluster within 150 um of every cell, a spare flop within 300 um of every register, at most 2.65% of the cell area | 147.8 um worst; every register within 300 um; 2.12% of the routed cell area in 68 clusters, 9 of them control clusters; the change of release 1.4 served by cluster 3_7 at 67.5 um from the state register | signoff-20 | 1fb5e31 |
 
 ### 180 MHz grade (release 1.4 layout)
 
@@ -187,7 +206,8 @@ root and leaf clock gates, the testbench with its reference model, the flow from
 cells, the kept reset and scan enable trees and the hand-off views, the metal-only HOLDOFF change of release 1.2,
 the 200 MHz grade of release 1.3, the metal-only change of release 1.4 on both layouts with its patched sources,
 sign-off configurations and views, the compact derivative of release 1.5 with its plan, review, floorplan, sign-off
-configuration, views, pin table and checks, the whole sign-off runs of the three shipped layouts with nothing pending
+configuration, views, pin table and checks, the power recovery of release 1.6 with its breakdown, plan, review,
+patch, equivalence proof and own power estimate, the whole sign-off runs of the three shipped layouts with nothing pending
 (`tb/pending` is empty), the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
 enable trees, clock insertion and skew, cross-domain slack, idle power, scan shift through every chain, reset
 outputs, the Liberty read-back of both modes, each change's timing, cost and cut of wires, the sources and layouts
@@ -205,10 +225,11 @@ listed below.
 
 Known weaknesses, found while building and checking the block:
 
-- The compact derivative's hold slack is +0.055 ns, into the SRAMs' data and address inputs and scan inputs. Its
-  routed wire, clock tree depth and idle combinational power are above the 180 MHz layout's, for causes not traced,
-  and its global routing is clean only with derates of 50% on Metal2 over the rows and 10% on Metal4 and Metal5.
-  Its pin channels hold cells at 68 to 71% of their rows.
+- The compact derivative's hold slack is +0.055 ns, on the sample inputs in shift mode, and its insertion delay on
+  clk_smp is 2.43 ns, 0.27 ns under the limit. Its global routing is clean only with derates of 50% on Metal2 over
+  the rows and at most 12.5% on Metal4 and Metal5, and Metal2 over the hub binds (run power-1). Its routed wire is
+  above the 180 MHz layout's. The own power estimate follows sign-off's total within 3% but reads registers about a
+  third lower (doc/release_1.6.rst).
 
 - `make eco-equiv` and `make disarm-equiv`, the project's own proofs of the patched netlists before routing on the
   180 MHz layout, end without an answer: the checker relates no register for the flops of release 1.2, which hold
@@ -256,10 +277,12 @@ the project's sign-off. The tools folder says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, with the 180 MHz, the 200 MHz and the compact derivative's steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof; and every own check on its bad input |
+| `make ci` | The test command, with the 180 MHz, the 200 MHz and the compact derivative's steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof and the derivative's power equivalence proof; and every own check on its bad input |
 | `make GRADE=200 TARGET`, `make grade-TARGET` | Any target below for the 200 MHz grade, in `build/g200` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | Any target below for the compact derivative, in `build/compact`; its `signoff` and `release` sign off the derivative alone, and `lef-compare`, `clear-timing` and `pin-table` hold its abstract, its clear of `trig_en` and its pin table |
 | `make reset-alignment`, `make reset-alignment-case` | The proof that the `clk_q` and `clk_seg` resets change only at `clk_q` edges, and the same on a copy that must fail |
+| `make GRADE=compact power-equivalence`, `make GRADE=compact power-equivalence-case` | The proof that each module of the release 1.6 patch equals its release 1.4 copy, and the same on a copy that must fail |
+| `make GRADE=compact power-estimate POWER_STAGE=cts` | The own power estimate of a layout stage on the workload, with its breakdown by group, clock branch and unit |
 | `make place` | Synthesis, floorplan, power grid, scan, the first placement, the spare cells, the reset and scan enable trees and placement |
 | `make finish gds views` | Clock tree, routing, fill, the GDS and the hand-off views (netlist, LEF, Liberty and SPEF per corner, SDC per mode) of the grade's own layout |
 | `make base` | The sources of release 1.1 and the layout scripts of release 1.2 in `build/base`, checked against the releases' hashes |
@@ -268,7 +291,7 @@ the project's sign-off. The tools folder says which tool runs each step.
 | `make disarm-timing`, `make disarm-report`, `make disarm-cases` | The paths through the change and the reset's clear at both corners; its spares, nets, wire and masks; each of its checks on a bad input |
 | `make disarm-equiv`, `make disarm-equiv-signoff` | The patched netlist before routing proved against the patched RTL, by the project's checker and by the sign-off command |
 | `make spare-report`, `make tree-report` | The spare report (`SPARE_DEF` and `ECO_RECORD` for a routed or changed layout), and the reset and scan enable trees |
-| `make signoff` | Release 1.5: the base, the HOLDOFF change and the change of release 1.4 at 180 MHz, the release 1.3 layout and its change at 200 MHz, and the compact derivative, built one after the other and then signed off side by side (`signoff/ztu_disarm.toml`, `signoff/ztu_g200_disarm.toml`, `signoff/ztu_compact.toml`), each with the project's own checks; each run's output is in `build/logs/release/` |
+| `make signoff` | Release 1.6: the base, the HOLDOFF change and the change of release 1.4 at 180 MHz, the release 1.3 layout and its change at 200 MHz, and the compact derivative, built one after the other and then signed off side by side (`signoff/ztu_disarm.toml`, `signoff/ztu_g200_disarm.toml`, `signoff/ztu_compact.toml`), each with the project's own checks; each run's output is in `build/logs/release/` |
 | `make release` | The three sign-off runs under the release bars, side by side |
 | `make signoff-release-1.4` | Release 1.4 alone: both changes signed off one after the other |
 | `make signoff-eco`, `make signoff-base`, `make grade-signoff-grade` | The sign-off runs of release 1.2 (`signoff/ztu_eco.toml`), the release 1.1 base (`signoff/ztu.toml`) and release 1.3 (`signoff/ztu_g200.toml`), each with its own checks |
@@ -280,13 +303,15 @@ The block is flat, so no flat-timing script across levels is needed.
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, pipeline, clocking and leaf clock gates, resets and
-  their trees, floorplan, power grid, scan, the spare cells of both grades, the speed grades and the compact
-  derivative.
+  their trees, floorplan, power grid, scan, the spare cells of both grades, the speed grades, the compact
+  derivative and its power recovery.
 - [doc/interface.rst](doc/interface.rst): ports, registers and transfer rules.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator.
 - [doc/eco.rst](doc/eco.rst): how the metal-only HOLDOFF change of release 1.2 is derived, routed and checked.
 - [doc/eco_disarm.rst](doc/eco_disarm.rst): the same for the change of release 1.4 on both layouts.
+- [doc/release_1.6.rst](doc/release_1.6.rst): what changed in release 1.6, the power before and after by group,
+  unit and measure, and the other figures against release 1.5.
 - [doc/release_1.5.rst](doc/release_1.5.rst): what changed in release 1.5, the area saved and the derivative's
   figures against the 180 MHz layout.
 - [doc/release_1.4.rst](doc/release_1.4.rst): what changed in release 1.4, its cost on each layout, and the figures
