@@ -148,3 +148,11 @@ build folder of run signoff-21, in 38 minutes with exit status 0. Nothing could 
 
 The derivative's goals check passed its power goal (``power_mw``: 51.794, at most 52.5) and its die area goal
 (2.1793 million um2, at most 2.183 million), and its power check took 927 s.
+
+Continuous integration
+======================
+
+``.ci/run`` on a clean clone of commit 1fb5e31 on the first machine passed its 52 steps in 10 minutes 22 seconds. On
+the replacement machine, on a clean clone of commit 95e688a (which changes only documents and run records), the same
+52 steps passed in 18 minutes 6 seconds, within the 20-minute aim but with less margin; the runs above also took half
+again as long there as on the first machine.
