@@ -963,3 +963,43 @@ capture cycles. ``scan_en`` is timed against ``scan_clk`` with 10 ns in, like th
 and at every clock gate's test enable. Functional operation needs ``test_mode = 0`` and ``scan_en = 0``. The
 chains are stitched in the layout, so ``scan_out`` is 0 in the RTL and shows the last register of each chain in
 a stitched netlist. The order of the registers in the chains is given by the layout, not by this document.
+
+
+Deep-history derivative
+=======================
+
+The deep-history derivative keeps the last 1024 segments of each channel in its history instead of 512. Every
+port, register and rule of this document holds for it, with the differences below. Its timing and cycle counts are
+those of the 180 MHz grade.
+
+.. list-table:: Differences of the deep-history derivative
+   :header-rows: 1
+
+   * - Item
+     - Other layouts
+     - Deep-history derivative
+   * - ``rb_req_addr``
+     - ``[8:0]``, history address ``j mod 512``
+     - ``[9:0]``, history address ``j mod 1024``. ``rb_req_addr[9]`` is a new input pin on the north edge beside
+       ``rb_req_addr[8]``, timed like the other ``rb_*`` inputs.
+   * - History word
+     - The last 512 complete segments per channel
+     - The last 1024 complete segments per channel, segment ``j`` at address ``j mod 1024``
+   * - ``STATUS`` history fill
+     - ``[25:16]``, 0 to 512
+     - ``[26:16]``, 0 to 1024
+   * - ``HIST``
+     - ``[8:0]``, next write address mod 512
+     - ``[9:0]``, next write address mod 1024
+   * - Arming bound on ``need``
+     - At most 500, ``ERROR.arm_error`` above it
+     - At most 1012, ``ERROR.arm_error`` above it
+   * - Pass length ``L``
+     - At most 499 reads
+     - At most 1011 reads, during which ``rb_req_ready`` stays low
+   * - History ports A and B on one address, record write and pass
+     - Never meet, at least 10 addresses apart at ``k = 1``
+     - The same, at least 10 addresses apart at ``k = 1``
+
+The qualifier for windows before the trigger follows the rule under decision and timing, ``2*(L + 12)`` ``clk_smp``
+periods after the edge that captures the trigger granule, with the longer ``L``. The template keeps 512 entries.

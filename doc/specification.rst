@@ -2143,6 +2143,269 @@ timebase's upper bits added 1 instead of the low bits' carry, and an edge from t
 43 leaf gates in all. ``make power-equivalence`` proves the register file, the crossing interpolator, the zone
 evaluator, the sample control and the trigger against their release 1.4 copies.
 
+Deep-history derivative
+=======================
+
+The deep-history derivative is the 180 MHz block, with the function of release 1.4 and the clock gating of release
+1.6, whose history keeps the last 1024 segments of each channel instead of 512, for the mid-range member of the scope
+family, which places zones up to twice as far before the trigger point. It takes the place of the 180 MHz layout in
+the chip floorplan, within the same die area. Clocks, uncertainties, port budgets, the cells ceiling, the IR-drop
+limit, the top layer and the goals of throughput and latency are those of the 180 MHz grade. It builds with ``make
+GRADE=deep`` in ``build/deep``, from ``rtl/`` with the patches of releases 1.4 and 1.6 and the derivative's own patch
+``eco/release_1.7.patch`` applied to a copy there. The template (512 × 64) and the timestamp queue (256 × 48) stay.
+
+Function
+--------
+
+Each history bank is a ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind the wrapper ``ztu_sram_2p_1024x32``. Segment
+``j`` is kept at address ``j mod 1024``, so the record number that the front end passes to the history, the write
+address and every history address carry 10 bits. The word, the parity and the record path are unchanged.
+
+- **Fill.** The fill counts the segments written since the last gap or ``clk_seg`` reset as before, and saturates at
+  1024. It is 11 bits wide.
+- **Reach and need.** ``need`` is computed as before. The trigger arms only while ``need`` is at most 1012, and
+  ``ERROR.arm_error`` is set whenever ``CTRL.run`` and ``CTRL.trig_en`` are 1 and ``need`` exceeds 1012. A zone
+  whose window starts more than 16,176 × 2^k samples before the trigger sample (32,352 samples at ``k = 1``, against
+  15,968 with 512 segments) needs more than 1012 segments and gives this error.
+- **Pass against writer.** At ``k = 1`` the writer and the pass both move one address per ``clk_seg`` cycle. With
+  ``need`` at most 1012, the oldest segment that a pass reads lies at most 1011 segments before the trigger segment,
+  so its address is at least ``1024 - 1012 = 12`` addresses ahead of the trigger segment's, less the records written
+  between the trigger segment and the pass's first read. The pass reads its first address at most 5 ``clk_seg``
+  cycles after the trigger granule is captured, and the trigger segment's own record is at most 2 cycles behind that
+  capture, so at most 2 more records are written before the first read and the lead is at least 10 addresses, as
+  with 512 addresses. The
+  pass then keeps that lead, since both advance by one address per cycle, and it ends at ``j_t - 1``, which the writer
+  has passed. At ``k > 1`` the writer moves one address every ``2^(k-1)`` cycles while the pass still moves one per
+  cycle, so the lead only grows. The bound of 1012 therefore keeps the same 10-address lead as the bound of 500 did
+  for 512 addresses, at every ``k``, and the history keeps the assertion that a pass read never meets the write
+  address.
+- **Longest pass.** A pass reads ``L = -h_min`` addresses with ``L <= need - 1 <= 1011``, one per ``clk_seg`` cycle,
+  so it lasts at most 1011 cycles (11.2 us) after its first read, against 499 cycles (5.5 us) with 512 segments.
+  Readback waits for the whole pass: a request taken before or as a pass starts is served after it ends, up to about
+  1,020 ``clk_seg`` cycles (11.3 us) later than without the pass. The qualifier for windows before the trigger keeps
+  its rule, at most ``2*(L + 12)`` ``clk_smp`` periods after the edge that captures the trigger granule, which is now
+  at most 2,046 periods (11.4 us).
+- **Readback.** ``rb_req_addr`` is 10 bits wide and reads any address from 0 to 1023. The one new pin,
+  ``rb_req_addr[9]``, sits on the north edge beside ``rb_req_addr[8]``. A read of the address that port A writes in
+  the same cycle still waits one cycle.
+- **Registers.** ``STATUS[26:16]`` holds the fill (0 to 1024) and ``HIST[9:0]`` the next write address (mod 1024).
+  No other register field changes. The template keeps 512 entries, and ``ENV_CTRL.length`` its 9 bits.
+
+Everything else, including the live path, its latency of 10 or 11 ``clk_smp`` periods for zones after the trigger,
+the envelope, the queue, the stream, the resets and test mode, is that of release 1.4, with the 43 leaf gates of
+release 1.6. The interface specification lists the derivative's differences at the ports and registers.
+
+Read path
+---------
+
+The banks' clock-to-output at the slow corner is 7.41 to 7.55 ns, against 6.56 to 6.70 ns for the 512-word bank,
+on the ``clk_seg`` period of 11.11 ns. Every bank output goes straight into a ``pass_word`` register, and nothing else
+starts at the macro. On the routed compact derivative of release 1.6 (run signoff-20's layout, slow corner,
+propagated clocks, extracted wires, 5% OCV) the worst path from a bank's ``B_CLK`` to ``pass_word`` has 2.28 ns of
+slack, with 6.97 ns in the macro and 1.06 ns in a buffer that drives the long wire to the register. The new bank adds
+0.85 ns, or 0.89 ns with OCV, which leaves about 1.4 ns. The paths that start at ``pass_word`` (parity, zone compare,
+readback word) have 4.27 ns or more and do not change. The write and address pins have 5.2 ns or more, and their setup
+and hold times are the same in both macros.
+
+So the derivative keeps the single register stage at the bank outputs, and adds none. The qualifier's timing for
+windows before the trigger gains no cycle. The plan's bound for the read path is 0.5 ns of slack on the routed
+layout. Below it, a second register stage after ``pass_word`` would be added, which delays every pass word by one
+``clk_seg`` cycle and moves the qualifier rule for such windows to ``2*(L + 13)`` periods. The ``pass_word``
+registers are kept by their banks, in the pin channels, by the placer's own timing drive.
+
+Outline
+-------
+
+The six macros are 1851.6 um tall together (queue 118.78, four banks of 385.37, template 191.34), against a core of
+1995.84 um in the 180 MHz outline. No two banks (685.49 um wide) or a bank and the template fit side by side in a core
+1332 um wide, and a rotated macro would bring its signal pins onto an edge 385 um tall, so the macros can stand only
+in one column, as on the other layouts. In the 180 MHz outline that column leaves 129 um for three pin channels and
+two gaps between back-to-back banks, or 43 um a channel, less than the two 40 um halos that each needs.
+
+That was tried before anything was written on the plan (run deep-fp-1, the synthesized netlist of release 1.6 with
+the four banks replaced by the 1024-word macro): with the column in the 180 MHz outline and the channels at 43 um,
+global routing after the first placement left 2,406 gcells over their derated capacity, 3,786 tracks in all and up
+to 212% of the capacity at the mouth of the middle channel. The macros cannot stand in the 180 MHz outline with
+routable channels.
+
+The derivative therefore takes another aspect within the die area goal of 2,730,000 um2, with the margins of the
+other layouts (21 sites on the west and east, 3 rows on the south and north). The column sets the core's height:
+1851.6 um of macros, two gaps of 7.56 um and three channels. The width then follows from the area. A narrower core
+gives taller channels but a narrower band of logic beside the banks, which carries every net between the lanes, the
+hub and the channels. Three outlines were routed after the first placement with the release's derates (runs
+deep-fp-2 to deep-fp-4):
+
+.. list-table:: Outlines tried, global routing after the first placement
+   :header-rows: 1
+
+   * - Run
+     - Core (sites × rows)
+     - Die
+     - Channels
+     - Core beside the banks' halos
+     - Gcells over capacity
+   * - deep-fp-1
+     - 2775 × 528, 1332.00 × 1995.84 um
+     - 1352.16 × 2018.52 um
+     - 43, 43, 43 um
+     - 605 um
+     - 2,406
+   * - deep-fp-2
+     - 2258 × 648, 1083.84 × 2449.44 um
+     - 1104.00 × 2472.12 um
+     - 169, 262, 152 um
+     - 339 um
+     - 3,100
+   * - deep-fp-3
+     - 2384 × 614, 1144.32 × 2320.92 um
+     - 1164.48 × 2343.60 um
+     - 132, 204, 118 um
+     - 404 um
+     - 71
+   * - deep-fp-4
+     - 2440 × 600, 1171.20 × 2268.00 um
+     - 1191.36 × 2290.68 um
+     - 120, 161, 120 um
+     - 425 um
+     - 92
+
+The band of deep-fp-2 is too narrow for the lanes and the hub side by side, and its Metal4 overflowed over the whole
+band beside banks 0 and 1. Deep-fp-3 and deep-fp-4 overflow in a few gcells, which the later placement and repair
+steps of the flow spread, as on the compact derivative, whose first placement left 415 gcells over the same derates
+in the same trial. The derivative takes deep-fp-3, whose channels keep room for the interface registers of two
+banks each: 2384 sites by 614 rows, a core of 1144.32 by 2320.92 um and a die of 1164.48 by 2343.60 um, 2,729,073
+um2 (aspect 2.01), which meets the goal with 927 um2 to spare. The chip floorplan must give the derivative a slot of
+that shape instead of the 180 MHz layout's.
+
+.. list-table:: Area against the other layouts
+   :header-rows: 1
+
+   * - Figure
+     - 180 MHz layout
+     - Compact derivative
+     - Deep-history derivative
+   * - Die
+     - 1352.16 × 2018.52 um, 2,729,362 um2
+     - 1208.64 × 1803.06 um, 2,179,250 um2
+     - 1164.48 × 2343.60 um, 2,729,073 um2
+   * - Macros
+     - 823,553 um2
+     - 823,553 um2
+     - 1,277,621 um2
+   * - Rows outside the macros, halos and keep-outs (trial netlist)
+     - 1,576,841 um2
+     - 1,018,002 um2
+     - 1,074,691 um2
+   * - Local density in the rows, floorplan cells
+     - 34.4%
+     - 53.4%
+     - 51.4%
+
+Floorplan
+---------
+
+The data flow is that of the other layouts: samples enter on the west, the four lanes reduce them to segments, the
+hub evaluates zones and envelope against the history banks and the template, and the segment stream and trigger leave
+on the east. The derivative builds its floorplan as the compact derivative does, on its own core.
+
+- **Macro column.** The six macros keep their order, orientation and 40 um halos in one column at the east edge:
+  queue (R0), banks 0 and 1 back to back (MX, R0), banks 2 and 3 (MX, R0), and the template (MX) on the south edge.
+  The column stands two gcells west of the core's east edge, which leaves a corridor of 15.3 um beside the banks for
+  the nets between the east ends of the channels. Each bank's signal pins face its channel.
+- **Pin channels.** The three channels share 454.2 um, 29%, 45% and 26% of it as on the compact derivative, which
+  once the banks stand on the 7.2 um routing grid gives 131.7, 204.4 and 118.1 um. The north channel serves the
+  queue and bank 0, the middle one banks 1 and 2 with the east pins and the segment stream, the south one bank 3 and
+  the template. Each mouth keeps a hard blockage 30 um deep, and each bank pair a hard band 30 um deep west of its
+  halo, as on the compact derivative, so that the column's west side is left to the nets between the channels.
+- **Lanes and hub.** West of the halos and bands lie 374 um of core beside the banks, 490 um beside the queue and
+  302 um beside the template. The lanes keep the west band, channel 0 at the north, each beside its 160 sample pins
+  over a quarter of the height (580 um). The hub lies between the lanes and the column and reaches into the three
+  channels, where the macros' interface registers sit. Placement is not fenced.
+- **Clock root.** The clock mux and the four root gates stand in one row at mid-height, at 0.3 of the width (343 um).
+  The farthest registers lie about 1,160 um north or south of the root and 800 um east, against about 1,000 and 930
+  um on the 180 MHz layout, so the insertion delay stays near that layout's.
+- **Routing capacity.** Global routing keeps the derates of the released layouts: 45% of Metal2 and 50% of Metal3
+  over the rows, every track in the halos, and 85% of Metal4 and Metal5.
+- **Power grid.** The grid keeps the pattern of the other layouts: Metal1 rails, horizontal Metal5 stripes (2.0 um
+  at a 75.6 um pitch), vertical TopMetal1 stripes (4.0 um at a 75.6 um pitch) as the supply pins, and Metal5 stripes
+  at an 18.9 um pitch over each macro's Metal4 supply pins, with the same spare rows of the grid between the stripes.
+  The cells per TopMetal1 stripe are about those of the compact derivative, so the static IR drop should stay near its
+  0.28%. Sign-off checks it at full load.
+- **Spare clusters.** The spares follow the compact derivative's plan on a grid recomputed for the core: 8 columns by
+  17 rows of 143.04 by 136.52 um, whose farthest point lies 139.8 um from the centre. Spares keep their reach of 150
+  um, their share of at most 2.65% of the cell area, and a flop of each domain within 300 um of every register.
+- **Leaf gates.** Each leaf gate is moved to the centre of the flops that it clocks before the clock tree is built,
+  and then legalized, so that the gate's branch is short and the tree builder balances short branches. The compact
+  derivative's gates stood 62 um on average from that centre, against 30 um on the 180 MHz layout.
+
+Pins
+----
+
+Every pin keeps its edge, layer, size and order along the edge of the 180 MHz floorplan. Because the die differs, every
+pin moves, by edge:
+
+.. list-table:: Pins that move
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement on the derivative
+     - Reason
+   * - ``smp_data``, ``clk_smp``
+     - West
+     - Scaled by 1.163 about the core's south edge, 338.5 to 2126.0 um
+     - The lanes keep a quarter of the height each, beside their pins
+   * - ``seg_*``, ``trig_*``
+     - East
+     - At the mouth of the middle channel, 1092.4 to 1290.7 um, spacing scaled by 0.958 to fit between the halos
+     - The channel is 204 um tall against 264 um
+   * - ``reg_*``, ``ts_*``, ``rb_*``
+     - North
+     - From 0.15 of the width to the queue's halo, 181.9 to 499.7 um, spacing scaled by 0.889
+     - The north edge west of the queue is shorter
+   * - ``scan_*``, ``test_mode``, ``rst_*``
+     - South
+     - From 0.1 of the width to the template's halo, 124.8 to 312.5 um, spacing scaled by 0.508
+     - The template leaves 302 um of the south edge
+   * - ``rb_req_addr[9]``
+     - North
+     - Beside ``rb_req_addr[8]``, the group's spacing opened by one place
+     - New pin
+
+Pins go to the nearest track and are pushed apart to two tracks where rounding brought them closer. The floorplan
+check holds every pin to its edge and order, and ``rb_req_addr[9]`` to its place beside ``rb_req_addr[8]``. Sign-off
+holds the pin order against the routed 180 MHz layout of release 1.4.
+
+Estimates
+---------
+
+.. list-table:: Planned figures
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - Cells
+     - about 39,700, spares included
+     - 39,448 on the compact derivative (run signoff-20), about 150 cells for the wider addresses, fill and need, and
+       about 100 more spares for 136 tiles against 112
+   * - Standard-cell density in the rows
+     - 51.4% at the floorplan, about 61% routed
+     - 552,312 um2 at the floorplan (trial netlist) and about 650,000 um2 routed, in 1,074,691 um2 of rows
+   * - Full-load power, typical corner, workload
+     - about 57.6 mW: clock tree about 9.5, clock gates 0.6, registers 20.4, logic 8.7, spares 0.4, SRAMs 18.0
+     - Compact derivative 51.79 mW (SRAMs 13.17, of it the banks 13.14). The bank's write energy rises from 42.32 to
+       58.92 pJ and its read energy from 36.01 to 48.27 pJ (typical Liberty), about 37% on the workload's mix, and
+       its leakage from 0.32 to 0.64 uW. The clock tree reaches a die 30% taller.
+   * - Idle ratio
+     - about 10% of the standard-cell power at full load
+     - The same gating as the compact derivative (10.0%). The SRAMs are left out of the ratio.
+
+Against the 180 MHz layout of release 1.4 (55.66 mW) the derivative is expected to use about 2 mW more. The leaf gates
+of release 1.6 save about 5 mW, and the deeper banks cost about 4.9 mW. The SRAM figures rest on the kit's Liberty
+models and are estimates.
+
+
 Sizes and margins
 =================
 

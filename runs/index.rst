@@ -603,3 +603,39 @@ that decided something is linked in the first column.
      - not run
      - not run
      - not run
+   * - `deep-fp-1 <deep_floorplan.rst>`__ (deep derivative, trial netlist, 180 MHz outline)
+     - 45cf2dc
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 2,406 gcells
+     - not run
+     - not recorded
+   * - `deep-fp-2 <deep_floorplan.rst>`__ (deep derivative, trial netlist, core 1083.84 × 2449.44 um)
+     - 45cf2dc
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 3,100 gcells
+     - not run
+     - not recorded
+   * - `deep-fp-3 <deep_floorplan.rst>`__ (deep derivative, trial netlist, core 1144.32 × 2320.92 um)
+     - 45cf2dc
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 71 gcells
+     - not run
+     - not recorded
+   * - `deep-fp-4 <deep_floorplan.rst>`__ (deep derivative, trial netlist, core 1171.20 × 2268.00 um)
+     - 45cf2dc
+     - global routing
+     - not recorded
+     - not recorded
+     - not run
+     - 92 gcells
+     - not run
+     - not recorded
