@@ -710,3 +710,110 @@ flops, and hold at the gate pins, the fraction's setup, insertion and skew held.
      - low
      - Corrected in the specification.
      - idle power check on the new layout
+
+Deep-history derivative review
+==============================
+
+The plan of the deep-history derivative (its function, read path, outline trials, floorplan, pins and estimates, in
+the specification and the interface specification, before any RTL, bench or layout script was changed) was reviewed
+by a reviewer who had no part in it and had the statement of work, both specifications, the floorplan trial record,
+the RTL of release 1.3 with the patches of releases 1.4 and 1.6, and the kit's views of the new bank. The reviewer
+found the need bound, the reach of 16,176 × 2^k samples, the pass length, the address wrap, the qualifier rule, the
+read path arithmetic, the macro sizes, the outline and the spare grid sound, and the fourteen faults below. The
+specification was corrected before the RTL and the layout scripts were changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pass start address comes from ``trig_sample = cand_sample[27:0]`` shifted by ``k + 4``. At ``k = 15`` that
+       leaves 9 bits of ``j_t``: with ``j_t = 700`` and ``h_min = -1`` the pass reads address 187, a segment 93 ms
+       older, instead of 699. Widening ``trig_addr`` alone does not help, and ``oldest`` must be added whole.
+     - high
+     - ``trig_sample`` takes ``cand_sample[28:0]``. The specification lists every signal that widens.
+     - Formal property of the zone evaluator on the first pass address with ``k`` and the trigger position free, which
+       no bench run can reach
+   * - 2
+     - The channel heights were the shares before the banks snap to the routing grid. Snapped, the south channel is
+       106.9 um, below the floorplan check's two halos and ten rows (117.8 um).
+     - medium
+     - Shares of 28%, 44% and 28%, which snap to 130.5, 201.6 and 121.3 um. The east pin range follows the snapped
+       middle channel.
+     - ``make GRADE=deep floorplan-check``
+   * - 3
+     - The plan kept the released routing derates on the strength of the compact derivative, which closed only with
+       50% of Metal2 and 90% of Metal4 and Metal5.
+     - medium
+     - The route stage decides, and the run record gives the overflow and the margin with the released derates.
+     - Route stage of the first layouts
+   * - 4
+     - Insertion delay was estimated against the 180 MHz layout, not the compact derivative with the leaf gates of
+       release 1.6 (2.43 ns), whose farthest registers are 270 um nearer the root.
+     - medium
+     - The estimate starts from 2.43 ns and expects about 2.55 ns.
+     - Own insertion check and sign-off
+   * - 5
+     - A fallback stage after ``pass_word`` leaves the bank-to-``pass_word`` path as it is unless the register stands
+       beside the bank, and the readback would need one more cycle.
+     - medium
+     - The fallback places ``pass_word`` beside each bank first, and states the readback and qualifier cost.
+     - Sign-off setup on the bank read paths
+   * - 6
+     - The plan named no bench test, no owner of the bench change and no reference for the power equivalence, while
+       the bench fixes the depth at 512, the pass limit at 500 and a 9-bit readback address.
+     - medium
+     - A verification section lists the derivative's tests, the formal property and the equivalence reference.
+     - The derivative's bench, proofs and mutants
+   * - 7
+     - "A request taken before or as a pass starts is served after it ends" is not what the RTL does: a request that
+       reaches the history before the pass's read enable is read at once.
+     - medium
+     - Both specifications give the rule in ``clk_seg`` edges from the capture.
+     - Readback bench test with the request on either side of E2
+   * - 8
+     - The derivative cannot take the 180 MHz layout's slot, and the plan did not say which goal replaces the aspect
+       and starting utilization, or what the west neighbour must change.
+     - medium
+     - The specification says so and gives the starting utilization and the west edge's span.
+     - Floorplan check
+   * - 9
+     - The north and east groups were said to keep scaled spacing that two-track minimum pitch cannot give, and
+       "beside ``rb_req_addr[8]``" allowed either side.
+     - low
+     - The pin table gives the placed ranges and puts ``rb_req_addr[9]`` west of ``rb_req_addr[8]``.
+     - Floorplan check's pin order and added pin, sign-off's frozen pin order
+   * - 10
+     - The pass-against-writer argument used upper bounds as if they were lower bounds. In the RTL the lead is 13
+       addresses, not 10.
+     - low
+     - The argument is restated with the RTL's edges.
+     - The history's assertion in the bench's longest pass
+   * - 11
+     - At ``k = 15`` a 1024-segment record lasts one ``clk_seg`` cycle more than the largest holdoff.
+     - low
+     - The specification states it and keeps ``HOLDOFF`` at 24 bits.
+     - Arithmetic
+   * - 12
+     - Die area, SRAM power rise, the account of the power difference, the spare count and the longest pass of 512
+       segments were off.
+     - low
+     - Corrected.
+     - Power estimate and spare report of the routed layout
+   * - 13
+     - Four scripts named only the 512-word bank, so the own timing checks and the power breakdown would miss the new
+       banks.
+     - low
+     - The scripts take the banks' master from the layout plan.
+     - ``make GRADE=deep own-checks``
+   * - 14
+     - ``ID`` did not tell the derivative from the other layouts, and a driver that masks ``STATUS[25:16]`` reads a full
+       history as 0.
+     - low
+     - ``ID`` reads ``0x5A54_0400 + LEVELS`` on the derivative.
+     - Register bench test on the derivative

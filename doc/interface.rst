@@ -997,9 +997,17 @@ those of the 180 MHz grade.
    * - Pass length ``L``
      - At most 499 reads
      - At most 1011 reads, during which ``rb_req_ready`` stays low
+   * - ``ID``
+     - ``0x5A54_0000 + LEVELS``
+     - ``0x5A54_0400 + LEVELS``
    * - History ports A and B on one address, record write and pass
      - Never meet, at least 10 addresses apart at ``k = 1``
-     - The same, at least 10 addresses apart at ``k = 1``
+     - Never meet, 13 addresses apart at ``k = 1``
 
 The qualifier for windows before the trigger follows the rule under decision and timing, ``2*(L + 12)`` ``clk_smp``
 periods after the edge that captures the trigger granule, with the longer ``L``. The template keeps 512 entries.
+
+A readback and a pass meet on port B as follows, on every layout. Count ``clk_seg`` edges from the edge E0 that
+captures the trigger granule. The pass takes port B from E2 on. A readback request that reaches the history before
+E2 is read at once and answered during the pass. A request that reaches it later is read after the pass's last read,
+so its answer comes up to ``L`` ``clk_seg`` cycles later than without the pass.

@@ -2148,9 +2148,10 @@ Deep-history derivative
 
 The deep-history derivative is the 180 MHz block, with the function of release 1.4 and the clock gating of release
 1.6, whose history keeps the last 1024 segments of each channel instead of 512, for the mid-range member of the scope
-family, which places zones up to twice as far before the trigger point. It takes the place of the 180 MHz layout in
-the chip floorplan, within the same die area. Clocks, uncertainties, port budgets, the cells ceiling, the IR-drop
-limit, the top layer and the goals of throughput and latency are those of the 180 MHz grade. It builds with ``make
+family, which places zones up to twice as far before the trigger point. Its die may be at most as large as the 180 MHz
+layout's (2,730,000 um2), and its ports and pin order are those of the 180 MHz layout with one pin added. Clocks,
+uncertainties, port budgets, the cells ceiling, the IR-drop limit, the top layer and the goals of throughput and
+latency are those of the 180 MHz grade. It builds with ``make
 GRADE=deep`` in ``build/deep``, from ``rtl/`` with the patches of releases 1.4 and 1.6 and the derivative's own patch
 ``eco/release_1.7.patch`` applied to a copy there. The template (512 × 64) and the timestamp queue (256 × 48) stay.
 
@@ -2158,8 +2159,33 @@ Function
 --------
 
 Each history bank is a ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind the wrapper ``ztu_sram_2p_1024x32``. Segment
-``j`` is kept at address ``j mod 1024``, so the record number that the front end passes to the history, the write
-address and every history address carry 10 bits. The word, the parity and the record path are unchanged.
+``j`` is kept at address ``j mod 1024``. The word, the parity and the record path are unchanged.
+
+.. list-table:: Signals that widen
+   :header-rows: 1
+
+   * - Signal
+     - Releases 1.4 and 1.6
+     - Deep-history derivative
+   * - Record number into the history (``rec_num``, ``record_num``), write address, next write address
+       (``hist_wr_addr``)
+     - 9 bits
+     - 10 bits
+   * - Trigger sample position into the zone evaluator (``trig_sample``)
+     - ``cand_sample[27:0]``
+     - ``cand_sample[28:0]``, so that ``j_t mod 1024`` survives the shift by ``k + 4`` at ``k = 15``
+   * - Pass start and read address (``trig_addr``, ``pass_rd_addr``), port B address, readback address (``rb_addr``)
+     - 9 bits
+     - 10 bits. ``oldest`` (10 bits) is added whole, so the sum wraps at 1024.
+   * - Fill (``hist_fill``)
+     - 10 bits, saturating at 512
+     - 11 bits, saturating at 1024
+   * - Need bound (``need_error`` when the deepest start gives ``depth < -499``)
+     - 500
+     - 1012 (``depth < -1011``). ``hist_need`` and ``reads_left`` keep 10 bits.
+
+The leaf gates of release 1.6 keep their enables. The groups of the record number, the write address, the fill and
+the pass and readback addresses each gain the one bit above.
 
 - **Fill.** The fill counts the segments written since the last gap or ``clk_seg`` reset as before, and saturates at
   1024. It is 11 bits wide.
@@ -2167,29 +2193,30 @@ address and every history address carry 10 bits. The word, the parity and the re
   ``ERROR.arm_error`` is set whenever ``CTRL.run`` and ``CTRL.trig_en`` are 1 and ``need`` exceeds 1012. A zone
   whose window starts more than 16,176 × 2^k samples before the trigger sample (32,352 samples at ``k = 1``, against
   15,968 with 512 segments) needs more than 1012 segments and gives this error.
-- **Pass against writer.** At ``k = 1`` the writer and the pass both move one address per ``clk_seg`` cycle. With
-  ``need`` at most 1012, the oldest segment that a pass reads lies at most 1011 segments before the trigger segment,
-  so its address is at least ``1024 - 1012 = 12`` addresses ahead of the trigger segment's, less the records written
-  between the trigger segment and the pass's first read. The pass reads its first address at most 5 ``clk_seg``
-  cycles after the trigger granule is captured, and the trigger segment's own record is at most 2 cycles behind that
-  capture, so at most 2 more records are written before the first read and the lead is at least 10 addresses, as
-  with 512 addresses. The
-  pass then keeps that lead, since both advance by one address per cycle, and it ends at ``j_t - 1``, which the writer
-  has passed. At ``k > 1`` the writer moves one address every ``2^(k-1)`` cycles while the pass still moves one per
-  cycle, so the lead only grows. The bound of 1012 therefore keeps the same 10-address lead as the bound of 500 did
-  for 512 addresses, at every ``k``, and the history keeps the assertion that a pass read never meets the write
-  address.
+- **Pass against writer.** Count ``clk_seg`` edges from the edge E0 that captures the trigger granule. At ``k = 1``
+  the record of the trigger segment ``j_t`` reaches the history at E1, is registered at E2 and written at E3, and the
+  pass reads its first address at E3. With ``need`` at most 1012, that first address is at most 1011 segments before
+  ``j_t``, so it lies ``1024 - 1011 = 13`` addresses ahead of the one being written. Both then advance by one address
+  per cycle, so the lead stays 13, and the pass ends at ``j_t - 1``, which the writer has passed. At ``k > 1`` the
+  writer moves one address every ``2^(k-1)`` cycles while the pass still moves one per cycle, so the lead only
+  grows. The history keeps the assertion that a pass read never meets the write address.
 - **Longest pass.** A pass reads ``L = -h_min`` addresses with ``L <= need - 1 <= 1011``, one per ``clk_seg`` cycle,
-  so it lasts at most 1011 cycles (11.2 us) after its first read, against 499 cycles (5.5 us) with 512 segments.
-  Readback waits for the whole pass: a request taken before or as a pass starts is served after it ends, up to about
-  1,020 ``clk_seg`` cycles (11.3 us) later than without the pass. The qualifier for windows before the trigger keeps
-  its rule, at most ``2*(L + 12)`` ``clk_smp`` periods after the edge that captures the trigger granule, which is now
-  at most 2,046 periods (11.4 us).
+  so it lasts at most 1011 cycles (11.2 us) after its first read, against 499 cycles (5.5 us) with 512 segments. The
+  qualifier for windows before the trigger keeps its rule, at most ``2*(L + 12)`` ``clk_smp`` periods after E0, which
+  is now at most 2,046 periods (11.4 us).
+- **Readback during a pass.** Port B serves a readback only while the pass holds no read enable. The pass raises
+  ``STATUS.pass_active`` at E1 and its read enable at E2. A readback that reaches the history before E2 is issued at
+  once and answered during the pass. One that arrives later waits for the pass's last read, up to 1011 ``clk_seg``
+  cycles (11.2 us) more than without the pass. The same rule holds with 512 segments and 499 reads.
 - **Readback.** ``rb_req_addr`` is 10 bits wide and reads any address from 0 to 1023. The one new pin,
   ``rb_req_addr[9]``, sits on the north edge beside ``rb_req_addr[8]``. A read of the address that port A writes in
   the same cycle still waits one cycle.
 - **Registers.** ``STATUS[26:16]`` holds the fill (0 to 1024) and ``HIST[9:0]`` the next write address (mod 1024).
-  No other register field changes. The template keeps 512 entries, and ``ENV_CTRL.length`` its 9 bits.
+  ``ID`` reads ``0x5A54_0400 + LEVELS``, so that software tells the derivative from the other layouts. No other
+  register field changes. The template keeps 512 entries, and ``ENV_CTRL.length`` its 9 bits.
+- **Holdoff.** ``HOLDOFF`` keeps 24 bits. At ``k = 15`` a record of 1024 segments lasts ``2^24`` ``clk_seg`` cycles
+  (186.4 ms), one more than the largest holdoff. With the four cycles in which the trigger arms again after a holdoff,
+  the largest holdoff still spans such a record.
 
 Everything else, including the live path, its latency of 10 or 11 ``clk_smp`` periods for zones after the trigger,
 the envelope, the queue, the stream, the resets and test mode, is that of release 1.4, with the 43 leaf gates of
@@ -2208,10 +2235,13 @@ readback word) have 4.27 ns or more and do not change. The write and address pin
 and hold times are the same in both macros.
 
 So the derivative keeps the single register stage at the bank outputs, and adds none. The qualifier's timing for
-windows before the trigger gains no cycle. The plan's bound for the read path is 0.5 ns of slack on the routed
-layout. Below it, a second register stage after ``pass_word`` would be added, which delays every pass word by one
-``clk_seg`` cycle and moves the qualifier rule for such windows to ``2*(L + 13)`` periods. The ``pass_word``
-registers are kept by their banks, in the pin channels, by the placer's own timing drive.
+windows before the trigger gains no cycle. The ``pass_word`` registers are left to the placer's timing drive, and the
+plan's bound is 0.5 ns of slack on this path group on the routed layout. On the derivative the loads of ``pass_word``
+in the hub lie farther from the north and south channels than on the compact derivative, which pulls the registers
+away from their banks. If the bound is missed, each bank's ``pass_word`` register is first placed beside its bank's
+output pins, and a second register stage is added in the hub. That stage delays every pass word by one ``clk_seg``
+cycle, moves the qualifier rule for windows before the trigger to ``2*(L + 13)`` periods, and makes the readback
+answer one ``clk_seg`` cycle later.
 
 Outline
 -------
@@ -2226,7 +2256,7 @@ That was tried before anything was written on the plan (run deep-fp-1, the synth
 the four banks replaced by the 1024-word macro): with the column in the 180 MHz outline and the channels at 43 um,
 global routing after the first placement left 2,406 gcells over their derated capacity, 3,786 tracks in all and up
 to 212% of the capacity at the mouth of the middle channel. The macros cannot stand in the 180 MHz outline with
-routable channels.
+routable channels, so the derivative cannot take the 180 MHz layout's slot in the chip floorplan.
 
 The derivative therefore takes another aspect within the die area goal of 2,730,000 um2, with the margins of the
 other layouts (21 sites on the west and east, 3 rows on the south and north). The column sets the core's height:
@@ -2270,12 +2300,16 @@ deep-fp-2 to deep-fp-4):
      - 92
 
 The band of deep-fp-2 is too narrow for the lanes and the hub side by side, and its Metal4 overflowed over the whole
-band beside banks 0 and 1. Deep-fp-3 and deep-fp-4 overflow in a few gcells, which the later placement and repair
-steps of the flow spread, as on the compact derivative, whose first placement left 415 gcells over the same derates
-in the same trial. The derivative takes deep-fp-3, whose channels keep room for the interface registers of two
-banks each: 2384 sites by 614 rows, a core of 1144.32 by 2320.92 um and a die of 1164.48 by 2343.60 um, 2,729,073
-um2 (aspect 2.01), which meets the goal with 927 um2 to spare. The chip floorplan must give the derivative a slot of
-that shape instead of the 180 MHz layout's.
+band beside banks 0 and 1. Deep-fp-3 and deep-fp-4 overflow in a few gcells only. In the same trial the compact
+derivative's first placement left 415 gcells over these derates. The derivative takes deep-fp-3, whose channels
+keep room for the interface registers of two banks each: 2384 sites by 614 rows, a core of 1144.32 by 2320.92 um
+and a die of 1164.48 by 2343.60 um, 2,729,074 um2 (aspect 2.01), which meets the goal with 926 um2 to spare.
+
+The die area goal replaces the aspect of 1.5 and the starting utilization of 53% of the released outline, as it does
+for the compact derivative. The derivative starts at 68.9% (552,312 um2 of cells with scan flops and 1,277,621 um2
+of macros in a core of 2,655,875 um2). The chip floorplan must give it a slot of its own shape. The sample pins then
+span 1,787 um of the west edge instead of 1,537 um, so the capture block beside it must spread its outputs to match,
+or route up to 125 um farther within its 2.0 ns output budget.
 
 .. list-table:: Area against the other layouts
    :header-rows: 1
@@ -2312,8 +2346,10 @@ on the east. The derivative builds its floorplan as the compact derivative does,
   queue (R0), banks 0 and 1 back to back (MX, R0), banks 2 and 3 (MX, R0), and the template (MX) on the south edge.
   The column stands two gcells west of the core's east edge, which leaves a corridor of 15.3 um beside the banks for
   the nets between the east ends of the channels. Each bank's signal pins face its channel.
-- **Pin channels.** The three channels share 454.2 um, 29%, 45% and 26% of it as on the compact derivative, which
-  once the banks stand on the 7.2 um routing grid gives 131.7, 204.4 and 118.1 um. The north channel serves the
+- **Pin channels.** The three channels share 454.2 um, 28%, 44% and 28% of it. Each bank's pin edge then moves down
+  to the 7.2 um routing grid, which gives channels of 130.5, 201.6 and 121.3 um, with 50.5, 121.6 and 41.3 um of
+  rows between the halos. The compact derivative's shares (29%, 45% and 26%) would leave the south channel 106.9 um,
+  less than the two halos and ten rows that each channel needs. The north channel serves the
   queue and bank 0, the middle one banks 1 and 2 with the east pins and the segment stream, the south one bank 3 and
   the template. Each mouth keeps a hard blockage 30 um deep, and each bank pair a hard band 30 um deep west of its
   halo, as on the compact derivative, so that the column's west side is left to the nets between the channels.
@@ -2321,11 +2357,14 @@ on the east. The derivative builds its floorplan as the compact derivative does,
   302 um beside the template. The lanes keep the west band, channel 0 at the north, each beside its 160 sample pins
   over a quarter of the height (580 um). The hub lies between the lanes and the column and reaches into the three
   channels, where the macros' interface registers sit. Placement is not fenced.
-- **Clock root.** The clock mux and the four root gates stand in one row at mid-height, at 0.3 of the width (343 um).
-  The farthest registers lie about 1,160 um north or south of the root and 800 um east, against about 1,000 and 930
-  um on the 180 MHz layout, so the insertion delay stays near that layout's.
+- **Clock root.** The clock mux and the four root gates stand in one row at mid-height, at 0.25 of the width (296 um),
+  since at 0.3 the row's east end would reach the middle channel's mouth. The farthest registers lie about 1,160 um
+  north or south of the root and 840 um east, against about 890 um on the compact derivative, whose tree inserts 2.43
+  ns on ``clk_smp`` with the leaf gates of release 1.6. The extra 270 um costs about one buffer stage (0.1 to 0.15 ns),
+  so the plan expects about 2.55 ns against the limit of 2.7 ns, and the clock tree stage and sign-off measure it.
 - **Routing capacity.** Global routing keeps the derates of the released layouts: 45% of Metal2 and 50% of Metal3
-  over the rows, every track in the halos, and 85% of Metal4 and Metal5.
+  over the rows, every track in the halos, and 85% of Metal4 and Metal5. No layout has yet closed with them after
+  the clock tree and repair (the compact derivative routes at 50% and 90%), so the route stage's report decides.
 - **Power grid.** The grid keeps the pattern of the other layouts: Metal1 rails, horizontal Metal5 stripes (2.0 um
   at a 75.6 um pitch), vertical TopMetal1 stripes (4.0 um at a 75.6 um pitch) as the supply pins, and Metal5 stripes
   at an 18.9 um pitch over each macro's Metal4 supply pins, with the same spare rows of the grid between the stripes.
@@ -2357,11 +2396,13 @@ pin moves, by edge:
      - The lanes keep a quarter of the height each, beside their pins
    * - ``seg_*``, ``trig_*``
      - East
-     - At the mouth of the middle channel, 1092.4 to 1290.7 um, spacing scaled by 0.958 to fit between the halos
-     - The channel is 204 um tall against 264 um
+     - At the mouth of the middle channel, 1106.7 to 1297.8 um, spacing scaled by 0.924 and then pushed apart to two
+       tracks where needed
+     - The channel is 202 um tall against 264 um
    * - ``reg_*``, ``ts_*``, ``rb_*``
      - North
-     - From 0.15 of the width to the queue's halo, 181.9 to 499.7 um, spacing scaled by 0.889
+     - From 0.15 of the width to the queue's halo, 181.9 to 499.7 um, spacing scaled by 0.889 and then pushed apart
+       to two tracks where needed
      - The north edge west of the queue is shorter
    * - ``scan_*``, ``test_mode``, ``rst_*``
      - South
@@ -2369,7 +2410,7 @@ pin moves, by edge:
      - The template leaves 302 um of the south edge
    * - ``rb_req_addr[9]``
      - North
-     - Beside ``rb_req_addr[8]``, the group's spacing opened by one place
+     - West of ``rb_req_addr[8]``, between it and ``ts_data[50]``
      - New pin
 
 Pins go to the nearest track and are pushed apart to two tracks where rounding brought them closer. The floorplan
@@ -2388,22 +2429,37 @@ Estimates
    * - Cells
      - about 39,700, spares included
      - 39,448 on the compact derivative (run signoff-20), about 150 cells for the wider addresses, fill and need, and
-       about 100 more spares for 136 tiles against 112
+       about 50 more spares for 72 clusters against 68
    * - Standard-cell density in the rows
      - 51.4% at the floorplan, about 61% routed
      - 552,312 um2 at the floorplan (trial netlist) and about 650,000 um2 routed, in 1,074,691 um2 of rows
    * - Full-load power, typical corner, workload
-     - about 57.6 mW: clock tree about 9.5, clock gates 0.6, registers 20.4, logic 8.7, spares 0.4, SRAMs 18.0
+     - about 57.9 mW: clock tree about 9.5, clock gates 0.6, registers 20.4, logic 8.7, spares 0.4, SRAMs 18.3
      - Compact derivative 51.79 mW (SRAMs 13.17, of it the banks 13.14). The bank's write energy rises from 42.32 to
-       58.92 pJ and its read energy from 36.01 to 48.27 pJ (typical Liberty), about 37% on the workload's mix, and
-       its leakage from 0.32 to 0.64 uW. The clock tree reaches a die 30% taller.
+       58.92 pJ (39%) and its read energy from 36.01 to 48.27 pJ (typical Liberty). The workload writes at almost
+       every ``clk_seg`` edge and seldom reads, so the banks rise by about 39%. Their leakage rises from 0.32 to 0.64
+       uW. The clock tree reaches a die 30% taller.
    * - Idle ratio
      - about 10% of the standard-cell power at full load
      - The same gating as the compact derivative (10.0%). The SRAMs are left out of the ratio.
 
-Against the 180 MHz layout of release 1.4 (55.66 mW) the derivative is expected to use about 2 mW more. The leaf gates
-of release 1.6 save about 5 mW, and the deeper banks cost about 4.9 mW. The SRAM figures rest on the kit's Liberty
-models and are estimates.
+Against the 180 MHz layout of release 1.4 (55.66 mW) the derivative is expected to use about 2.2 mW more. The compact
+derivative's layout of release 1.6 already used 3.9 mW less than that layout, the deeper banks cost about 5.1 mW, and
+the longer clock tree about 0.9 mW. The SRAM figures rest on the kit's Liberty models and are estimates.
+
+Verification
+------------
+
+The derivative's RTL, model and bench changes are one patch, ``eco/release_1.7.patch``, applied after those of
+releases 1.4 and 1.6 in the derivative's build. The bench keeps every test of release 1.4 at depth 1024 and adds
+directed tests of the derivative's function: zones at the far end of the history at ``k = 1`` and at a large ``k``;
+the fill saturating at 1024 and a gap that restarts it; readback of addresses 512 to 1023, and readback while a long
+pass holds it off, with the request placed on either side of E2; the pass against the writer at ``need = 1012`` and
+``k = 1``, as soon as the fill allows; parity errors in the upper half of a bank; the need error at 1013; and the
+workload. It runs on the RTL and on the routed netlist. The pass start at ``k = 15`` with ``j_t`` above 511 needs
+93 ms of traffic, so a formal property of the zone evaluator, with the trigger position and ``k`` free, holds the first
+pass address to ``(j_t + h_min) mod 1024``. Each module that release 1.6 gates and the derivative changes is proved
+equal at every output to its ungated copy of the derivative, release 1.4 with the derivative's changes.
 
 
 Sizes and margins
