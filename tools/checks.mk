@@ -354,3 +354,47 @@ case-reset-outputs:
 
 case-abstract-antenna:
 	tclsh $(CHECK_SCRIPTS)/abstract_antenna.tcl $(CASES)/abstract_no_antenna.lef
+
+# Wire model of the flow against the extraction of the final layout
+# The fit reads the routed DEF and the nominal extraction, by layer and by class of net, and writes the values that
+# the fit gives, with the timing views' capacitance factor of each corner. The path comparison times the worst
+# endpoints of each clock on the kit's wire values and on the values of WIRE_RC_FILE, from placement and from global
+# routes, against the slow corner's extraction.
+WIRE_RC_FILE ?= $(FLOW_DIR)/wire_rc_deep.tcl
+WIRE_CORNERS := --corner slow=1.12 --corner fast=0.88
+.PHONY: wire-correlation wire-correlation-case leaf-gate-distance leaf-gate-distance-case
+wire-correlation: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final_typ.spef $(LAYOUT_DIR)/final_slow.spef
+	@mkdir -p $(CHECK_DIR)
+	python3 $(CHECK_SCRIPTS)/wire_correlation.py --def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/final_typ.spef \
+	    --rc $(PLATFORM_DIR)/setRC.tcl --report $(CHECK_DIR)/wire_correlation.rpt --tcl $(CHECK_DIR)/wire_rc.tcl \
+	    $(WIRE_CORNERS)
+	@echo "paths: timing the worst endpoints on estimated and extracted wires of $(LAYOUT_DIR)/final.odb"
+	@( $(check_env) ZTU_LAYOUT=$(LAYOUT_DIR)/final.odb ZTU_CORNERS=slow ZTU_WIRE_RC=$(WIRE_RC_FILE) \
+	    ZTU_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/path_correlation.tcl,$(CHECK_DIR)/path_correlation.log) )
+	@cat $(CHECK_DIR)/path_correlation.rpt
+
+# The fit on a DEF without routes, which it must refuse
+wire-correlation-case:
+	@mkdir -p $(CASE_DIR)
+	@if python3 $(CHECK_SCRIPTS)/wire_correlation.py --def $(CASES)/net_resistance_unrouted.def \
+	    --spef $(LAYOUT_DIR)/final_typ.spef --rc $(PLATFORM_DIR)/setRC.tcl --report $(CASE_DIR)/wire_unrouted.rpt \
+	    > $(CASE_DIR)/wire_unrouted.log 2>&1; then echo "FAIL the wire fit passed a DEF without routes"; exit 1; \
+	elif grep -q -E "has no routed nets|only [0-9]+ routed nets are in both files" $(CASE_DIR)/wire_unrouted.log; then \
+	    echo "pass wire_unrouted: refused as expected"; \
+	else echo "FAIL the wire fit failed without the expected message, see $(CASE_DIR)/wire_unrouted.log"; exit 1; fi
+
+# Distance of each leaf gate from the registers that it clocks, on the final layout, and on a floorplan without
+# gates, which the report must refuse
+leaf-gate-distance: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(CHECK_DIR)
+	python3 $(CHECK_SCRIPTS)/leaf_gate_distance.py $(LAYOUT_DIR)/final.def --report $(CHECK_DIR)/leaf_gate_distance.rpt
+
+leaf-gate-distance-case:
+	@mkdir -p $(CASE_DIR)
+	@if python3 $(CHECK_SCRIPTS)/leaf_gate_distance.py $(CASES)/floorplan_truncated.def \
+	    --report $(CASE_DIR)/leaf_gate_distance.rpt > $(CASE_DIR)/leaf_gate_distance.log 2>&1; then \
+	    echo "FAIL the leaf gate distance passed a layout without gates"; exit 1; \
+	elif grep -q -E "FAIL .*(no units, components or nets|holds no leaf clock gate)" $(CASE_DIR)/leaf_gate_distance.log; then \
+	    echo "pass leaf_gate_distance: refused as expected"; \
+	else echo "FAIL the leaf gate distance failed without the expected message"; exit 1; fi
