@@ -58,9 +58,29 @@ SPARE_PLAN := compact
 SPARE_CONTROL_CASE := 3_7
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.1
+else ifeq ($(GRADE),deep)
+# The deep-history derivative: the 180 MHz block with the function of release 1.4, the clock gating of release 1.6
+# and 1024-segment history banks, laid out in its own outline
+BUILD ?= build/deep
+DESIGN := design.json
+FUNC_SDC := constraints/ztu_func.sdc
+SIGNOFF_CONFIG := signoff/ztu_deep.toml
+REFERENCE_BUILD := build
+export ZTU_PLAN := deep
+# Pins keep the edges and order of the 180 MHz floorplan
+export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
+TREE_ECO_CASE := deep_tree_reset_wrong_domain
+TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_199_out
+LEAF_GATE_ECO_CASE := deep_leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+SPARE_PLAN := compact
+SPARE_CONTROL_CASE := 3_7
+SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
+SPARE_COMPARE_PLAN := 1.1
 else
-$(error GRADE is 180, 200 or compact, not $(GRADE))
+$(error GRADE is 180, 200, compact or deep, not $(GRADE))
 endif
+DERIVATIVE := $(filter compact deep,$(GRADE))
 SIGNOFF_LIMITS := $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG))
 LOG_DIR := $(BUILD)/logs
 STAMP_DIR := $(BUILD)/stamps
@@ -103,13 +123,19 @@ ifeq ($(GRADE),200)
 FLOW_DIR := flow
 SYNTH_DESIGN := $(DESIGN)
 SYNTH_RTL := $(RTL)
-else ifeq ($(GRADE),compact)
-# The derivative is synthesized from the sources of release 1.4, which eco/release_1.4.patch gives from copies of
-# rtl/, tb/ and the design description, with the clock gating of release 1.6 from eco/release_1.6.patch
+else ifdef DERIVATIVE
+# A derivative is synthesized from the sources of release 1.4, which eco/release_1.4.patch gives from copies of
+# rtl/, tb/ and the design description, with the clock gating of release 1.6 from eco/release_1.6.patch. The
+# deep-history derivative's own patch then gives it the 1024-word banks behind a wrapper of their own.
 FLOW_DIR := flow
 COMPACT_SRC := $(BUILD)/src
 SYNTH_DESIGN := $(COMPACT_SRC)/$(DESIGN)
+ifeq ($(GRADE),deep)
+MACROS := $(subst RM_IHPSG13_2P_512x32,RM_IHPSG13_2P_1024x32,$(MACROS))
+SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(subst rtl/ztu_sram_2p_512x32.sv,rtl/ztu_sram_2p_1024x32.sv,$(RTL)))
+else
 SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(RTL))
+endif
 # The checks simulate the derivative's own sources
 CHECK_RTL ?= $(SYNTH_RTL)
 CHECK_BENCH_FILES ?= $(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))
@@ -157,13 +183,13 @@ $(BASE_DIR)/design.json $(BASE_RTL) $(RELEASE_FLOW) &: $(STAMP_DIR)/base.sum
 	python3 scripts/base_sources.py --patch $(BASE_PATCH) --manifest $(BASE_MANIFEST) \
 	    --flow-patch $(RELEASE_FLOW_PATCH) --flow-manifest $(RELEASE_FLOW_MANIFEST) --out $(BASE_DIR)
 
-# Sources of the compact derivative
-ifeq ($(GRADE),compact)
-COMPACT_PATCHES := eco/release_1.4.patch eco/release_1.6.patch
-INPUTS_compact-sources := $(COMPACT_PATCHES) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
+# Sources of a derivative
+ifdef DERIVATIVE
+COMPACT_PATCHES := eco/release_1.4.patch eco/release_1.6.patch $(if $(filter deep,$(GRADE)),eco/release_1.7.patch)
+INPUTS_$(GRADE)-sources := $(COMPACT_PATCHES) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
     scripts/base_sources.py
-compact-sources: $(SYNTH_DESIGN)
-$(SYNTH_DESIGN) $(SYNTH_RTL) &: $(STAMP_DIR)/compact-sources.sum
+$(GRADE)-sources: $(SYNTH_DESIGN)
+$(SYNTH_DESIGN) $(SYNTH_RTL) &: $(STAMP_DIR)/$(GRADE)-sources.sum
 	python3 scripts/base_sources.py $(addprefix --patch ,$(COMPACT_PATCHES)) --design $(DESIGN) --out $(COMPACT_SRC)
 endif
 
@@ -175,6 +201,8 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 
 # Layout through global placement
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FUNC_SDC)
+# The deep-history derivative's wire values come from a file of their own
+FLOW_COMMON += $(if $(filter deep,$(GRADE)),$(FLOW_DIR)/wire_rc_deep.tcl)
 
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(ZTU_PIN_REFERENCE)
 floorplan: $(BUILD)/floorplan.odb
@@ -235,8 +263,8 @@ ifeq ($(GRADE),200)
 	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) pdn
 	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
 	    --reference $(REFERENCE_BUILD)/floorplan.def --grid $(BUILD)/pdn.def --reference-grid $(REFERENCE_BUILD)/pdn.def
-else ifeq ($(GRADE),compact)
-	python3 $(FLOORPLAN_CHECK) --plan compact --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def \
+else ifdef DERIVATIVE
+	python3 $(FLOORPLAN_CHECK) --plan $(GRADE) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def \
 	    --placed $(BUILD)/place.def --pin-order $(ZTU_PIN_REFERENCE)
 else
 	python3 $(FLOORPLAN_CHECK) --flow $(FLOW_DIR) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
@@ -833,7 +861,7 @@ release: all finish gds views reference
 # The release bars on release 1.3
 release-grade: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
-else ifeq ($(GRADE),compact)
+else ifdef DERIVATIVE
 # The derivative's function on its RTL
 signoff-ci: $(SYNTH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
@@ -857,7 +885,7 @@ floorplan-check-order-case: $(BUILD)/floorplan.odb
 	@sed -E '/^PINS/,/^END PINS/{s/^( +- )seg_data\[3\] \+ NET seg_data\[3\] /\1SWAPPED /;s/^( +- )seg_data\[4\] \+ NET seg_data\[4\] /\1seg_data[3] + NET seg_data[3] /;s/^( +- )SWAPPED /\1seg_data[4] + NET seg_data[4] /}' \
 	    $(BUILD)/floorplan.def > $(BUILD)/cases/swapped_pins.def
 	@if cmp -s $(BUILD)/cases/swapped_pins.def $(BUILD)/floorplan.def; then echo "FAIL no pins were swapped"; exit 1; fi
-	@if python3 $(FLOORPLAN_CHECK) --plan compact --flow $(FLOW_DIR) --floorplan $(BUILD)/cases/swapped_pins.def \
+	@if python3 $(FLOORPLAN_CHECK) --plan $(GRADE) --flow $(FLOW_DIR) --floorplan $(BUILD)/cases/swapped_pins.def \
 	    --pin-order $(ZTU_PIN_REFERENCE) > $(BUILD)/cases/swapped_pins.log 2>&1; then \
 	    echo "FAIL the floorplan check passed two swapped east pins"; exit 1; \
 	elif line=$$(grep -m1 "FAIL floorplan pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/swapped_pins.log); then \
@@ -868,14 +896,16 @@ floorplan-check-order-case: $(BUILD)/floorplan.odb
 # the same order. The case swaps two east pins, which the comparison must refuse.
 LEF_COMPARE := scripts/compare_lef.py
 LEF_REFERENCE := $(REFERENCE_BUILD)/disarm/ztu.lef
+# The deep-history derivative adds rb_req_addr[9] beside rb_req_addr[8].
+LEF_ADDED := $(if $(filter deep,$(GRADE)),--added 'rb_req_addr[9]:rb_req_addr[8]')
 lef-compare: $(BUILD)/ztu.lef
-	python3 $(LEF_COMPARE) --order-only $(BUILD)/ztu.lef $(LEF_REFERENCE)
+	python3 $(LEF_COMPARE) --order-only $(LEF_ADDED) $(BUILD)/ztu.lef $(LEF_REFERENCE)
 
 lef-compare-case: $(BUILD)/ztu.lef
 	@mkdir -p $(BUILD)/cases
 	@sed -E 's/^(  (PIN|END) )seg_data\[3\]$$/\1SWAPPED/; s/^(  (PIN|END) )seg_data\[4\]$$/\1seg_data[3]/; s/^(  (PIN|END) )SWAPPED$$/\1seg_data[4]/' \
 	    $(BUILD)/ztu.lef > $(BUILD)/cases/lef_swapped_pins.lef
-	@if python3 $(LEF_COMPARE) --order-only $(BUILD)/cases/lef_swapped_pins.lef $(LEF_REFERENCE) \
+	@if python3 $(LEF_COMPARE) --order-only $(LEF_ADDED) $(BUILD)/cases/lef_swapped_pins.lef $(LEF_REFERENCE) \
 	    > $(BUILD)/cases/lef_swapped_pins.log 2>&1; then \
 	    echo "FAIL the abstract comparison passed two swapped pins"; exit 1; \
 	elif line=$$(grep -m1 "FAIL pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/lef_swapped_pins.log); then \
@@ -883,7 +913,7 @@ lef-compare-case: $(BUILD)/ztu.lef
 	else echo "FAIL the abstract comparison failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
 
 # Pin table of the derivative's abstract for the integration notes, which must equal the committed one
-PIN_TABLE := doc/compact_pins.csv
+PIN_TABLE := doc/$(GRADE)_pins.csv
 pin-table: $(BUILD)/ztu.lef
 	python3 scripts/pin_table.py $(BUILD)/ztu.lef $(BUILD)/pins.csv
 	@cmp $(BUILD)/pins.csv $(PIN_TABLE) && echo "$(PIN_TABLE) equals the pins of $(BUILD)/ztu.lef" \
@@ -896,25 +926,30 @@ pin-table: $(BUILD)/ztu.lef
 clear-timing: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
 	@mkdir -p $(BUILD)/checks
 	@echo 'u_trigger/state*_DFF_PP0_/D' > $(BUILD)/checks/state_pins.txt
-	$(MAKE) --no-print-directory GRADE=compact ECO_TIMING_DIR=$(BUILD) THREADS=$(THREADS) \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_TIMING_DIR=$(BUILD) THREADS=$(THREADS) \
 	    ECO_PINS=$(BUILD)/checks/state_pins.txt ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
 
 # The whole sign-off of the derivative, then the project's own checks of what it does not measure, and each of them
 # on its bad input
 signoff: all finish gds views reference
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) own-checks
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) own-checks
 
 # The project's own checks of the derivative, each also on its bad input
+# The deep-history derivative adds the wire model's correlation with its extraction, the distance of its leaf
+# gates, and the proof of its pass start address.
+DERIVATIVE_CHECKS := $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case leaf-gate-distance \
+    leaf-gate-distance-case)
 own-checks: all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
 	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
 	    CHECK_BENCH_INC="$(addprefix $(COMPACT_SRC)/,$(BENCH_INC))" checks check-cases floorplan-check \
 	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing pin-table \
-	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)" power-equivalence power-equivalence-case
-	$(MAKE) --no-print-directory GRADE=compact spare-report SPARE_DEF=$(BUILD)/final.def \
+	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)" power-equivalence power-equivalence-case \
+	    $(DERIVATIVE_CHECKS)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) spare-report SPARE_DEF=$(BUILD)/final.def \
 	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
-	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) power-estimate POWER_STAGE=final
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) power-estimate POWER_STAGE=final
 
 # The release bars on the derivative
 release: all finish gds views reference
@@ -927,13 +962,13 @@ signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,bench,placement,goals -D layout=place \
 	    --out $(BUILD)/signoff-ci-base
 
-# Release 1.5: every layout that it ships, each signed off with the project's own checks of what the command does not
+# Every layout that the project ships, each signed off with the project's own checks of what the command does not
 # measure, each on its bad input. They are the release 1.4 change on the HOLDOFF change of release 1.2 on the
-# release 1.1 base, the release 1.4 change on the 200 MHz layout of release 1.3, and the compact derivative. All
-# three are built first, one after the other, and then signed off side by side, each with a third of the machine's
-# 15 cores and a log of its own. Synthesis keeps THREADS, since the released netlists were made with it.
+# release 1.1 base, the release 1.4 change on the 200 MHz layout of release 1.3, the compact derivative and the
+# deep-history derivative. All four are built first, one after the other, and then signed off side by side, each
+# with four of the machine's 15 cores and a log of its own. Synthesis keeps THREADS, since the released netlists were made with it.
 # REFERENCE_BUILT keeps the runs of the other two out of the 180 MHz build.
-SIDE_THREADS ?= 5
+SIDE_THREADS ?= 4
 SIDE_LOGS := $(LOG_DIR)/release
 define side_by_side
 	@rm -rf $(SIDE_LOGS); mkdir -p $(SIDE_LOGS); \
@@ -942,7 +977,7 @@ define side_by_side
 	    then echo "== $$name passed in $$(($$(date +%s) - start)) s"; \
 	    else echo "== $$name FAILED in $$(($$(date +%s) - start)) s, the end of $(SIDE_LOGS)/$$name.log:"; \
 	        tail -n 30 $(SIDE_LOGS)/$$name.log | sed 's/^/   /'; echo failed > $(SIDE_LOGS)/$$name.failed; fi; }; \
-	run 180 $(1) & run 200 GRADE=200 $(2) & run compact GRADE=compact $(3) & wait; \
+	run 180 $(1) & run 200 GRADE=200 $(2) & run compact GRADE=compact $(3) & run deep GRADE=deep $(3) & wait; \
 	grep -h -E '^SIGNOFF ' $(SIDE_LOGS)/*.log; \
 	test -z "$$(ls $(SIDE_LOGS)/*.failed 2>/dev/null)"
 endef
@@ -950,6 +985,7 @@ endef
 signoff: all finish gds views eco-all disarm-all
 	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
 	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
+	$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) all finish gds views reference
 	$(call side_by_side,signoff-disarm,signoff-disarm,signoff)
 
 # The whole sign-off of release 1.2, with the project's own checks on the change
@@ -970,6 +1006,7 @@ signoff-base: all finish gds views
 release: all finish gds views eco-all disarm-all
 	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
 	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
+	$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) all finish gds views reference
 	$(call side_by_side,release-disarm,release-disarm,release)
 
 # Release 1.4 alone: the change on both layouts, one after the other
@@ -981,12 +1018,15 @@ signoff-release-1.4: all finish gds views eco-all
 release-eco: all finish gds views eco-all
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 
-# Any target of the 200 MHz grade, or of the compact derivative
+# Any target of the 200 MHz grade, or of a derivative
 grade-%:
 	@$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $*
 
 compact-%:
 	@$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) $*
+
+deep-%:
+	@$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) $*
 endif
 
 # Reset alignment proof
@@ -1002,6 +1042,14 @@ POWER_PROOF_MODULES := ztu_regfile:clk_q:rst_q_sync_n:LEVELS=1 ztu_crossing:clk:
     ztu_trigger:clk_seg:rst_seg_sync_n:LEVELS=1
 POWER_PROOF_SOURCES := $(BUILD)/src/rtl
 POWER_PROOF_LIMITS := -F 10 -T 1800
+# The deep-history derivative is proved against release 1.4 with its own change, which eco/release_1.7_reference.patch
+# makes without the clock gating, because its need bound lies in a block that release 1.6 rewrote. The proof then
+# also holds the two patches of the derivative to the same function.
+ifeq ($(GRADE),deep)
+POWER_REFERENCE_PATCHES := eco/release_1.4.patch eco/release_1.7_reference.patch
+else
+POWER_REFERENCE_PATCHES := eco/release_1.4.patch
+endif
 
 # Proof: module, clock, reset, folder of the patched module, work folder, parameters as the top sets them
 define power_proof
@@ -1024,7 +1072,7 @@ endef
 power-reference:
 	@rm -rf $(POWER_PROOF_DIR)/reference $(POWER_PROOF_DIR)/release_1.4
 	@mkdir -p $(POWER_PROOF_DIR)/reference
-	@python3 scripts/base_sources.py --patch eco/release_1.4.patch --design $(DESIGN) \
+	@python3 scripts/base_sources.py $(addprefix --patch ,$(POWER_REFERENCE_PATCHES)) --design $(DESIGN) \
 	    --out $(POWER_PROOF_DIR)/release_1.4 > $(POWER_PROOF_DIR)/reference.log
 	@for file in $(POWER_PROOF_DIR)/release_1.4/rtl/*.sv; do \
 	    sed -E 's/\bztu_/reference_ztu_/g' $$file > $(POWER_PROOF_DIR)/reference/reference_$$(basename $$file); done
@@ -1042,17 +1090,31 @@ $(call power_proof,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(POWER_PROOF_SO
 
 endef
 
-# The proof on a copy in which the first divider stage ignores a change of level, which it must refuse
+# The proof on a copy in which the first divider stage ignores a change of level, which it must refuse. The
+# deep-history derivative's copy keeps the need bound of 500 in its zone evaluator, against 1012 in the reference.
+# The prover prints "Networks are not equivalent." when its first bounded run finds a difference, and "Networks are
+# NOT EQUIVALENT after simulation." when a later step finds it, so both are a refusal.
+ifeq ($(GRADE),deep)
+POWER_PROOF_CASE := tests/cases/deep_need_bound_500.patch
+POWER_PROOF_CASE_MODULE := ztu_zone_eval
+POWER_PROOF_CASE_CLOCK := clk_seg
+POWER_PROOF_CASE_RESET := rst_seg_sync_n
+else
 POWER_PROOF_CASE := tests/cases/power_stage_without_level.patch
+POWER_PROOF_CASE_MODULE := ztu_crossing
+POWER_PROOF_CASE_CLOCK := clk
+POWER_PROOF_CASE_RESET := rst_n
+endif
 POWER_PROOF_CASE_DIR := $(POWER_PROOF_DIR)/case
 power-equivalence-case: $(SYNTH_DESIGN) power-reference
 	@rm -rf $(POWER_PROOF_CASE_DIR)
 	@mkdir -p $(POWER_PROOF_CASE_DIR)/rtl
-	@cp $(POWER_PROOF_SOURCES)/ztu_crossing.sv $(POWER_PROOF_SOURCES)/ztu_clock_gate.sv $(POWER_PROOF_CASE_DIR)/rtl/
+	@cp $(POWER_PROOF_SOURCES)/$(POWER_PROOF_CASE_MODULE).sv $(POWER_PROOF_SOURCES)/ztu_clock_gate.sv \
+	    $(POWER_PROOF_CASE_DIR)/rtl/
 	@patch -p1 --forward --batch --no-backup-if-mismatch -d $(POWER_PROOF_CASE_DIR) -i $(abspath $(POWER_PROOF_CASE)) \
 	    > $(POWER_PROOF_CASE_DIR)/patch.log 2>&1 || { echo "FAIL $(POWER_PROOF_CASE) does not apply"; exit 1; }
-	$(call power_proof,ztu_crossing,clk,rst_n,$(POWER_PROOF_CASE_DIR)/rtl,$(POWER_PROOF_CASE_DIR)/proof)
-	@if grep -q "^Networks are NOT EQUIVALENT" $(POWER_PROOF_CASE_DIR)/proof/proof.log; then \
+	$(call power_proof,$(POWER_PROOF_CASE_MODULE),$(POWER_PROOF_CASE_CLOCK),$(POWER_PROOF_CASE_RESET),$(POWER_PROOF_CASE_DIR)/rtl,$(POWER_PROOF_CASE_DIR)/proof)
+	@if grep -qi "^Networks are not equivalent" $(POWER_PROOF_CASE_DIR)/proof/proof.log; then \
 	    echo "the power equivalence proof refused $(POWER_PROOF_CASE): $$(grep -m1 '^Networks' \
 	    $(POWER_PROOF_CASE_DIR)/proof/proof.log)"; \
 	else echo "FAIL the power equivalence proof did not refuse $(POWER_PROOF_CASE): $$(grep -m1 -E '^Networks|rror' \
@@ -1106,10 +1168,10 @@ floorplan-check-cases:
 	done
 
 # Continuous integration
-# The 180 MHz steps, the 200 MHz grade's steps (grade-STEP) and the compact derivative's (compact-STEP) run side by
-# side, each step's output in a log of its own. Steps after a failed layout step are counted as failed without
+# The 180 MHz steps, the 200 MHz grade's steps (grade-STEP) and the derivatives' (compact-STEP, deep-STEP) run side
+# by side, each step's output in a log of its own. Steps after a failed layout step are counted as failed without
 # running, since each needs the one before, and a failed flow step stops only its own chain. The grade's and the
-# derivative's floorplans take their pins from the 180 MHz floorplan, so both wait past their synthesis until the
+# derivatives' floorplans take their pins from the 180 MHz floorplan, so they wait past their synthesis until the
 # 180 MHz placement is done or has failed.
 CI_FLOW := synth floorplan pdn global spares place layout-check equiv
 CI_AFTER := signoff-ci early spare-report spare-report-case spare-report-eco-case floorplan-check \
@@ -1119,13 +1181,16 @@ CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-
 CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
 CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
     floorplan-check-order-case power-equivalence power-equivalence-case) reset-alignment reset-alignment-case
+CI_DEEP_FLOW := $(addprefix deep-,$(CI_FLOW))
+CI_DEEP_AFTER := $(addprefix deep-,signoff-ci early spare-report floorplan-check floorplan-check-order-case \
+    power-equivalence power-equivalence-case)
 CI_LOGS := $(LOG_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	chain() { \
 	    name=$$1; shift; passed=0; failed=0; broken=""; \
 	    for step in "$$@"; do \
-	        if [ "$$step" = grade-floorplan ] || [ "$$step" = compact-floorplan ]; then \
+	        if [ "$$step" = grade-floorplan ] || [ "$$step" = compact-floorplan ] || [ "$$step" = deep-floorplan ]; then \
 	            while [ ! -e $(CI_LOGS)/base-placed ]; do sleep 5; done; \
 	        fi; \
 	        if [ -n "$$broken" ]; then \
@@ -1138,7 +1203,7 @@ ci:
 	                failed=$$((failed + 1)); \
 	                echo "== $$step FAILED in $$(($$(date +%s) - start)) s, the end of $(CI_LOGS)/$$step.log:"; \
 	                tail -n 30 $(CI_LOGS)/$$step.log | sed 's/^/   /'; \
-	                case " $(CI_FLOW) $(CI_GRADE_FLOW) $(CI_COMPACT_FLOW) " in *" $$step "*) broken=$$step;; esac; \
+	                case " $(CI_FLOW) $(CI_GRADE_FLOW) $(CI_COMPACT_FLOW) $(CI_DEEP_FLOW) " in *" $$step "*) broken=$$step;; esac; \
 	            fi; \
 	        fi; \
 	        if [ "$$step" = place ] || { [ -n "$$broken" ] && [ "$$name" = base ]; }; then \
@@ -1151,12 +1216,14 @@ ci:
 	chain base $(CI_FLOW) $(CI_AFTER) & \
 	chain grade $(CI_GRADE_FLOW) $(CI_GRADE_AFTER) & \
 	chain compact $(CI_COMPACT_FLOW) $(CI_COMPACT_AFTER) & \
+	chain deep $(CI_DEEP_FLOW) $(CI_DEEP_AFTER) & \
 	wait; \
 	read base_passed base_failed < $(CI_LOGS)/base.count; \
 	read grade_passed grade_failed < $(CI_LOGS)/grade.count; \
 	read compact_passed compact_failed < $(CI_LOGS)/compact.count; \
-	echo "$$((base_passed + grade_passed + compact_passed)) passed, $$((base_failed + grade_failed + compact_failed)) failed"; \
-	test $$((base_failed + grade_failed + compact_failed)) -eq 0
+	read deep_passed deep_failed < $(CI_LOGS)/deep.count; \
+	echo "$$((base_passed + grade_passed + compact_passed + deep_passed)) passed, $$((base_failed + grade_failed + compact_failed + deep_failed)) failed"; \
+	test $$((base_failed + grade_failed + compact_failed + deep_failed)) -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

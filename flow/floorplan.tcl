@@ -12,10 +12,14 @@ set row_height 3.78
 # The core was sized once, from the first full netlist at 53% utilization and an aspect of 1.5, and is held
 # from then on as whole sites and rows, so the utilization below is reported and not targeted. A margin
 # of 21 sites and 3 rows around it holds the pins. The compact derivative's core is derived from its die area goal
-# of 2,183,000 um2 at the same aspect and margins.
+# of 2,183,000 um2 at the same aspect and margins. The deep-history derivative's macro column sets its core's height,
+# and its width follows from the die area goal of 2,730,000 um2.
 if {$::layout_plan eq "compact"} {
   set core_sites 2476
   set core_rows 471
+} elseif {$::layout_plan eq "deep"} {
+  set core_sites 2384
+  set core_rows 614
 } else {
   set core_sites 2775
   set core_rows 528
@@ -58,7 +62,7 @@ apply_layer_settings
 
 # Find the macros by cell
 set queue [find_insts RM_IHPSG13_1P_256x48*]
-set banks [find_insts RM_IHPSG13_2P_512x32* *bank*]
+set banks [find_insts RM_IHPSG13_2P_* *bank*]
 set template [find_insts RM_IHPSG13_1P_512x64*]
 if {[llength $queue] != 1 || [llength $banks] != 4 || [llength $template] != 1} {
   error "expected one queue, four history banks and one template macro"
@@ -86,8 +90,12 @@ set channel_heights [list $channel_height $channel_height $channel_height]
 # Share the compact derivative's channels by their load
 # Its channels are too short to share equally. The middle channel holds the segment stream and the east pins, and
 # the north one the queue's and bank 0's interface, so they take 45% and 29% of the height and the south one 26%.
+# The deep-history derivative's south channel would fall short of ten rows between the halos at 26%, once bank 3
+# stands on the routing grid, so its channels take 28%, 44% and 28%.
 if {$::layout_plan eq "compact"} {
   set channel_heights [lmap share {0.29 0.45 0.26} {expr {$share * ($core_height - $stacked_height)}}]
+} elseif {$::layout_plan eq "deep"} {
+  set channel_heights [lmap share {0.28 0.44 0.28} {expr {$share * ($core_height - $stacked_height)}}]
 }
 foreach height $channel_heights {
   if {$height < 2 * $macro_halo + 10 * $row_height} {
@@ -109,7 +117,7 @@ set channel_index 0
 # Between the macros' east edges and the die edge only about 12 um are left, and nets between the east ends of the
 # pin channels run there. On the compact outline they overflowed every gcell of that strip, so its column stands two
 # gcells further west.
-set east_corridor [expr {$::layout_plan eq "compact" ? 2 * $gcell_size : 0.0}]
+set east_corridor [expr {$::derivative ? 2 * $gcell_size : 0.0}]
 foreach {inst orient gap} $column {
   set master [$inst getMaster]
   set height [microns [$master getHeight]]
@@ -138,7 +146,7 @@ foreach {inst orient gap} $column {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Report the row area and the cells' density in it
-if {$::layout_plan eq "compact"} {
+if {$::derivative} {
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -156,10 +164,13 @@ if {[llength $root_cells] != 5} {
   error "expected the clock mux and four root gates in u_clock_gen, found [llength $root_cells]"
 }
 set root_y [expr {$core_lly + [snap_down [expr {$core_height / 2}] $row_height]}]
-set root_x [expr {$core_llx + [snap_down [expr {0.3 * $core_width}] $site_width]}]
+# The deep-history derivative's narrower core would put the row's east end into the middle channel's mouth, so its
+# root stands at 0.25 of the width.
+set root_share [expr {$::layout_plan eq "deep" ? 0.25 : 0.3}]
+set root_x [expr {$core_llx + [snap_down [expr {$root_share * $core_width}] $site_width]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] == $root_y && [microns [$box xMin]] <= $root_x && [microns [$box xMax]] > $root_x} {
+  if {abs([microns [$box yMin]] - $root_y) < 0.001 && [microns [$box xMin]] <= $root_x && [microns [$box xMax]] > $root_x} {
     set root_orient [$row getOrient]
   }
 }
@@ -180,8 +191,10 @@ foreach inst [find_insts sg13g2_slgcp* *u_clock_gen*u_gate_free*] {
 # Every macro signal leaves its channel at the west end, where global routing overflows once the
 # placer packs logic there. Each blockage reaches a halo's depth past the channel on both sides, because the
 # traffic along the column turns into the channel at the macros' corners. The blockages are soft, so repair
-# buffers may still go in, but for the compact derivative, which keeps them hard as explained below.
-set mouth_depth 30.0
+# buffers may still go in, but for the derivatives, which keep them hard as explained below.
+# The deep-history derivative's channels carry two banks' interfaces into a narrower hub, where its mouths
+# overflowed Metal2 at 30 um, so its blockages reach 60 um deep.
+set mouth_depth [expr {$::layout_plan eq "deep" ? 60.0 : 30.0}]
 set channel_mouths {}
 foreach {upper lower} [list $queue [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] \
   [lindex $banks 3] $template] {
@@ -191,18 +204,33 @@ foreach {upper lower} [list $queue [lindex $banks 0] [lindex $banks 1] [lindex $
   set blockage [odb::dbBlockage_create $block [dbu [expr {$mouth_x - $mouth_depth}]] \
     [dbu [expr {[lindex $lower_box 3] - $macro_halo}]] [dbu $mouth_x] \
     [dbu [expr {[lindex $upper_box 1] + $macro_halo}]]]
-  if {$::layout_plan ne "compact"} {
+  if {!$::derivative} {
     $blockage setSoft
   }
   lappend channel_mouths [list [lindex $lower_box 3] [lindex $upper_box 1]]
 }
 
-# Keep cells out of a band beside the compact derivative's bank pairs
+# Thin the hub north of the deep-history derivative's middle and south channel mouths
+# The nets of banks 1 to 3 turn into these channels from the hub, and global routing overflowed Metal2 and Metal3 in
+# the 200 um north of each mouth, where the hub's cells also take half of Metal2. Soft partial blockages there hold
+# the cells to 60% of the rows in the placements. The placement stage drops them before it writes its DEF.
+if {$::layout_plan eq "deep"} {
+  foreach index {1 2} {
+    lassign [lindex $channel_mouths $index] channel_low channel_high
+    set thin_x [expr {[lindex $macro_box([[lindex $banks $index] getName]) 0] - $macro_halo - $mouth_depth}]
+    set thin [odb::dbBlockage_create $block [dbu [expr {$thin_x - 180.0}]] [dbu $channel_high] [dbu $thin_x] \
+      [dbu [expr {$channel_high + 220.0}]]]
+    $thin setMaxDensity 60
+    $thin setSoft
+  }
+}
+
+# Keep cells out of a band beside the derivatives' bank pairs
 # Nets between the pin channels run up the column's west side, and on the compact outline they overflowed Metal2
 # beside banks 0 and 1, where cell pins take part of Metal2. With the channel mouths, a band as deep as a mouth's
 # blockage beside each pair leaves the column's whole west side to that traffic. Bands and mouths are hard on the
 # derivative, because repair and tie insertion put cells into soft ones more than 150 um from any spare cluster.
-if {$::layout_plan eq "compact"} {
+if {$::derivative} {
   foreach {upper lower} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
     set upper_box $macro_box([$upper getName])
     set lower_box $macro_box([$lower getName])
@@ -251,9 +279,9 @@ set east_channel [lindex $channel_mouths 1]
 constrain_pins {seg_* trig_*} \
   right:[expr {[lindex $east_channel 0] + 5}]-[expr {[lindex $east_channel 1] - 5}]
 
-# The compact derivative's north edge is shorter, so its register ports start further west.
+# The derivatives' north edge west of the queue is shorter, so their register ports start further west.
 set queue_x [lindex $macro_box([$queue getName]) 0]
-set north_start [expr {$core_llx + ($::layout_plan eq "compact" ? 0.15 : 0.25) * $core_width}]
+set north_start [expr {$core_llx + ($::derivative ? 0.15 : 0.25) * $core_width}]
 constrain_pins {reg_* ts_* rb_*} top:$north_start-[expr {$queue_x - $macro_halo}]
 
 set template_x [lindex $macro_box([$template getName]) 0]
@@ -336,8 +364,8 @@ proc read_pins {def_file} {
   return $found
 }
 
-proc place_pins_mapped {def_file groups} {
-  set pins [lassign [read_pins $def_file] reference_x reference_y]
+proc place_pins_mapped {def_file groups {added {}}} {
+  set pins [concat [lassign [read_pins $def_file] reference_x reference_y] [added_pins $def_file $added]]
   set die [[ord::get_db_block] getDieArea]
   set die_x [microns [$die xMax]]
   set die_y [microns [$die yMax]]
@@ -410,14 +438,43 @@ proc place_pins_mapped {def_file groups} {
   }
 }
 
-if {$::layout_plan eq "compact"} {
+# Add a pin that the reference lacks beside a pin that it has
+# Each added pin takes the layer and size of its neighbour and a place half a pitch to the neighbour's west or
+# south, so that the mapping keeps it beside that pin.
+proc added_pins {def_file added} {
+  set pins [lrange [read_pins $def_file] 2 end]
+  set found {}
+  foreach {name neighbour} $added {
+    set index [lsearch -exact -index 0 $pins $neighbour]
+    if {$index < 0} {
+      error "$def_file has no pin $neighbour to place $name beside"
+    }
+    lassign [lindex $pins $index] - layer x y width height
+    if {$layer eq "Metal3"} {
+      set y [expr {$y - 0.21}]
+    } else {
+      set x [expr {$x - 0.24}]
+    }
+    lappend found [list $name $layer $x $y $width $height]
+  }
+  return $found
+}
+
+# The deep-history derivative's tenth readback address bit goes beside the ninth
+set added_pins {}
+if {$::layout_plan eq "deep"} {
+  set added_pins [list {rb_req_addr[9]} {rb_req_addr[8]}]
+}
+
+if {$::derivative} {
   set reference_height [expr {528 * $row_height}]
   set west_scale [expr {$core_height / $reference_height}]
   place_pins_mapped $::env(ZTU_PIN_REFERENCE) [list \
     {smp_data* clk_smp} y $core_lly $core_ury $west_scale \
     {seg_* trig_*} y [expr {[lindex $east_channel 0] + 5}] [expr {[lindex $east_channel 1] - 5}] fit \
     {reg_* ts_* rb_*} x $north_start [expr {$queue_x - $macro_halo}] fit \
-    {scan_* test_mode rst_*} x [expr {$core_llx + 0.1 * $core_width}] [expr {$template_x - $macro_halo}] fit]
+    {scan_* test_mode rst_*} x [expr {$core_llx + 0.1 * $core_width}] [expr {$template_x - $macro_halo}] fit] \
+    $added_pins
 } elseif {[info exists ::env(ZTU_PIN_REFERENCE)] && $::env(ZTU_PIN_REFERENCE) ne ""} {
   place_pins_from $::env(ZTU_PIN_REFERENCE)
 } else {

@@ -1,5 +1,15 @@
 # Shared procedures
 
+# Name the SRAM masters of the layout plan
+# The deep-history derivative's banks hold 1024 words.
+proc sram_masters {} {
+  set bank RM_IHPSG13_2P_512x32_c2_bm_bist
+  if {[info exists ::env(ZTU_PLAN)] && $::env(ZTU_PLAN) eq "deep"} {
+    set bank RM_IHPSG13_2P_1024x32_c2_bm_bist
+  }
+  return [list $bank RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist]
+}
+
 # Convert between microns and database units
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

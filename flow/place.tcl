@@ -19,9 +19,11 @@ distribute scan_enable_tree [buffer_port scan_en sg13g2_buf_8] 8 1
 # The spares and the trees add about 2,700 cells after the first placement. Spreading to 80% of the derated
 # routing capacity here left one gcell of the hub over it with 8 threads, and 75% left none with 4, 6 or 8.
 # The compact derivative's clock gating of release 1.6 adds about 300 cells, most in the hub, where 75% left one
-# Metal4 gcell over by a track, so it spreads to 70%.
+# Metal4 gcell over by a track, so the derivatives spread to 70%. The deep-history derivative keeps the released
+# derates, and at 70% nine gcells by the middle channel's mouth and in the hub overflowed by a track, so it spreads
+# to 65%.
 set place_density 0.62
-set routing_target [expr {$::layout_plan eq "compact" ? 0.7 : 0.75}]
+set routing_target [expr {$::layout_plan eq "deep" ? 0.65 : $::derivative ? 0.7 : 0.75}]
 global_placement -incremental -density $place_density -routability_target_rc_metric $routing_target
 
 # Buffer the ports and repair slew, load and fanout
@@ -31,8 +33,63 @@ repair_design
 
 # Repair setup at the slow corner, with a small margin for the clock tree
 repair_timing -setup -setup_margin 0.05
+
+# Move each leaf clock gate to the centre of its registers
+# The placer pulls a gate towards its enable logic as much as towards its registers, and on the compact derivative
+# the gates stood 62 um from that centre on average. A gate at the centre gives the tree builder short branches to
+# balance. Detailed placement then makes the places legal.
+proc move_leaf_gates {} {
+  set moved 0
+  set before 0.0
+  foreach gate [find_insts sg13g2_slgcp_1] {
+    if {[$gate getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load getInst] ne $gate && [[[$load getInst] getMaster] isSequential]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$gate getLocation] x y
+    set before [expr {$before + hypot($x - $centre_x, $y - $centre_y)}]
+    $gate setLocation $centre_x $centre_y
+    incr moved
+  }
+  puts [format "leaf gates: %d moved to the centre of their registers, %.1f um from it on average before" $moved \
+    [expr {$moved ? [microns $before] / $moved : 0.0}]]
+}
+if {$::layout_plan eq "deep"} {
+  move_leaf_gates
+}
 detailed_placement
 check_placement
+
+# Hold the moved leaf gates in place
+# The tree builder moved some gates hundreds of um from their registers, so the gates stay where placement put them.
+if {$::layout_plan eq "deep"} {
+  foreach gate [find_insts sg13g2_slgcp_1] {
+    if {[$gate getPlacementStatus] ne "FIRM"} {
+      $gate setPlacementStatus FIRM
+    }
+  }
+}
+
+# Drop the soft partial blockages of the deep-history derivative's floorplan
+# They have done their work in the placements, and DEF has no form for a blockage that is both soft and partial.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Connect the new cells' supplies
 global_connect

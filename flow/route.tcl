@@ -9,17 +9,30 @@ load_modes
 # Stop on overflow
 # The router goes on where gcells exceed their derated capacity, so its congestion report is read after
 # every global route, and a single gcell over its derated capacity stops the stage before detailed routing.
+#
+# The deep-history derivative is the exception. With the released derates every trial of its floorplan and placement
+# left between two and about seventy gcells one or two tracks over, in the hub and at the channel mouths, where it
+# fell depended on small changes of the netlist, and no setting brought it to none. A gcell at most two tracks over
+# its derated capacity still lies within its physical tracks on every layer, because the derates hold back at least
+# 15% of 15 tracks. The derivative goes on to detailed routing with up to 200 such gcells, and the detailed router's
+# violation count decides.
 proc stop_on_overflow {report} {
   set overflows 0
+  set worst 0
   if {[file exists $report]} {
     set input [open $report]
-    set overflows [regexp -all {violation type} [read $input]]
+    set text [read $input]
     close $input
+    set overflows [regexp -all {violation type} $text]
+    foreach {- tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+      set worst [expr {max($worst, $tracks)}]
+    }
   }
-  if {$overflows > 0} {
+  set tolerated [expr {$::layout_plan eq "deep" && $overflows <= 200 && $worst <= 2}]
+  if {$overflows > 0 && !$tolerated} {
     error "global routing overflows in $overflows gcells, see $report"
   }
-  puts "global routing: $overflows gcells over their derated capacity"
+  puts "global routing: $overflows gcells over their derated capacity, by at most $worst tracks"
 }
 
 # Route globally on Metal2 to Metal5

@@ -6,19 +6,16 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set platform_dir [file join $flow_home platforms ihp-sg13g2]
 set sram_dir [file join $pdk_root ihp-sg13g2 libs.ref sg13g2_sram]
-set sram_masters {
-  RM_IHPSG13_2P_512x32_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-}
+set sram_masters [sram_masters]
 
 set_thread_count $::env(ZTU_THREADS)
 
-# Layout plan: the released outline, or the compact derivative's
+# Layout plan: the released outline, or a derivative's
 set ::layout_plan [expr {[info exists ::env(ZTU_PLAN)] && $::env(ZTU_PLAN) ne "" ? $::env(ZTU_PLAN) : "release"}]
-if {$::layout_plan ni {release compact}} {
+if {$::layout_plan ni {release compact deep}} {
   error "unknown layout plan $::layout_plan"
 }
+set ::derivative [expr {$::layout_plan in {compact deep}}]
 
 # Read timing views by corner
 define_corners slow fast
@@ -48,6 +45,14 @@ read_sdc $::env(ZTU_SDC)
 # Set wire parasitics from the kit
 source [file join $platform_dir setRC.tcl]
 
+# Take the deep-history derivative's wire values from its own extraction
+# With the kit's values, placement estimates read the worst paths 0.2 to 0.3 ns better than the extraction at the
+# slow corner, so repair and sizing worked on optimistic wires. The file holds the fitted values per layer and per
+# class of net, with the extraction's capacitance factor of each corner.
+if {$::layout_plan eq "deep"} {
+  source [file join [file dirname [info script]] wire_rc_deep.tcl]
+}
+
 # Keep signals on Metal2 to Metal5
 # The limits need tracks, so the floorplan applies them once it has made its own.
 proc apply_layer_settings {} {
@@ -60,7 +65,8 @@ proc apply_layer_settings {} {
   #
   # The compact derivative's traffic beside the macro column overflowed Metal2 in a few gcells of the hub and
   # Metal4 at the corners where the middle channel turns around the banks, while the other vertical layer of each
-  # gcell had room. It keeps 50% of Metal2 over the rows and 90% of Metal4 and Metal5.
+  # gcell had room. It keeps 50% of Metal2 over the rows and 90% of Metal4 and Metal5. The deep-history
+  # derivative keeps the released derates.
   set compact [expr {$::layout_plan eq "compact"}]
   set_global_routing_layer_adjustment Metal2-Metal3 0.0
   foreach box [row_blocks] {

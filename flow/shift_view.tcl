@@ -17,7 +17,8 @@ set corners {
 set corner [dict get $corners $view]
 set_thread_count $::env(ZTU_THREADS)
 read_liberty [file join $platform_dir lib sg13g2_stdcell_[dict get $corner cells].lib]
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+source [file join [file dirname [info script]] lib.tcl]
+foreach master [sram_masters] {
   read_liberty [file join $sram_dir lib ${master}_[dict get $corner srams].lib]
 }
 read_db [file join $build final.odb]

@@ -11,8 +11,8 @@ set core_lly [microns [$core yMin]]
 # A cluster stands at the centroid of its tile's free rows, not at the centre. On the released outline it has
 # measured up to 3.4 um farther from a cell than the centre would be, so the 150 um reach keeps 4 um for that. The
 # compact derivative's pin channels leave some tiles only a strip of rows far from the centre, where a cluster
-# measured 150.5 um from a cell at 142.8 um of centre reach, so its tiles keep 10 um.
-set tile_reach [expr {$::layout_plan eq "compact" ? 140.0 : 146.0}]
+# measured 150.5 um from a cell at 142.8 um of centre reach, so the derivatives' tiles keep 10 um.
+set tile_reach [expr {$::derivative ? 140.0 : 146.0}]
 set tile_columns [expr {int(ceil([microns [$core dx]] / 150.0))}]
 set tile_rows [expr {int(ceil([microns [$core dy]] / 150.0))}]
 while {[microns [$core dx]] / $tile_columns / 2 + [microns [$core dy]] / $tile_rows / 2 > $tile_reach} {
@@ -84,10 +84,10 @@ set flop_cells {flop sg13g2_sdfrbpq_1 {}}
 set high_cells {tiehi sg13g2_tiehi {}}
 set base_width [expr {[cells_width $base_cells] + [cells_width [concat $flop_cells $high_cells]]}]
 
-# Let a base cluster of the compact derivative take a flop of each domain
+# Let a base cluster of a derivative take a flop of each domain
 # Its pin channels are long and narrow, so a register at a channel's east end can have only one cluster within
 # reach, which may already hold a flop of another domain. Each base cluster keeps room for three.
-set base_flops [expr {$::layout_plan eq "compact" ? 3 : 1}]
+set base_flops [expr {$::derivative ? 3 : 1}]
 set more_flop_cells {flop_1 sg13g2_sdfrbpq_1 {} flop_2 sg13g2_sdfrbpq_1 {}}
 if {$base_flops == 3} {
   set base_width [expr {$base_width + [cells_width $more_flop_cells]}]
@@ -211,9 +211,9 @@ proc clock_domain {flop} {
 }
 
 # Count a register that global placement left over a macro or its halo at the halo's nearest edge
-# At the compact derivative's density a few registers start there, and legalization moves them out.
+# At the derivatives' density a few registers start there, and legalization moves them out.
 set halo_boxes {}
-if {$::layout_plan eq "compact"} {
+if {$::derivative} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
@@ -350,7 +350,9 @@ puts "spares: $cluster_count tiles hold rows, one cluster each, [array size clus
 # Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
 # of their domain, until every register has one. The reach is taken 50 um short of the 300 um that the layout
 # must keep, because placement still moves the registers. Clusters that no round takes get no flop. On the compact
-# derivative read-back registers moved 62 um towards their north pins after this stage, so it keeps 100 um.
+# derivative read-back registers moved 62 um towards their north pins after this stage, so it keeps 100 um. On the
+# deep-history derivative the control clusters stand side by side in the hub beside banks 0 and 1, and front-end
+# registers there lay more than 200 um from every base cluster, so it keeps 50 um as the released layouts do.
 set selection_reach [expr {$::layout_plan eq "compact" ? 200.0 : 250.0}]
 array set reach {}
 for {set index 0} {$index < $cluster_count} {incr index} {

@@ -17,14 +17,15 @@ TOP_SIGNAL_LAYER = "Metal5"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Macro column from north to south: master, DEF orientation, name pattern
-COLUMN = [
-    ("RM_IHPSG13_1P_256x48_c2_bm_bist", "N", None),
-    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "FS", "bank0"),
-    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "N", "bank1"),
-    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "FS", "bank2"),
-    ("RM_IHPSG13_2P_512x32_c2_bm_bist", "N", "bank3"),
-    ("RM_IHPSG13_1P_512x64_c2_bm_bist", "FS", None),
-]
+def column(bank):
+    return [
+        ("RM_IHPSG13_1P_256x48_c2_bm_bist", "N", None),
+        (bank, "FS", "bank0"),
+        (bank, "N", "bank1"),
+        (bank, "FS", "bank2"),
+        (bank, "N", "bank3"),
+        ("RM_IHPSG13_1P_512x64_c2_bm_bist", "FS", None),
+    ]
 
 # Port edges by name
 PIN_EDGES = [
@@ -38,22 +39,32 @@ SYNC_PATTERN = "u_reset_sync"
 
 
 class Plan:
-    def __init__(self, name, die, core, channels, east_gcells, column_start):
+    def __init__(self, name, die, core, channels, east_gcells, column_start, aspect=TARGET_ASPECT,
+                 bank="RM_IHPSG13_2P_512x32_c2_bm_bist", added=None):
         self.name = name
         self.die = die
         self.core = core
         self.channels = channels
         self.east_gcells = east_gcells
         self.column_start = column_start
+        self.aspect = aspect
+        self.column = column(bank)
+        self.added = added or {}
+        self.derivative = name != "release"
 
 
 # Outlines by layout plan
 # The compact column stands two gcells west of the core edge to leave a routing corridor, and the snap to the
-# gcell grid can add a third. Its channels need only hold ten rows between the halos.
+# gcell grid can add a third. Its channels need only hold ten rows between the halos. The deep-history
+# derivative's column is set the same way in a core of its own aspect, with 1024-word banks, and its one new pin
+# must stand beside the pin named with it.
 PLANS = {
     "release": Plan("release", (1352.16, 2018.52), (10.08, 11.34, 1342.08, 2007.18), (200.0, 320.0), 1, 0.35),
     "compact": Plan("compact", (1208.64, 1803.06), (10.08, 11.34, 1198.56, 1791.72),
                     (2 * MIN_HALO + 10 * ROW_HEIGHT, 320.0), 3, 0.3),
+    "deep": Plan("deep", (1164.48, 2343.60), (10.08, 11.34, 1154.40, 2332.26),
+                 (2 * MIN_HALO + 10 * ROW_HEIGHT, 320.0), 3, 0.25, aspect=2.0282,
+                 bank="RM_IHPSG13_2P_1024x32_c2_bm_bist", added={"rb_req_addr[9]": "rb_req_addr[8]"}),
 }
 
 
@@ -200,11 +211,13 @@ def check_settings(report, flow, plan):
 
     def plan_value(text, name):
         """Take a setting from the branch of the layout plan, or from the whole script where it has none."""
-        branches = r'if\s*\{\$::layout_plan\s+eq\s+"compact"\}\s*\{([^{}]*)\}\s*else\s*\{([^{}]*)\}'
-        for branch in re.finditer(branches, text):
-            body = branch.group(1) if plan.name == "compact" else branch.group(2)
-            if re.search(rf"^\s*set\s+{name}\s", branch.group(0), re.M):
-                return value(body, name)
+        chains = r'if\s*\{\$::layout_plan\s+eq\s+"\w+"\}\s*\{[^{}]*\}(?:\s*elseif\s*\{\$::layout_plan\s+eq\s+"\w+"\}\s*\{[^{}]*\})*\s*else\s*\{[^{}]*\}'
+        for chain in re.finditer(chains, text):
+            if not re.search(rf"^\s*set\s+{name}\s", chain.group(0), re.M):
+                continue
+            bodies = dict(re.findall(r'eq\s+"(\w+)"\}\s*\{([^{}]*)\}', chain.group(0)))
+            other = re.search(r'else\s*\{([^{}]*)\}\s*$', chain.group(0)).group(1)
+            return value(bodies.get(plan.name, other), name)
         if plan.name != "release":
             raise CheckFailed(f"the flow sets no {name} for the {plan.name} plan")
         return value(text, name)
@@ -246,23 +259,23 @@ def check_floorplan(report, layout, label, plan):
                  f"({core[0]:.2f} {core[1]:.2f}) to ({core[2]:.2f} {core[3]:.2f}) um "
                  f"(frozen ({core_box[0]} {core_box[1]}) to ({core_box[2]} {core_box[3]}))")
     print(f"INFO {label} utilization {utilization:.2f} % of a {width:.2f} x {height:.2f} um core")
-    if plan.name == "compact":
+    if plan.derivative:
         cells = sum(c["width"] * c["height"] for c in layout.components.values() if not c["block"])
         rows = sum((row[2] - row[0]) * (row[3] - row[1]) for row in layout.rows)
         print(f"INFO {label} local density {100 * cells / rows:.2f} % of {rows:.0f} um2 of rows outside the macros "
               "and halos")
     aspect = height / width
-    report.check(f"{label} aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE, f"height / width = {aspect:.4f}")
+    report.check(f"{label} aspect", abs(aspect - plan.aspect) <= ASPECT_TOLERANCE, f"height / width = {aspect:.4f}")
 
     # Macro column
     macros = sorted(((name, c) for name, c in layout.components.items() if c["block"]),
                     key=lambda item: -item[1]["box"][1] if "box" in item[1] else 0)
     unplaced = [name for name, c in macros if "box" not in c]
-    report.check(f"{label} macros placed", not unplaced and len(macros) == len(COLUMN),
+    report.check(f"{label} macros placed", not unplaced and len(macros) == len(plan.column),
                  f"{len(macros)} macros, unplaced: {unplaced or 'none'}")
-    if unplaced or len(macros) != len(COLUMN):
+    if unplaced or len(macros) != len(plan.column):
         return
-    for (name, macro), (master, orient, pattern) in zip(macros, COLUMN):
+    for (name, macro), (master, orient, pattern) in zip(macros, plan.column):
         box = macro["box"]
         faults = []
         if macro["master"] != master or (pattern and pattern not in name):
@@ -304,8 +317,8 @@ def check_floorplan(report, layout, label, plan):
         report.check(f"{label} keep-out channel {index}", bool(found),
                      f"{len(found)} placement blockage(s) at the mouth" if found else "no blockage at the mouth")
 
-    # Keep-out bands beside the compact bank pairs
-    if plan.name == "compact":
+    # Keep-out bands beside the derivatives' bank pairs
+    if plan.derivative:
         for pair in (1, 3):
             upper, lower = boxes[pair], boxes[pair + 1]
             east = min(upper[0], lower[0]) - MIN_HALO
@@ -387,8 +400,11 @@ def compare_floorplans(report, layout, reference, label):
                  f"{len(layout.blockages)} placement blockages against {len(reference.blockages)}")
 
 
-def compare_pin_order(report, layout, reference, label):
-    """Hold each edge's signal pins to the set and order of another floorplan, wherever the pins stand."""
+def compare_pin_order(report, layout, reference, label, added=None):
+    """Hold each edge's signal pins to the set and order of another floorplan, wherever the pins stand.
+
+    A pin that the reference lacks may be added, each beside the pin that it is named with."""
+    added = added or {}
     def by_edge(d):
         edges = {}
         die = d.die
@@ -408,6 +424,15 @@ def compare_pin_order(report, layout, reference, label):
         return [f"{a} and {b}" for (at_a, a), (at_b, b) in zip(pins, pins[1:]) if abs(at_a - at_b) < 0.001]
 
     ours, theirs = by_edge(layout), by_edge(reference)
+    for name, neighbour in added.items():
+        edge = next((e for e, pins in ours.items() if name in [n for _, n in pins]), None)
+        names = [n for _, n in ours.get(edge, [])]
+        beside = edge is not None and neighbour in names and abs(names.index(name) - names.index(neighbour)) == 1
+        report.check(f"{label} added pin {name}", beside and edge not in ("inside", "unplaced"),
+                     f"on the {edge} edge beside {neighbour}" if beside else
+                     f"not beside {neighbour}" if edge else "missing")
+        if edge is not None:
+            ours[edge] = [pin for pin in ours[edge] if pin[1] != name]
     order = ["west", "east", "north", "south", "inside", "unplaced"]
     for edge in [e for e in order if e in ours or e in theirs]:
         names = [name for _, name in ours.get(edge, [])]
@@ -545,7 +570,7 @@ def main():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram = Path(pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     lefs = [Path(flow_home) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] + \
-        [sram / f"{master}.lef" for master in sorted({m for m, _, _ in COLUMN})]
+        [sram / f"{master}.lef" for master in sorted({m for plan in PLANS.values() for m, _, _ in plan.column})]
 
     plan = PLANS[args.plan]
     report = Report()
@@ -562,7 +587,7 @@ def main():
         if args.pin_order:
             print(f"comparing the pin order with {args.pin_order}", flush=True)
             pin_reference = Def(args.pin_order, sizes)
-            compare_pin_order(report, floorplan, pin_reference, "floorplan")
+            compare_pin_order(report, floorplan, pin_reference, "floorplan", plan.added)
         if args.reference:
             print(f"comparing with {args.reference}", flush=True)
             compare_floorplans(report, floorplan, Def(args.reference, sizes), "same floorplan")
@@ -575,7 +600,7 @@ def main():
             placed = Def(args.placed, sizes)
             check_floorplan(report, placed, "placed", plan)
             if pin_reference:
-                compare_pin_order(report, placed, pin_reference, "placed")
+                compare_pin_order(report, placed, pin_reference, "placed", plan.added)
             check_chains(report, placed)
     except (OSError, CheckFailed, ValueError, IndexError, UnicodeDecodeError) as error:
         report.check("input", False, str(error))

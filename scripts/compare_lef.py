@@ -79,9 +79,23 @@ def shape_sizes(pin):
     return sorted((layer, round(box[2] - box[0], 4), round(box[3] - box[1], 4)) for layer, box in pin["shapes"])
 
 
-def compare_order(ours, theirs, check):
-    """Hold pins to their edges and their order along them, with the same layers and shape sizes."""
+def compare_order(ours, theirs, check, added=None):
+    """Hold pins to their edges and their order along them, with the same layers and shape sizes.
+
+    A pin that the reference lacks may be added, each beside the pin that it is named with, with that pin's layers
+    and shape sizes."""
     edges, reference_edges = pin_edges(ours), pin_edges(theirs)
+    for name, neighbour in (added or {}).items():
+        edge = next((e for e, pins in edges.items() if name in [n for _, n in pins]), None)
+        names = [n for _, n in edges.get(edge, [])]
+        beside = edge not in (None, "off the outline") and neighbour in names and \
+            abs(names.index(name) - names.index(neighbour)) == 1
+        like = name in ours["pins"] and neighbour in ours["pins"] and \
+            shape_sizes(ours["pins"][name]) == shape_sizes(ours["pins"][neighbour])
+        check(f"added pin {name}", beside and like, f"on the {edge} edge beside {neighbour}, with its layers and sizes"
+              if beside and like else f"not beside {neighbour} or unlike it" if edge else "missing")
+        if edge is not None:
+            edges[edge] = [pin for pin in edges[edge] if pin[1] != name]
     order = ("west", "east", "north", "south", "off the outline")
     for edge in [e for e in order if e in edges or e in reference_edges]:
         names = [name for _, name in edges.get(edge, [])]
@@ -133,6 +147,8 @@ def main():
     parser.add_argument("--macro", default="ztu")
     parser.add_argument("--order-only", action="store_true",
                         help="hold pins to their edges and order, and let the outline and positions differ")
+    parser.add_argument("--added", action="append", default=[],
+                        help="PIN:NEIGHBOUR, a pin that the reference lacks, which must stand beside NEIGHBOUR")
     args = parser.parse_args()
 
     failed = 0
@@ -155,11 +171,12 @@ def main():
     if args.order_only:
         print(f"INFO outline {ours['size'][0]} x {ours['size'][1]} um at {ours['origin']} against "
               f"{theirs['size'][0]} x {theirs['size'][1]} um at {theirs['origin']}")
+        added = dict(entry.split(":", 1) for entry in args.added)
         missing = sorted(set(theirs["pins"]) - set(ours["pins"]))
-        extra = sorted(set(ours["pins"]) - set(theirs["pins"]))
-        check("pin names", not missing and not extra, f"{len(ours['pins'])} pins in both" if not missing and not extra
-              else f"missing {missing[:8]}, extra {extra[:8]}")
-        compare_order(ours, theirs, check)
+        extra = sorted(set(ours["pins"]) - set(theirs["pins"]) - set(added))
+        check("pin names", not missing and not extra, f"{len(ours['pins'])} pins, {len(added)} of them added"
+              if not missing and not extra else f"missing {missing[:8]}, extra {extra[:8]}")
+        compare_order(ours, theirs, check, added)
         print(f"{passed} passed, {failed} failed")
         return 1 if failed or not passed else 0
 

@@ -8,7 +8,8 @@ set sram_dir [file join $pdk_root ihp-sg13g2 libs.ref sg13g2_sram]
 # Read the views and the placed design
 read_lef [file join $platform_dir lef sg13g2_tech.lef]
 read_lef [file join $platform_dir lef sg13g2_stdcell.lef]
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+    RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_lef [file join $sram_dir lef $master.lef]
 }
 read_def $::env(ZTU_DEF)

@@ -11,6 +11,7 @@ set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk
 set platform_dir [file join $flow_home platforms ihp-sg13g2]
 set sram_dir [file join $pdk_root ihp-sg13g2 libs.ref sg13g2_sram]
 set sram_masters {
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x48_c2_bm_bist
