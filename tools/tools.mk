@@ -25,9 +25,8 @@ endef
 
 # Options of laypnr's own tree builder
 # It spends skew on setup unless -max_skew bounds it, so the tree's own skew is held well inside the 0.6 ns
-# limit, with room for routing. On the deep-history derivative's taller die it balanced the branches to 0.35 ns by
-# delaying the whole tree, and clk_smp missed its insertion limit by 0.17 ns, so there it may spread to 0.45 ns.
-TREE_OPTIONS := -max_skew $(if $(filter deep,$(GRADE)),0.45,0.35)
+# limit, with room for routing.
+TREE_OPTIONS := -max_skew 0.35
 
 # Layout stage: flow/STAGE.tcl reads the previous stage and writes its own
 # Names that the constraints miss show as STA-0363 to STA-0366, and an exception left empty as STA-0473.
