@@ -866,6 +866,16 @@ else ifdef DERIVATIVE
 signoff-ci: $(SYNTH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
 
+# Start of the deep-history derivative's frozen check: the routed 180 MHz layout of release 1.4 with its banks
+# named as the derivative's 1024-word master, because the check reads the start with this design's macros alone. It
+# compares only the ports and their order along each edge.
+ifeq ($(GRADE),deep)
+frozen-start: $(BUILD)/frozen_start.def
+$(BUILD)/frozen_start.def: $(REFERENCE_BUILD)/disarm/final.def
+	@mkdir -p $(BUILD)
+	sed 's/RM_IHPSG13_2P_512x32_c2_bm_bist/RM_IHPSG13_2P_1024x32_c2_bm_bist/g' $< > $@
+endif
+
 # The 180 MHz floorplan gives the pins' edges and order. A run that has built it already passes REFERENCE_BUILT=1,
 # so that layouts signed off side by side leave the 180 MHz build alone.
 ifndef REFERENCE_BUILT
@@ -931,7 +941,7 @@ clear-timing: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.sp
 
 # The whole sign-off of the derivative, then the project's own checks of what it does not measure, and each of them
 # on its bad input
-signoff: all finish gds views reference
+signoff: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-start)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) own-checks
 
@@ -952,7 +962,7 @@ own-checks: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) power-estimate POWER_STAGE=final
 
 # The release bars on the derivative
-release: all finish gds views reference
+release: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-start)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
 else
 # The placement check measures the die for the area goal, so this run reads the placed layout.

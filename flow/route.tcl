@@ -78,3 +78,23 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner
 }
 report_scenes
+
+# Mend the deep-history derivative's last hold misses on the extracted wires
+# Its first sign-off found one register path into a queue data pin 23 ps short of hold at every corner, which repair
+# on the global routes had not seen. Hold buffers go in on the extracted wires with 0.1 ns in hand, and the nets
+# that they touch are routed again.
+if {$::layout_plan eq "deep"} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement
+  global_connect
+  file delete $congestion_report
+  global_route -end_incremental
+  stop_on_overflow $congestion_report
+  detailed_route -output_drc $violations_report -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas
+  write_stage route
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  report_scenes
+}

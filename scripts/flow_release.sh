@@ -8,7 +8,8 @@ case $what in
     patch)
         echo "Layout scripts of the release at commit $commit, from the current ones; written by scripts/flow_release.sh patch $commit"
         echo
-        git diff -R "$commit" -- flow
+        # Only the scripts that the release has, since the recovery copies those alone
+        git diff -R "$commit" -- $(git ls-tree -r --name-only "$commit" flow)
         ;;
     manifest)
         echo "# Layout scripts of the release at commit $commit, written by scripts/flow_release.sh manifest $commit"

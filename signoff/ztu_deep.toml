@@ -14,14 +14,15 @@ synth = "build/deep/synth/ztu.v"
 def = "build/deep/$layout.def"
 gds = "build/deep/final.gds"
 
-# The derivative takes the place of the 180 MHz layout, so it keeps that layout's ports of release 1.4 and each pin's
-# edge and order along it, while the outline and pin shapes are its own. Its one new port is the tenth readback
-# address bit.
+# The derivative keeps the ports of the 180 MHz layout of release 1.4 and each pin's edge and order along it, while
+# the outline and pin shapes are its own. Its one new port is the tenth readback address bit. The start is that
+# layout with its banks named as the 1024-word master (make deep-frozen-start), so that it reads with this design's
+# macros.
 [frozen]
-start = "build/disarm/final.def"
+start = "build/deep/frozen_start.def"
 keep = ["ports", "pin_order"]
-except = ["rb_req_addr[9]"]
-reason = "the derivative has the ports and pin order on each edge of the 180 MHz layout, in its own outline, and adds rb_req_addr[9] beside rb_req_addr[8] for the 1024-segment history"
+except = ["rb_req_addr[9]", "rb_req_addr[8]"]
+reason = "the derivative has the ports and pin order on each edge of the 180 MHz layout, in its own outline, and adds rb_req_addr[9] just west of rb_req_addr[8] for the 1024-segment history, which makes the new pin the only one whose neighbour changes: rb_req_addr[8] now follows it instead of ts_data[50]"
 
 # Modes
 [[mode]]
