@@ -70,11 +70,12 @@ export ZTU_PLAN := deep
 # Pins keep the edges and order of the 180 MHz floorplan
 export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
 TREE_ECO_CASE := deep_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_199_out
+TREE_ECO_MESSAGE := spare_0_5_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := deep_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+LEAF_GATE_ECO_MESSAGE := spare_0_5_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
-SPARE_CONTROL_CASE := 3_7
+SPARE_CASE_CLUSTER := 2_7
+SPARE_CONTROL_CASE := 1_10
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.1
 else
@@ -282,7 +283,7 @@ leaf-gates:
 # second case removes the second clk_q flop of a control cluster, and the report must name that cluster.
 SPARE_REPORT := scripts/spare_report.py
 SPARE_DEF ?= $(BUILD)/place.def
-SPARE_CASE_CLUSTER := 3_7
+SPARE_CASE_CLUSTER ?= 3_7
 SPARE_CONTROL_CASE ?= 3_8
 # The derivative's control tiles are chosen on the layout after global placement, so its report counts them there
 SPARE_GLOBAL := $(if $(filter compact,$(SPARE_PLAN)),--global-def $(BUILD)/spares.def)
@@ -949,7 +950,7 @@ signoff: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-star
 # The deep-history derivative adds the wire model's correlation with its extraction, the distance of its leaf
 # gates, and the proof of its pass start address.
 DERIVATIVE_CHECKS := $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case leaf-gate-distance \
-    leaf-gate-distance-case)
+    leaf-gate-distance-case pass-address pass-address-case)
 own-checks: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
 	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
@@ -1168,6 +1169,56 @@ reset-alignment-case:
 	else echo "FAIL the reset alignment proof ended without a counterexample on q_aligned: $$(grep -m1 -E 'DONE|ERROR|Error' \
 	    $(ALIGNMENT_CASE_DIR)/proof.log || tail -n1 $(ALIGNMENT_CASE_DIR)/proof.log) (log $(ALIGNMENT_CASE_DIR)/proof.log)"; exit 1; fi
 
+# Pass start address proof of the deep-history derivative
+# The zone evaluator's first pass read must be at (j_t + h_min) mod 1024, with -h_min reads left, at every k from 1 to
+# 15, for every trigger sample and zone start, and the trigger must hand it bits 28 to 0 of its candidate. At k = 15
+# bit 28 reaches the address only in segments of 512 and more, which no bench run reaches. PASS_RTL names the RTL to
+# prove, by default the derivative's own sources.
+.PHONY: pass-address pass-address-case
+PASS_FILES := ztu_clock_gate.sv ztu_zone_eval.sv ztu_trigger.sv
+PASS_RTL ?= $(addprefix build/deep/src/rtl/,$(PASS_FILES))
+PASS_SBY := formal/pass_address.sby
+PASS_DIR := build/deep/formal
+
+# Proof: RTL files, work folder prefix, log
+define pass_proof
+	ZTU_PASS_RTL="$(abspath $(1))" TMPDIR=/tmp timeout 1200 sby -f --prefix $(2) $(PASS_SBY) > $(3) 2>&1
+endef
+
+pass-address:
+	@$(MAKE) --no-print-directory GRADE=deep deep-sources
+	@mkdir -p $(PASS_DIR)
+	@echo "pass address: proving on $(PASS_RTL)"
+	@if $(call pass_proof,$(PASS_RTL),$(PASS_DIR)/pass_address,$(PASS_DIR)/pass_address.log) \
+	    && [ "$$(grep -c 'DONE (PASS, rc=0)' $(PASS_DIR)/pass_address.log)" -eq 2 ] \
+	    && [ "$$(grep -c 'successful proof by k-induction' $(PASS_DIR)/pass_address.log)" -eq 2 ]; then \
+	    echo "pass address proved: first address, read count and trigger sample, unbounded by induction"; \
+	else echo "FAIL pass address not proved: $$(grep -m1 -E 'Assert failed|DONE \((FAIL|TIMEOUT|ERROR|UNKNOWN)|ERROR|Error' \
+	    $(PASS_DIR)/pass_address.log || tail -n1 $(PASS_DIR)/pass_address.log) (log $(PASS_DIR)/pass_address.log)"; exit 1; fi
+
+# The proof on a copy that drops bit 28 of the trigger sample in the trigger and in the zone evaluator, which it must
+# refuse in both with a counterexample
+PASS_CASE := tests/cases/deep_pass_address_bit28.patch
+PASS_CASE_DIR := $(PASS_DIR)/case
+pass-address-case:
+	@$(MAKE) --no-print-directory GRADE=deep deep-sources
+	@rm -rf $(PASS_CASE_DIR)
+	@mkdir -p $(PASS_CASE_DIR)/rtl
+	@cp $(PASS_RTL) $(PASS_CASE_DIR)/rtl/
+	@patch -p1 --forward --batch --no-backup-if-mismatch -d $(PASS_CASE_DIR) -i $(abspath $(PASS_CASE)) \
+	    > $(PASS_CASE_DIR)/patch.log 2>&1 || { echo "FAIL $(PASS_CASE) does not apply"; exit 1; }
+	@echo "pass address: proving on the copy patched with $(PASS_CASE)"
+	@if $(call pass_proof,$(addprefix $(PASS_CASE_DIR)/rtl/,$(PASS_FILES)),$(PASS_CASE_DIR)/proof,$(PASS_CASE_DIR)/proof.log); then \
+	    echo "FAIL the pass address proof passed $(PASS_CASE)"; exit 1; \
+	elif [ "$$(grep -c 'DONE (FAIL, rc=2)' $(PASS_CASE_DIR)/proof.log)" -eq 2 ] \
+	    && address=$$(grep -m1 -o 'Assert failed in ztu_pass_address: .*first_address.*' $(PASS_CASE_DIR)/proof.log) \
+	    && sample=$$(grep -m1 -o 'Assert failed in ztu_trigger_sample: .*sample_of_.*' $(PASS_CASE_DIR)/proof.log) \
+	    && [ -s $(PASS_CASE_DIR)/proof_address/engine_0/trace.vcd ] && [ -s $(PASS_CASE_DIR)/proof_sample/engine_0/trace.vcd ]; then \
+	    echo "the pass address proof refused $(PASS_CASE) with counterexamples: $$address, $$sample"; \
+	else echo "FAIL the pass address proof ended without counterexamples on the address and the sample: $$(grep -m1 -E \
+	    'DONE|ERROR|Error' $(PASS_CASE_DIR)/proof.log || tail -n1 $(PASS_CASE_DIR)/proof.log) (log $(PASS_CASE_DIR)/proof.log)"; \
+	    exit 1; fi
+
 # Floorplan check on its bad inputs, each of which must fail
 floorplan-check-cases:
 	@for case in tests/cases/floorplan_rotated_macro.def tests/cases/floorplan_old_outline.def \
@@ -1192,8 +1243,8 @@ CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
 CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
     floorplan-check-order-case power-equivalence power-equivalence-case) reset-alignment reset-alignment-case
 CI_DEEP_FLOW := $(addprefix deep-,$(CI_FLOW))
-CI_DEEP_AFTER := $(addprefix deep-,signoff-ci early spare-report floorplan-check floorplan-check-order-case \
-    power-equivalence power-equivalence-case)
+CI_DEEP_AFTER := $(addprefix deep-,signoff-ci early spare-report spare-report-case floorplan-check floorplan-check-order-case \
+    power-equivalence power-equivalence-case) pass-address pass-address-case
 CI_LOGS := $(LOG_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \

@@ -213,14 +213,14 @@ foreach {upper lower} [list $queue [lindex $banks 0] [lindex $banks 1] [lindex $
 # Thin the hub north of the deep-history derivative's middle and south channel mouths
 # The nets of banks 1 to 3 turn into these channels from the hub, and global routing overflowed Metal2 and Metal3 in
 # the 200 um north of each mouth, where the hub's cells also take half of Metal2. Soft partial blockages there hold
-# the cells to 60% of the rows in the placements. The placement stage drops them before it writes its DEF.
+# the cells to 70% of the rows in the placements. The placement stage drops them before it writes its DEF.
 if {$::layout_plan eq "deep"} {
   foreach index {1 2} {
     lassign [lindex $channel_mouths $index] channel_low channel_high
     set thin_x [expr {[lindex $macro_box([[lindex $banks $index] getName]) 0] - $macro_halo - $mouth_depth}]
     set thin [odb::dbBlockage_create $block [dbu [expr {$thin_x - 180.0}]] [dbu $channel_high] [dbu $thin_x] \
       [dbu [expr {$channel_high + 220.0}]]]
-    $thin setMaxDensity 60
+    $thin setMaxDensity 70
     $thin setSoft
   }
 }

@@ -97,9 +97,12 @@ set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # Collect the free stretches of the rows
 # Soft blockages keep cells out of the channel mouths, and the clock root stands fixed in the hub, so both
-# are cut out of the rows.
+# are cut out of the rows. The deep-history derivative's partial blockages only thin the cells, so their rows stay.
 set obstacles {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend obstacles [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
@@ -350,10 +353,9 @@ puts "spares: $cluster_count tiles hold rows, one cluster each, [array size clus
 # Each round takes the cluster and domain that bring the most uncovered registers within reach of a spare flop
 # of their domain, until every register has one. The reach is taken 50 um short of the 300 um that the layout
 # must keep, because placement still moves the registers. Clusters that no round takes get no flop. On the compact
-# derivative read-back registers moved 62 um towards their north pins after this stage, so it keeps 100 um. On the
-# deep-history derivative the control clusters stand side by side in the hub beside banks 0 and 1, and front-end
-# registers there lay more than 200 um from every base cluster, so it keeps 50 um as the released layouts do.
-set selection_reach [expr {$::layout_plan eq "compact" ? 200.0 : 250.0}]
+# derivative read-back registers moved 62 um towards their north pins after this stage, so the derivatives keep
+# 100 um. On the deep-history derivative registers moved up to 92 um after this stage.
+set selection_reach [expr {$::derivative ? 200.0 : 250.0}]
 array set reach {}
 for {set index 0} {$index < $cluster_count} {incr index} {
   lassign [lindex $clusters $index] column row width x y
