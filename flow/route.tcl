@@ -81,12 +81,14 @@ report_scenes
 
 # Mend the deep-history derivative's last slew and hold misses on the extracted wires
 # Its first sign-offs found one register path into a queue data pin 23 ps short of hold at every corner, and the
-# template's address pins 0.28 ns over their slew limit, which repair on the global routes had not seen. Buffers
-# go in on the extracted wires, hold with 0.1 ns in hand, and the nets that they touch are routed again.
+# template's address pins 0.28 ns over their slew limit behind weak hold buffers, which repair on the global routes
+# had not seen. Buffers go in on the extracted wires, hold with 0.1 ns in hand, slew repair runs again over the hold
+# buffers, and the nets that they touch are routed again.
 if {$::layout_plan eq "deep"} {
   global_route -start_incremental
   repair_design
   repair_timing -hold -hold_margin 0.1
+  repair_design
   detailed_placement
   check_placement
   global_connect
