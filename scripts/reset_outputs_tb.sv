@@ -1,4 +1,10 @@
 // Known outputs after reset
+
+// Readback address width, 10 bits on the deep-history derivative
+`ifndef RB_ADDR_BITS
+`define RB_ADDR_BITS 9
+`endif
+
 `timescale 1ns / 1ps
 
 module reset_outputs_tb;
@@ -28,7 +34,7 @@ module reset_outputs_tb;
   logic         ts_ready;
   logic         rb_req_valid;
   logic [1:0]   rb_req_chan;
-  logic [8:0]   rb_req_addr;
+  logic [`RB_ADDR_BITS-1:0] rb_req_addr;
   logic         rb_req_ready;
   logic         rb_valid;
   logic [31:0]  rb_data;
