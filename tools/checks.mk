@@ -301,13 +301,14 @@ define reset_outputs
 	@echo "reset outputs: four-state run of $(words $(1)) files"
 	poppy sim -f $(CHECK_DIR)/reset_outputs.f --timescale 1ns/1ps \
 	    $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),-v $(model)) -nospecify --top reset_outputs_tb --seed $(SEED) \
-	    $(if $(filter deep,$(GRADE)),+define+RB_ADDR_BITS=10) \
+	    $(3) \
 	    +period_ns=$(CLK_SMP_PERIOD) > $(2) 2>&1; status=$$?; grep -v -E '^\s*$$' $(2) | tail -n 20; \
 	    test $$status -eq 0 && test "$$(tail -n 1 $(2))" = "RESET OUTPUTS PASS"
 endef
 
+# The deep-history derivative's readback address has 10 bits
 reset-outputs:
-	$(call reset_outputs,$(CHECK_RTL),$(CHECK_DIR)/reset_outputs.log)
+	$(call reset_outputs,$(CHECK_RTL),$(CHECK_DIR)/reset_outputs.log,$(if $(filter deep,$(GRADE)),+define+RB_ADDR_BITS=10))
 
 # Each check on an input that it must refuse
 CASES := tests/cases
