@@ -683,6 +683,58 @@ the four history banks take 13.14 mW. Static IR drop at full load is 0.28% (3.4 
 The clock insertion delay grew by 0.17 to 0.25 ns to 2.43 ns on ``clk_smp``, and the block's Liberty models carry it.
 The new views replace the release 1.5 views as a whole.
 
+Deep-history derivative
+=======================
+
+The deep-history derivative of release 1.7 keeps 1024 segments per channel in its history, for the mid-range member
+of the family. It is built with ``make GRADE=deep`` into ``build/deep``, with the same view names as the other
+layouts. Its clocks, port budgets and the behaviour of its ports are those of the 180 MHz layout of release 1.4, with
+the differences that the interface specification lists: ``rb_req_addr`` has 10 bits, ``STATUS``, ``HIST`` and ``ID``
+read differently, and a readback may wait up to 1011 ``clk_seg`` cycles behind a pass. Its die cannot take the 180 MHz
+layout's slot: the chip floorplan must give it a slot of 1164.48 × 2343.60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 180 MHz layout (release 1.4)
+     - Deep-history derivative
+   * - Outline (die)
+     - 1352.16 × 2018.52 um
+     - 1164.48 × 2343.60 um
+   * - Core
+     - (10.08, 11.34) to (1342.08, 2007.18)
+     - (10.08, 11.34) to (1154.40, 2332.26)
+   * - West pins: ``smp_data``, ``clk_smp`` (Metal3)
+     - y 292.74 to 1829.94, ``clk_smp`` at y 1009.26
+     - y 338.52 to 2126.04, ``clk_smp`` at y 1171.80
+   * - East pins: segment stream, trigger, ``seg_phase`` (Metal3)
+     - y 953.82 to 1161.30
+     - y 1106.70 to 1297.80
+   * - North pins: register port, ``reg_phase``, timestamp, read-back (Metal4)
+     - x 343.20 to 701.28, 199 pins
+     - x 181.92 to 499.68, 200 pins with ``rb_req_addr[9]`` at x 415.20, west of ``rb_req_addr[8]``
+   * - South pins: scan, test, resets (Metal4)
+     - x 143.52 to 514.08
+     - x 124.80 to 312.48
+   * - Supply stripes, TopMetal1, 4 um wide at a 75.6 um pitch
+     - 17 ``VDD``, 18 ``VSS``
+     - 16 ``VDD``, 16 ``VSS`` pin shapes
+   * - Netlist, Liberty, SPEF and GDS
+     - of the release 1.4 layout
+     - its own, from the sources of release 1.7
+
+``doc/deep_pins.csv`` lists every signal pin, and ``make GRADE=deep pin-table`` fails if it differs from the layout's
+LEF. Every pin but ``rb_req_addr[9]`` keeps its edge, layer, shape size and order from the 180 MHz layout. The sample
+pins span 1,787 um of the west edge instead of 1,537 um, so the ADC capture block must spread its outputs to match or
+route up to 125 um farther within its 2.0 ns output budget. The four-channel capture block sits against a taller
+edge, and channel 0's pins now end 218 um below the block's north-west corner.
+
+Full-load power on the bench's workload is 59.28 mW at the typical corner, of which the four history banks take
+18.25 mW, against 55.66 mW for the 180 MHz layout. Static IR drop at full load is 0.36% on the worst rail, with the
+supplies taken as ideal at the block's TopMetal1 pins. The clock insertion delay is 2.82 ns on ``clk_smp``, over the
+block's limit of 2.7 ns by 0.12 ns, and the Liberty models carry it.
+
 What is estimated
 =================
 

@@ -639,3 +639,21 @@ that decided something is linked in the first column.
      - 92 gcells
      - not run
      - not recorded
+   * - `deep-2 to deep-9 <deep_route.rst>`__ (deep derivative, trials of floorplan and placement)
+     - fb26e8e to bcba116
+     - global and detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2 to 139 gcells
+     - 0 where routed
+     - not recorded
+   * - `deep-3, deep-9 <deep_wires.rst>`__ (deep derivative, wire model and clocks)
+     - fb26e8e, bcba116
+     - sign-off
+     - -0.114 (deep-3), +0.345 (deep-9)
+     - not recorded
+     - +0.084 (deep-9)
+     - 1 gcell after the last repair
+     - 0
+     - 687,620 (deep-9)

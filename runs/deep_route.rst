@@ -1,0 +1,139 @@
+=====================================================
+Runs deep-2 to deep-9: routing the deep derivative
+=====================================================
+
+The outline of run deep-fp-3 was laid out through the clock tree and the route stage's first global route, which
+stops on any gcell over its derated capacity. With the released derates (45% of Metal2 and 50% of Metal3 over the
+rows, 85% of Metal4 and Metal5) not one trial reached zero. Each trial ran floorplan, power grid, placement, spares,
+the second placement, the clock tree and the first global route, about three minutes on seven threads, two side by
+side. The trials first read the release 1.6 netlist with the new banks (as in the floorplan trials), and from trial
+R1 on the derivative's own netlist.
+
+.. list-table:: Gcells over their derated capacity at the first global route after the clock tree
+   :header-rows: 1
+   :widths: 10 60 10 20
+
+   * - Trial
+     - Change from the plan as written
+     - Gcells
+     - Where
+   * - t1
+     - The plan: channels 28/44/28%, spreading to 70%, released derates (trial netlist)
+     - 9
+     - Middle channel's mouth, hub at y 1,520 um
+   * - t2, A, E5, E6
+     - Spreading to 65%; placement density 56%; first placement to 70%; both
+     - 15, 11, 14, 16
+     - Hub
+   * - E3
+     - Every cell padded by a site on each side
+     - 19
+     - Hub
+   * - E2, E16
+     - Core of 2465 × 594 sites (wider, channels of 126 um), without the keep-out bands
+     - 8, 9
+     - Hub
+   * - E9, E10
+     - Clock nets on Metal3 to Metal5 only, on both cores
+     - 29, 12
+     - Hub, Metal2
+   * - E11
+     - First placement without timing drive
+     - 11
+     - Hub
+   * - E12, E13
+     - Sample pins spread over the whole west edge; kept at their released spacing about the centre
+     - 311, 26
+     - Lanes and hub
+   * - E15
+     - No keep-out bands beside the bank pairs
+     - 51
+     - Column's west side
+   * - E17 to E20
+     - Metal2 at 50%; Metal4 and Metal5 at 90%; both (the compact derivative's derates); both on the wider core
+     - 7, 8, 17, 15
+     - Hub
+   * - deep-2
+     - The plan on the derivative's netlist
+     - 39
+     - North of the middle channel's mouth, x 240 to 410 um
+   * - R1
+     - Channel mouth blockages 60 um deep instead of 30
+     - 14
+     - Hub north of the middle mouth
+   * - R3, R4
+     - R1, and a soft blockage holding the 180 × 220 um north of the middle mouth to 60% (45%)
+     - 8, 13
+     - South mouth, middle channel's west end
+   * - R5, R6
+     - R1, and such blockages north of all three mouths; of the middle and south mouths
+     - 5, 3
+     - Middle channel's west end
+   * - R7, R8
+     - R6, and the middle channel's first 110 um held to 50%; its first 60 um blocked
+     - 16, 17
+     - Moved to the hub
+   * - R9, R19
+     - R6 with Metal2 at 50%; with Metal3 at 60%
+     - 2, 3
+     - Middle channel's west end
+   * - R10, R11, R16, R17
+     - R6 with channels of 27/46/27%; larger thinned areas; the wider core; TopMetal1 stripes moved by half a pitch
+     - 8, 7, 7, 3
+     - Various
+   * - R13, R21
+     - R6 with 100 rounds of rip-up instead of 50; cells around the overflowed gcells padded and placed again, three
+       times
+     - 3, 3
+     - Middle channel's west end
+
+The overflow is one track in almost every gcell, and it moves with any change: thinning one place raises another, and
+relaxing the derates lets the placer pack the cells closer, so the count stays the same. The core is 2,321 um tall
+and the band of logic beside the banks 404 um wide, so every net between the north lanes, the hub and the three
+channels runs vertically through that band, where Metal2 and Metal4 are full. The limit is the outline that the
+macro column forces within the die area goal.
+
+The layout keeps R6's changes (mouths 60 um deep, the two thinned areas), which took the overflow from 39 to 3 gcells
+on the derivative's netlist. Because no trial closed, the route stage lets the derivative go on to detailed routing
+with gcells at most two tracks over their derated capacity, which keeps every gcell within its physical tracks (up to
+200 such gcells), and the detailed router's violation count decides. Any gcell three tracks over still stops it.
+
+.. list-table:: Layouts routed under that rule
+   :header-rows: 1
+
+   * - Run
+     - Netlist and wire model
+     - First global route
+     - After repair
+     - Router violations
+     - Setup, hold (route stage, nominal extraction)
+   * - deep-3
+     - First netlist, kit wire values
+     - 3 gcells, 1 track
+     - 9 gcells, 2 tracks
+     - 0
+     - +0.14, +0.03 ns
+   * - deep-4
+     - First netlist, correlated wire values, leaf gates held
+     - 4 gcells, 1 track
+     - 7 gcells, 1 track
+     - 0
+     - +0.59, +0.06 ns
+   * - deep-5
+     - Netlist with the review's register change, correlated values
+     - 24 gcells, 1 track
+     - 67 gcells, 2 tracks
+     - 0
+     - +0.56, -0.03 ns
+
+Three later changes each moved the overflow again. Counting the rows under the thinned areas as free for the spare
+clusters, which the final spare report needed, gave 139 gcells up to seven tracks over in the south channel (run
+deep-6). At five threads, thinning to 70% instead of 60% gave 9 gcells (V2), spreading to 70% 16 gcells (V1), and a
+placement density of 58% again 139 (V3). The layout keeps 70%: at the flow's eight threads it gave 9 gcells at most
+two tracks over (run deep-7). Choosing the spare flops within 200 um instead of 250 um then gave 18 and 32 gcells
+(run deep-8). The final layout, run deep-9, adds the slew and hold repair on the extracted wires after detailed
+routing: 18 gcells one track over at the first global route, 32 at most two tracks over after repair, and 1 after the
+repair's incremental route, with no router violation at the end.
+
+Not met: global routing with no gcell over the released derates. Best figure 2 gcells one track over (R9, with
+Metal2 at 50%) and 3 gcells with the released derates (R6, R13, R17, R19), against 0.

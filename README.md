@@ -5,22 +5,39 @@ built in IHP SG13G2. On every cycle of the sample clock it takes sixteen 10-bit 
 to min/max segments for the acquisition memory, finds level crossings to 1/64 sample, and qualifies trigger
 candidates against eight time-voltage zones and a stored envelope. It is one flat block with six SRAM macros, three
 synchronous clocks from one pin and 109 leaf clock gates, with clusters of spare cells for metal-only fixes. It comes
-in three layouts with the same ports and pin order: the 180 MHz grade (the release 1.1 layout, changed in metal only
+in four layouts that keep the ports and pin order of the 180 MHz grade: that grade itself (the release 1.1 layout, changed in metal only
 by releases 1.2 and 1.4) and the 200 MHz grade (the release 1.3 layout, changed in metal only by release 1.4), both in
-a die of 1352.16 x 2018.52 um, and the compact derivative of release 1.5, the 180 MHz block with the function of
-release 1.4 in a die of 1208.64 x 1803.06 um (79.8% of the area), laid out again in release 1.6 with 43 more leaf
-clock gates for 9% less power at full load.
+a die of 1352.16 x 2018.52 um, the compact derivative of release 1.5, the 180 MHz block with the function of release
+1.4 in a die of 1208.64 x 1803.06 um (79.8% of the area), laid out again in release 1.6 with 43 more leaf clock gates
+for 9% less power at full load, and the deep-history derivative of release 1.7, whose history banks keep 1024
+segments instead of 512, in a die of 1164.48 x 2343.60 um within the 180 MHz grade's area, with one added readback
+address pin.
 
-<img src="runs/final.png" alt="Routed layout, 180 MHz grade" width="260"> <img src="runs/final_g200.png" alt="Routed layout, 200 MHz grade" width="260"> <img src="runs/final_compact.png" alt="Routed layout, compact derivative" width="233">
+<img src="runs/final.png" alt="Routed layout, 180 MHz grade" width="200"> <img src="runs/final_g200.png" alt="Routed layout, 200 MHz grade" width="200"> <img src="runs/final_compact.png" alt="Routed layout, compact derivative" width="179"> <img src="runs/final_deep.png" alt="Routed layout, deep-history derivative" width="172">
 
 The pictures show the routed layouts of the 180 MHz grade (left, run eco-3, which keeps every cell of release 1.1),
 of the 200 MHz grade (middle, run g200-2) and of the compact derivative of release 1.6 (right, to the same scale,
-run signoff-19, whose layout run signoff-20 rebuilt byte for byte): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
+run signoff-19, whose layout run signoff-20 rebuilt byte for byte) and of the deep-history derivative (right, to the same
+scale, run deep-9): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
 queue, four history banks, envelope template) with its three pin channels. The change of release 1.4 is drawn in
 [runs/disarm_180.png](runs/disarm_180.png) and [runs/disarm_200.png](runs/disarm_200.png): its nets in green and
 its spares and the state register in yellow.
 
 ## Releases
+
+Release 1.7 adds the deep-history derivative, for the mid-range member of the scope family: the 180 MHz block with
+the function of release 1.4 and the clock gating of release 1.6, whose history banks keep the last 1024 segments of
+each channel (`RM_IHPSG13_2P_1024x32_c2_bm_bist`), so that zones reach up to 32,352 samples before the trigger at
+`k = 1`. It builds with `make GRADE=deep` from `rtl/` with `eco/release_1.7.patch` applied after the patches of
+releases 1.4 and 1.6, and adds one input pin, `rb_req_addr[9]`. Its six macros cannot stand in the 180 MHz outline with
+routable channels (runs deep-fp-1 to deep-fp-4), so it is laid out in a die of 1164.48 x 2343.60 um within that
+grade's area. On the build of commit bcba116 the sign-off command passed every check of `signoff/ztu_deep.toml` but the
+record of its figures, which the new design did not have yet and which a run with `--record` then wrote (run deep-9),
+and the project's own checks passed on the layout and on their bad inputs but for three targets that stay open:
+`clk_smp` insertion delay (2.82 against 2.7 ns), the reach of four `clk_q` spare flops (327.6 against 300 um), and
+global routing with the released derates. The three shipped layouts are unchanged and their layouts rebuild byte for
+byte with the new layout scripts. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other
+layouts, the power by group and what was not run. Release 1.6 still builds at its commit.
 
 Release 1.6 is commit 1fb5e31. It lays the compact derivative out again for the supply budget of the low-cost member
 of the scope family: full-load power on the bench's workload falls from 56.92 mW to 51.79 mW at the typical corner,
@@ -102,6 +119,36 @@ signoff` from a clean checkout of commit c1a6e53. Runs signoff-18 and signoff-20
 signed them off again with the same checks (runs/release_6.rst and runs/release_7.rst give the runs' figures side by
 side). The runs are described in
 [runs/](runs/index.rst).
+
+### Deep-history derivative (release 1.7 layout)
+
+The limits are those of the 180 MHz grade, with the die area goal of at most 2,730,000 um2. Figures from run deep-9,
+`make GRADE=deep signoff` on the build of commit bcba116, unless the row names another run.
+
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Die area | at most 2,730,000 um2 | 2,729,074 um2, 1164.48 x 2343.60 um, core 1144.32 x 2320.92 um; the macros cannot stand in the 180 MHz outline with routable channels (runs deep-fp-1 to deep-fp-4) | deep-9 | bcba116 |
+| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4, `rb_req_addr[9]` beside `rb_req_addr[8]` | equal, with `rb_req_addr[9]` added west of `rb_req_addr[8]` (frozen check, floorplan check, abstract comparison of 981 signal pins); pin table in `doc/deep_pins.csv` | deep-9 | bcba116 |
+| Function | release 1.4 with 1024-segment history, clock gating of release 1.6 | the patched bench (12 runs with the derivative's sections) passes on the RTL and on the routed netlist; each gated module proved equal to its ungated copy of the derivative; the pass start address proved at every `k` | deep-9 | bcba116 |
+| Placed cells | about 33,000 (ceiling 66,000) | 41,740, 922 of them spares (LEVELS = 1); 28,741 synthesized | deep-9 | bcba116 |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.345 ns | deep-9 | bcba116 |
+| Hold, slow and fast corners, both modes | slack >= 0 | +0.084 ns (fast corner, from `ts_data[44]` into a scan data pin of the front end) | deep-9 | bcba116 |
+| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.526 ns, hold +0.082 ns worst (own check) | deep-9 | bcba116 |
+| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +6.121 ns (slow), hold +0.836 ns (fast); the two periods proved by `make reset-alignment` | deep-9 | bcba116 |
+| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | **2.82** / 2.84 and 2.83 ns (slow corner): clk_smp **missed by 0.12 ns** | deep-9 | bcba116 |
+| Skew within and between domains | 0.6 ns | 0.54 ns worst (clk_seg), 0.52 ns at crossing flops | deep-9 | bcba116 |
+| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | deep-9 | bcba116 |
+| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | deep-9 | bcba116 |
+| Full-load power, typical corner, on the workload | none (estimate 57.9 mW) | 59.28 mW: clock tree 8.74, clock gates 0.63, registers 20.89, logic 10.39, spares 0.38, SRAMs 18.25 mW (doc/release_1.7.rst) | deep-9 | bcba116 |
+| Idle standard-cell power | 15% of full load | 10.7% (3.87 of 35.96 mW, typical corner, own estimate) | deep-9 | bcba116 |
+| Static IR drop | 2.5% per rail | 0.36% | deep-9 | bcba116 |
+| Global routing with the released derates (45% of Metal2 over the rows, 85% of Metal4 and Metal5) | no gcell over its derated capacity | **not met**: 18 gcells one track over at the first route, 32 at most two tracks over after repair, 1 after the last repair; best trial 3 gcells (runs deep-2 to deep-9) | deep-9 | bcba116 |
+| DRC, LVS, router and antenna violations | none | none | deep-9 | bcba116 |
+| Coverage of lines and branches | 90% | 99.4%, 99.6% | deep-9 | bcba116 |
+| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | deep-9 | bcba116 |
+| Spare cells | a cluster within 150 um of every cell, a spare flop of its domain within 300 um of every register, at most 2.65% of the cell area | 144.0 um worst to a cluster; 2.02% of the routed cell area in 72 clusters, 7 of them control clusters; **4 clk_q registers up to 327.6 um from a clk_q spare flop** | deep-9 | bcba116 |
+| Leaf gates by their registers | | 30.4 um mean distance from the centre of their registers (29.8 um on the 180 MHz layout, 46.0 um on the compact derivative) | deep-9 | bcba116 |
+| Flow's wire model against extraction | | worst paths' mean error from placement within 0.09 ns in every clock, against 0.16 to 0.27 ns optimistic with the kit's values (runs/deep_wires.rst) | deep-9 | bcba116 |
 
 ### Compact derivative (release 1.6 layout)
 
@@ -208,7 +255,8 @@ the 200 MHz grade of release 1.3, the metal-only change of release 1.4 on both l
 sign-off configurations and views, the compact derivative of release 1.5 with its plan, review, floorplan, sign-off
 configuration, views, pin table and checks, the power recovery of release 1.6 with its breakdown, plan, review,
 patch, equivalence proof and own power estimate, the whole sign-off runs of the three shipped layouts with nothing pending
-(`tb/pending` is empty), the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
+(`tb/pending` holds only the three own rows of the deep-history derivative), the deep-history derivative of release
+1.7 with its plan, floorplan trials, review, patches, proofs, layout, sign-off configuration, pin table and checks, the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
 enable trees, clock insertion and skew, cross-domain slack, idle power, scan shift through every chain, reset
 outputs, the Liberty read-back of both modes, each change's timing, cost and cut of wires, the sources and layouts
 that the changes start from, the grade's floorplan and abstract against the 180 MHz layout, each changed abstract
@@ -217,13 +265,22 @@ the net resistance by hand, each shown to fail on its bad input. The frozen outl
 holds since the first RTL freeze. The RTL freeze is at commit 13bb44b. The two RTL changes since, the 24-bit
 holdoff and the end of a holdoff by `trig_en`, are made in metal only.
 
-Open: nothing that sign-off or the specification's targets ask for, in any of the three layouts. The die area goal of
+Open, on the deep-history derivative of release 1.7 only, each listed in `tb/pending` with its figure: `clk_smp`
+insertion delay of 2.82 ns against 2.7 ns, four `clk_q` registers up to 327.6 um from a `clk_q` spare flop against
+300 um, and global routing that leaves gcells one or two tracks over the released derates (18 and 32 on the final
+layout, best trial 3), so that its route stage goes on within the physical tracks (runs/deep_route.rst). Its die
+cannot take the 180 MHz grade's slot, so the chip floorplan must follow its shape. Nothing that sign-off or the
+specification's targets ask for is open in the three shipped layouts. The die area goal of
 the derivative replaces the statement of work's starting utilization of 53% for it, since no outline can meet both
 (specification, "Compact derivative"). The project's own pre-route
 proof of the patches on the 180 MHz layout (`make eco-equiv`, `make disarm-equiv`) ends without an answer and stays
 listed below.
 
 Known weaknesses, found while building and checking the block:
+
+- The deep-history derivative is at the edge of its routing capacity: small changes moved its overflow between 2 and
+  139 gcells in the trials. About 1,500 hold buffers on its longer wires cost 1.7 mW, and its full-load power is
+  59.28 mW, 3.6 mW above the 180 MHz layout's, mostly the deeper banks (doc/release_1.7.rst).
 
 - The compact derivative's hold slack is +0.055 ns, on the sample inputs in shift mode, and its insertion delay on
   clk_smp is 2.43 ns, 0.27 ns under the limit. Its global routing is clean only with derates of 50% on Metal2 over
@@ -277,11 +334,13 @@ the project's sign-off. The tools folder says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, with the 180 MHz, the 200 MHz and the compact derivative's steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof and the derivative's power equivalence proof; and every own check on its bad input |
+| `make ci` | The test command, with the 180 MHz, the 200 MHz and both derivatives' steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof and the derivative's power equivalence proof; and every own check on its bad input |
 | `make GRADE=200 TARGET`, `make grade-TARGET` | Any target below for the 200 MHz grade, in `build/g200` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | Any target below for the compact derivative, in `build/compact`; its `signoff` and `release` sign off the derivative alone, and `lef-compare`, `clear-timing` and `pin-table` hold its abstract, its clear of `trig_en` and its pin table |
 | `make reset-alignment`, `make reset-alignment-case` | The proof that the `clk_q` and `clk_seg` resets change only at `clk_q` edges, and the same on a copy that must fail |
 | `make GRADE=compact power-equivalence`, `make GRADE=compact power-equivalence-case` | The proof that each module of the release 1.6 patch equals its release 1.4 copy, and the same on a copy that must fail |
+| `make GRADE=deep TARGET`, `make deep-TARGET` | Any target for the deep-history derivative, in `build/deep`; its `signoff` and `release` sign off the derivative alone, `wire-correlation` and `leaf-gate-distance` compare its wire model with its extraction and measure its leaf gates, and `frozen-start` writes the start of its frozen check |
+| `make pass-address`, `make pass-address-case` | The proof of the deep-history derivative's first pass address and read count at every `k`, and the same on a copy that must fail |
 | `make GRADE=compact power-estimate POWER_STAGE=cts` | The own power estimate of a layout stage on the workload, with its breakdown by group, clock branch and unit |
 | `make place` | Synthesis, floorplan, power grid, scan, the first placement, the spare cells, the reset and scan enable trees and placement |
 | `make finish gds views` | Clock tree, routing, fill, the GDS and the hand-off views (netlist, LEF, Liberty and SPEF per corner, SDC per mode) of the grade's own layout |
@@ -291,8 +350,8 @@ the project's sign-off. The tools folder says which tool runs each step.
 | `make disarm-timing`, `make disarm-report`, `make disarm-cases` | The paths through the change and the reset's clear at both corners; its spares, nets, wire and masks; each of its checks on a bad input |
 | `make disarm-equiv`, `make disarm-equiv-signoff` | The patched netlist before routing proved against the patched RTL, by the project's checker and by the sign-off command |
 | `make spare-report`, `make tree-report` | The spare report (`SPARE_DEF` and `ECO_RECORD` for a routed or changed layout), and the reset and scan enable trees |
-| `make signoff` | Release 1.6: the base, the HOLDOFF change and the change of release 1.4 at 180 MHz, the release 1.3 layout and its change at 200 MHz, and the compact derivative, built one after the other and then signed off side by side (`signoff/ztu_disarm.toml`, `signoff/ztu_g200_disarm.toml`, `signoff/ztu_compact.toml`), each with the project's own checks; each run's output is in `build/logs/release/` |
-| `make release` | The three sign-off runs under the release bars, side by side |
+| `make signoff` | The base, the HOLDOFF change and the change of release 1.4 at 180 MHz, the release 1.3 layout and its change at 200 MHz, the compact derivative and the deep-history derivative, built one after the other and then signed off side by side (`signoff/ztu_disarm.toml`, `signoff/ztu_g200_disarm.toml`, `signoff/ztu_compact.toml`, `signoff/ztu_deep.toml`), each with the project's own checks; each run's output is in `build/logs/release/` |
+| `make release` | The four sign-off runs under the release bars, side by side |
 | `make signoff-release-1.4` | Release 1.4 alone: both changes signed off one after the other |
 | `make signoff-eco`, `make signoff-base`, `make grade-signoff-grade` | The sign-off runs of release 1.2 (`signoff/ztu_eco.toml`), the release 1.1 base (`signoff/ztu.toml`) and release 1.3 (`signoff/ztu_g200.toml`), each with its own checks |
 | `make release-eco`, `make grade-release-grade` | Releases 1.2 and 1.3 under the release bars |
@@ -304,12 +363,14 @@ The block is flat, so no flat-timing script across levels is needed.
 
 - [doc/specification.rst](doc/specification.rst): function, pipeline, clocking and leaf clock gates, resets and
   their trees, floorplan, power grid, scan, the spare cells of both grades, the speed grades, the compact
-  derivative and its power recovery.
+  derivative and its power recovery, and the deep-history derivative.
 - [doc/interface.rst](doc/interface.rst): ports, registers and transfer rules.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator.
 - [doc/eco.rst](doc/eco.rst): how the metal-only HOLDOFF change of release 1.2 is derived, routed and checked.
 - [doc/eco_disarm.rst](doc/eco_disarm.rst): the same for the change of release 1.4 on both layouts.
+- [doc/release_1.7.rst](doc/release_1.7.rst): the deep-history derivative of release 1.7, its figures against the
+  other layouts, its power by group and the targets that it misses.
 - [doc/release_1.6.rst](doc/release_1.6.rst): what changed in release 1.6, the power before and after by group,
   unit and measure, and the other figures against release 1.5.
 - [doc/release_1.5.rst](doc/release_1.5.rst): what changed in release 1.5, the area saved and the derivative's
