@@ -334,7 +334,7 @@ the project's sign-off. The tools folder says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, with the 180 MHz, the 200 MHz and both derivatives' steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof and the derivative's power equivalence proof; and every own check on its bad input |
+| `make ci` | The test command, with the 180 MHz, the 200 MHz and both derivatives' steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof, the derivatives' power equivalence proofs and the deep-history derivative's pass address proof; and every own check on its bad input The deep-history derivative's spare report is left out while its flop reach stays open (`tb/pending`); its bad inputs run |
 | `make GRADE=200 TARGET`, `make grade-TARGET` | Any target below for the 200 MHz grade, in `build/g200` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | Any target below for the compact derivative, in `build/compact`; its `signoff` and `release` sign off the derivative alone, and `lef-compare`, `clear-timing` and `pin-table` hold its abstract, its clear of `trig_en` and its pin table |
 | `make reset-alignment`, `make reset-alignment-case` | The proof that the `clk_q` and `clk_seg` resets change only at `clk_q` edges, and the same on a copy that must fail |
