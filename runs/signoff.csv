@@ -71,6 +71,24 @@ ztu_compact,setup_slack_ns,0.425725
 ztu_compact,synth_cells,28864
 ztu_compact,timed_endpoints,37450
 ztu_compact,wire_length_um,3.26489e+06
+ztu_deep,bench_idle_end_ns,22085
+ztu_deep,bench_idle_start_ns,5417
+ztu_deep,bench_mixed_latency_margin,12
+ztu_deep,bench_segment_rate,1
+ztu_deep,bench_trigger_latency,11
+ztu_deep,cell_area_um2,687616
+ztu_deep,core_area_um2,2.65588e+06
+ztu_deep,die_area_um2,2.72908e+06
+ztu_deep,excepted_endpoints,56
+ztu_deep,exceptions,8
+ztu_deep,hold_slack_ns,0.083773
+ztu_deep,max_delays_ns,5.555
+ztu_deep,period_ns,5.555
+ztu_deep,power_mw,59.2824
+ztu_deep,setup_slack_ns,0.345461
+ztu_deep,synth_cells,28741
+ztu_deep,timed_endpoints,37742
+ztu_deep,wire_length_um,3.78776e+06
 ztu_g200,bench_idle_end_ns,19875
 ztu_g200,bench_idle_start_ns,4875
 ztu_g200,bench_mixed_latency_margin,12
