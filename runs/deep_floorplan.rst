@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Runs deep-fp-1 to deep-fp-4: outline of the deep derivative
-==========================================================
+===========================================================
 
 The deep-history derivative's four banks are 385.37 um tall instead of 219.77 um, so its six macros stack to
 1851.6 um against a core of 1995.84 um in the 180 MHz outline. Before the plan was written, the outline was judged

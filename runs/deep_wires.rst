@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Runs deep-3 and deep-9: the deep derivative's wire model and clocks
-==================================================================
+===================================================================
 
 Wire model
 ----------
