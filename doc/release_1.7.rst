@@ -8,9 +8,10 @@ release 1.6, whose four history banks keep the last 1024 segments of each channe
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``. It builds with ``make GRADE=deep`` from ``rtl/`` with the patches of releases
 1.4, 1.6 and 1.7 applied to a copy, and is laid out anew in a die of 1164.48 by 2343.60 um, within the 180 MHz
 grade's die area. The three shipped layouts (the 180 MHz and 200 MHz layouts of release 1.4 and the compact
-derivative of release 1.6) are unchanged and rebuild byte for byte. It is signed off by the sign-off command at its locked limits (run deep-9: every check passed, once its figures were recorded),
-and three of the project's own targets are not met and stay listed: ``clk_smp`` insertion delay, the reach of the
-``clk_q`` spare flops, and global routing with the released derates (below).
+derivative of release 1.6) are unchanged and rebuild byte for byte. The sign-off command gave SIGNOFF PASS for ``ztu_deep`` at its locked limits, 32 checks passed (run deep-10 on the
+build of commit bcba116, ``runs/deep_signoff.rst``). Three of the project's own targets are not met and stay listed:
+``clk_smp`` insertion delay, the reach of four ``clk_q`` spare flops, and global routing with the released derates
+(below).
 
 What changed
 ============
@@ -47,7 +48,7 @@ What changed
 Figures
 =======
 
-Run deep-9 unless the row names another run: sign-off at the slow corner for setup and at the fast corner for hold,
+Runs deep-9 and deep-10, two sign-offs of the same layout with equal figures: sign-off at the slow corner for setup and at the fast corner for hold,
 both modes, 5% OCV, extracted wires, and the project's own checks. The 180 MHz layout of release 1.4 is run
 signoff-21's and the compact derivative of release 1.6 run signoff-20's.
 
@@ -113,7 +114,7 @@ signoff-21's and the compact derivative of release 1.6 run signoff-20's.
    * - Sign-off
      - SIGNOFF PASS ``ztu_disarm``
      - SIGNOFF PASS ``ztu_compact``
-     - @@VERDICT@@
+     - SIGNOFF PASS ``ztu_deep`` (run deep-10)
 
 Power
 -----

@@ -657,3 +657,12 @@ that decided something is linked in the first column.
      - 1 gcell after the last repair
      - 0
      - 687,620 (deep-9)
+   * - `deep-10 <deep_signoff.rst>`__ (deep derivative, SIGNOFF PASS)
+     - bcba116, d13798a
+     - sign-off
+     - +0.345
+     - 0.0
+     - +0.084
+     - 1 gcell after the last repair
+     - 0
+     - 687,620

@@ -31,9 +31,10 @@ each channel (`RM_IHPSG13_2P_1024x32_c2_bm_bist`), so that zones reach up to 32,
 `k = 1`. It builds with `make GRADE=deep` from `rtl/` with `eco/release_1.7.patch` applied after the patches of
 releases 1.4 and 1.6, and adds one input pin, `rb_req_addr[9]`. Its six macros cannot stand in the 180 MHz outline with
 routable channels (runs deep-fp-1 to deep-fp-4), so it is laid out in a die of 1164.48 x 2343.60 um within that
-grade's area. On the build of commit bcba116 the sign-off command passed every check of `signoff/ztu_deep.toml` but the
-record of its figures, which the new design did not have yet and which a run with `--record` then wrote (run deep-9),
-and the project's own checks passed on the layout and on their bad inputs but for three targets that stay open:
+grade's area. On the build of commit bcba116 the sign-off command gave SIGNOFF PASS for `signoff/ztu_deep.toml`, 32
+checks passed (run deep-10, after run deep-9 had passed every check but the record of the new design's figures, which
+a run with `--record` then wrote), and the project's own checks passed on the layout and on their bad inputs but for
+three targets that stay open:
 `clk_smp` insertion delay (2.82 against 2.7 ns), the reach of four `clk_q` spare flops (327.6 against 300 um), and
 global routing with the released derates. The three shipped layouts are unchanged and their layouts rebuild byte for
 byte with the new layout scripts. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other
@@ -122,8 +123,9 @@ side). The runs are described in
 
 ### Deep-history derivative (release 1.7 layout)
 
-The limits are those of the 180 MHz grade, with the die area goal of at most 2,730,000 um2. Figures from run deep-9,
-`make GRADE=deep signoff` on the build of commit bcba116, unless the row names another run.
+The limits are those of the 180 MHz grade, with the die area goal of at most 2,730,000 um2. Figures from runs deep-9
+and deep-10, two sign-offs of the same layout on the build of commit bcba116 with equal figures (deep-10 gave SIGNOFF
+PASS), and from the derivative's own checks on that layout, unless the row names another run.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
