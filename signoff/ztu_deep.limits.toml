@@ -1,6 +1,6 @@
 # Winneba-ZTU deep-history derivative sign-off limits
 # The 180 MHz block with 1024-segment history banks: clocks, uncertainties, port budgets and goals as in the
-# 180 MHz grade, in the outline of the 180 MHz grade
+# 180 MHz grade, within the 180 MHz grade's die area
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -109,8 +109,8 @@ min = 1.0
 figure = "bench_trigger_latency"
 max = 12
 
-# Outline of the derivative: at most the 180 MHz grade's die of 1352.16 x 2018.52 um (2,729,362 um2), so that it
-# takes that grade's place in the chip floorplan
+# Outline of the derivative: at most the die area of the 180 MHz grade (1352.16 x 2018.52 um, 2,729,362 um2); its
+# aspect may differ from that grade's where the six macros can't stand in that outline with routable channels
 [[goal]]
 figure = "die_area_um2"
 max = 2730000
