@@ -225,7 +225,7 @@ spares: $(BUILD)/spares.odb
 $(BUILD)/spares.odb $(BUILD)/spares.def &: $(STAMP_DIR)/spares.sum
 	$(call layout_stage,spares)
 
-INPUTS_place := $(BUILD)/spares.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/trees.tcl
+INPUTS_place := $(BUILD)/spares.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/trees.tcl $(FLOW_DIR)/spare_flops.tcl
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb $(BUILD)/place.def &: $(STAMP_DIR)/place.sum
 	$(call layout_stage,place)
@@ -395,7 +395,7 @@ cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(STAMP_DIR)/cts.sum
 	$(call layout_stage,cts)
 
-INPUTS_route := $(BUILD)/cts.odb $(FLOW_TIMED) $(FLOW_DIR)/route.tcl
+INPUTS_route := $(BUILD)/cts.odb $(FLOW_TIMED) $(FLOW_DIR)/route.tcl $(if $(filter deep,$(GRADE)),$(FLOW_DIR)/wire_rc_deep_routes.tcl)
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(STAMP_DIR)/route.sum
 	$(call layout_stage,route)
@@ -947,10 +947,10 @@ signoff: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-star
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) own-checks
 
 # The project's own checks of the derivative, each also on its bad input
-# The deep-history derivative adds the wire model's correlation with its extraction, the distance of its leaf
-# gates, and the proof of its pass start address.
-DERIVATIVE_CHECKS := $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case leaf-gate-distance \
-    leaf-gate-distance-case pass-address pass-address-case)
+# The deep-history derivative adds the wire model's correlation with its extraction, its clock paths level by level,
+# the distance of its leaf gates, and the proof of its pass start address.
+DERIVATIVE_CHECKS := $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case clock-levels clock-levels-case \
+    leaf-gate-distance leaf-gate-distance-case pass-address pass-address-case)
 own-checks: all finish gds views reference
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
 	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \

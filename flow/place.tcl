@@ -34,16 +34,23 @@ repair_design
 # Repair setup at the slow corner, with a small margin for the clock tree
 repair_timing -setup -setup_margin 0.05
 
-# Move each leaf clock gate to the centre of its registers
-# The placer pulls a gate towards its enable logic as much as towards its registers, and on the compact derivative
-# the gates stood 62 um from that centre on average. A gate at the centre gives the tree builder short branches to
-# balance. Detailed placement then makes the places legal.
+# Move each leaf clock gate towards its root gate, to the nearest point of its registers' bounding box
+# A gate at the centre of registers spread over the die sent the clock out to that centre and back: the tree
+# builder then padded every other branch to the length of that loop. From the nearest point of the box, the clock
+# runs from the root gate to every register without a turn back, and a gate of a small group still stands at
+# its edge. Detailed placement then makes the places legal.
 proc move_leaf_gates {} {
   set moved 0
   set before 0.0
   foreach gate [find_insts sg13g2_slgcp_1] {
     if {[$gate getPlacementStatus] eq "FIRM"} {
       continue
+    }
+    set root ""
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getInst]
+      }
     }
     set xs {}
     set ys {}
@@ -54,17 +61,18 @@ proc move_leaf_gates {} {
         lappend ys $y
       }
     }
-    if {[llength $xs] == 0} {
+    if {[llength $xs] == 0 || $root eq ""} {
       continue
     }
-    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$root getLocation] root_x root_y
+    set target_x [expr {min(max($root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set target_y [expr {min(max($root_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
     lassign [$gate getLocation] x y
-    set before [expr {$before + hypot($x - $centre_x, $y - $centre_y)}]
-    $gate setLocation $centre_x $centre_y
+    set before [expr {$before + abs($x - $target_x) + abs($y - $target_y)}]
+    $gate setLocation $target_x $target_y
     incr moved
   }
-  puts [format "leaf gates: %d moved to the centre of their registers, %.1f um from it on average before" $moved \
+  puts [format "leaf gates: %d moved towards their root gates, %.1f um on average" $moved \
     [expr {$moved ? [microns $before] / $moved : 0.0}]]
 }
 if {$::layout_plan eq "deep"} {
@@ -72,6 +80,20 @@ if {$::layout_plan eq "deep"} {
 }
 detailed_placement
 check_placement
+
+# Add spare flops where placement took registers out of reach, and lock them where they stand
+# On the deep-history derivative the template's address registers moved up to 150 um towards the template in the
+# second placement, beyond reach of the clk_q spare flop that the spares stage had chosen for them.
+if {$::layout_plan eq "deep"} {
+  source [file join [file dirname [info script]] spare_flops.tcl]
+  detailed_placement
+  check_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 
 # Hold the moved leaf gates in place
 # The tree builder moved some gates hundreds of um from their registers, so the gates stay where placement put them.

@@ -42,6 +42,11 @@ global_route -congestion_report_file $congestion_report -verbose
 stop_on_overflow $congestion_report
 
 # Report timing on the global routes
+# The deep-history derivative prices the global routes with values fitted to its extraction. Those of the placement
+# estimate made every path 0.1 to 0.3 ns slower than extracted, and repair then added buffers that crowded the routes.
+if {$::layout_plan eq "deep"} {
+  source [file join [file dirname [info script]] wire_rc_deep_routes.tcl]
+}
 estimate_parasitics -global_routing
 report_scenes
 

@@ -10,6 +10,13 @@ foreach name {ZTU_WIRE_RC ZTU_SPEF} {
     error "$name does not name a file"
   }
 }
+set route_values ""
+if {[info exists ::env(ZTU_WIRE_RC_ROUTES)] && $::env(ZTU_WIRE_RC_ROUTES) ne ""} {
+  set route_values $::env(ZTU_WIRE_RC_ROUTES)
+  if {![file exists $route_values]} {
+    error "ZTU_WIRE_RC_ROUTES does not name a file"
+  }
+}
 set path_count 200
 set classes {clk_smp clk_seg clk_q}
 
@@ -40,17 +47,27 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 collect kit_routes
 
-# Time on the correlated wire values, taking the lines of this session's corner
-set input [open $::env(ZTU_WIRE_RC)]
-foreach line [split [read $input] "\n"] {
-  if {[regexp {^\s*(#|$)} $line] || ([regexp -- {-corner (\S+)} $line -> corner] && $corner ni $corners)} {
-    continue
+# Take the lines of a file of wire values that apply to this session's corner
+proc source_corner {file} {
+  global corners
+  set input [open $file]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*(#|$)} $line] || ([regexp -- {-corner (\S+)} $line -> corner] && $corner ni $corners)} {
+      continue
+    }
+    eval $line
   }
-  eval $line
+  close $input
 }
-close $input
+
+# Time on the correlated wire values, with the global-route values on top where they are given
+source_corner $::env(ZTU_WIRE_RC)
 estimate_parasitics -placement
 collect fitted
+if {$route_values ne ""} {
+  source_corner $route_values
+  puts "paths: global-route wire values from $route_values"
+}
 estimate_parasitics -global_routing
 collect fitted_routes
 
@@ -60,7 +77,11 @@ collect extracted
 
 # Compare each estimate with the extraction over the extraction's worst endpoints
 set report [open [file join $::env(ZTU_REPORT_DIR) path_correlation.rpt] w]
-foreach {estimates title} {{kit fitted} "placement estimate" {kit_routes fitted_routes} "global routing estimate"} {
+set route_title "global routing estimate"
+if {$route_values ne ""} {
+  append route_title " with the values of [file tail $route_values]"
+}
+foreach {estimates title} [list {kit fitted} "placement estimate" {kit_routes fitted_routes} $route_title] {
 lassign $estimates kit_label fitted_label
 puts $report "Worst setup endpoints at the slow corner, $title against extraction"
 puts $report [format "%-8s %5s %10s %10s %10s %12s %12s %12s %12s" class paths extracted kit fitted \

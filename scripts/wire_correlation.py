@@ -88,6 +88,107 @@ def read_spef(path):
     return nets
 
 
+
+def read_route_probes(folder):
+    """Per-net lengths (um) and vias that the global-route estimate prices, from the probes of route_probe.tcl."""
+    folder = Path(folder)
+    manifest = folder / "probes.txt"
+    if not manifest.exists():
+        raise SystemExit(f"FAIL {folder} holds no probes.txt")
+    fields = dict(line.split(maxsplit=1) for line in manifest.read_text().splitlines() if line.strip())
+    if fields.get("step") != "1 ohm 1 fF" or fields.get("layers", "").split() != LAYERS or not fields.get("vias"):
+        raise SystemExit(f"FAIL {manifest} does not raise {LAYERS} and the vias by 1 ohm and 1 fF")
+    missing = [kind for kind in ["base"] + LAYERS + ["vias", "wires"] if not (folder / f"{kind}.spef").exists()]
+    if missing:
+        raise SystemExit(f"FAIL {folder} holds no probe for {missing}")
+    base = read_spef(folder / "base.spef")
+    probes = {kind: read_spef(folder / f"{kind}.spef") for kind in LAYERS + ["vias", "wires"]}
+    estimates = {}
+    for name, (capacitance, resistance) in base.items():
+        if any(name not in probe for probe in probes.values()):
+            raise SystemExit(f"FAIL net {name} is missing from a probe of {folder}")
+        # Each probe adds 1 fF and 1 ohm per um of the net on its layer, or 1 ohm per via
+        c_lengths = [(probes[layer][name][0] - capacitance) * 1e3 for layer in LAYERS]
+        r_lengths = [probes[layer][name][1] - resistance for layer in LAYERS]
+        vias = probes["vias"][name][1] - resistance
+        unrouted = (probes["wires"][name][0] - capacitance) * 1e3, probes["wires"][name][1] - resistance
+        values = c_lengths + r_lengths + [vias, *unrouted]
+        # Allow for the six digits of the SPEF
+        if min(values) < -0.01:
+            raise SystemExit(f"FAIL a probe of {folder} lowers net {name}, so the estimate is not linear in its values")
+        estimates[name] = numpy.maximum(values, 0.0)
+    if not estimates or not any(sum(values[:len(LAYERS)]) > 0 for values in estimates.values()):
+        raise SystemExit(f"FAIL the probes of {folder} price no wire on {LAYERS}, so the layout has no global routes")
+    return estimates, fields["vias"].split()
+
+
+def route_fit(args, routes, extracted, fitted, wire_values):
+    """Layer and via values that bring the global-route estimate to the extraction; report lines, values."""
+    print(f"wire correlation: reading the global-route probes of {args.route_probes}", flush=True)
+    estimates, vias = read_route_probes(args.route_probes)
+    names = sorted(name for name in routes if name in extracted and name in estimates
+                   and sum(estimates[name][:2 * len(LAYERS)]) + estimates[name][-2] > 0)
+    if len(names) < MIN_NETS:
+        raise SystemExit(f"FAIL only {len(names)} routed nets are in the DEF, the extraction and the probes")
+    count = len(LAYERS)
+    table = numpy.array([estimates[name] for name in names])
+    c_lengths, r_lengths, via_count = table[:, :count], table[:, count:2 * count], table[:, 2 * count]
+    unrouted_c, unrouted_r = table[:, -2], table[:, -1]
+    detailed = numpy.array([[routes[name][0][layer] for layer in LAYERS] for name in names])
+    capacitance = numpy.array([extracted[name][0] for name in names]) * 1e3
+    resistance = numpy.array([extracted[name][1] for name in names])
+    classes = [routes[name][1] for name in names]
+
+    # Take off what nets without a global route get from the single values, which stay as fitted above
+    single_r = numpy.array([wire_values[kind][0] for kind in classes])
+    single_c = numpy.array([wire_values[kind][1] for kind in classes])
+    c_route = fit(c_lengths, capacitance - unrouted_c * single_c)
+    r_route = fit(numpy.hstack([r_lengths, via_count[:, None]]), resistance - unrouted_r * single_r)
+    # The estimate reads a value of 0 as unset
+    if min(c_route.min(), r_route.min()) <= 0:
+        raise SystemExit(f"FAIL the global-route fit gives a value of 0 or less: C {c_route}, R {r_route}")
+
+    kit_vias = dict(re.findall(r"^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)",
+                               Path(args.rc).read_text(), re.M))
+    if any(via not in kit_vias for via in vias):
+        raise SystemExit(f"FAIL {args.rc} sets no resistance for every via of {vias}")
+    kit_via = numpy.array([float(kit_vias[via]) * 1e3 for via in vias]).mean()
+    before_c = c_lengths @ numpy.array([fitted[layer][1] for layer in LAYERS]) + unrouted_c * single_c
+    before_r = (r_lengths @ numpy.array([fitted[layer][0] for layer in LAYERS]) + via_count * kit_via
+                + unrouted_r * single_r)
+    after_c = c_lengths @ c_route + unrouted_c * single_c
+    after_r = r_lengths @ r_route[:-1] + via_count * r_route[-1] + unrouted_r * single_r
+
+    lines = ["", f"Global-route estimate against extraction: {len(names)} nets, probes of {args.route_probes}",
+             "", "By layer (per um)",
+             f"{'layer':8} {'detailed mm':>12} {'route mm':>9} {'priced mm':>10} {'placement C':>12} "
+             f"{'route C fF':>11} {'placement R':>12} {'route R ohm':>12}"]
+    for index, layer in enumerate(LAYERS):
+        lines.append(f"{layer:8} {detailed[:, index].sum() / 1e3:12.1f} {r_lengths[:, index].sum() / 1e3:9.1f} "
+                     f"{c_lengths[:, index].sum() / 1e3:10.1f} {fitted[layer][1]:12.4f} {c_route[index]:11.4f} "
+                     f"{fitted[layer][0]:12.4f} {r_route[index]:12.4f}")
+    lines += [f"{'vias':8} {via_count.sum():12.0f} in the estimate, {kit_via:.2f} ohm in the kit, "
+              f"{r_route[-1]:.2f} ohm fitted",
+              f"{'unrouted':8} {unrouted_r.sum() / 1e3:12.1f} mm on the single values",
+              "", "Estimate over extraction, by detailed length of the net",
+              f"{'length um':>12} {'nets':>7} {'C before':>9} {'C after':>8} {'R before':>9} {'R after':>8}"]
+    total = detailed.sum(axis=1)
+    for low, high in ((0, 30), (30, 100), (100, 300), (300, 1000), (1000, None)):
+        chosen = (total >= low) & (total < (high if high else numpy.inf))
+        if not chosen.any():
+            continue
+        band = f"{low}-{high}" if high else f"{low} and up"
+        lines.append(f"{band:>12} {int(chosen.sum()):7d} {before_c[chosen].sum() / capacitance[chosen].sum():9.3f} "
+                     f"{after_c[chosen].sum() / capacitance[chosen].sum():8.3f} "
+                     f"{before_r[chosen].sum() / resistance[chosen].sum():9.3f} "
+                     f"{after_r[chosen].sum() / resistance[chosen].sum():8.3f}")
+    lines.append(f"{'all':>12} {len(names):7d} {before_c.sum() / capacitance.sum():9.3f} "
+                 f"{after_c.sum() / capacitance.sum():8.3f} {before_r.sum() / resistance.sum():9.3f} "
+                 f"{after_r.sum() / resistance.sum():8.3f}")
+    lines.append("Before is the placement fit with the kit's vias, after the global-route fit.")
+    values = {layer: (r_route[index], c_route[index]) for index, layer in enumerate(LAYERS)}
+    return lines, values, {via: r_route[-1] for via in vias}, len(names)
+
 def fit(matrix, values):
     solution, _, rank, _ = numpy.linalg.lstsq(matrix, values, rcond=None)
     if rank < matrix.shape[1]:
@@ -106,7 +207,11 @@ def main():
                         help="CORNER=FACTOR: the extraction's capacitance factor of a corner, as the timing views scale it")
     parser.add_argument("--via", action="append", default=[],
                         help="VIA=OHMS: a via layer's resistance, as the technology LEF gives it")
+    parser.add_argument("--route-probes", help="folder of global-route estimates written by route_probe.tcl")
+    parser.add_argument("--routes-tcl", help="global-route wire settings from the fit, to write")
     args = parser.parse_args()
+    if args.routes_tcl and not args.route_probes:
+        parser.error("--routes-tcl needs --route-probes")
 
     kit_layers, kit_wires = read_kit_rc(args.rc)
     print(f"wire correlation: reading {args.def_file}", flush=True)
@@ -169,6 +274,9 @@ def main():
         kit_r, kit_c = kit_wires[kind]
         lines.append(f"{kind:8} R {r_value:.4f} ohm ({r_value / kit_r:.3f} of the kit's), "
                      f"C {c_value:.4f} fF ({c_value / kit_c:.3f} of the kit's)")
+    if args.route_probes:
+        route_lines, route_values, via_values, route_nets = route_fit(args, routes, extracted, fitted, wire_values)
+        lines += route_lines
     report = "\n".join(lines) + "\n"
     Path(args.report).write_text(report)
     print(report, end="")
@@ -192,6 +300,24 @@ def main():
             for via, ohms in vias:
                 tcl.append(f"set_layer_rc -corner {corner} -via {via} -resistance {float(ohms) / 1e3:.5e}")
         Path(args.tcl).write_text("\n".join(tcl) + "\n")
+
+    if args.routes_tcl:
+        corners = [entry.split("=") for entry in args.corner]
+        if not corners or any(len(entry) != 2 for entry in corners):
+            raise SystemExit("FAIL the global-route settings need --corner CORNER=FACTOR pairs")
+        tcl = ["# Global-route wire values of the deep-history derivative, from the extraction of its routed layout",
+               f"# Written by scripts/wire_correlation.py --route-probes from {route_nets} nets and their global routes.",
+               "# The values price the lengths and vias that estimate_parasitics -global_routing takes, which differ from",
+               "# the detailed routes, so they belong with that estimate and not with the one from placement.",
+               "# Resistance per um and per via is the nominal fit, and capacitance per um the nominal fit times the corner's factor."]
+        for corner, factor in corners:
+            tcl.append("")
+            for layer, (r_value, c_value) in route_values.items():
+                tcl.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {r_value / 1e3:.5e} "
+                           f"-capacitance {c_value * float(factor) / 1e3:.5e}")
+            for via, ohms in via_values.items():
+                tcl.append(f"set_layer_rc -corner {corner} -via {via} -resistance {ohms / 1e3:.5e}")
+        Path(args.routes_tcl).write_text("\n".join(tcl) + "\n")
     return 0
 
 
