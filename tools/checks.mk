@@ -359,20 +359,26 @@ case-abstract-antenna:
 
 # Wire model of the flow against the extraction of the final layout
 # The fit reads the routed DEF and the nominal extraction, by layer and by class of net, and writes the values that
-# the fit gives, with the timing views' capacitance factor of each corner. The path comparison times the worst
-# endpoints of each clock on the kit's wire values and on the values of WIRE_RC_FILE, from placement and from global
-# routes, against the slow corner's extraction.
+# the fit gives, with the timing views' capacitance factor of each corner. A second fit prices the global routes,
+# whose lengths and vias the tool reads from probes: each probe raises one layer's or the vias' values by 1 ohm and
+# 1 fF and writes the estimate. The path comparison times the worst endpoints of each clock on the kit's wire values
+# and on the values of WIRE_RC_FILE, from placement and from global routes with WIRE_RC_ROUTES_FILE on top, against
+# the slow corner's extraction.
 WIRE_RC_FILE ?= $(FLOW_DIR)/wire_rc_deep.tcl
+WIRE_RC_ROUTES_FILE ?= $(FLOW_DIR)/wire_rc_deep_routes.tcl
 WIRE_CORNERS := --corner slow=1.12 --corner fast=0.88
 .PHONY: wire-correlation wire-correlation-case leaf-gate-distance leaf-gate-distance-case
 wire-correlation: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final_typ.spef $(LAYOUT_DIR)/final_slow.spef
 	@mkdir -p $(CHECK_DIR)
+	@echo "wire correlation: probing the global-route estimate of $(LAYOUT_DIR)/final.odb"
+	@( $(check_env) ZTU_LAYOUT=$(LAYOUT_DIR)/final.odb ZTU_CORNERS=slow ZTU_PROBE_DIR=$(CHECK_DIR)/route_probes \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/route_probe.tcl,$(CHECK_DIR)/route_probe.log) ) > /dev/null
 	python3 $(CHECK_SCRIPTS)/wire_correlation.py --def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/final_typ.spef \
 	    --rc $(PLATFORM_DIR)/setRC.tcl --report $(CHECK_DIR)/wire_correlation.rpt --tcl $(CHECK_DIR)/wire_rc.tcl \
-	    $(WIRE_CORNERS)
+	    --route-probes $(CHECK_DIR)/route_probes --routes-tcl $(CHECK_DIR)/wire_rc_routes.tcl $(WIRE_CORNERS)
 	@echo "paths: timing the worst endpoints on estimated and extracted wires of $(LAYOUT_DIR)/final.odb"
 	@( $(check_env) ZTU_LAYOUT=$(LAYOUT_DIR)/final.odb ZTU_CORNERS=slow ZTU_WIRE_RC=$(WIRE_RC_FILE) \
-	    ZTU_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	    ZTU_WIRE_RC_ROUTES=$(WIRE_RC_ROUTES_FILE) ZTU_SPEF=$(LAYOUT_DIR)/final_slow.spef \
 	    $(call run_layout_script,$(CHECK_SCRIPTS)/path_correlation.tcl,$(CHECK_DIR)/path_correlation.log) )
 	@cat $(CHECK_DIR)/path_correlation.rpt
 
@@ -385,6 +391,33 @@ wire-correlation-case:
 	elif grep -q -E "has no routed nets|only [0-9]+ routed nets are in both files" $(CASE_DIR)/wire_unrouted.log; then \
 	    echo "pass wire_unrouted: refused as expected"; \
 	else echo "FAIL the wire fit failed without the expected message, see $(CASE_DIR)/wire_unrouted.log"; exit 1; fi
+	@rm -rf $(CASE_DIR)/route_probes_empty && mkdir -p $(CASE_DIR)/route_probes_empty
+	@if python3 $(CHECK_SCRIPTS)/wire_correlation.py --def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/final_typ.spef \
+	    --rc $(PLATFORM_DIR)/setRC.tcl --report $(CASE_DIR)/wire_no_probes.rpt --route-probes $(CASE_DIR)/route_probes_empty \
+	    > $(CASE_DIR)/wire_no_probes.log 2>&1; then echo "FAIL the wire fit passed a folder without global-route probes"; exit 1; \
+	elif grep -q "holds no probes.txt" $(CASE_DIR)/wire_no_probes.log; then echo "pass wire_no_probes: refused as expected"; \
+	else echo "FAIL the wire fit failed without the expected message, see $(CASE_DIR)/wire_no_probes.log"; exit 1; fi
+
+# Clock path of chosen sinks, level by level, at the slow corner on the final layout
+# Without a list in LEVEL_SINKS the report takes the latest and earliest sinks of each domain. The case reads the
+# placed layout, which has no clock tree, and the report must refuse it.
+LEVEL_SINKS ?=
+.PHONY: clock-levels clock-levels-case
+clock-levels: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
+	@mkdir -p $(CHECK_DIR)
+	@( $(check_env) ZTU_LAYOUT=$(LAYOUT_DIR)/final.odb ZTU_CORNERS=slow ZTU_SPEF_SLOW=$(LAYOUT_DIR)/final_slow.spef \
+	    ZTU_LEVEL_SINKS="$(LEVEL_SINKS)" \
+	    $(call run_layout_script,$(CHECK_SCRIPTS)/clock_levels.tcl,$(CHECK_DIR)/clock_levels.log) ) > /dev/null
+	@sed -n '1,/^$$/p' $(CHECK_DIR)/clock_levels_slow.rpt
+
+clock-levels-case: $(BUILD)/place.odb
+	@mkdir -p $(CASE_DIR)
+	@if ( $(check_env) ZTU_LAYOUT=$(BUILD)/place.odb ZTU_CORNERS=slow ZTU_IDEAL_CLOCKS=1 \
+	    ZTU_REPORT_DIR=$(CASE_DIR) $(call run_layout_script,$(CHECK_SCRIPTS)/clock_levels.tcl,$(CASE_DIR)/clock_levels.log) ) \
+	    > /dev/null 2>&1; then echo "FAIL the clock level report passed a layout without a clock tree"; exit 1; \
+	elif grep -q "clock levels need propagated clocks" $(CASE_DIR)/clock_levels.log; then \
+	    echo "pass clock_levels_no_tree: refused as expected"; \
+	else echo "FAIL the clock level report failed without the expected message, see $(CASE_DIR)/clock_levels.log"; exit 1; fi
 
 # Distance of each leaf gate from the registers that it clocks, on the final layout, and on a floorplan without
 # gates, which the report must refuse
