@@ -162,7 +162,7 @@ include tools/tools.mk
         release-disarm signoff-ci-disarm signoff-eco release-eco signoff-grade release-grade
 .PHONY: reference lef-compare lef-compare-case all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates spare-report spare-report-case spare-report-eco-case net-resistance \
-        net-resistance-case cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
+        net-resistance-case spare-report-final cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
 
 all: place layout-check equiv early
 
@@ -320,6 +320,10 @@ ifneq ($(SPARE_PLAN),1.1)
 	else echo "FAIL the spare report failed without naming control cluster $(SPARE_CONTROL_CASE)"; \
 	    grep -m3 FAIL $(LOG_DIR)/spares_control_case.log; exit 1; fi
 endif
+
+# Spare report of the final layout
+spare-report-final: $(BUILD)/final.def
+	$(MAKE) --no-print-directory GRADE=$(GRADE) spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
 
 # Spare report with an ECO record
 # Two gates of one cluster are connected as a record in tests/cases lists them. The report must pass that
@@ -1242,11 +1246,14 @@ CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-
 CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
 CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
     floorplan-check-order-case power-equivalence power-equivalence-case) reset-alignment reset-alignment-case
-# The deep-history derivative's spare report misses its flop reach, an open row of tb/pending, so continuous
-# integration runs only its bad inputs, and the derivative's own checks run the report itself.
 CI_DEEP_FLOW := $(addprefix deep-,$(CI_FLOW))
 CI_DEEP_AFTER := $(addprefix deep-,signoff-ci early spare-report-case floorplan-check floorplan-check-order-case \
     power-equivalence power-equivalence-case) pass-address pass-address-case
+# The deep-history derivative's spare flops are added after its second placement and its registers still move in
+# the repairs of the clock tree and routing stages, so its spare report reads the final layout. A chain of its own
+# builds that layout beside the derivative's other steps, from the placement that the derivative's chain made.
+CI_FINAL_FLOW := $(addprefix deep-,cts route finish)
+CI_FINAL_AFTER := deep-spare-report-final
 CI_LOGS := $(LOG_DIR)/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
@@ -1255,6 +1262,10 @@ ci:
 	    for step in "$$@"; do \
 	        if [ "$$step" = grade-floorplan ] || [ "$$step" = compact-floorplan ] || [ "$$step" = deep-floorplan ]; then \
 	            while [ ! -e $(CI_LOGS)/base-placed ]; do sleep 5; done; \
+	        fi; \
+	        if [ "$$step" = deep-cts ]; then \
+	            while [ ! -e $(CI_LOGS)/deep-placed ]; do sleep 5; done; \
+	            if [ ! -e $(CI_LOGS)/deep-place.passed ]; then broken=deep-place; fi; \
 	        fi; \
 	        if [ -n "$$broken" ]; then \
 	            echo "== $$step: not run after $$broken failed"; failed=$$((failed + 1)); \
@@ -1266,27 +1277,33 @@ ci:
 	                failed=$$((failed + 1)); \
 	                echo "== $$step FAILED in $$(($$(date +%s) - start)) s, the end of $(CI_LOGS)/$$step.log:"; \
 	                tail -n 30 $(CI_LOGS)/$$step.log | sed 's/^/   /'; \
-	                case " $(CI_FLOW) $(CI_GRADE_FLOW) $(CI_COMPACT_FLOW) $(CI_DEEP_FLOW) " in *" $$step "*) broken=$$step;; esac; \
+	                case " $(CI_FLOW) $(CI_GRADE_FLOW) $(CI_COMPACT_FLOW) $(CI_DEEP_FLOW) $(CI_FINAL_FLOW) " in *" $$step "*) broken=$$step;; esac; \
 	            fi; \
 	        fi; \
 	        if [ "$$step" = place ] || { [ -n "$$broken" ] && [ "$$name" = base ]; }; then \
 	            touch $(CI_LOGS)/base-placed; \
 	        fi; \
+	        if [ "$$step" = deep-place ] && [ -z "$$broken" ]; then touch $(CI_LOGS)/deep-place.passed; fi; \
+	        if [ "$$step" = deep-place ] || { [ -n "$$broken" ] && [ "$$name" = deep ]; }; then \
+	            touch $(CI_LOGS)/deep-placed; \
+	        fi; \
 	    done; \
-	    touch $(CI_LOGS)/base-placed; \
+	    touch $(CI_LOGS)/base-placed $(CI_LOGS)/deep-placed; \
 	    echo "$$passed $$failed" > $(CI_LOGS)/$$name.count; \
 	}; \
 	chain base $(CI_FLOW) $(CI_AFTER) & \
 	chain grade $(CI_GRADE_FLOW) $(CI_GRADE_AFTER) & \
 	chain compact $(CI_COMPACT_FLOW) $(CI_COMPACT_AFTER) & \
 	chain deep $(CI_DEEP_FLOW) $(CI_DEEP_AFTER) & \
+	chain final $(CI_FINAL_FLOW) $(CI_FINAL_AFTER) & \
 	wait; \
-	read base_passed base_failed < $(CI_LOGS)/base.count; \
-	read grade_passed grade_failed < $(CI_LOGS)/grade.count; \
-	read compact_passed compact_failed < $(CI_LOGS)/compact.count; \
-	read deep_passed deep_failed < $(CI_LOGS)/deep.count; \
-	echo "$$((base_passed + grade_passed + compact_passed + deep_passed)) passed, $$((base_failed + grade_failed + compact_failed + deep_failed)) failed"; \
-	test $$((base_failed + grade_failed + compact_failed + deep_failed)) -eq 0
+	passed=0; failed=0; \
+	for name in base grade compact deep final; do \
+	    read chain_passed chain_failed < $(CI_LOGS)/$$name.count; \
+	    passed=$$((passed + chain_passed)); failed=$$((failed + chain_failed)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*
