@@ -408,7 +408,7 @@ clock-levels: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
 	@( $(check_env) ZTU_LAYOUT=$(LAYOUT_DIR)/final.odb ZTU_CORNERS=slow ZTU_SPEF_SLOW=$(LAYOUT_DIR)/final_slow.spef \
 	    ZTU_LEVEL_SINKS="$(LEVEL_SINKS)" \
 	    $(call run_layout_script,$(CHECK_SCRIPTS)/clock_levels.tcl,$(CHECK_DIR)/clock_levels.log) ) > /dev/null
-	@sed -n '1,/^$$/p' $(CHECK_DIR)/clock_levels_slow.rpt
+	@sed -n '/^Summary/,$$p' $(CHECK_DIR)/clock_levels_slow.rpt
 
 clock-levels-case: $(BUILD)/place.odb
 	@mkdir -p $(CASE_DIR)
