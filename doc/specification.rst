@@ -2450,21 +2450,25 @@ the longer clock tree about 0.9 mW. The SRAM figures rest on the kit's Liberty m
 As built
 --------
 
-The layouts of runs deep-2 to deep-9 changed the plan in these places:
+The layouts of runs deep-2 to deep-13 changed the plan in these places:
 
 - Global routing does not close with the released derates. Every trial of floorplan and placement left between two
-  and about thirty gcells one or two tracks over, and the layout keeps the changes that helped most: channel mouths
+  and about forty gcells one or two tracks over, and the layout keeps the changes that helped most: channel mouths
   blocked 60 um deep instead of 30 um, and soft partial blockages that hold the hub's cells to 70% of the rows in the
   180 by 220 um north of the middle and south mouths during placement. The route stage goes on to detailed routing
   with gcells at most two tracks over, which stay within their physical tracks, and the router ends with no violation.
-- The clock root stands at 0.25 of the width. The tree inserts 2.82 ns on ``clk_smp``, not the planned 2.55 ns, and
-  misses its limit of 2.7 ns.
-- The flow reads wire values fitted to the derivative's own extraction, and repairs slew and hold once more on the
-  extracted wires after detailed routing.
+- The clock root stands at 0.25 of the width. Each leaf gate stands at the point of its registers' bounding box
+  nearest its root gate, not at their centre: from a centre, the clock of a group spread over the die ran out to the
+  gate and back, and the tree builder padded every other branch to that loop. The tree inserts 2.47 ns on
+  ``clk_smp``, under its limit of 2.7 ns and below the planned 2.55 ns.
+- The flow reads wire values fitted to the derivative's own extraction, one set for placement and one for the
+  global routes, and repairs slew and hold once more on the extracted wires after detailed routing.
 - Spare flops are chosen within 200 um, as on the compact derivative, and the rows under the partial blockages count
-  as free for the clusters. Four ``clk_q`` registers still end up to 327.6 um from a spare flop of their domain.
-- The routed layout has 41,740 cells, about 2,000 more than estimated, most of them hold buffers, and uses 59.28 mW
-  at full load, 1.4 mW more than estimated. The bank read path has +1.58 ns, well above its bound of 0.5 ns.
+  as free for the clusters. The second placement moves some registers farther than the 100 um that this leaves, so
+  flops are added to base clusters after it, on the same rules, wherever a register lies more than 200 um from a
+  spare flop of its domain.
+- The routed layout uses more cells than estimated, most of them hold buffers, and more power at full load (the
+  release notes give both). The bank read path has well over its bound of 0.5 ns.
 
 Verification
 ------------

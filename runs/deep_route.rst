@@ -1,6 +1,6 @@
-=====================================================
-Runs deep-2 to deep-9: routing the deep derivative
-=====================================================
+======================================================
+Runs deep-2 to deep-13: routing the deep derivative
+======================================================
 
 The outline of run deep-fp-3 was laid out through the clock tree and the route stage's first global route, which
 stops on any gcell over its derated capacity. With the released derates (45% of Metal2 and 50% of Metal3 over the
@@ -137,3 +137,136 @@ repair's incremental route, with no router violation at the end.
 
 Not met: global routing with no gcell over the released derates. Best figure 2 gcells one track over (R9, with
 Metal2 at 50%) and 3 gcells with the released derates (R6, R13, R17, R19), against 0.
+
+Runs deep-12 and deep-13: global-route wire values
+==================================================
+
+The flow's fitted wire values of run deep-9 brought the placement estimate within 0.09 ns of the extraction on the
+worst paths, but the estimate from global routes stayed 0.1 to 0.3 ns pessimistic on average and up to 1 ns on the
+register port's paths. The route stage repairs on that estimate, so it added buffers that the extracted layout did
+not need, and the overflow rose from 18 to 32 gcells in that repair.
+
+Each net's global-route estimate was compared with the nominal extraction of run deep-10's layout, 42,065 nets. The
+tool's estimate of a net is linear in the layer and via values, so ``scripts/route_probe.tcl`` raises one layer's
+values, or every via's, by 1 ohm and 1 fF at a time and writes the estimate of every net; the differences give the
+length that each net is priced on per layer and its via count. Neither the routes' length nor their layers make the
+difference: the global routes total 3,788 mm on Metal2 to Metal5, as the detailed routes do, and their other mix of
+layers changes the capacitance by 0.1%. The capacitance is priced on 4,275 mm, 12.8% more than the route, about
+6.5 um on a net of two pins and 17 to 27 um on nets of four to seven, which makes it 11% high. The resistance was
+45% low, because the estimate counts the kit's 2 ohm per via, where the extraction has about 20 ohm per drawn via,
+which the placement fit had held in its constant per net. The excess capacitance outweighs the missing resistance,
+so the worst paths read slow.
+
+``scripts/wire_correlation.py --route-probes`` fits per-layer values and one via value to those priced lengths and
+via counts by least squares, and writes ``flow/wire_rc_deep_routes.tcl``, which the route stage reads for the
+derivative before its first timing on global routes (placement keeps its own values).
+
+.. list-table:: Global-route values against the placement fit, nominal, per um
+   :header-rows: 1
+
+   * - Layer
+     - C, placement fit (fF)
+     - C, route fit (fF)
+     - R, placement fit (ohm)
+     - R, route fit (ohm)
+   * - Metal2
+     - 0.159
+     - 0.152
+     - 1.146
+     - 0.657
+   * - Metal3
+     - 0.190
+     - 0.164
+     - 1.674
+     - 0.857
+   * - Metal4
+     - 0.181
+     - 0.145
+     - 0.845
+     - 0.753
+   * - Metal5
+     - 0.141
+     - 0.141
+     - 0.899
+     - 0.527
+   * - Via1 to Via4
+     -
+     -
+     - 2.0 per via (kit)
+     - 14.7 per via
+
+With the new values the estimate's total capacitance is 0.98 of the extraction's and its resistance 1.00, against
+1.12 and 0.58. Clock nets stay 22% high in capacitance, since layer values cannot differ by class of net, and nets
+under 30 um 8% low, since the estimate has no constant per net. The worst paths, estimate minus extraction over
+the 50 worst extracted endpoints of each clock (``make deep-wire-correlation`` on run deep-10's layout, ns):
+
+.. list-table:: Worst paths' agreement at the slow corner, mean and worst difference
+   :header-rows: 1
+
+   * - Estimate
+     - clk_smp
+     - clk_seg
+     - clk_q
+   * - Placement, fitted values
+     - -0.013, -0.208
+     - +0.084, +0.269
+     - -0.012, -0.962
+   * - Global routes, placement values
+     - -0.217, -0.382
+     - -0.085, -0.740
+     - -0.297, -0.683
+   * - Global routes, route values
+     - -0.059, -0.202
+     - +0.103, +0.268
+     - +0.030, +0.516
+
+The probes route on the kit's layer adjustments, not the flow's, which moved their layer mix a little against the
+flow's global routes. The worst `clk_q` paths at placement keep their error of up to 0.96 ns, on the register port.
+
+Runs deep-11 and deep-12 route the same clock tree stage (the leaf gates of ``runs/deep_clock_tree.rst`` and the
+spare flops of ``runs/deep_spares.rst``) with the placement values and with the route values on the global routes.
+Run deep-13, the derivative's flow on commit 3c966d4, equals run deep-12 byte for byte in its final DEF.
+
+.. list-table:: Route stage on one clock tree stage, placement values (deep-11) against route values (deep-12)
+   :header-rows: 1
+
+   * - Figure
+     - deep-11
+     - deep-12, deep-13
+   * - Worst setup slack on the first global routes
+     - -0.66 ns
+     - -0.30 ns
+   * - Repair on global routes: buffers inserted, removed, cells resized
+     - 855, 195, 5,167
+     - 388, 0, 2,283
+   * - Hold buffers on global routes
+     - 269
+     - 216
+   * - Gcells over the released derates: first route, after repair
+     - 14 (1 track), 9 (2 tracks)
+     - 14 (1 track), 38 (1 track)
+   * - Setup, hold on extracted wires before the last repair
+     - +0.34, -0.03 ns
+     - +0.38, -0.02 ns
+   * - Hold buffers of the last repair on extracted wires
+     - 1,113
+     - 960
+   * - Gcells after the last repair's incremental route
+     - 9 (2 tracks)
+     - 38 (1 track)
+   * - Router violations at the end
+     - 0
+     - 0
+   * - Setup, hold at the end of the route stage (nominal extraction)
+     - +0.33, +0.09 ns
+     - +0.36, +0.10 ns
+
+The route values halved the repair on global routes and took 153 hold buffers fewer on the extracted wires. The
+overflow after repair did not fall: with fewer buffers the placement that the repair legalizes differs, and the 38
+gcells of run deep-13 lie in other places, 34 of them vertical, in the north lanes by the west edge (x below 310 um,
+y 1,540 to 1,815 um), none in the hub. So the new values change what the repair adds, not the band of logic beside
+the macro column that binds. The route stage keeps its rule: it goes on where no gcell is more than two tracks over
+its derated capacity, at most 200 of them, and the detailed router's violation count decides.
+
+Not met, again: global routing with no gcell over the released derates. Best figure still 2 gcells one track over
+(R9, with Metal2 at 50%) and 3 gcells with the released derates, against 0.
