@@ -225,7 +225,8 @@ spares: $(BUILD)/spares.odb
 $(BUILD)/spares.odb $(BUILD)/spares.def &: $(STAMP_DIR)/spares.sum
 	$(call layout_stage,spares)
 
-INPUTS_place := $(BUILD)/spares.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/trees.tcl $(FLOW_DIR)/spare_flops.tcl
+INPUTS_place := $(BUILD)/spares.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/trees.tcl \
+    $(if $(filter deep,$(GRADE)),$(FLOW_DIR)/spare_flops.tcl)
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb $(BUILD)/place.def &: $(STAMP_DIR)/place.sum
 	$(call layout_stage,place)
@@ -1288,7 +1289,8 @@ ci:
 	            touch $(CI_LOGS)/deep-placed; \
 	        fi; \
 	    done; \
-	    touch $(CI_LOGS)/base-placed $(CI_LOGS)/deep-placed; \
+	    touch $(CI_LOGS)/base-placed; \
+	    if [ "$$name" = deep ]; then touch $(CI_LOGS)/deep-placed; fi; \
 	    echo "$$passed $$failed" > $(CI_LOGS)/$$name.count; \
 	}; \
 	chain base $(CI_FLOW) $(CI_AFTER) & \

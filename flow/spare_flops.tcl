@@ -189,11 +189,56 @@ proc enable_leaf {x y} {
   return $best
 }
 
-# Find the chain hop nearest a place, one register's Q straight into the next one's SCD
+# Trace the scan chains from their inputs, through port and repair buffers
+# Every SCD that a net reaches through repeaters is the next flop of its chain.
+proc next_scan_pins {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $iterm
+    } elseif {$depth < 16 && [string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_scan_pins [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+array set chain_of {}
+set chain_lengths {}
+for {set chain 0} {[$spare_block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set pins [next_scan_pins [[$spare_block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  while {[llength $pins] == 1} {
+    set flop [[lindex $pins 0] getInst]
+    set chain_of([$flop getName]) $chain
+    incr length
+    set pins [next_scan_pins [[$flop findITerm Q] getNet]]
+  }
+  if {[llength $pins] > 1} {
+    error "chain $chain forks after $length flops"
+  }
+  lappend chain_lengths $length
+}
+puts "spare flops: chains of $chain_lengths flops"
+
+# Find the chain hop that a flop at a place lengthens least, one register's Q straight into the next one's SCD,
+# on a shortest chain
+# The chains stay within one flop of each other in length.
 proc chain_hop {x y} {
+  set shortest [tcl::mathfunc::min {*}$::chain_lengths]
   set best ""
   set best_distance 1e9
   foreach flop [find_insts sg13g2_sdf*] {
+    if {![info exists ::chain_of([$flop getName])] || [lindex $::chain_lengths $::chain_of([$flop getName])] != $shortest} {
+      continue
+    }
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -208,10 +253,12 @@ proc chain_hop {x y} {
       continue
     }
     lassign [cell_centre $flop] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    lassign [cell_centre [$next getInst]] next_x next_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y) + abs($next_x - $x) + abs($next_y - $y)
+      - abs($next_x - $flop_x) - abs($next_y - $flop_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [list $net $next]
+      set best [list $net $next $::chain_of([$flop getName])]
     }
   }
   return $best
@@ -219,8 +266,8 @@ proc chain_hop {x y} {
 
 # Create, tie and chain the new flops
 # Each stands in the row next to its cluster, above its centre, with D and RESET_B on the cluster's high tie, CLK
-# on the root gate of its domain and SCE on the scan enable tree. It takes the place of the next register in the
-# nearest chain hop. Detailed placement then makes the places legal.
+# on the root gate of its domain and SCE on the scan enable tree. It joins a shortest chain where it adds the least
+# wire. Detailed placement then makes the places legal.
 set flop_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set flop_width [microns [$flop_master getWidth]]
 set row_height [microns [$flop_master getHeight]]
@@ -264,7 +311,7 @@ foreach entry $added {
   [$flop findITerm SCE] connect $enable_net
   $enable_net setDoNotTouch 1
 
-  lassign [chain_hop $centre_x $y] hop_net next_pin
+  lassign [chain_hop $centre_x $y] hop_net next_pin chain
   if {$hop_net eq ""} {
     error "no chain hop for $prefix"
   }
@@ -273,8 +320,10 @@ foreach entry $added {
   set scan_net [odb::dbNet_create $spare_block [$flop getName]_scan_q]
   [$flop findITerm Q] connect $scan_net
   $next_pin connect $scan_net
-  puts [format "spare flops: %s on clk_%s at %.1f %.1f, chained ahead of %s" [$flop getName] $domain $centre_x $y \
-    [[$next_pin getInst] getName]]
+  set chain_of([$flop getName]) $chain
+  lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
+  puts [format "spare flops: %s on clk_%s at %.1f %.1f, chained in chain %d ahead of %s" [$flop getName] $domain \
+    $centre_x $y $chain [[$next_pin getInst] getName]]
 }
 global_connect
-puts "spare flops: [llength $added] added after placement"
+puts "spare flops: [llength $added] added after placement, chains of $chain_lengths flops"
