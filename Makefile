@@ -168,11 +168,12 @@ all: place layout-check equiv early
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage
-# reruns on new content and never on a new date alone.
+# reruns on new content and never on a new date alone. Continuous integration runs several makes at once, so each
+# writes its hashes to a file of its own and renames it over the stamp, and none reads another's half-written file.
 $(STAMP_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(sort $(INPUTS_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new.$$$$; sha256sum $(sort $(INPUTS_$*)) > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $* changed"; fi
 
 FORCE:
 
@@ -323,8 +324,10 @@ ifneq ($(SPARE_PLAN),1.1)
 endif
 
 # Spare report of the final layout
+# A placement of the 180 MHz grade that is already there serves the comparison, so that the run leaves that build alone
 spare-report-final: $(BUILD)/final.def
-	$(MAKE) --no-print-directory GRADE=$(GRADE) spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+	$(MAKE) --no-print-directory GRADE=$(GRADE) spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares \
+	    $(if $(and $(SPARE_COMPARE),$(wildcard $(SPARE_COMPARE))),REFERENCE_BUILT=1)
 
 # Spare report with an ECO record
 # Two gates of one cluster are connected as a record in tests/cases lists them. The report must pass that
