@@ -1,5 +1,5 @@
 ==========================================================
-Runs deep-11 and deep-13: the deep derivative's clock tree
+Runs deep-11 and deep-14: the deep derivative's clock tree
 ==========================================================
 
 Run deep-10 signed off with a `clk_smp` insertion delay of 2.818 ns at the slow corner, against the specification's
@@ -83,35 +83,35 @@ travel farther to their gates, cost no repair that failed. The attempt met the l
 so the two further changes that the reading suggests were not tried: a trunk from the root gates to sub-roots
 north and south, and the root gates fed without the builder's padding.
 
-Run deep-13, the routed layout
+Run deep-14, the routed layout
 ==============================
 
-Run deep-13 is the derivative's flow and sign-off on the layout scripts of commit 3c966d4: this change, the spare flops
-added after placement (``runs/deep_spares.rst``) and the global-route wire values (``runs/deep_route.rst``). On the
-extracted wires of its final layout:
+Run deep-14 is the derivative's flow and sign-off on commit db53acf: this change, the spare flops added after
+placement (``runs/deep_spares.rst``) and the global-route wire values (``runs/deep_route.rst``). On the extracted
+wires of its final layout:
 
 .. code-block:: text
 
    Domain            Sinks  Earliest    Latest Insertion   Limit    Skew   Limit  Result
-   clk_smp            2392     2.252     2.474     2.474    2.70   0.222    0.60  PASS
-   clk_seg            1713     2.097     2.554     2.554    3.20   0.457    0.60  PASS
-   clk_q              1118     2.229     2.465     2.465    3.20   0.236    0.60  PASS
+   clk_smp            2392     2.199     2.436     2.436    2.70   0.237    0.60  PASS
+   clk_seg            1713     2.101     2.596     2.596    3.20   0.495    0.60  PASS
+   clk_q              1118     2.214     2.457     2.457    3.20   0.243    0.60  PASS
 
    Crossing          Sinks  Earliest    Latest                      Skew   Limit  Result
-   clk_smp/clk_seg    1172     2.246     2.548                     0.302    0.60  PASS
-   clk_smp/clk_q       198     2.229     2.410                     0.181    0.60  PASS
-   clk_seg/clk_q      1638     2.097     2.554                     0.457    0.60  PASS
+   clk_smp/clk_seg    1172     2.215     2.596                     0.381    0.60  PASS
+   clk_smp/clk_q       198     2.199     2.433                     0.235    0.60  PASS
+   clk_seg/clk_q      1638     2.101     2.509                     0.408    0.60  PASS
 
 .. code-block:: text
 
    Sink                Cell   Wire  Length Levels  To root  To leaf   After  Summed  Detour
-   latest clk_smp     2.328  0.145    3772     14    0.883    1.042   0.549   2.474   0.881
-   earliest clk_smp   2.050  0.202    4472     12    0.883    1.145   0.224   2.252   0.568
-   earliest of all    1.969  0.128    3777     14    0.607    1.490 no gate   2.097   0.351
-   latest clk_seg     2.374  0.180    4708     15    0.607    1.243   0.704   2.554   0.786
-   latest clk_q       2.331  0.134    4153     13    0.878    0.981   0.606   2.465   1.397
+   latest clk_smp     2.309  0.127    3567     14    0.881    1.032   0.522   2.436   0.819
+   earliest clk_smp   2.025  0.174    4316     12    0.881    1.094   0.223   2.199   0.566
+   earliest of all    1.969  0.132    3662     14    0.606    1.495 no gate   2.101   0.345
+   latest clk_seg     2.422  0.174    4604     15    0.606    1.424   0.565   2.596   0.710
+   latest clk_q       2.337  0.120    3397     14    0.878    1.251   0.328   2.457   0.975
 
-The `clk_smp` insertion delay is 2.474 ns, 0.226 ns under the limit, and the longest branch of any domain is
-0.29 ns shorter than in run deep-10. What limits it now is the cell count: 13 to 15 levels of about 0.17 ns, of which
-the tree builder still spends 0.28 ns of padding in front of the `clk_smp` root gate to balance it with `clk_seg`.
-Routing adds 0.06 ns to the estimate of the tree stage.
+The `clk_smp` insertion delay is 2.436 ns, 0.264 ns under the limit, and the longest branch of any domain is
+0.24 ns shorter than in run deep-10. What limits it now is the cell count: 12 to 15 levels of about 0.17 ns, of which
+the tree builder still spends about 0.3 ns of padding in front of the `clk_smp` root gate to balance it with `clk_seg`.
+Run deep-13, the same flow before the chains were balanced (``runs/deep_spares.rst``), gave 2.474 ns.

@@ -1,5 +1,5 @@
 ======================================================
-Runs deep-2 to deep-13: routing the deep derivative
+Runs deep-2 to deep-14: routing the deep derivative
 ======================================================
 
 The outline of run deep-fp-3 was laid out through the clock tree and the route stage's first global route, which
@@ -138,8 +138,8 @@ repair's incremental route, with no router violation at the end.
 Not met: global routing with no gcell over the released derates. Best figure 2 gcells one track over (R9, with
 Metal2 at 50%) and 3 gcells with the released derates (R6, R13, R17, R19), against 0.
 
-Runs deep-12 and deep-13: global-route wire values
-==================================================
+Runs deep-12 to deep-14: global-route wire values
+=================================================
 
 The flow's fitted wire values of run deep-9 brought the placement estimate within 0.09 ns of the extraction on the
 worst paths, but the estimate from global routes stayed 0.1 to 0.3 ns pessimistic on average and up to 1 ns on the
@@ -225,7 +225,9 @@ flow's global routes. The worst `clk_q` paths at placement keep their error of u
 
 Runs deep-11 and deep-12 route the same clock tree stage (the leaf gates of ``runs/deep_clock_tree.rst`` and the
 spare flops of ``runs/deep_spares.rst``) with the placement values and with the route values on the global routes.
-Run deep-13, the derivative's flow on commit 3c966d4, equals run deep-12 byte for byte in its final DEF.
+Run deep-13, the derivative's flow on commit 3c966d4, equals run deep-12 byte for byte in its final DEF. Run deep-14
+(commit db53acf), the final layout, joins the added spare flops to the chains elsewhere (``runs/deep_spares.rst``),
+so its tree stage differs a little and its routing with it.
 
 .. list-table:: Route stage on one clock tree stage, placement values (deep-11) against route values (deep-12)
    :header-rows: 1
@@ -233,38 +235,56 @@ Run deep-13, the derivative's flow on commit 3c966d4, equals run deep-12 byte fo
    * - Figure
      - deep-11
      - deep-12, deep-13
+     - deep-14
    * - Worst setup slack on the first global routes
      - -0.66 ns
      - -0.30 ns
+     - -0.49 ns
    * - Repair on global routes: buffers inserted, removed, cells resized
      - 855, 195, 5,167
      - 388, 0, 2,283
+     - 637, 119, 2,660
    * - Hold buffers on global routes
      - 269
      - 216
+     - 147
    * - Gcells over the released derates: first route, after repair
      - 14 (1 track), 9 (2 tracks)
      - 14 (1 track), 38 (1 track)
+     - 17 (2 tracks), 38 (1 track)
    * - Setup, hold on extracted wires before the last repair
      - +0.34, -0.03 ns
      - +0.38, -0.02 ns
+     - +0.44, -0.03 ns
    * - Hold buffers of the last repair on extracted wires
      - 1,113
      - 960
+     - 1,229
    * - Gcells after the last repair's incremental route
      - 9 (2 tracks)
      - 38 (1 track)
+     - 3 (1 track)
    * - Router violations at the end
+     - 0
      - 0
      - 0
    * - Setup, hold at the end of the route stage (nominal extraction)
      - +0.33, +0.09 ns
      - +0.36, +0.10 ns
+     - +0.43, +0.10 ns
+   * - Cells of the routed layout before the last repair, own power estimate there (workload, typical corner,
+       wires from placement)
+     - 41,697, 62.89 mW (logic 9.92 mW)
+     - 40,948, 62.50 mW (logic 9.58 mW)
+     - not estimated
 
-The route values halved the repair on global routes and took 153 hold buffers fewer on the extracted wires. The
+The route values halved the repair on global routes, took 153 hold buffers fewer on the extracted wires and saved
+0.4 mW in the project's own estimate (``make deep-power-estimate POWER_STAGE=route_RUN POWER_LAYOUT=...``), nearly all
+of it in the logic. The own estimate reads the banks higher than sign-off does, so only the difference counts. The
 overflow after repair did not fall: with fewer buffers the placement that the repair legalizes differs, and the 38
 gcells of run deep-13 lie in other places, 34 of them vertical, in the north lanes by the west edge (x below 310 um,
-y 1,540 to 1,815 um), none in the hub. So the new values change what the repair adds, not the band of logic beside
+y 1,540 to 1,815 um), none in the hub. Run deep-14, whose netlist differs from deep-13's only in how 14 scan hops
+join, again has 38 after repair, with 17 at the first route and 3 after the last repair. So the new values change what the repair adds, not the band of logic beside
 the macro column that binds. The route stage keeps its rule: it goes on where no gcell is more than two tracks over
 its derated capacity, at most 200 of them, and the detailed router's violation count decides.
 
