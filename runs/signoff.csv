@@ -79,7 +79,7 @@ ztu_deep,bench_trigger_latency,11
 ztu_deep,cell_area_um2,687616
 ztu_deep,core_area_um2,2.65588e+06
 ztu_deep,die_area_um2,2.72908e+06
-ztu_deep,excepted_endpoints,56
+ztu_deep,excepted_endpoints,58
 ztu_deep,exceptions,8
 ztu_deep,hold_slack_ns,0.083773
 ztu_deep,max_delays_ns,5.555
