@@ -730,10 +730,12 @@ pins span 1,787 um of the west edge instead of 1,537 um, so the ADC capture bloc
 route up to 125 um farther within its 2.0 ns output budget. The four-channel capture block sits against a taller
 edge, and channel 0's pins now end 218 um below the block's north-west corner.
 
-Full-load power on the bench's workload is 59.28 mW at the typical corner, of which the four history banks take
-18.25 mW, against 55.66 mW for the 180 MHz layout. Static IR drop at full load is 0.36% on the worst rail, with the
-supplies taken as ideal at the block's TopMetal1 pins. The clock insertion delay is 2.82 ns on ``clk_smp``, over the
-block's limit of 2.7 ns by 0.12 ns, and the Liberty models carry it.
+Full-load power on the bench's workload is 58.69 mW at the typical corner, of which the four history banks take
+18.25 mW, against 55.66 mW for the 180 MHz layout. Static IR drop at full load is 0.34% on the worst rail, with the
+supplies taken as ideal at the block's TopMetal1 pins. The clock insertion delay is 2.44 ns on ``clk_smp`` and 2.60
+and 2.46 ns on ``clk_seg`` and ``clk_q`` at the slow corner, within the block's limits of 2.7 and 3.2 ns, and the
+Liberty models carry it. That is 0.4 to 0.5 ns more than the 180 MHz layout's 2.04 to 2.07 ns, which the chip's
+clock balancing must allow for at the derivative's ``clk_smp`` pin.
 
 What is estimated
 =================

@@ -2459,7 +2459,7 @@ The layouts of runs deep-2 to deep-13 changed the plan in these places:
   with gcells at most two tracks over, which stay within their physical tracks, and the router ends with no violation.
 - The clock root stands at 0.25 of the width. Each leaf gate stands at the point of its registers' bounding box
   nearest its root gate, not at their centre: from a centre, the clock of a group spread over the die ran out to the
-  gate and back, and the tree builder padded every other branch to that loop. The tree inserts 2.47 ns on
+  gate and back, and the tree builder padded every other branch to that loop. The tree inserts 2.44 ns on
   ``clk_smp``, under its limit of 2.7 ns and below the planned 2.55 ns.
 - The flow reads wire values fitted to the derivative's own extraction, one set for placement and one for the
   global routes, and repairs slew and hold once more on the extracted wires after detailed routing.

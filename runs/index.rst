@@ -666,3 +666,66 @@ that decided something is linked in the first column.
      - 1 gcell after the last repair
      - 0
      - 687,620
+   * - `deep-11 <deep_clock_tree.rst>`__ (deep derivative, leaf gates towards their root gates)
+     - 3c966d4
+     - detailed routing
+     - +0.33 (route stage)
+     - 0.0
+     - +0.09 (route stage)
+     - 14, 9 and 9 gcells
+     - 0
+     - not recorded
+   * - `deep-12, deep-13 <deep_route.rst>`__ (deep derivative, global-route wire values)
+     - 3c966d4
+     - detailed routing (deep-12), sign-off cut off for the chain balance (deep-13)
+     - +0.36 (route stage)
+     - 0.0
+     - +0.10 (route stage)
+     - 14, 38 and 38 gcells
+     - 0
+     - 681,881
+   * - `deep-14 <deep_spares.rst>`__ (deep derivative, chains balanced, final layout)
+     - db53acf
+     - sign-off
+     - +0.313
+     - 0.0
+     - +0.062
+     - 17, 38 and 3 gcells
+     - 0
+     - 680,199
+   * - `signoff-22, release-9 <release_8.rst>`__ (clean checkout, release 1.7, 180 MHz change)
+     - 7c6355d
+     - sign-off
+     - +0.234
+     - 0.0
+     - +0.064
+     - 0
+     - 0
+     - 644,400
+   * - `signoff-22, release-9 <release_8.rst>`__ (clean checkout, release 1.7, 200 MHz change)
+     - 7c6355d
+     - sign-off
+     - +0.437
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 649,827
+   * - `signoff-22, release-9 <release_8.rst>`__ (clean checkout, release 1.7, compact derivative)
+     - 7c6355d
+     - sign-off
+     - +0.426
+     - 0.0
+     - +0.055
+     - 0
+     - 0
+     - 663,544
+   * - `signoff-22, release-9 <release_8.rst>`__ (clean checkout, release 1.7, deep-history derivative)
+     - 7c6355d
+     - sign-off
+     - +0.313
+     - 0.0
+     - +0.062
+     - 17, 38 and 3 gcells
+     - 0
+     - 680,199

@@ -18,27 +18,28 @@ address pin.
 The pictures show the routed layouts of the 180 MHz grade (left, run eco-3, which keeps every cell of release 1.1),
 of the 200 MHz grade (middle, run g200-2) and of the compact derivative of release 1.6 (right, to the same scale,
 run signoff-19, whose layout run signoff-20 rebuilt byte for byte) and of the deep-history derivative (right, to the same
-scale, run deep-9): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
+scale, run deep-14, whose layout run signoff-22 rebuilt byte for byte): the four channel lanes on the west, the hub, and the macro column on the east (timestamp
 queue, four history banks, envelope template) with its three pin channels. The change of release 1.4 is drawn in
 [runs/disarm_180.png](runs/disarm_180.png) and [runs/disarm_200.png](runs/disarm_200.png): its nets in green and
 its spares and the state register in yellow.
 
 ## Releases
 
-Release 1.7 adds the deep-history derivative, for the mid-range member of the scope family: the 180 MHz block with
-the function of release 1.4 and the clock gating of release 1.6, whose history banks keep the last 1024 segments of
-each channel (`RM_IHPSG13_2P_1024x32_c2_bm_bist`), so that zones reach up to 32,352 samples before the trigger at
-`k = 1`. It builds with `make GRADE=deep` from `rtl/` with `eco/release_1.7.patch` applied after the patches of
-releases 1.4 and 1.6, and adds one input pin, `rb_req_addr[9]`. Its six macros cannot stand in the 180 MHz outline with
-routable channels (runs deep-fp-1 to deep-fp-4), so it is laid out in a die of 1164.48 x 2343.60 um within that
-grade's area. On the build of commit bcba116 the sign-off command gave SIGNOFF PASS for `signoff/ztu_deep.toml`, 32
-checks passed (run deep-10, after run deep-9 had passed every check but the record of the new design's figures, which
-a run with `--record` then wrote), and the project's own checks passed on the layout and on their bad inputs but for
-three targets that stay open:
-`clk_smp` insertion delay (2.82 against 2.7 ns), the reach of four `clk_q` spare flops (327.6 against 300 um), and
-global routing with the released derates. The three shipped layouts are unchanged and their layouts rebuild byte for
-byte with the new layout scripts. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other
-layouts, the power by group and what was not run. Release 1.6 still builds at its commit.
+Release 1.7 adds the deep-history derivative, for the mid-range member of the scope family:
+the 180 MHz block with the function of release 1.4 and the clock gating of release 1.6, whose history banks keep the
+last 1024 segments of each channel (`RM_IHPSG13_2P_1024x32_c2_bm_bist`), so that zones reach up to 32,352 samples
+before the trigger at `k = 1`. It builds with `make GRADE=deep` from `rtl/` with `eco/release_1.7.patch` applied after
+the patches of releases 1.4 and 1.6, and adds one input pin, `rb_req_addr[9]`. Its six macros cannot stand in the
+180 MHz outline with routable channels (runs deep-fp-1 to deep-fp-4), so it is laid out in a die of 1164.48 x
+2343.60 um within that grade's area. From a clean checkout of commit 7c6355d, `make signoff` rebuilt the release 1.1
+base, the HOLDOFF change of release 1.2 and the release 1.3 layout, each byte for byte, made the change of release 1.4
+on both, rebuilt the compact derivative of release 1.6 byte for byte, built the deep-history derivative, and signed
+off the four layouts side by side (run signoff-22): SIGNOFF PASS for each. `make release` on that build was not run
+yet. The
+project's own checks passed on each layout, each also on its bad input, but for one target of the derivative that
+stays open in `tb/pending` after twenty trials: global routing with the released derates. Its `clk_smp` insertion
+delay (2.44 ns) and spare flop reach (196.4 um), open on its first layout, are met. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other layouts,
+the power by group, the clock tree's reading and what was not run. Release 1.6 still builds at its commit.
 
 Release 1.6 is commit 1fb5e31. It lays the compact derivative out again for the supply budget of the low-cost member
 of the scope family: full-load power on the bench's workload falls from 56.92 mW to 51.79 mW at the typical corner,
@@ -123,34 +124,34 @@ side). The runs are described in
 
 ### Deep-history derivative (release 1.7 layout)
 
-The limits are those of the 180 MHz grade, with the die area goal of at most 2,730,000 um2. Figures from runs deep-9
-and deep-10, two sign-offs of the same layout on the build of commit bcba116 with equal figures (deep-10 gave SIGNOFF
-PASS), and from the derivative's own checks on that layout, unless the row names another run.
+The limits are those of the 180 MHz grade, with the die area goal of at most 2,730,000 um2. Figures from run
+signoff-22, `make signoff` from a clean checkout of commit 7c6355d, whose derivative layout equals run deep-14's byte
+for byte, and from the derivative's own checks on that layout, unless the row names another run.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Die area | at most 2,730,000 um2 | 2,729,074 um2, 1164.48 x 2343.60 um, core 1144.32 x 2320.92 um; the macros cannot stand in the 180 MHz outline with routable channels (runs deep-fp-1 to deep-fp-4) | deep-9 | bcba116 |
-| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4, `rb_req_addr[9]` beside `rb_req_addr[8]` | equal, with `rb_req_addr[9]` added west of `rb_req_addr[8]` (frozen check, floorplan check, abstract comparison of 981 signal pins); pin table in `doc/deep_pins.csv` | deep-9 | bcba116 |
-| Function | release 1.4 with 1024-segment history, clock gating of release 1.6 | the patched bench (12 runs with the derivative's sections) passes on the RTL and on the routed netlist; each gated module proved equal to its ungated copy of the derivative; the pass start address proved at every `k` | deep-9 | bcba116 |
-| Placed cells | about 33,000 (ceiling 66,000) | 41,740, 922 of them spares (LEVELS = 1); 28,741 synthesized | deep-9 | bcba116 |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.345 ns | deep-9 | bcba116 |
-| Hold, slow and fast corners, both modes | slack >= 0 | +0.084 ns (fast corner, from `ts_data[44]` into a scan data pin of the front end) | deep-9 | bcba116 |
-| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.526 ns, hold +0.082 ns worst (own check) | deep-9 | bcba116 |
-| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +6.121 ns (slow), hold +0.836 ns (fast); the two periods proved by `make reset-alignment` | deep-9 | bcba116 |
-| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | **2.82** / 2.84 and 2.83 ns (slow corner): clk_smp **missed by 0.12 ns** | deep-9 | bcba116 |
-| Skew within and between domains | 0.6 ns | 0.54 ns worst (clk_seg), 0.52 ns at crossing flops | deep-9 | bcba116 |
-| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | deep-9 | bcba116 |
-| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | deep-9 | bcba116 |
-| Full-load power, typical corner, on the workload | none (estimate 57.9 mW) | 59.28 mW: clock tree 8.74, clock gates 0.63, registers 20.89, logic 10.39, spares 0.38, SRAMs 18.25 mW (doc/release_1.7.rst) | deep-9 | bcba116 |
-| Idle standard-cell power | 15% of full load | 10.7% (3.87 of 35.96 mW, typical corner, own estimate) | deep-9 | bcba116 |
-| Static IR drop | 2.5% per rail | 0.36% | deep-9 | bcba116 |
-| Global routing with the released derates (45% of Metal2 over the rows, 85% of Metal4 and Metal5) | no gcell over its derated capacity | **not met**: 18 gcells one track over at the first route, 32 at most two tracks over after repair, 1 after the last repair; best trial 3 gcells (runs deep-2 to deep-9) | deep-9 | bcba116 |
-| DRC, LVS, router and antenna violations | none | none | deep-9 | bcba116 |
-| Coverage of lines and branches | 90% | 99.4%, 99.6% | deep-9 | bcba116 |
-| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | deep-9 | bcba116 |
-| Spare cells | a cluster within 150 um of every cell, a spare flop of its domain within 300 um of every register, at most 2.65% of the cell area | 144.0 um worst to a cluster; 2.02% of the routed cell area in 72 clusters, 7 of them control clusters; **4 clk_q registers up to 327.6 um from a clk_q spare flop** | deep-9 | bcba116 |
-| Leaf gates by their registers | | 30.4 um mean distance from the centre of their registers (29.8 um on the 180 MHz layout, 46.0 um on the compact derivative) | deep-9 | bcba116 |
-| Flow's wire model against extraction | | worst paths' mean error from placement within 0.09 ns in every clock, against 0.16 to 0.27 ns optimistic with the kit's values (runs/deep_wires.rst) | deep-9 | bcba116 |
+| Die area | at most 2,730,000 um2 | 2,729,074 um2, 1164.48 x 2343.60 um, core 1144.32 x 2320.92 um; the macros cannot stand in the 180 MHz outline with routable channels (runs deep-fp-1 to deep-fp-4) | signoff-22 | 7c6355d |
+| Ports, pin edges and pin order | those of the 180 MHz layout of release 1.4, `rb_req_addr[9]` beside `rb_req_addr[8]` | equal, with `rb_req_addr[9]` added west of `rb_req_addr[8]` (frozen check, floorplan check, abstract comparison of 981 signal pins); pin table in `doc/deep_pins.csv` | signoff-22 | 7c6355d |
+| Function | release 1.4 with 1024-segment history, clock gating of release 1.6 | the patched bench (12 runs with the derivative's sections) passes on the RTL and on the routed netlist; each gated module proved equal to its ungated copy of the derivative; the pass start address proved at every `k` | signoff-22 | 7c6355d |
+| Placed cells | about 33,000 (ceiling 66,000) | 41,080, 945 of them spares (LEVELS = 1); 28,741 synthesized | signoff-22 | 7c6355d |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | +0.313 ns (a crossing interpolator's divider) | signoff-22 | 7c6355d |
+| Hold, slow and fast corners, both modes | slack >= 0 | +0.062 ns (fast corner, from `template_high_word[28]` into a scan data pin of the segment stream) | signoff-22 | 7c6355d |
+| Setup and hold per cross-domain path group, both corners | slack >= 0 | setup +0.541 ns (slow corner), hold +0.067 ns (fast corner) worst (own check) | signoff-22 | 7c6355d |
+| The reset's clear of `trig_en` into the state register, own timing over two clk_smp periods | slack >= 0 | setup +5.826 ns (slow), hold +0.980 ns (fast); the two periods proved by `make reset-alignment` | signoff-22 | 7c6355d |
+| Insertion delay, clk_smp / clk_seg and clk_q | 2.7 / 3.2 ns | 2.44 / 2.60 and 2.46 ns (slow corner); 2.82 ns on clk_smp in run deep-10 (runs/deep_clock_tree.rst) | signoff-22 | 7c6355d |
+| Skew within and between domains | 0.6 ns | 0.50 ns worst (clk_seg), 0.41 ns at crossing flops | signoff-22 | 7c6355d |
+| Throughput at k = 1 | 1.0 segment per channel per clk_seg cycle | 1.000 | signoff-22 | 7c6355d |
+| Trigger latency, zones after the trigger | 12 clk_smp periods | 11 | signoff-22 | 7c6355d |
+| Full-load power, typical corner, on the workload | none (estimate 57.9 mW) | 58.69 mW: clock tree 8.84, clock gates 0.63, registers 20.73, logic 9.78, spares 0.45, SRAMs 18.25 mW (doc/release_1.7.rst) | signoff-22 | 7c6355d |
+| Idle standard-cell power | 15% of full load | 10.4% (3.67 of 35.31 mW, typical corner, own estimate) | signoff-22 | 7c6355d |
+| Static IR drop | 2.5% per rail | 0.34% | signoff-22 | 7c6355d |
+| Global routing with the released derates (45% of Metal2 over the rows, 85% of Metal4 and Metal5) | no gcell over its derated capacity | **not met**: 17 gcells at most two tracks over at the first route, 38 one track over after repair, 3 after the last repair; best trial 3 gcells (runs deep-2 to deep-14) | signoff-22 | 7c6355d |
+| DRC, LVS, router and antenna violations | none | none | signoff-22 | 7c6355d |
+| Coverage of lines and branches | 90% | 99.4%, 99.6% | signoff-22 | 7c6355d |
+| Mutants caught, all and control logic | 85%, 70% | 26 of 30 (86.7%), 20 of 20 (100%) | signoff-22 | 7c6355d |
+| Spare cells | a cluster within 150 um of every cell, a spare flop of its domain within 300 um of every register, at most 2.65% of the cell area | 144.7 um worst to a cluster; every register within 196.4 um of a spare flop of its domain, 14 flops added after placement (runs/deep_spares.rst); 2.18% of the routed cell area in 72 clusters, 7 of them control clusters | signoff-22 | 7c6355d |
+| Leaf gates by their registers | | each at the point of its registers' box nearest its root gate, 172.4 um from their centre on average (median 90.9 um) | signoff-22 | 7c6355d |
+| Flow's wire model against extraction | | worst paths' mean error within 0.09 ns from placement and within 0.11 ns from global routes (runs/deep_wires.rst, runs/deep_route.rst) | deep-10 | bcba116 |
 
 ### Compact derivative (release 1.6 layout)
 
@@ -256,9 +257,10 @@ cells, the kept reset and scan enable trees and the hand-off views, the metal-on
 the 200 MHz grade of release 1.3, the metal-only change of release 1.4 on both layouts with its patched sources,
 sign-off configurations and views, the compact derivative of release 1.5 with its plan, review, floorplan, sign-off
 configuration, views, pin table and checks, the power recovery of release 1.6 with its breakdown, plan, review,
-patch, equivalence proof and own power estimate, the whole sign-off runs of the three shipped layouts with nothing pending
-(`tb/pending` holds only the three own rows of the deep-history derivative), the deep-history derivative of release
-1.7 with its plan, floorplan trials, review, patches, proofs, layout, sign-off configuration, pin table and checks, the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
+patch, equivalence proof and own power estimate, the deep-history derivative of release 1.7 with its plan, floorplan
+trials, review, patches, proofs, layout, clock tree reading, wire values for placement and global routes, sign-off
+configuration, pin table and checks, the whole sign-off runs of all four layouts with SIGNOFF PASS (`tb/pending` holds
+only one own row of the deep-history derivative), the proof that the `clk_q` reset changes only at `clk_q` edges, and the project's own checks of the leaf gates, the spare set and the spares taken, the reset and scan
 enable trees, clock insertion and skew, cross-domain slack, idle power, scan shift through every chain, reset
 outputs, the Liberty read-back of both modes, each change's timing, cost and cut of wires, the sources and layouts
 that the changes start from, the grade's floorplan and abstract against the 180 MHz layout, each changed abstract
@@ -267,11 +269,10 @@ the net resistance by hand, each shown to fail on its bad input. The frozen outl
 holds since the first RTL freeze. The RTL freeze is at commit 13bb44b. The two RTL changes since, the 24-bit
 holdoff and the end of a holdoff by `trig_en`, are made in metal only.
 
-Open, on the deep-history derivative of release 1.7 only, each listed in `tb/pending` with its figure: `clk_smp`
-insertion delay of 2.82 ns against 2.7 ns, four `clk_q` registers up to 327.6 um from a `clk_q` spare flop against
-300 um, and global routing that leaves gcells one or two tracks over the released derates (18 and 32 on the final
-layout, best trial 3), so that its route stage goes on within the physical tracks (runs/deep_route.rst). Its die
-cannot take the 180 MHz grade's slot, so the chip floorplan must follow its shape. Nothing that sign-off or the
+Open, on the deep-history derivative of release 1.7 only, and listed in `tb/pending` with its figure: global routing
+leaves gcells one or two tracks over the released derates (17, 38 and 3 at the three global routes of the final
+layout, best of twenty trials 3), so that its route stage goes on within the physical tracks (runs/deep_route.rst).
+Its die cannot take the 180 MHz grade's slot, so the chip floorplan must follow its shape. Nothing that sign-off or the
 specification's targets ask for is open in the three shipped layouts. The die area goal of
 the derivative replaces the statement of work's starting utilization of 53% for it, since no outline can meet both
 (specification, "Compact derivative"). The project's own pre-route
@@ -281,8 +282,10 @@ listed below.
 Known weaknesses, found while building and checking the block:
 
 - The deep-history derivative is at the edge of its routing capacity: small changes moved its overflow between 2 and
-  139 gcells in the trials. About 1,500 hold buffers on its longer wires cost 1.7 mW, and its full-load power is
-  59.28 mW, 3.6 mW above the 180 MHz layout's, mostly the deeper banks (doc/release_1.7.rst).
+  139 gcells in the trials. Its hold slack is +0.062 ns, on a scan hop between clock branches, and its full-load
+  power is 58.69 mW, 3.0 mW above the 180 MHz layout's, mostly the deeper banks. Its spare flops added after placement
+  keep 100 um for later moves, which the repairs' moves of up to 196 um do not respect as a bound, so the spare
+  report on the final layout decides (doc/release_1.7.rst).
 
 - The compact derivative's hold slack is +0.055 ns, on the sample inputs in shift mode, and its insertion delay on
   clk_smp is 2.43 ns, 0.27 ns under the limit. Its global routing is clean only with derates of 50% on Metal2 over
@@ -336,12 +339,12 @@ the project's sign-off. The tools folder says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, with the 180 MHz, the 200 MHz and both derivatives' steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof, the derivatives' power equivalence proofs and the deep-history derivative's pass address proof; and every own check on its bad input The deep-history derivative's spare report is left out while its flop reach stays open (`tb/pending`); its bad inputs run |
+| `make ci` | The test command, with the 180 MHz, the 200 MHz and both derivatives' steps side by side: for each the flow through placement with the layout checks, equivalence of the placed netlist with the RTL, the early sign-off run, the spare report with its bad inputs and the floorplan check; the sign-off checks lock, design, bench, coverage and mutants of release 1.2 and bench, placement and goals of the base, lock, design and bench of release 1.3 and of the derivative, and lock, design, bench and mutants of both changes of release 1.4 on their patched sources; the reset alignment proof, the derivatives' power equivalence proofs and the deep-history derivative's pass address proof; the deep-history derivative's clock tree, routing and fill in a chain of their own, with the spare report on its final layout; and every own check on its bad input |
 | `make GRADE=200 TARGET`, `make grade-TARGET` | Any target below for the 200 MHz grade, in `build/g200` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | Any target below for the compact derivative, in `build/compact`; its `signoff` and `release` sign off the derivative alone, and `lef-compare`, `clear-timing` and `pin-table` hold its abstract, its clear of `trig_en` and its pin table |
 | `make reset-alignment`, `make reset-alignment-case` | The proof that the `clk_q` and `clk_seg` resets change only at `clk_q` edges, and the same on a copy that must fail |
 | `make GRADE=compact power-equivalence`, `make GRADE=compact power-equivalence-case` | The proof that each module of the release 1.6 patch equals its release 1.4 copy, and the same on a copy that must fail |
-| `make GRADE=deep TARGET`, `make deep-TARGET` | Any target for the deep-history derivative, in `build/deep`; its `signoff` and `release` sign off the derivative alone, `wire-correlation` and `leaf-gate-distance` compare its wire model with its extraction and measure its leaf gates, and `frozen-start` writes the start of its frozen check |
+| `make GRADE=deep TARGET`, `make deep-TARGET` | Any target for the deep-history derivative, in `build/deep`; its `signoff` and `release` sign off the derivative alone, `wire-correlation` fits its wire model for placement and global routes to its extraction, `clock-levels` reads its clock paths level by level, `leaf-gate-distance` measures its leaf gates, `spare-report-final` runs the spare report on the final layout, and `frozen-start` writes the start of its frozen check |
 | `make pass-address`, `make pass-address-case` | The proof of the deep-history derivative's first pass address and read count at every `k`, and the same on a copy that must fail |
 | `make GRADE=compact power-estimate POWER_STAGE=cts` | The own power estimate of a layout stage on the workload, with its breakdown by group, clock branch and unit |
 | `make place` | Synthesis, floorplan, power grid, scan, the first placement, the spare cells, the reset and scan enable trees and placement |
