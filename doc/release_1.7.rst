@@ -10,7 +10,8 @@ release 1.6, whose four history banks keep the last 1024 segments of each channe
 grade's die area. The three shipped layouts (the 180 MHz and 200 MHz layouts of release 1.4 and the compact
 derivative of release 1.6) are unchanged and rebuild byte for byte. From a clean checkout of commit 7c6355d, the
 sign-off command gave SIGNOFF PASS for ``ztu_deep`` at its locked limits and for the three shipped layouts (run
-signoff-22, ``runs/release_8.rst``), and every project check passed on the derivative and on its bad input but one:
+signoff-22, ``runs/release_8.rst``), ``make release`` gave SIGNOFF PASS under the release bars for all four (run
+release-9), and every project check passed on the derivative and on its bad input but one:
 global routing with the released derates, which stays listed in ``tb/pending`` after twenty trials (below).
 
 What changed

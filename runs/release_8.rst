@@ -63,14 +63,46 @@ own row stays open in ``tb/pending``: the derivative's global routing with the r
 Run release-9
 =============
 
-``make release`` was started in the build folder of run signoff-22 and had not ended when this record was written.
+``make release`` ran the four sign-off runs under the release bars, side by side in the build folder of run
+signoff-22, in 61 minutes with exit status 0. Nothing could stay open, and nothing did:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       12 of 12 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 2341 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ztu-disarm: 32 passed; not applicable: rebuilt, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       12 of 12 items passed, 828 s
+   PASS  drc          3 of 3 items passed, 2294 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ztu_g200-disarm: 32 passed; not applicable: rebuilt, levels
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 2026 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ztu_compact: 32 passed; not applicable: rebuilt, levels
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 2566 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ztu_deep: 32 passed; not applicable: rebuilt, levels
+
+The derivative's open row in ``tb/pending`` is a key of the project's own checks, without a colon, which the command
+does not judge. The row stays open, and the README says so.
 
 Continuous integration
 ======================
 
-``.ci/run`` on a clean clone of commit fc6868e, whose build and checks equal those of commit 7c6355d (the commits
-between change only documents, run records and the recorded figures), passed its 73 steps in 18 minutes 52 seconds,
-with the sign-off run deep-14 beside it on the same machine. The chain of the derivative's final layout took its clock
+``.ci/run`` on a clean clone of commit fc6868e passed its 73 steps in 18 minutes 52 seconds, with the sign-off run
+deep-14 beside it on the same machine. The commits after it up to 7c6355d change the open row of ``tb/pending``, the
+recorded excepted endpoints, the tools notes and run records. On a clean clone of commit 022430b, which adds the
+records of run signoff-22, the same 73 steps passed in 58 minutes 46 seconds, run at a lower priority beside the four
+sign-off runs of run release-9, three times as long as beside the one sign-off run of commit fc6868e. The chain of the derivative's final layout took its clock
 tree, routing and fill in 491 s and its spare report in 47 s, beside the other chains. Two earlier clones failed: one
 (commit db53acf) on a race between makes that two chains ran at once, which rebuilt the base's sources under each
 other (``FileExistsError: [Errno 17] File exists: 'build/base/rtl'``), mended by writing each content stamp through a

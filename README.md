@@ -25,7 +25,7 @@ its spares and the state register in yellow.
 
 ## Releases
 
-Release 1.7 adds the deep-history derivative, for the mid-range member of the scope family:
+Release 1.7 is commit 7c6355d. It adds the deep-history derivative, for the mid-range member of the scope family:
 the 180 MHz block with the function of release 1.4 and the clock gating of release 1.6, whose history banks keep the
 last 1024 segments of each channel (`RM_IHPSG13_2P_1024x32_c2_bm_bist`), so that zones reach up to 32,352 samples
 before the trigger at `k = 1`. It builds with `make GRADE=deep` from `rtl/` with `eco/release_1.7.patch` applied after
@@ -34,11 +34,12 @@ the patches of releases 1.4 and 1.6, and adds one input pin, `rb_req_addr[9]`. I
 2343.60 um within that grade's area. From a clean checkout of commit 7c6355d, `make signoff` rebuilt the release 1.1
 base, the HOLDOFF change of release 1.2 and the release 1.3 layout, each byte for byte, made the change of release 1.4
 on both, rebuilt the compact derivative of release 1.6 byte for byte, built the deep-history derivative, and signed
-off the four layouts side by side (run signoff-22): SIGNOFF PASS for each. `make release` on that build was not run
-yet. The
+off the four layouts side by side (run signoff-22): SIGNOFF PASS for each. `make release` then gave SIGNOFF PASS
+under the release bars for all four (run release-9). The
 project's own checks passed on each layout, each also on its bad input, but for one target of the derivative that
 stays open in `tb/pending` after twenty trials: global routing with the released derates. Its `clk_smp` insertion
-delay (2.44 ns) and spare flop reach (196.4 um), open on its first layout, are met. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other layouts,
+delay (2.44 ns) and spare flop reach (196.4 um), open on its first layout, are met. Later commits change only
+documents and run records. [doc/release_1.7.rst](doc/release_1.7.rst) gives the figures against the other layouts,
 the power by group, the clock tree's reading and what was not run. Release 1.6 still builds at its commit.
 
 Release 1.6 is commit 1fb5e31. It lays the compact derivative out again for the supply budget of the low-cost member
