@@ -134,6 +134,24 @@ while {[llength $uncovered] > 0} {
     }
     incr index
   }
+  # A register that no cluster with room reaches keeps only the reach that the layout must hold, without the margin
+  # for later moves, and the spare report on the final layout decides
+  if {$best_gain == 0} {
+    set left {}
+    foreach register $uncovered {
+      lassign $register domain x y inst
+      set distance [nearest_flop $domain $x $y]
+      if {$distance <= 300.0} {
+        puts [format "spare flops: %s keeps no margin, %.1f um from a spare flop" [$inst getName] $distance]
+      } else {
+        lappend left $register
+      }
+    }
+    set uncovered $left
+    if {[llength $uncovered] == 0} {
+      break
+    }
+  }
   if {$best_gain == 0} {
     foreach register $uncovered {
       lassign $register domain x y inst

@@ -413,6 +413,51 @@ while {1} {
     set covered($register_index) 1
   }
 }
+
+# Settle the registers that are still left over
+# Such a register keeps only the reach that the layout must hold, without the margin for later moves: a flop of its
+# domain within that reach is accepted, or else the nearest free cluster takes one. The spare report on the final
+# layout decides.
+set layout_reach 300.0
+proc cluster_distance {cluster register_x register_y} {
+  lassign $cluster column row width x y
+  return [expr {abs($register_x - $x - $width / 2.0) + abs($register_y - $y - 1.89)}]
+}
+for {set register_index 0} {$register_index < [llength $registers]} {incr register_index} {
+  if {[info exists covered($register_index)]} {
+    continue
+  }
+  lassign [lindex $registers $register_index] domain register_x register_y
+  set nearest -1
+  for {set index 0} {$index < $cluster_count} {incr index} {
+    set distance [cluster_distance [lindex $clusters $index] $register_x $register_y]
+    if {$distance > $layout_reach} {
+      continue
+    }
+    if {[info exists cluster_domains($index)] && $domain in $cluster_domains($index)} {
+      set covered($register_index) 1
+      puts [format "spares: a %s register %.1f um from cluster %s keeps no margin" $domain $distance \
+        [join [lrange [lindex $clusters $index] 0 1] _]]
+      break
+    }
+    if {![info exists control_cluster($index)] && ![info exists cluster_domains($index)]
+        && ($nearest < 0 || $distance < $nearest_distance)} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  if {[info exists covered($register_index)] || $nearest < 0} {
+    continue
+  }
+  set cluster_domains($nearest) [list $domain]
+  set covered($register_index) 1
+  foreach other $reach($nearest,$domain) {
+    set covered($other) 1
+  }
+  puts [format "spares: cluster %s takes a %s flop for a register %.1f um away" \
+    [join [lrange [lindex $clusters $nearest] 0 1] _] $domain $nearest_distance]
+}
+
 set uncovered [expr {[llength $registers] - [array size covered]}]
 if {$uncovered > 0} {
   for {set register_index 0} {$register_index < [llength $registers]} {incr register_index} {
