@@ -23,7 +23,7 @@ CHECK_RTL ?= $(RTL)
 CHECK_BENCH_FILES ?= $(BENCH_FILES)
 CHECK_BENCH_INC ?= $(BENCH_INC)
 
-.PHONY: checks clock-tree crossing-slack tree-report tree-report-case tree-report-eco-case idle-power activity \
+.PHONY: checks clock-tree reset-clear-timing reset-clear-timing-case crossing-slack tree-report tree-report-case tree-report-eco-case idle-power activity \
     scan-flush reset-outputs check-cases
 
 checks: leaf-gates clock-tree crossing-slack tree-report idle-power scan-flush reset-outputs liberty-readback \
@@ -46,6 +46,33 @@ clock-tree:
 	done; test $$failed -eq 0
 
 # Slack per cross-domain path group, one corner a session, joined into one report
+# Reset clears through clear pins, timed at their capture edges, one corner a session, joined into one report
+# The sign-off timing leaves the clear arcs out, so this check turns them on and times every path from the
+# reset registers through a clear pin.
+reset-clear-timing:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/reset_clear_timing.rpt
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	    echo "reset clears at the $$corner corner on $(CHECK_LAYOUT) with $(FUNC_SDC)"; \
+	    rm -f $(CHECK_DIR)/reset_clear_timing_$$corner.rpt; \
+	    ( $(check_env) ZTU_CORNERS=$$corner ZTU_SPEF_SLOW=$(CHECK_SPEF_SLOW) ZTU_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	        $(call run_layout_script,$(CHECK_SCRIPTS)/reset_clear_timing.tcl,$(CHECK_DIR)/reset_clear_timing_$$corner.log) ) \
+	        || failed=$$((failed + 1)); \
+	    test -f $(CHECK_DIR)/reset_clear_timing_$$corner.rpt \
+	        || { echo "FAIL no report at the $$corner corner, see $(CHECK_DIR)/reset_clear_timing_$$corner.log"; \
+	             failed=$$((failed + 1)); continue; }; \
+	    cat $(CHECK_DIR)/reset_clear_timing_$$corner.rpt >> $(CHECK_DIR)/reset_clear_timing.rpt; \
+	    echo >> $(CHECK_DIR)/reset_clear_timing.rpt; \
+	done; \
+	echo "reset clear report: $(CHECK_DIR)/reset_clear_timing.rpt"; test $$failed -eq 0
+
+# Constraints that load the run bit's net, whose late clear of CTRL.run the check must refuse
+# They take the 180 MHz grade's constraints on every grade, since the load outweighs the difference.
+reset-clear-timing-case:
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,reset-clear-timing CHECK_DIR=$(CASE_DIR)/reset_clear_late_run CHECK_CORNERS=slow \
+	    FUNC_SDC=$(CASES)/reset_clear_late_run.sdc,reset_clear_late_run,^FAIL clear of CTRL.run into run_sync: setup -)
+
 crossing-slack:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/crossing_slack.rpt
