@@ -1,55 +1,50 @@
 # Winneba-ZTU build
 
 THREADS ?= 8
-# Placement and routing follow the thread count, so the layout stages always take 8, as the base was built.
+# Placement and routing follow the thread count, so the layout stages always take 8.
 LAYOUT_THREADS := 8
 SEED ?= 1
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-# Speed grade: 180 (release 1.2, the metal-only change on the release 1.1 layout) or 200 (its own layout in
-# build/g200). Both are built from this checkout, and `make signoff` signs off both.
+# Layout: the 180 MHz grade in build, the 200 MHz grade in build/g200, the compact derivative in build/compact and
+# the deep-history derivative in build/deep, each laid out from the sources of release 1.8. GRADE=1.1 builds the
+# floorplan of release 1.1 in build/release_1.1, whose ports, pins, pin order and outline every layout keeps.
 GRADE ?= 180
-ifeq ($(GRADE),200)
-BUILD ?= build/g200
-DESIGN := design_g200.json
-FUNC_SDC := constraints/ztu_g200_func.sdc
-SIGNOFF_CONFIG := signoff/ztu_g200.toml
-# The grade takes its pins from the floorplan of the 180 MHz layout
-REFERENCE_BUILD := build
-export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
-ZTU_PLAN :=
-unexport ZTU_PLAN
-# The checks' ECO cases name the grade's own spares and nets
-TREE_ECO_CASE := g200_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
-LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
-# The grade's spares follow their own plan, and its report sets them beside the 180 MHz layout's, placed or routed
-SPARE_PLAN := 1.3
-SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
-SPARE_COMPARE_PLAN := 1.1
-else ifeq ($(GRADE),180)
+PIN_REFERENCE_BUILD := build/release_1.1
+ifeq ($(GRADE),180)
 BUILD ?= build
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu.toml
-# A call from the grade's or the derivative's make must not take its pin reference or plan along
-ZTU_PIN_REFERENCE :=
-unexport ZTU_PIN_REFERENCE
-ZTU_PLAN :=
-unexport ZTU_PLAN
-SPARE_PLAN := 1.1
+# The checks' ECO cases name the layout's own spares and nets
+TREE_ECO_CASE := g200_tree_reset_wrong_domain
+TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+SPARE_PLAN := 1.3
+else ifeq ($(GRADE),200)
+BUILD ?= build/g200
+DESIGN := design_g200.json
+FUNC_SDC := constraints/ztu_g200_func.sdc
+SIGNOFF_CONFIG := signoff/ztu_g200.toml
+# The grade is held to the 180 MHz layout's floorplan, grid and abstract
+REFERENCE_BUILD := build
+TREE_ECO_CASE := g200_tree_reset_wrong_domain
+TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+SPARE_PLAN := 1.3
+SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
+SPARE_COMPARE_PLAN := 1.3
 else ifeq ($(GRADE),compact)
-# The compact derivative: the 180 MHz block with the function of release 1.4, laid out in its own smaller outline
+# The compact derivative: the 180 MHz block with the clock gating of release 1.6, laid out in its own smaller outline
 BUILD ?= build/compact
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu_compact.toml
 REFERENCE_BUILD := build
 export ZTU_PLAN := compact
-# Pins keep the edges and order of the 180 MHz floorplan
-export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
 TREE_ECO_CASE := compact_tree_reset_wrong_domain
 TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_199_out
 LEAF_GATE_ECO_CASE := compact_leaf_gate_eco_wrong_domain
@@ -57,18 +52,16 @@ LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_g
 SPARE_PLAN := compact
 SPARE_CONTROL_CASE := 3_7
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
-SPARE_COMPARE_PLAN := 1.1
+SPARE_COMPARE_PLAN := 1.3
 else ifeq ($(GRADE),deep)
-# The deep-history derivative: the 180 MHz block with the function of release 1.4, the clock gating of release 1.6
-# and 1024-segment history banks, laid out in its own outline
+# The deep-history derivative: the compact derivative's function and clock gating with 1024-segment history banks,
+# laid out in its own outline
 BUILD ?= build/deep
 DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu_deep.toml
 REFERENCE_BUILD := build
 export ZTU_PLAN := deep
-# Pins keep the edges and order of the 180 MHz floorplan
-export ZTU_PIN_REFERENCE := $(REFERENCE_BUILD)/floorplan.def
 TREE_ECO_CASE := deep_tree_reset_wrong_domain
 TREE_ECO_MESSAGE := spare_0_5_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := deep_leaf_gate_eco_wrong_domain
@@ -77,11 +70,29 @@ SPARE_PLAN := compact
 SPARE_CASE_CLUSTER := 2_7
 SPARE_CONTROL_CASE := 1_10
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
-SPARE_COMPARE_PLAN := 1.1
+SPARE_COMPARE_PLAN := 1.3
+else ifeq ($(GRADE),1.1)
+# The floorplan of release 1.1, from its own sources and layout scripts
+BUILD ?= $(PIN_REFERENCE_BUILD)
+DESIGN := design.json
+FUNC_SDC := constraints/ztu_func.sdc
+SPARE_PLAN := 1.1
 else
-$(error GRADE is 180, 200, compact or deep, not $(GRADE))
+$(error GRADE is 180, 200, compact, deep or 1.1, not $(GRADE))
 endif
 DERIVATIVE := $(filter compact deep,$(GRADE))
+LAID_OUT := $(filter 180 200 compact deep,$(GRADE))
+ifdef LAID_OUT
+# Every layout takes its pins from the floorplan of release 1.1
+export ZTU_PIN_REFERENCE := $(PIN_REFERENCE_BUILD)/floorplan.def
+else
+ZTU_PIN_REFERENCE :=
+unexport ZTU_PIN_REFERENCE
+endif
+ifndef DERIVATIVE
+ZTU_PLAN :=
+unexport ZTU_PLAN
+endif
 SIGNOFF_LIMITS := $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG))
 LOG_DIR := $(BUILD)/logs
 STAMP_DIR := $(BUILD)/stamps
@@ -89,7 +100,6 @@ SYNTH_DIR := $(BUILD)/synth
 SIM_DIR := $(BUILD)/sim
 SYNTH_NETLIST := $(SYNTH_DIR)/ztu.v
 SHIFT_SDC := constraints/ztu_shift.sdc
-SIGNOFF_ECO_CONFIG := signoff/ztu_eco.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 # Design description
@@ -107,47 +117,47 @@ SCAN_ENABLE := scan_en
 SCAN_OUT := scan_out
 EQUIV_BUDGET_S := 900
 
-# Release 1.2 is a metal-only change on the layout of release 1.1. The base layout is built from the sources of
-# release 1.1, which eco/release_1.1.patch recovers from copies of rtl/, tb/ and design.json.
+# Sources of release 1.1, which eco/release_1.1.patch recovers from copies of rtl/, tb/ and design.json, and its
+# layout scripts, which eco/release_1.2_flow.patch recovers from copies of flow/. They give the floorplan of release
+# 1.1 alone.
 BASE_DIR := $(BUILD)/base
 BASE_PATCH := eco/release_1.1.patch
 BASE_MANIFEST := eco/release_1.1.sha256
 BASE_RTL := $(addprefix $(BASE_DIR)/,$(RTL))
-ECO_DIR := $(BUILD)/eco
-
-# The layout scripts have moved on since release 1.2, so its layout is built from the release's scripts, which
-# eco/release_1.2_flow.patch recovers from copies of flow/. The 200 MHz grade reads flow/ itself.
 RELEASE_FLOW_PATCH := eco/release_1.2_flow.patch
 RELEASE_FLOW_MANIFEST := eco/release_1.2_flow.sha256
 RELEASE_FLOW := $(addprefix $(BASE_DIR)/,$(shell awk '!/^\#/ {print $$2}' $(RELEASE_FLOW_MANIFEST)))
-ifeq ($(GRADE),200)
+
+# Sources of release 1.8: rtl/, tb/ and the design description hold release 1.3. The grades take the patches of
+# releases 1.4 and 1.8. The derivatives take the clock gating of release 1.6 after release 1.4, the deep-history
+# derivative its 1024-word banks of release 1.7 after that, and both the change of release 1.8 on those sources.
+ifdef LAID_OUT
 FLOW_DIR := flow
-SYNTH_DESIGN := $(DESIGN)
-SYNTH_RTL := $(RTL)
-else ifdef DERIVATIVE
-# A derivative is synthesized from the sources of release 1.4, which eco/release_1.4.patch gives from copies of
-# rtl/, tb/ and the design description, with the clock gating of release 1.6 from eco/release_1.6.patch. The
-# deep-history derivative's own patch then gives it the 1024-word banks behind a wrapper of their own.
-FLOW_DIR := flow
-COMPACT_SRC := $(BUILD)/src
-SYNTH_DESIGN := $(COMPACT_SRC)/$(DESIGN)
+SOURCE_DIR := $(BUILD)/src
+SYNTH_DESIGN := $(SOURCE_DIR)/$(DESIGN)
+ifdef DERIVATIVE
+SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.6.patch $(if $(filter deep,$(GRADE)),eco/release_1.7.patch) \
+    eco/release_1.8_gated.patch
+else
+SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.8.patch
+endif
 ifeq ($(GRADE),deep)
 MACROS := $(subst RM_IHPSG13_2P_512x32,RM_IHPSG13_2P_1024x32,$(MACROS))
-SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(subst rtl/ztu_sram_2p_512x32.sv,rtl/ztu_sram_2p_1024x32.sv,$(RTL)))
+SYNTH_RTL := $(addprefix $(SOURCE_DIR)/,$(subst rtl/ztu_sram_2p_512x32.sv,rtl/ztu_sram_2p_1024x32.sv,$(RTL)))
 else
-SYNTH_RTL := $(addprefix $(COMPACT_SRC)/,$(RTL))
+SYNTH_RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
 endif
-# The checks simulate the derivative's own sources
+# The checks and the bench simulate the layout's own sources
 CHECK_RTL ?= $(SYNTH_RTL)
-CHECK_BENCH_FILES ?= $(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))
-CHECK_BENCH_INC ?= $(addprefix $(COMPACT_SRC)/,$(BENCH_INC))
+CHECK_BENCH_FILES ?= $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
+CHECK_BENCH_INC ?= $(addprefix $(SOURCE_DIR)/,$(BENCH_INC))
 else
 FLOW_DIR := $(BASE_DIR)/flow
 SYNTH_DESIGN := $(BASE_DIR)/design.json
 SYNTH_RTL := $(BASE_RTL)
 endif
 
-# Layout that the views, the GDS and the checks read: the base, or the ECO with LAYOUT_DIR=$(ECO_DIR)
+# Layout that the views, the GDS and the checks read
 LAYOUT_DIR ?= $(BUILD)
 LAYOUT_TAG := $(subst /,-,$(patsubst $(BUILD)%,%,$(LAYOUT_DIR)))
 
@@ -156,13 +166,10 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: disarm-sources disarm-start disarm-synth disarm-spare disarm-patch disarm-netlist disarm-equiv disarm \
-        disarm-equiv-signoff disarm-picture \
-        disarm-views disarm-all disarm-timing disarm-report disarm-cases disarm-lef-compare signoff-disarm \
-        release-disarm signoff-ci-disarm signoff-eco release-eco signoff-grade release-grade
 .PHONY: reference lef-compare lef-compare-case all synth floorplan pdn global spares place layout-check netlist equiv early floorplan-check picture \
         floorplan-check-cases leaf-gates spare-report spare-report-case spare-report-eco-case net-resistance \
-        net-resistance-case spare-report-final cts route finish views gds bench four-state signoff-ci signoff release ci clean FORCE
+        net-resistance-case spare-report-final cts route finish views gds bench four-state signoff-ci signoff signoff-layout release release-layout layouts \
+        own-checks frozen-start ci clean FORCE
 
 all: place layout-check equiv early
 
@@ -177,7 +184,7 @@ $(STAMP_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-# Sources of the base
+# Sources of release 1.1 and its layout scripts
 INPUTS_base := $(BASE_PATCH) $(BASE_MANIFEST) $(RTL) $(wildcard tb/*) design.json $(wildcard tests/faults/*.patch) \
     $(RELEASE_FLOW_PATCH) $(RELEASE_FLOW_MANIFEST) $(wildcard flow/*) scripts/base_sources.py
 base: $(BASE_DIR)/design.json
@@ -185,17 +192,27 @@ $(BASE_DIR)/design.json $(BASE_RTL) $(RELEASE_FLOW) &: $(STAMP_DIR)/base.sum
 	python3 scripts/base_sources.py --patch $(BASE_PATCH) --manifest $(BASE_MANIFEST) \
 	    --flow-patch $(RELEASE_FLOW_PATCH) --flow-manifest $(RELEASE_FLOW_MANIFEST) --out $(BASE_DIR)
 
-# Sources of a derivative
-ifdef DERIVATIVE
-COMPACT_PATCHES := eco/release_1.4.patch eco/release_1.6.patch $(if $(filter deep,$(GRADE)),eco/release_1.7.patch)
-INPUTS_$(GRADE)-sources := $(COMPACT_PATCHES) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
+# The sources of release 1.1 from a patch with one changed line, which the release's hashes must refuse
+base-case:
+	@mkdir -p $(BUILD)/cases
+	@sed '0,/^+  logic \[15:0\] hold_count;/s//+  logic [14:0] hold_count;/' $(BASE_PATCH) > $(BUILD)/cases/base.patch
+	@if python3 scripts/base_sources.py --patch $(BUILD)/cases/base.patch --manifest $(BASE_MANIFEST) \
+	    --out $(BUILD)/cases/base > $(BUILD)/cases/base.log 2>&1; then \
+	    echo "FAIL the base sources passed a changed patch"; exit 1; \
+	elif line=$$(grep -m1 "differs from the release's" $(BUILD)/cases/base.log); then \
+	    echo "the base sources refuse a changed patch: $$line"; \
+	else echo "FAIL the base sources failed without naming the changed file"; cat $(BUILD)/cases/base.log; exit 1; fi
+
+# Sources of the layout
+ifdef LAID_OUT
+INPUTS_$(GRADE)-sources := $(SOURCE_PATCHES) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
     scripts/base_sources.py
 $(GRADE)-sources: $(SYNTH_DESIGN)
 $(SYNTH_DESIGN) $(SYNTH_RTL) &: $(STAMP_DIR)/$(GRADE)-sources.sum
-	python3 scripts/base_sources.py $(addprefix --patch ,$(COMPACT_PATCHES)) --design $(DESIGN) --out $(COMPACT_SRC)
+	python3 scripts/base_sources.py $(addprefix --patch ,$(SOURCE_PATCHES)) --design $(DESIGN) --out $(SOURCE_DIR)
 endif
 
-# Synthesis, from the base's sources, the grade's or the derivative's
+# Synthesis, from the layout's sources or those of release 1.1
 INPUTS_synth := $(SYNTH_DESIGN) $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
@@ -454,384 +471,67 @@ $(LAYOUT_DIR)/final_%.spef $(LAYOUT_DIR)/ztu_%.lib: $(STAMP_DIR)/views$(LAYOUT_T
 $(LAYOUT_DIR)/ztu_shift_%.lib: $(STAMP_DIR)/views$(LAYOUT_TAG).sum $(LAYOUT_DIR)/final_%.spef
 	$(call layout_view,shift_view,$*)
 
-# Metal-only change of release 1.2
-# The new RTL is synthesized with the whole library, as the reference of equivalence and sign-off, and with the
-# spare kinds alone, as the source of the patch. The patch is derived from the base's routed netlist and applied
-# to its routed database, and the GDS and views of the result are written as for the base.
-SPARE_KINDS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_2 \
-    sg13g2_buf_2 sg13g2_tielo sg13g2_tiehi sg13g2_dfrbpq_1 sg13g2_slgcp_1
-# The spare kinds are built for a 5 ns period, shorter than clk_seg's 11.11 ns, because their cells lie up to a
-# few hundred microns apart. At the constraints' own periods the counter's borrow became a long chain that
-# missed setup once routed (run eco-1).
-ECO_SYNTH_PERIOD := 5
-ECO_SYNTH := $(ECO_DIR)/synth/ztu.v
-ECO_SPARE_SYNTH := $(ECO_DIR)/spare/ztu.v
-
-INPUTS_eco-synth := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
-eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): $(STAMP_DIR)/eco-synth.sum
-	$(call synthesize,$(ECO_DIR)/synth,$(RTL))
-
-INPUTS_eco-spare := $(INPUTS_eco-synth)
-eco-spare: $(ECO_SPARE_SYNTH)
-$(ECO_SPARE_SYNTH): $(STAMP_DIR)/eco-spare.sum
-	$(call synthesize,$(ECO_DIR)/spare,$(RTL),ZTU_ONLY_CELLS="$(SPARE_KINDS)" ZTU_SYNTH_PERIOD=$(ECO_SYNTH_PERIOD))
-
-# The base must be the routed layout of release 1.1, byte for byte
-INPUTS_base-check := $(BUILD)/final.def $(BUILD)/final.odb $(SYNTH_NETLIST) $(BASE_MANIFEST)
-base-check: $(BUILD)/base.checked
-$(BUILD)/base.checked: $(STAMP_DIR)/base-check.sum
-	@grep -E ' (final\.def|final\.odb|synth/ztu\.v)$$' $(BASE_MANIFEST) | awk '{print $$1 "  $(BUILD)/" $$2}' | sha256sum -c
-	@touch $@
-
-# Patch: spare cells bound to the changed logic, as connection edits
-ECO_LIBERTY := $(CELL_LIB_SLOW)
-INPUTS_eco-patch := $(BUILD)/final.v $(BUILD)/final.def $(ECO_SPARE_SYNTH) $(FUNC_SDC) scripts/eco_patch.py
-eco-patch: $(ECO_DIR)/patch.tcl
-$(ECO_DIR)/patch.tcl $(ECO_DIR)/record.json $(ECO_DIR)/pins.txt &: $(STAMP_DIR)/eco-patch.sum
-	@mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py --base $(BUILD)/final.v --base-def $(BUILD)/final.def --new $(ECO_SPARE_SYNTH) \
-	    --liberty $(ECO_LIBERTY) --sdc $(FUNC_SDC) --tcl $(ECO_DIR)/patch.tcl --record $(ECO_DIR)/record.json \
-	    --pins $(ECO_DIR)/pins.txt \
-	    > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
-	@grep -E '^patch: (spares taken|[0-9]+ new registers|[0-9]+ gates|[0-9]+ nets)' $(ECO_DIR)/patch.log
-
-# Patched netlist before routing, proved equal to the new RTL
-# The new registers hold their value through a multiplexer where the RTL gates their clock, so clock gates
-# are compared as enables.
-INPUTS_eco-netlist := $(BUILD)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_TIMED) $(FLOW_DIR)/eco.tcl
-eco-netlist: $(ECO_DIR)/patched.v
-$(ECO_DIR)/patched.v: $(STAMP_DIR)/eco-netlist.sum
-	$(call eco_stage,1,$(ECO_DIR)/logs/eco_netlist.log)
-
-ECO_EQUIV_SETTINGS := clock_gates: as_enables
-INPUTS_eco-equiv := $(ECO_DIR)/patched.v $(ECO_DIR)/record.json $(ECO_SYNTH) $(RTL) scripts/name_spare_flops.py \
-    tools/equivalence.yaml.in tools/hooks/equivalence.sh tools/hooks/remove_ports.py
-eco-equiv: $(ECO_DIR)/patched.equivalent
-$(ECO_DIR)/patched.equivalent: $(STAMP_DIR)/eco-equiv.sum
-	python3 scripts/name_spare_flops.py $(ECO_DIR)/patched.v $(ECO_DIR)/record.json $(ECO_DIR)/patched_named.v
-	$(call equivalence,$(ECO_DIR)/patched_named.v,$(RTL),$(ECO_DIR)/synth/hints,$(ECO_DIR)/equivalence,$(ECO_EQUIV_SETTINGS))
-	@touch $@
-
-# Routed change
-INPUTS_eco := $(BUILD)/base.checked $(BUILD)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_TIMED) $(FLOW_DIR)/eco.tcl
-eco: $(ECO_DIR)/final.odb
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(STAMP_DIR)/eco.sum
-	$(call eco_stage,0,$(ECO_DIR)/logs/eco.log)
-
-# GDS and views of the change
-eco-views: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) THREADS=$(THREADS) gds views
-
-eco-all: eco-synth eco-views
-
-# Timing of every path through the change, one corner a session
-ECO_TIMING_DIR ?= $(ECO_DIR)
-ECO_PINS ?= $(ECO_TIMING_DIR)/pins.txt
-eco-timing: $(ECO_PINS)
-	@mkdir -p $(ECO_TIMING_DIR)/checks
-	@failed=0; for corner in slow fast; do \
-	    spef=$(ECO_TIMING_DIR)/final_$$corner.spef; \
-	    echo "timing of the change at the $$corner corner"; \
-	    ( env ZTU_LAYOUT=$(ECO_TIMING_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_TIMING_DIR)/checks ZTU_THREADS=$(CHECK_THREADS) \
-	        ZTU_CORNERS=$$corner ZTU_SPEF_$$(echo $$corner | tr a-z A-Z)=$$spef ZTU_ECO_PINS=$(ECO_PINS) \
-	        ZTU_ECO_CLEAR_PATHS='$(ECO_CLEAR_PATHS)' \
-	        $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/checks/eco_timing_$$corner.log) ) \
-	        || failed=$$((failed + 1)); \
-	    tail -n 2 $(ECO_TIMING_DIR)/checks/eco_timing_$$corner.rpt; \
-	done; test $$failed -eq 0
-
-# Cost of the change: spares, nets rerouted, layers changed, longest new net
-ECO_REPORT := python3 scripts/eco_report.py
-eco-report: $(ECO_DIR)/final.def
-	@mkdir -p $(ECO_DIR)/checks
-	$(ECO_REPORT) $(BUILD)/final.def $(ECO_DIR)/final.def --record $(ECO_DIR)/record.json \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(ECO_DIR)/checks/eco_report.rpt
-
-# The change's own checks on inputs that they must refuse
-# The report must refuse a base in which one cell stands elsewhere, the timing a pin that the layout lacks,
-# and the naming of flops a record whose flop the netlist lacks.
-eco-cases: $(ECO_DIR)/final.def
-	@mkdir -p $(ECO_DIR)/checks/cases
-	@sed -E '0,/^ +- spare_3_7_mux sg13g2_mux2_1 \+ FIXED \( [0-9]+ /s//&4/' $(BUILD)/final.def > $(ECO_DIR)/checks/cases/moved.def
-	@if $(ECO_REPORT) $(ECO_DIR)/checks/cases/moved.def $(ECO_DIR)/final.def --record $(ECO_DIR)/record.json \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(ECO_DIR)/checks/cases/moved.rpt \
-	    > $(ECO_DIR)/checks/cases/moved.log 2>&1; then echo "FAIL the change report passed a moved cell"; exit 1; \
-	elif grep -q "FAIL cells differ" $(ECO_DIR)/checks/cases/moved.log; then \
-	    echo "the change report refuses a moved cell: $$(grep -m1 -o 'moved .*' $(ECO_DIR)/checks/cases/moved.log)"; \
-	else echo "FAIL the change report failed without naming the moved cell"; exit 1; fi
-	@echo spare_3_7_absent/X > $(ECO_DIR)/checks/cases/pins.txt
-	@if ( env ZTU_LAYOUT=$(ECO_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(ECO_DIR)/checks/cases ZTU_CORNERS=slow \
-	    ZTU_SPEF_SLOW=$(ECO_DIR)/final_slow.spef ZTU_ECO_PINS=$(ECO_DIR)/checks/cases/pins.txt \
-	    $(call run_layout_script,scripts/eco_timing.tcl,$(ECO_DIR)/checks/cases/pins.log) ) > /dev/null; then \
-	    echo "FAIL the change's timing passed an absent pin"; exit 1; \
-	elif grep -q "no pin spare_3_7_absent/X" $(ECO_DIR)/checks/cases/pins.log; then \
-	    echo "the change's timing refuses an absent pin"; \
-	else echo "FAIL the change's timing failed without naming the absent pin"; exit 1; fi
-	@sed 's/"spare_[0-9]*_[0-9]*_flop\(_1\)\?"/"spare_99_99_flop"/' $(ECO_DIR)/record.json > $(ECO_DIR)/checks/cases/record.json
-	@if python3 scripts/name_spare_flops.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/cases/record.json \
-	    $(ECO_DIR)/checks/cases/named.v > $(ECO_DIR)/checks/cases/named.log 2>&1; then \
-	    echo "FAIL the naming of flops passed a flop that the netlist lacks"; exit 1; \
-	else echo "the naming of flops refuses $$(grep -m1 -o 'spare_99_99_flop appears 0 times' $(ECO_DIR)/checks/cases/named.log)"; fi
-
-# The base's sources from a patch with one changed line, which the release's hashes must refuse
-base-case:
-	@mkdir -p $(BUILD)/cases
-	@sed '0,/^+  logic \[15:0\] hold_count;/s//+  logic [14:0] hold_count;/' $(BASE_PATCH) > $(BUILD)/cases/base.patch
-	@if python3 scripts/base_sources.py --patch $(BUILD)/cases/base.patch --manifest $(BASE_MANIFEST) \
-	    --out $(BUILD)/cases/base > $(BUILD)/cases/base.log 2>&1; then \
-	    echo "FAIL the base sources passed a changed patch"; exit 1; \
-	elif line=$$(grep -m1 "differs from the release's" $(BUILD)/cases/base.log); then \
-	    echo "the base sources refuse a changed patch: $$line"; \
-	else echo "FAIL the base sources failed without naming the changed file"; cat $(BUILD)/cases/base.log; exit 1; fi
-
-# Metal-only change of release 1.4: clearing trig_en ends a holdoff
-# It is made on the released layout of each grade, release 1.2 at 180 MHz and release 1.3 at 200 MHz. The RTL and
-# bench change is eco/release_1.4.patch, applied to copies of rtl/, tb/ and the design description. Wires of changed
-# nets are kept but for the pieces to lost pins, and new wire stays below Metal5.
-DISARM_PATCH := eco/release_1.4.patch
-DISARM_DIR := $(BUILD)/disarm
-DISARM_SRC := $(DISARM_DIR)/src
-DISARM_DESIGN := $(DISARM_SRC)/$(DESIGN)
-DISARM_RTL := $(addprefix $(DISARM_SRC)/,$(call design,' '.join(d['files'])))
-DISARM_SYNTH := $(DISARM_DIR)/synth/ztu.v
-DISARM_SPARE_SYNTH := $(DISARM_DIR)/spare/ztu.v
-DISARM_HELD := Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
-DISARM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
-ifeq ($(GRADE),200)
-DISARM_START := $(BUILD)
-DISARM_START_MANIFEST := eco/release_1.3.sha256
-DISARM_CONFIG := signoff/ztu_g200_disarm.toml
-DISARM_RECORD := $(DISARM_DIR)/record.json
-DISARM_EQUIV_DECIDES := yes
-else
-DISARM_START := $(ECO_DIR)
-DISARM_START_MANIFEST := eco/release_1.2.sha256
-DISARM_BASE_RECORD := $(ECO_DIR)/record.json
-DISARM_CONFIG := signoff/ztu_disarm.toml
-# The flops of release 1.2 hold their value through a multiplexer where the RTL gates their clock
-DISARM_EQUIV_SETTINGS := $(ECO_EQUIV_SETTINGS)
-# The spares of release 1.2 and of this change, for the checks
-DISARM_RECORD := $(DISARM_DIR)/record_all.json
-endif
-
-# Sources of the change
-INPUTS_disarm-sources := $(DISARM_PATCH) $(RTL) $(wildcard tb/*) $(DESIGN) $(wildcard tests/faults/*.patch) \
-    scripts/base_sources.py
-disarm-sources: $(DISARM_DESIGN)
-$(DISARM_DESIGN) $(DISARM_RTL) &: $(STAMP_DIR)/disarm-sources.sum
-	python3 scripts/base_sources.py --patch $(DISARM_PATCH) --design $(DESIGN) --out $(DISARM_SRC)
-
-# The start must be the routed layout of the grade's release, byte for byte
-INPUTS_disarm-start := $(DISARM_START)/final.def $(DISARM_START)/final.odb $(DISARM_START_MANIFEST)
-disarm-start: $(DISARM_DIR)/start.checked
-$(DISARM_DIR)/start.checked: $(STAMP_DIR)/disarm-start.sum
-	@mkdir -p $(DISARM_DIR)
-	@grep -E ' (final\.def|final\.odb)$$' $(DISARM_START_MANIFEST) | awk '{print $$1 "  $(DISARM_START)/" $$2}' | sha256sum -c
-	@touch $@
-
-# The new RTL with the whole library, as the reference, and with the spare kinds alone, as the source of the patch
-INPUTS_disarm-synth := $(DISARM_DESIGN) $(DISARM_RTL) $(FUNC_SDC) tools/synth.tcl tools/hooks/gate_test_enable.py
-disarm-synth: $(DISARM_SYNTH)
-$(DISARM_SYNTH): $(STAMP_DIR)/disarm-synth.sum
-	$(call synthesize,$(DISARM_DIR)/synth,$(DISARM_RTL))
-
-INPUTS_disarm-spare := $(INPUTS_disarm-synth)
-disarm-spare: $(DISARM_SPARE_SYNTH)
-$(DISARM_SPARE_SYNTH): $(STAMP_DIR)/disarm-spare.sum
-	$(call synthesize,$(DISARM_DIR)/spare,$(DISARM_RTL),ZTU_ONLY_CELLS="$(SPARE_KINDS)" ZTU_SYNTH_PERIOD=$(ECO_SYNTH_PERIOD))
-
-# Patch, and the cut of the wires to lost pins
-INPUTS_disarm-patch := $(DISARM_DIR)/start.checked $(DISARM_START)/final.v $(DISARM_START)/final.def \
-    $(DISARM_SPARE_SYNTH) $(FUNC_SDC) $(DISARM_BASE_RECORD) scripts/eco_patch.py scripts/eco_prune.py scripts/merge_records.py
-disarm-patch: $(DISARM_DIR)/patch.tcl
-$(DISARM_DIR)/patch.tcl $(DISARM_DIR)/record.json $(DISARM_DIR)/pins.txt $(DISARM_DIR)/prune.tcl \
-    $(filter-out $(DISARM_DIR)/record.json,$(DISARM_RECORD)) &: \
-    $(STAMP_DIR)/disarm-patch.sum
-	@mkdir -p $(DISARM_DIR)
-	python3 scripts/eco_patch.py --base $(DISARM_START)/final.v --base-def $(DISARM_START)/final.def \
-	    $(if $(DISARM_BASE_RECORD),--base-record $(DISARM_BASE_RECORD)) --new $(DISARM_SPARE_SYNTH) \
-	    --liberty $(ECO_LIBERTY) --sdc $(FUNC_SDC) --second --net-prefix disarm_net_ \
-	    --tcl $(DISARM_DIR)/patch.tcl --record $(DISARM_DIR)/record.json --pins $(DISARM_DIR)/pins.txt \
-	    > $(DISARM_DIR)/patch.log 2>&1 || { tail -20 $(DISARM_DIR)/patch.log; exit 1; }
-	@grep -E '^patch: (spares taken|[0-9]+ new registers|.* AND |.* OR |.* held layer)' $(DISARM_DIR)/patch.log
-	python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_DIR)/patch.tcl \
-	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_DIR)/prune.tcl \
-	    --report $(DISARM_DIR)/prune.json > $(DISARM_DIR)/prune.log 2>&1 || { tail -20 $(DISARM_DIR)/prune.log; exit 1; }
-	@grep '^prune: ' $(DISARM_DIR)/prune.log
-ifdef DISARM_BASE_RECORD
-	python3 scripts/merge_records.py $(DISARM_BASE_RECORD) $(DISARM_DIR)/record.json $(DISARM_DIR)/patch.tcl \
-	    $(DISARM_RECORD)
-endif
-
-
-# Patched netlist before routing, proved equal to the new RTL
-DISARM_PATCH_TCL ?= $(DISARM_DIR)/patch.tcl
-DISARM_PRUNE_TCL ?= $(DISARM_DIR)/prune.tcl
-# A case of its own names its stamps by DISARM_TAG, so that it reuses the stamps of the build it checks.
-DISARM_TAG ?=
-INPUTS_disarm-netlist$(DISARM_TAG) := $(DISARM_START)/final.odb $(DISARM_PATCH_TCL) $(DISARM_PRUNE_TCL) $(FLOW_TIMED) \
-    flow/eco.tcl
-disarm-netlist: $(DISARM_DIR)/patched.v
-$(DISARM_DIR)/patched.v $(DISARM_DIR)/patched.def &: $(STAMP_DIR)/disarm-netlist$(DISARM_TAG).sum
-	$(call disarm_stage,1,$(DISARM_DIR)/logs/netlist.log)
-
-INPUTS_disarm-equiv$(DISARM_TAG) := $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_SYNTH) $(DISARM_RTL) \
-    scripts/name_spare_flops.py tools/equivalence.yaml.in tools/hooks/equivalence.sh tools/hooks/remove_ports.py
-disarm-equiv: $(DISARM_DIR)/patched.equivalent
-$(DISARM_DIR)/patched.equivalent: $(STAMP_DIR)/disarm-equiv$(DISARM_TAG).sum
-ifdef DISARM_BASE_RECORD
-	python3 scripts/name_spare_flops.py $(DISARM_DIR)/patched.v $(DISARM_BASE_RECORD) $(DISARM_DIR)/patched_named.v
-else
-	cp $(DISARM_DIR)/patched.v $(DISARM_DIR)/patched_named.v
-endif
-	$(call equivalence,$(DISARM_DIR)/patched_named.v,$(DISARM_RTL),$(dir $(DISARM_SYNTH))hints,$(DISARM_DIR)/equivalence,$(DISARM_EQUIV_SETTINGS))
-	@touch $@
-
-# The sign-off command's equivalence check on the patched layout before routing
-# It stands in where the project's own proof ends without an answer (the flops of release 1.2 at 180 MHz).
-INPUTS_disarm-equiv-signoff := $(DISARM_DIR)/patched.def $(DISARM_SYNTH) $(DISARM_RTL) $(DISARM_CONFIG)
-disarm-equiv-signoff: $(DISARM_DIR)/patched.signed
-$(DISARM_DIR)/patched.signed: $(STAMP_DIR)/disarm-equiv-signoff.sum
-	signoff run $(DISARM_CONFIG) -j $(THREADS) --only equiv -D layout=patched --out $(DISARM_DIR)/signoff-equiv
-	@touch $@
-
-# Routed change
-INPUTS_disarm := $(DISARM_DIR)/start.checked $(DISARM_START)/final.odb $(DISARM_DIR)/patch.tcl $(DISARM_DIR)/prune.tcl \
-    $(FLOW_TIMED) flow/eco.tcl
-disarm: $(DISARM_DIR)/final.odb
-$(DISARM_DIR)/final.odb $(DISARM_DIR)/final.def $(DISARM_DIR)/final.v &: $(STAMP_DIR)/disarm.sum
-	$(call disarm_stage,0,$(DISARM_DIR)/logs/route.log)
-
-# GDS and views of the change
-disarm-views: $(DISARM_DIR)/final.odb
-	$(MAKE) --no-print-directory GRADE=$(GRADE) LAYOUT_DIR=$(DISARM_DIR) THREADS=$(THREADS) gds views
-
-disarm-all: disarm-synth disarm-views
-
-# Timing of every path through the change, one corner a session
-# A clk_q reset clears trig_en, which now ends a holdoff, so the clear is timed into the state register too.
-DISARM_CLEAR_PATHS := u_reset_sync/q_aligned* u_regfile/cfg_trig_en*/RESET_B u_trigger/state*_DFF_PP0_/D 2
-disarm-timing: $(DISARM_DIR)/pins.txt
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_TIMING_DIR=$(DISARM_DIR) THREADS=$(THREADS) \
-	    ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
-
-# Cost of the change against its start
-disarm-report: $(DISARM_DIR)/final.def
-	@mkdir -p $(DISARM_DIR)/checks
-	$(ECO_REPORT) $(DISARM_START)/final.def $(DISARM_DIR)/final.def --record $(DISARM_DIR)/record.json \
-	    --prune $(DISARM_DIR)/prune.json --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	    --report $(DISARM_DIR)/checks/eco_report.rpt
-
-# Abstract of the change against that of its released layout, which must have the same outline and pins
-disarm-lef-compare: $(DISARM_DIR)/ztu.lef
-	python3 scripts/compare_lef.py $(DISARM_DIR)/ztu.lef $(DISARM_START)/ztu.lef
-
-# The change's own checks on inputs that they must refuse
-# The report must refuse a start in which one cell stands elsewhere, the timing a pin that the layout lacks, the
-# cut an edit of a cell that the layout lacks, the abstract comparison a pin moved by a track, and equivalence a
-# patch that takes the state register's condition from the wrong net, with a decided answer.
-DISARM_CASES := $(DISARM_DIR)/cases
-define disarm_refused
-	@if $(1) > $(DISARM_CASES)/$(2).log 2>&1; then echo "FAIL $(2): the check passed"; exit 1; \
-	elif line=$$(grep -m1 -E '$(3)' $(DISARM_CASES)/$(2).log); then echo "pass $(2): refused, $$line"; \
-	else echo "FAIL $(2): failed without the expected message, see $(DISARM_CASES)/$(2).log"; exit 1; fi
-endef
-
-disarm-cases: $(DISARM_DIR)/final.def $(DISARM_DIR)/ztu.lef $(DISARM_DIR)/patched.signed $(if $(DISARM_EQUIV_DECIDES),$(DISARM_DIR)/patched.equivalent)
-	@mkdir -p $(DISARM_CASES)
-	@sed -E '0,/^ +- spare_3_7_mux sg13g2_mux2_1 \+ FIXED \( [0-9]+ /s//&4/' $(DISARM_START)/final.def > $(DISARM_CASES)/moved.def
-	$(call disarm_refused,$(ECO_REPORT) $(DISARM_CASES)/moved.def $(DISARM_DIR)/final.def --record $(DISARM_RECORD) \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(DISARM_CASES)/moved.rpt,moved_cell,FAIL cells differ)
-	@echo spare_3_7_absent/X > $(DISARM_CASES)/pins.txt
-	$(call disarm_refused,( env ZTU_LAYOUT=$(DISARM_DIR)/final.odb ZTU_SDC=$(FUNC_SDC) ZTU_REPORT_DIR=$(DISARM_CASES) \
-	    ZTU_CORNERS=slow ZTU_SPEF_SLOW=$(DISARM_DIR)/final_slow.spef ZTU_ECO_PINS=$(DISARM_CASES)/pins.txt \
-	    $(call run_layout_script,scripts/eco_timing.tcl,$(DISARM_CASES)/pins_session.log) ),absent_pin,\
-	    no pin spare_3_7_absent/X)
-	@sed '0,/^eco_connect {\(spare_[0-9_]*\)_\(and\|or\)}/s//eco_connect {\1_absent}/' $(DISARM_DIR)/patch.tcl \
-	    > $(DISARM_CASES)/absent_cell.tcl
-	$(call disarm_refused,python3 scripts/eco_prune.py $(DISARM_START)/final.def $(DISARM_CASES)/absent_cell.tcl \
-	    $(foreach lef,$(DISARM_LEFS),--lef $(lef)) --held $(DISARM_HELD) --tcl $(DISARM_CASES)/prune.tcl \
-	    --report $(DISARM_CASES)/prune.json,absent_cell,the edits name spare_[0-9_]*_absent)
-	@awk '/^  PIN trig_valid/ {pin = 1} pin && $$1 == "RECT" && !done {$$2 = sprintf("%.3f", $$2 + 0.48); \
-	    $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' $(DISARM_DIR)/ztu.lef > $(DISARM_CASES)/moved_pin.lef
-	$(call disarm_refused,python3 scripts/compare_lef.py $(DISARM_CASES)/moved_pin.lef \
-	    $(DISARM_START)/ztu.lef,moved_pin,FAIL pin shapes: .* first trig_valid)
-	@mkdir -p $(DISARM_CASES)/wrong
-	@sed -E '0,/^(eco_connect [{]spare_[0-9_]+_or[}] B) [{][^}]*[}]/s//\1 {u_regfile\/cfg_run}/' $(DISARM_DIR)/patch.tcl \
-	    > $(DISARM_CASES)/wrong/wrong_patch.tcl
-	@if cmp -s $(DISARM_CASES)/wrong/wrong_patch.tcl $(DISARM_DIR)/patch.tcl; then \
-	    echo "FAIL the wrong patch is the patch"; exit 1; fi
-	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong DISARM_TAG=-wrong \
-	    DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
-	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl disarm-netlist
-ifdef DISARM_EQUIV_DECIDES
-	$(call disarm_refused,$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) DISARM_DIR=$(DISARM_CASES)/wrong \
-	    DISARM_TAG=-wrong DISARM_SRC=$(DISARM_SRC) DISARM_SYNTH=$(DISARM_SYNTH) \
-	    DISARM_PATCH_TCL=$(DISARM_CASES)/wrong/wrong_patch.tcl DISARM_PRUNE_TCL=$(DISARM_DIR)/prune.tcl \
-	    disarm-equiv,wrong_patch,$(EQUIVALENCE_REFUSED))
-endif
-	$(call disarm_refused,signoff run $(DISARM_CONFIG) -j $(THREADS) --only equiv \
-	    -D layout=$(patsubst $(DISARM_DIR)/%,%,$(DISARM_CASES))/wrong/patched --out $(DISARM_CASES)/wrong/signoff-equiv \
-	    ,wrong_patch_signoff,FAIL +equiv)
-
-# Layout picture of the change: its nets in one colour and its spares and registers in another
-disarm-picture: $(DISARM_DIR)/final.def $(DISARM_DIR)/record.json
-	python3 scripts/change_objects.py $(DISARM_DIR)/record.json $(DISARM_DIR)/pins.txt $(DISARM_DIR)/picture.txt
-	QT_QPA_PLATFORM=offscreen ZTU_DEF=$(DISARM_DIR)/final.def ZTU_CHANGE=$(DISARM_DIR)/picture.txt \
-	    ZTU_PICTURE=$(DISARM_DIR)/change.png openroad -gui -exit -no_splash scripts/change_picture.tcl \
-	    > $(DISARM_DIR)/picture.log 2>&1 || { tail -5 $(DISARM_DIR)/picture.log; exit 1; }
-	@grep '^drawing' $(DISARM_DIR)/picture.log
-
-# Sign-off of the change, then the project's own checks on it, each on its bad input as well
-# The checks read the patched RTL and bench. The grade's spare report sets the 180 MHz change beside it.
-DISARM_CHECKS = LAYOUT_DIR=$(DISARM_DIR) ECO_RECORD=$(DISARM_RECORD) LEAF_GATE_NETLIST=$(DISARM_DIR)/final.v CHECK_RTL="$(DISARM_RTL)" \
-    CHECK_BENCH_FILES="$(addprefix $(DISARM_SRC)/,$(BENCH_FILES))" CHECK_BENCH_INC="$(addprefix $(DISARM_SRC)/,$(BENCH_INC))"
-DISARM_SPARE_COMPARE := $(if $(filter 200,$(GRADE)),SPARE_COMPARE=$(REFERENCE_BUILD)/disarm/final.def,SPARE_COMPARE=)
-signoff-disarm: disarm-all
-	signoff run $(DISARM_CONFIG) -j $(THREADS) --out $(DISARM_DIR)/signoff
-	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) $(DISARM_CHECKS) checks check-cases disarm-timing \
-	    disarm-report disarm-cases disarm-lef-compare
-	$(MAKE) --no-print-directory GRADE=$(GRADE) $(DISARM_CHECKS) spare-report SPARE_DEF=$(DISARM_DIR)/final.def \
-	    $(DISARM_SPARE_COMPARE) CHECK_DIR=$(DISARM_DIR)/checks/final_spares
-
-release-disarm: disarm-all
-	signoff run $(DISARM_CONFIG) -j $(THREADS) --release --out $(DISARM_DIR)/signoff-release
-
-# The change's function on its patched sources, for continuous integration
-signoff-ci-disarm: $(DISARM_DESIGN)
-	signoff run $(DISARM_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(DISARM_DIR)/signoff-ci
-
 # Bench on RTL
-bench:
+# The layouts' bench runs on their own sources
+bench four-state: RTL := $(if $(LAID_OUT),$(SYNTH_RTL),$(RTL))
+bench four-state: BENCH_FILES := $(if $(LAID_OUT),$(CHECK_BENCH_FILES),$(BENCH_FILES))
+bench: $(SYNTH_DESIGN)
 	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(BENCH_PLUSARGS))
 
 # Four-state reset check
 # The reset run checks every port in the first cycles after each reset, and here starts from unknown state.
 FOUR_STATE_RUN := +test=resets
-four-state:
+four-state: $(SYNTH_DESIGN)
 	$(call simulate,$(BENCH_TOP),$(BENCH_FILES),$(FOUR_STATE_RUN))
 
 # Sign-off
-ifeq ($(GRADE),200)
-# The grade's function at its own period, on its RTL
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+ifdef LAID_OUT
+# The layout's function on its sources. The 180 MHz grade also runs coverage and mutants, and the 200 MHz grade
+# mutants.
+comma := ,
+SIGNOFF_CI_CHECKS := lock,design,bench$(if $(filter 180,$(GRADE)),$(comma)coverage$(comma)mutants)$(if \
+    $(filter 200,$(GRADE)),$(comma)mutants)
+signoff-ci: $(SYNTH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
-# The 180 MHz layout that the grade must match: floorplan, grid, pins and outline, and the abstract of
-# release 1.2
+# The floorplan of release 1.1 gives every layout its ports, pins, pin order and outline. A run that has built it
+# already passes REFERENCE_BUILT=1, so that layouts signed off side by side leave that build alone.
+ifndef REFERENCE_BUILT
+$(ZTU_PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE=1.1 THREADS=$(THREADS) floorplan
+endif
+
+# Start of the frozen check: the floorplan of release 1.1. The deep-history derivative's copy names the banks as its
+# own 1024-word master, because the check reads the start with this design's macros alone, and it compares only the
+# ports and their order along each edge.
+ifeq ($(GRADE),deep)
+FROZEN_START := $(BUILD)/frozen_start.def
+$(FROZEN_START): $(ZTU_PIN_REFERENCE)
+	@mkdir -p $(BUILD)
+	sed 's/RM_IHPSG13_2P_512x32_c2_bm_bist/RM_IHPSG13_2P_1024x32_c2_bm_bist/g' $< > $@
+else
+FROZEN_START := $(ZTU_PIN_REFERENCE)
+endif
+frozen-start: $(FROZEN_START)
+
+# The 180 MHz layout, whose floorplan, grid, placement and abstract the other layouts are held to
+ifneq ($(GRADE),180)
 ifndef REFERENCE_BUILT
 reference:
-	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish eco-views
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) finish views
+else
+reference:
+endif
 else
 reference:
 endif
 
-# Abstract of the grade against that of release 1.2, which must have the same outline and pins
-# The case moves one pin's shape by a track, which the comparison must refuse.
+# Abstract against that of the 180 MHz layout. The 200 MHz grade must have the same outline, pins, layers and sizes,
+# and its case moves one pin's shape by a track. A derivative must have the same pins, layers and sizes on the same
+# edges in the same order, and its case swaps two east pins. The comparison must refuse each case.
 LEF_COMPARE := scripts/compare_lef.py
-LEF_REFERENCE := $(REFERENCE_BUILD)/eco/ztu.lef
+LEF_REFERENCE := $(REFERENCE_BUILD)/ztu.lef
+ifeq ($(GRADE),200)
 lef-compare: $(BUILD)/ztu.lef
 	python3 $(LEF_COMPARE) $(BUILD)/ztu.lef $(LEF_REFERENCE)
 
@@ -844,77 +544,8 @@ lef-compare-case: $(BUILD)/ztu.lef
 	elif line=$$(grep -m1 "FAIL pin shapes: .* first trig_valid" $(BUILD)/cases/lef_moved_pin.log); then \
 	    echo "the abstract comparison refuses a moved pin: $${line%%:*}"; \
 	else echo "FAIL the abstract comparison failed without naming trig_valid"; exit 1; fi
-
-ifndef REFERENCE_BUILT
-$(ZTU_PIN_REFERENCE): FORCE
-	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
 endif
-
-# The whole sign-off of release 1.3, the grade's own layout, then the project's own checks of what it does not
-# measure, and each of them on its bad input
-signoff-grade: all finish gds views reference
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) checks check-cases floorplan-check spare-report-case \
-	    lef-compare lef-compare-case
-	$(MAKE) --no-print-directory GRADE=200 spare-report SPARE_DEF=$(BUILD)/final.def \
-	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
-
-# Release 1.4 on the grade: the layout of release 1.3 and the change on it, signed off with the project's checks
-signoff: all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff-disarm
-
-# The release bars on the change
-release: all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) release-disarm
-
-# The release bars on release 1.3
-release-grade: all finish gds views reference
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
-else ifdef DERIVATIVE
-# The derivative's function on its RTL
-signoff-ci: $(SYNTH_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
-
-# Start of the deep-history derivative's frozen check: the routed 180 MHz layout of release 1.4 with its banks
-# named as the derivative's 1024-word master, because the check reads the start with this design's macros alone. It
-# compares only the ports and their order along each edge.
-ifeq ($(GRADE),deep)
-frozen-start: $(BUILD)/frozen_start.def
-$(BUILD)/frozen_start.def: $(REFERENCE_BUILD)/disarm/final.def
-	@mkdir -p $(BUILD)
-	sed 's/RM_IHPSG13_2P_512x32_c2_bm_bist/RM_IHPSG13_2P_1024x32_c2_bm_bist/g' $< > $@
-endif
-
-# The 180 MHz floorplan gives the pins' edges and order. A run that has built it already passes REFERENCE_BUILT=1,
-# so that layouts signed off side by side leave the 180 MHz build alone.
-ifndef REFERENCE_BUILT
-$(ZTU_PIN_REFERENCE): FORCE
-	@$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) floorplan
-
-# The 180 MHz layout of release 1.4, whose ports and pin order the derivative keeps
-reference:
-	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) disarm-views
-else
-reference:
-endif
-
-# Floorplan check on a floorplan with two east pins swapped, which it must refuse
-floorplan-check-order-case: $(BUILD)/floorplan.odb
-	@mkdir -p $(BUILD)/cases
-	@sed -E '/^PINS/,/^END PINS/{s/^( +- )seg_data\[3\] \+ NET seg_data\[3\] /\1SWAPPED /;s/^( +- )seg_data\[4\] \+ NET seg_data\[4\] /\1seg_data[3] + NET seg_data[3] /;s/^( +- )SWAPPED /\1seg_data[4] + NET seg_data[4] /}' \
-	    $(BUILD)/floorplan.def > $(BUILD)/cases/swapped_pins.def
-	@if cmp -s $(BUILD)/cases/swapped_pins.def $(BUILD)/floorplan.def; then echo "FAIL no pins were swapped"; exit 1; fi
-	@if python3 $(FLOORPLAN_CHECK) --plan $(GRADE) --flow $(FLOW_DIR) --floorplan $(BUILD)/cases/swapped_pins.def \
-	    --pin-order $(ZTU_PIN_REFERENCE) > $(BUILD)/cases/swapped_pins.log 2>&1; then \
-	    echo "FAIL the floorplan check passed two swapped east pins"; exit 1; \
-	elif line=$$(grep -m1 "FAIL floorplan pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/swapped_pins.log); then \
-	    echo "the floorplan check refuses two swapped east pins: $$line"; \
-	else echo "FAIL the floorplan check failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
-
-# Abstract against that of the 180 MHz layout of release 1.4: the same pins, layers and sizes, on the same edges in
-# the same order. The case swaps two east pins, which the comparison must refuse.
-LEF_COMPARE := scripts/compare_lef.py
-LEF_REFERENCE := $(REFERENCE_BUILD)/disarm/ztu.lef
+ifdef DERIVATIVE
 # The deep-history derivative adds rb_req_addr[9] beside rb_req_addr[8].
 LEF_ADDED := $(if $(filter deep,$(GRADE)),--added 'rb_req_addr[9]:rb_req_addr[8]')
 lef-compare: $(BUILD)/ztu.lef
@@ -931,62 +562,58 @@ lef-compare-case: $(BUILD)/ztu.lef
 	    echo "the abstract comparison refuses two swapped pins: $$line"; \
 	else echo "FAIL the abstract comparison failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
 
+# Floorplan check on a floorplan with two east pins swapped, which it must refuse
+floorplan-check-order-case: $(BUILD)/floorplan.odb
+	@mkdir -p $(BUILD)/cases
+	@sed -E '/^PINS/,/^END PINS/{s/^( +- )seg_data\[3\] \+ NET seg_data\[3\] /\1SWAPPED /;s/^( +- )seg_data\[4\] \+ NET seg_data\[4\] /\1seg_data[3] + NET seg_data[3] /;s/^( +- )SWAPPED /\1seg_data[4] + NET seg_data[4] /}' \
+	    $(BUILD)/floorplan.def > $(BUILD)/cases/swapped_pins.def
+	@if cmp -s $(BUILD)/cases/swapped_pins.def $(BUILD)/floorplan.def; then echo "FAIL no pins were swapped"; exit 1; fi
+	@if python3 $(FLOORPLAN_CHECK) --plan $(GRADE) --flow $(FLOW_DIR) --floorplan $(BUILD)/cases/swapped_pins.def \
+	    --pin-order $(ZTU_PIN_REFERENCE) > $(BUILD)/cases/swapped_pins.log 2>&1; then \
+	    echo "FAIL the floorplan check passed two swapped east pins"; exit 1; \
+	elif line=$$(grep -m1 "FAIL floorplan pin order east: .*seg_data\[4\], seg_data\[3\]" $(BUILD)/cases/swapped_pins.log); then \
+	    echo "the floorplan check refuses two swapped east pins: $$line"; \
+	else echo "FAIL the floorplan check failed without naming seg_data[3] and seg_data[4]"; exit 1; fi
+
 # Pin table of the derivative's abstract for the integration notes, which must equal the committed one
 PIN_TABLE := doc/$(GRADE)_pins.csv
 pin-table: $(BUILD)/ztu.lef
 	python3 scripts/pin_table.py $(BUILD)/ztu.lef $(BUILD)/pins.csv
 	@cmp $(BUILD)/pins.csv $(PIN_TABLE) && echo "$(PIN_TABLE) equals the pins of $(BUILD)/ztu.lef" \
 	    || { echo "FAIL $(PIN_TABLE) differs from the pins of $(BUILD)/ztu.lef"; exit 1; }
+endif
 
-# Timing of the trigger's state register, and of the reset's clear of trig_en into it
-# The derivative has the logic of release 1.4, in which clearing trig_en ends a holdoff, so a clk_q reset reaches
-# the state register through the clear of cfg_trig_en. That path is timed with two clk_smp periods, as the reset
-# register loads only at clk_q edges (make reset-alignment proves it).
-clear-timing: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
-	@mkdir -p $(BUILD)/checks
-	@echo 'u_trigger/state*_DFF_PP0_/D' > $(BUILD)/checks/state_pins.txt
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO_TIMING_DIR=$(BUILD) THREADS=$(THREADS) \
-	    ECO_PINS=$(BUILD)/checks/state_pins.txt ECO_CLEAR_PATHS='$(DISARM_CLEAR_PATHS)' eco-timing
-
-# The whole sign-off of the derivative, then the project's own checks of what it does not measure, and each of them
-# on its bad input
-signoff: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-start)
+# The whole sign-off of the layout, then the project's own checks of what the command does not measure, and each of
+# them on its bad input
+signoff-layout: all finish gds views reference frozen-start
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) own-checks
 
-# The project's own checks of the derivative, each also on its bad input
-# The deep-history derivative adds the wire model's correlation with its extraction, its clock paths level by level,
-# the distance of its leaf gates, and the proof of its pass start address.
-DERIVATIVE_CHECKS := $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case clock-levels clock-levels-case \
+# The project's own checks. The 200 MHz grade and the derivatives add their abstract against the 180 MHz layout's,
+# and the derivatives their pin order, pin table and the proof of their clock gating against the function without
+# it. The deep-history derivative adds the wire model's correlation with its extraction, its clock paths level by
+# level, the distance of its leaf gates, and the proof of its pass start address.
+LAYOUT_CHECKS := $(if $(filter-out 180,$(GRADE)),lef-compare lef-compare-case) \
+    $(if $(DERIVATIVE),floorplan-check-order-case pin-table power-equivalence power-equivalence-case) \
+    $(if $(filter deep,$(GRADE)),wire-correlation wire-correlation-case clock-levels clock-levels-case \
     leaf-gate-distance leaf-gate-distance-case pass-address pass-address-case)
 own-checks: all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) CHECK_RTL="$(SYNTH_RTL)" \
-	    CHECK_BENCH_FILES="$(addprefix $(COMPACT_SRC)/,$(BENCH_FILES))" \
-	    CHECK_BENCH_INC="$(addprefix $(COMPACT_SRC)/,$(BENCH_INC))" checks check-cases floorplan-check \
-	    floorplan-check-order-case spare-report-case lef-compare lef-compare-case clear-timing pin-table \
-	    reset-alignment reset-alignment-case ALIGNMENT_RTL="$(SYNTH_RTL)" power-equivalence power-equivalence-case \
-	    $(DERIVATIVE_CHECKS)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) checks check-cases floorplan-check \
+	    spare-report-case reset-clear-timing-case reset-alignment reset-alignment-case \
+	    ALIGNMENT_RTL="$(SYNTH_RTL)" $(LAYOUT_CHECKS)
 	$(MAKE) --no-print-directory GRADE=$(GRADE) spare-report SPARE_DEF=$(BUILD)/final.def \
-	    SPARE_COMPARE=$(REFERENCE_BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+	    $(if $(SPARE_COMPARE),SPARE_COMPARE=$(REFERENCE_BUILD)/final.def) CHECK_DIR=$(BUILD)/checks/final_spares
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) power-estimate POWER_STAGE=final
 
-# The release bars on the derivative
-release: all finish gds views reference $(if $(filter deep,$(GRADE)),frozen-start)
+# The release bars on the layout
+release-layout: all finish gds views reference frozen-start
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
-else
-# The placement check measures the die for the area goal, so this run reads the placed layout.
-# Function of release 1.2 on its RTL, and the placed base against the area goal
-signoff-ci: $(BUILD)/place.def $(BASE_DIR)/design.json $(ECO_SYNTH)
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,bench,placement,goals -D layout=place \
-	    --out $(BUILD)/signoff-ci-base
 
+ifeq ($(GRADE),180)
 # Every layout that the project ships, each signed off with the project's own checks of what the command does not
-# measure, each on its bad input. They are the release 1.4 change on the HOLDOFF change of release 1.2 on the
-# release 1.1 base, the release 1.4 change on the 200 MHz layout of release 1.3, the compact derivative and the
-# deep-history derivative. All four are built first, one after the other, and then signed off side by side, each
-# with four of the machine's 15 cores and a log of its own. Synthesis keeps THREADS, since the released netlists were made with it.
-# REFERENCE_BUILT keeps the runs of the other two out of the 180 MHz build.
+# measure, each on its bad input. All four are built first, one after the other, and then signed off side by side,
+# each with four of the machine's 15 cores and a log of its own. REFERENCE_BUILT keeps the runs of the other three
+# out of the 180 MHz build and the floorplan of release 1.1.
 SIDE_THREADS ?= 4
 SIDE_LOGS := $(LOG_DIR)/release
 define side_by_side
@@ -996,48 +623,32 @@ define side_by_side
 	    then echo "== $$name passed in $$(($$(date +%s) - start)) s"; \
 	    else echo "== $$name FAILED in $$(($$(date +%s) - start)) s, the end of $(SIDE_LOGS)/$$name.log:"; \
 	        tail -n 30 $(SIDE_LOGS)/$$name.log | sed 's/^/   /'; echo failed > $(SIDE_LOGS)/$$name.failed; fi; }; \
-	run 180 $(1) & run 200 GRADE=200 $(2) & run compact GRADE=compact $(3) & run deep GRADE=deep $(3) & wait; \
+	run 180 GRADE=180 $(1) & run 200 GRADE=200 $(1) & run compact GRADE=compact $(1) & run deep GRADE=deep $(1) & wait; \
 	grep -h -E '^SIGNOFF ' $(SIDE_LOGS)/*.log; \
 	test -z "$$(ls $(SIDE_LOGS)/*.failed 2>/dev/null)"
 endef
 
-signoff: all finish gds views eco-all disarm-all
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
-	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) all finish gds views reference
-	$(call side_by_side,signoff-disarm,signoff-disarm,signoff)
+LAYOUTS_BUILT := all finish gds views frozen-start
+layouts:
+	$(MAKE) --no-print-directory GRADE=180 THREADS=$(THREADS) $(LAYOUTS_BUILT)
+	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $(LAYOUTS_BUILT)
+	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) $(LAYOUTS_BUILT)
+	$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) $(LAYOUTS_BUILT)
 
-# The whole sign-off of release 1.2, with the project's own checks on the change
-ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR) ECO_RECORD=$(ECO_DIR)/record.json
-signoff-eco: all finish gds views eco-all
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_CHECKS) checks eco-timing eco-report eco-cases
-	$(MAKE) --no-print-directory $(ECO_CHECKS) spare-report SPARE_DEF=$(ECO_DIR)/final.def \
-	    CHECK_DIR=$(ECO_DIR)/checks/final_spares
+signoff: layouts
+	$(call side_by_side,signoff-layout)
 
-# The whole sign-off of the release 1.1 base, with its own checks
-signoff-base: all finish gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory THREADS=$(THREADS) checks
-	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/final.def CHECK_DIR=$(BUILD)/checks/final_spares
+release: layouts
+	$(call side_by_side,release-layout)
+else
+# The 200 MHz grade or a derivative alone
+signoff: signoff-layout
 
-# The release bars on every layout of release 1.5, in which nothing may be open
-release: all finish gds views eco-all disarm-all
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) all finish gds views disarm-all
-	$(MAKE) --no-print-directory GRADE=compact THREADS=$(THREADS) all finish gds views reference
-	$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) all finish gds views reference
-	$(call side_by_side,release-disarm,release-disarm,release)
+release: release-layout
+endif
+endif
 
-# Release 1.4 alone: the change on both layouts, one after the other
-signoff-release-1.4: all finish gds views eco-all
-	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-disarm
-	$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) signoff
-
-# The release bars on release 1.2
-release-eco: all finish gds views eco-all
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release
-
-# Any target of the 200 MHz grade, or of a derivative
+# Any target of the 200 MHz grade or of a derivative
 grade-%:
 	@$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $*
 
@@ -1046,14 +657,13 @@ compact-%:
 
 deep-%:
 	@$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) $*
-endif
 
 # Reset alignment proof
 # q_aligned and seg_aligned must change only at a clk_smp edge that is also a clk_q edge, because the clear of
 # cfg_trig_en into the trigger's state register is timed over two clk_smp periods. ALIGNMENT_RTL names the RTL to
 # prove, from which the proof takes the clock generator, the reset synchronizers and the cells they instantiate.
-# Equivalence of each module that the release 1.6 patch changes with its copy of release 1.4, at every output in every
-# cycle from reset, unbounded. The reference copies take the prefix reference_. The clock gate is modelled by the
+# Equivalence of each module that the release 1.6 patch changes with its copy without that clock gating (releases 1.4
+# and 1.8), at every output in every cycle from reset, unbounded. The reference copies take the prefix reference_. The clock gate is modelled by the
 # latch and AND of formal/cells.sv, and the clocks become inputs sampled at every step.
 .PHONY: power-equivalence power-equivalence-case
 POWER_PROOF_DIR := $(BUILD)/formal/power
@@ -1063,11 +673,11 @@ POWER_PROOF_SOURCES := $(BUILD)/src/rtl
 POWER_PROOF_LIMITS := -F 10 -T 1800
 # The deep-history derivative is proved against release 1.4 with its own change, which eco/release_1.7_reference.patch
 # makes without the clock gating, because its need bound lies in a block that release 1.6 rewrote. The proof then
-# also holds the two patches of the derivative to the same function.
+# also holds the two patches of the derivative to the same function, as it holds the two patches of release 1.8.
 ifeq ($(GRADE),deep)
-POWER_REFERENCE_PATCHES := eco/release_1.4.patch eco/release_1.7_reference.patch
+POWER_REFERENCE_PATCHES := eco/release_1.4.patch eco/release_1.7_reference.patch eco/release_1.8.patch
 else
-POWER_REFERENCE_PATCHES := eco/release_1.4.patch
+POWER_REFERENCE_PATCHES := eco/release_1.4.patch eco/release_1.8.patch
 endif
 
 # Proof: module, clock, reset, folder of the patched module, work folder, parameters as the top sets them
@@ -1081,12 +691,12 @@ define power_proof
 	    $(4)/ztu_clock_gate.sv $(4)/$(1).sv $(5)/miter.sv; hierarchy -top power_miter; proc; flatten; clk2fflogic; \
 	    techmap; opt -fast; setundef -undriven -zero; setundef -init -zero; aigmap; opt_clean; \
 	    write_aiger -zinit $(5)/miter.aig" > /dev/null 2>&1 || { tail -5 $(5)/miter.log; exit 1; }
-	@echo "power equivalence: proving $(1) against release 1.4"
+	@echo "power equivalence: proving $(1) against its copy without the clock gating"
 	@TMPDIR=/tmp timeout 2400 yosys-abc -c "read_aiger $(5)/miter.aig; print_stats; dprove -v $(POWER_PROOF_LIMITS)" \
 	    > $(5)/proof.log 2>&1; echo "exit $$?" >> $(5)/proof.log
 endef
 
-# Copies of release 1.4 with the prefix
+# Copies without the clock gating, with the prefix
 .PHONY: power-reference
 power-reference:
 	@rm -rf $(POWER_PROOF_DIR)/reference $(POWER_PROOF_DIR)/release_1.4
@@ -1102,7 +712,7 @@ power-equivalence: $(SYNTH_DESIGN) power-reference
 define power_proof_checked
 $(call power_proof,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(POWER_PROOF_SOURCES),$(POWER_PROOF_DIR)/$(word 1,$(1)),$(word 4,$(1)))
 	@if grep -q "^Networks are equivalent" $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log; then \
-	    echo "power equivalence: $(word 1,$(1)) equals release 1.4 at every output, $$(grep -m1 '^Networks' \
+	    echo "power equivalence: $(word 1,$(1)) equals its copy without the clock gating at every output, $$(grep -m1 '^Networks' \
 	    $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log)"; \
 	else echo "FAIL power equivalence of $(word 1,$(1)) not proved: $$(grep -m1 -E '^Networks|rror|exit [1-9]' \
 	    $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log || tail -n1 $(POWER_PROOF_DIR)/$(word 1,$(1))/proof.log)"; exit 1; fi
@@ -1239,14 +849,15 @@ floorplan-check-cases:
 # Continuous integration
 # The 180 MHz steps, the 200 MHz grade's steps (grade-STEP) and the derivatives' (compact-STEP, deep-STEP) run side
 # by side, each step's output in a log of its own. Steps after a failed layout step are counted as failed without
-# running, since each needs the one before, and a failed flow step stops only its own chain. The grade's and the
-# derivatives' floorplans take their pins from the 180 MHz floorplan, so they wait past their synthesis until the
-# 180 MHz placement is done or has failed.
+# running, since each needs the one before, and a failed flow step stops only its own chain. The 180 MHz floorplan
+# step builds the floorplan of release 1.1, from which every layout takes its pins, and the other layouts' checks
+# compare with the 180 MHz placement, so the other chains wait past their synthesis until the 180 MHz placement is
+# done or has failed.
 CI_FLOW := synth floorplan pdn global spares place layout-check equiv
-CI_AFTER := signoff-ci early spare-report spare-report-case spare-report-eco-case floorplan-check \
-    floorplan-check-cases leaf-gates check-cases net-resistance-case base-case signoff-ci-disarm
+CI_AFTER := signoff-ci early spare-report spare-report-case floorplan-check floorplan-check-cases leaf-gates check-cases \
+    net-resistance-case base-case
 CI_GRADE_FLOW := $(addprefix grade-,$(CI_FLOW))
-CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check signoff-ci-disarm)
+CI_GRADE_AFTER := $(addprefix grade-,signoff-ci early spare-report spare-report-case floorplan-check)
 CI_COMPACT_FLOW := $(addprefix compact-,$(CI_FLOW))
 CI_COMPACT_AFTER := $(addprefix compact-,signoff-ci early spare-report spare-report-case floorplan-check \
     floorplan-check-order-case power-equivalence power-equivalence-case) reset-alignment reset-alignment-case

@@ -1,7 +1,8 @@
-# Winneba-ZTU sign-off of the release 1.1 layout, built from the release 1.1 sources under build/base
+# Winneba-ZTU sign-off of the 180 MHz grade, laid out from the sources of release 1.8 under build/src
 
 include = "signoff/ztu.limits.toml"
-design = "build/base/design.json"
+name = "ztu"
+design = "build/src/design.json"
 
 # The continuous integration run judges the placed layout with -D layout=place
 [vars]
@@ -11,6 +12,13 @@ layout = "final"
 synth = "build/synth/ztu.v"
 def = "build/$layout.def"
 gds = "build/final.gds"
+
+# The layout keeps the ports, pin shapes, pin order and outline of the floorplan of release 1.1, which every earlier
+# layout of the grade kept
+[frozen]
+start = "build/release_1.1/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 180 MHz layout drops into the place of its earlier releases, whose pins and outline came from the floorplan of release 1.1"
 
 # Modes
 [[mode]]
@@ -63,9 +71,9 @@ workload = "test=workload"
 
 # Faults for the bench checks that no mutant draw reaches
 [[fault]]
-patch = "build/base/faults/queue_busy_dropped.patch"
+patch = "build/src/faults/queue_busy_dropped.patch"
 fails = "bench:run/test=idle"
 
 [[fault]]
-patch = "build/base/faults/pass_released_at_hit.patch"
+patch = "build/src/faults/pass_released_at_hit.patch"
 fails = "bench:run/test=readback_pass"

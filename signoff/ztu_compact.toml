@@ -14,10 +14,10 @@ synth = "build/compact/synth/ztu.v"
 def = "build/compact/$layout.def"
 gds = "build/compact/final.gds"
 
-# The derivative drops into a smaller slot, so it keeps the ports of the 180 MHz layout of release 1.4 and each
-# pin's edge and order along it, while the outline and pin shapes are its own
+# The derivative drops into a smaller slot, so it keeps the ports of the 180 MHz layout and each pin's edge and
+# order along it, as the floorplan of release 1.1 gives them, while the outline and pin shapes are its own
 [frozen]
-start = "build/disarm/final.def"
+start = "build/release_1.1/floorplan.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative has the same ports and pin order on each edge as the 180 MHz layout, in a smaller outline"
 

@@ -14,10 +14,10 @@ synth = "build/deep/synth/ztu.v"
 def = "build/deep/$layout.def"
 gds = "build/deep/final.gds"
 
-# The derivative keeps the ports of the 180 MHz layout of release 1.4 and each pin's edge and order along it, while
-# the outline and pin shapes are its own. Its one new port is the tenth readback address bit. The start is that
-# layout with its banks named as the 1024-word master (make deep-frozen-start), so that it reads with this design's
-# macros.
+# The derivative keeps the ports of the 180 MHz layout and each pin's edge and order along it, as the floorplan of
+# release 1.1 gives them, while the outline and pin shapes are its own. Its one new port is the tenth readback
+# address bit. The start is that floorplan with its banks named as the 1024-word master (make deep-frozen-start), so
+# that it reads with this design's macros.
 [frozen]
 start = "build/deep/frozen_start.def"
 keep = ["ports", "pin_order"]

@@ -1,8 +1,8 @@
-# Winneba-ZTU sign-off of the 200 MHz grade, its own layout of the release 1.2 RTL under build/g200
+# Winneba-ZTU sign-off of the 200 MHz grade, laid out from the sources of release 1.8 under build/g200/src
 
 include = "signoff/ztu_g200.limits.toml"
 name = "ztu_g200"
-design = "design_g200.json"
+design = "build/g200/src/design_g200.json"
 
 [files]
 synth = "build/g200/synth/ztu.v"
@@ -10,9 +10,9 @@ def = "build/g200/final.def"
 gds = "build/g200/final.gds"
 
 # The grade drops into the place of the 180 MHz layout, so its ports, pin shapes, pin order and outline are those
-# of that layout
+# of the floorplan of release 1.1, which that layout keeps
 [frozen]
-start = "build/final.def"
+start = "build/release_1.1/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes
@@ -66,9 +66,9 @@ workload = "test=workload"
 
 # Faults for the bench checks that no mutant draw reaches
 [[fault]]
-patch = "tests/faults/queue_busy_dropped.patch"
+patch = "build/g200/src/faults/queue_busy_dropped.patch"
 fails = "bench:run/test=idle"
 
 [[fault]]
-patch = "tests/faults/pass_released_at_hit.patch"
+patch = "build/g200/src/faults/pass_released_at_hit.patch"
 fails = "bench:run/test=readback_pass"
