@@ -310,7 +310,8 @@ Segment stream
 --------------
 
 The block emits one record per complete segment, that is per segment whose blocks are all valid. Segments that
-contain a gap are never emitted. At ``k = 1`` a record arrives at every ``clk_seg`` edge, which is the full rate.
+contain a gap are never emitted. A segment's record arrives at the buffer at the second ``clk_seg`` edge after the
+edge that captures its last granule. At ``k = 1`` a record arrives at every ``clk_seg`` edge, which is the full rate.
 A record is offered with ``seg_valid`` high, ``seg_data`` and ``seg_num``, and it is taken at a ``clk_seg`` edge
 at which ``seg_valid`` and ``seg_ready`` are both high. An offered record holds until it is taken.
 
@@ -366,6 +367,9 @@ Trigger qualifier
 trigger segment's number. ``trig_seg`` holds its value until the next qualified trigger. There is no
 handshake. The same trigger's timestamp goes to the queue.
 
+A qualified trigger stands. At ``k > 1`` it can be decided before its segment closes, and if a gap then cuts that
+segment short, the segment is never emitted and no record carries ``trig_seg``.
+
 Register port
 -------------
 
@@ -419,14 +423,14 @@ History readback
 ----------------
 
 A request (``rb_req_chan``, ``rb_req_addr``) is taken at a ``clk_q`` edge at which ``rb_req_valid`` and
-``rb_req_ready`` are both high. ``rb_req_ready`` falls at that edge and stays low until the answer has been taken,
-so only one request is open at a time. The answer is the 32-bit history word of that channel and address, offered
-with ``rb_valid`` high and held until a ``clk_q`` edge with ``rb_ready`` high takes it. Without a history pass the
-answer comes at most 8 ``clk_q`` cycles after the request is taken. A pass delays it by the pass length, also
-the pass of a candidate that is rejected (see the history pass).
+``rb_req_ready`` are both high. The answer is the 32-bit history word of that channel and address, offered with
+``rb_valid`` high and held until a ``clk_q`` edge with ``rb_ready`` high takes it. Without a history pass the
+answer comes at most 8 ``clk_q`` cycles after the request is taken. A pass, also that of a candidate which is
+rejected, can delay it by up to the pass length, as given under requests that meet.
 
-``rb_req_ready`` is high only while no request is open, no history pass runs, and neither the ``clk_q`` nor the
-``clk_seg`` domain is in reset. A word read with bad parity is still returned, and it sets ``ERROR.rb_parity``.
+``rb_req_ready`` falls at the edge that takes a request, so only one request is open at a time. It rises at the
+edge that takes the answer, unless a pass runs or the ``clk_q`` or the ``clk_seg`` domain is in reset. A word read
+with bad parity is still returned, and it sets ``ERROR.rb_parity``.
 
 
 What the outputs carry
@@ -502,11 +506,10 @@ Candidates and arming
 ---------------------
 
 ``TRIG_SRC`` selects a channel and level. The first crossing of that level in a valid granule is a *candidate*
-when the trigger is armed, and only the first crossing of a granule can be one. The trigger is armed while all
-of the following hold:
+when the trigger is armed and the granule's segment has been valid from its first granule on. Only the first
+crossing of a granule can be one. The trigger is armed while all of the following hold:
 
-- ``CTRL.run`` and ``CTRL.trig_en`` are 1, and in single mode no trigger has qualified since ``trig_en`` was
-  last written 0,
+- ``CTRL.run`` and ``CTRL.trig_en`` are 1, and ``STATUS.single_done`` is 0 (see decision and timing),
 - the history holds enough segments for the deepest window before the trigger (below),
 - ``need`` is at most 500,
 - fewer than 256 records wait in the timestamp queue,
@@ -523,9 +526,10 @@ on the stream after it). A candidate whose trigger segment has fewer than ``need
 (``j_t - j0 < need``) is always ignored. With ``j_t - j0 >= need + 4`` it is taken. In between, the outcome
 depends on the record path and is not fixed.
 
-The arm state is also left free for a few cycles after a write of ``trig_en = 1``, so that a test should place no
-crossing in that interval when it needs a fixed outcome. A crossing in a granule captured before that ``clk_q``
-edge is ignored, and one captured 4 or more ``clk_seg`` cycles later is taken.
+The arm state is also left free for a few cycles after a write that changes ``trig_en`` from 0 to 1, so that a
+test should place no crossing in that interval when it needs a fixed outcome. A crossing in a granule captured
+before that ``clk_q`` edge is ignored, and one captured 4 or more ``clk_seg`` cycles later is taken. A write of
+``CTRL`` that leaves ``run`` and ``trig_en`` at 1 does not change the arm state.
 
 The granule ``m`` is captured at the ``clk_seg`` edge that ends the cycle ``C = 2m + 3``, that is four
 ``clk_smp`` edges after its second block was on the pins.
@@ -562,8 +566,8 @@ reads, in all four banks, is checked for parity. A parity error rejects the cand
 A pass always runs all ``L`` reads unless its candidate is cancelled, whether the candidate then qualifies or is
 rejected, and even when a parity error or a word in a must-not window has already settled the outcome. The
 decision waits for the last word. While the pass runs, ``STATUS.pass_active`` and ``STATUS.evaluating`` read 1
-and ``rb_req_ready`` is low, so a rejected candidate holds off readback for as long as a qualified one, and a
-readback taken before the pass started is answered after the pass ends. A cancellation stops the pass.
+and ``rb_req_ready`` is low, so a rejected candidate holds off readback for as long as a qualified one. Which
+readback requests wait for the pass is given under requests that meet. A cancellation stops the pass.
 
 Envelope
 --------
@@ -579,8 +583,10 @@ Decision and timing
 The trigger qualifies when every enabled zone is satisfied, the envelope (when enabled) saw no violation, and the
 pass found no parity error. It then pulses ``trig_valid``, pushes the timestamp, and adds 1 to ``QUALIFIED``.
 Otherwise it adds 1 to ``REJECTED``. A rejected candidate is decided at the same edge at which it would have
-qualified, so the timing rules below also give the time of the ``REJECTED`` count. In single mode
-(``CTRL.single = 1``) it stops arming after one qualified trigger until ``trig_en`` is written 0 and then 1.
+qualified, so the timing rules below also give the time of the ``REJECTED`` count.
+
+A trigger that qualifies while ``CTRL.single`` is 1 sets ``STATUS.single_done`` and stops arming until ``trig_en``
+is written 0 and then 1. Changing ``single`` while ``trig_en`` stays 1 does not change that.
 
 A gap (an invalid granule) during the evaluation, ``CTRL.trig_en`` or ``CTRL.run`` written 0, or a ``clk_seg``
 reset cancels the candidate. A cancelled candidate gives no ``trig_valid``, no record and no count, and the
@@ -648,8 +654,10 @@ captured at ``R`` or before is ignored. The next decision loads ``HOLDOFF`` afre
      - The candidate is cancelled, as for any write of ``trig_en = 0`` during an evaluation. No ``trig_valid``,
        record or count, and no holdoff.
    * - Crossing in a granule captured at ``W`` or later
-     - Never a candidate before ``trig_en`` is written 1 again. A candidate that the trigger took at ``W`` is
-       cancelled, as above.
+     - Captured at ``W + 1`` or later: never a candidate before ``trig_en`` is written 1 again. Captured at ``W``:
+       may start an evaluation, which is cancelled at ``W + 2`` with no ``trig_valid``, record or count. Until
+       then ``STATUS.evaluating`` and ``STATUS.pass_active`` may read 1, and ``rb_req_ready`` may be low for one
+       ``clk_q`` cycle.
    * - ``trig_en`` written 0 at ``W`` and 1 at ``R = W + 2`` ``clk_q`` edges, as fast as the port allows
      - The holdoff ends at ``W + 1``, and a crossing captured at ``R + 4`` or later is taken.
    * - ``CTRL.run`` written 0, ``trig_en`` still 1
@@ -663,7 +671,7 @@ captured at ``R`` or before is ignored. The next decision loads ``HOLDOFF`` afre
        the release brings (a register write, a readback request or a ``TEMPLATE`` access), provided ``trig_en``
        is still 0 then. When the first such access is a write that sets ``trig_en`` to 1, the holdoff runs on with
        the rest of its count. Write any other register, or ``CTRL`` with ``trig_en = 0``, before you arm the
-       trigger.
+       trigger. The single-trigger state clears at the same edge, so the same advice holds in single mode.
    * - Single mode after a qualified trigger
      - The write of ``trig_en = 0`` clears the single-trigger state and ends the holdoff, so after the write of
        ``trig_en = 1`` the trigger arms without waiting for the holdoff.
@@ -844,8 +852,12 @@ Requests that meet
      - Outcome
    * - History port B
      - History pass and readback
-     - The pass has strict priority and is never delayed. ``rb_req_ready`` is low while it runs. A request taken
-       before or as the pass starts is served after the pass ends.
+     - The pass has strict priority and is never delayed. Count ``clk_seg`` edges from the edge E0 that captures
+       the trigger granule. The pass takes port B from E2 on. A request taken at a ``clk_q`` edge up to E1
+       reaches the history before E2, is read at once and is answered during the pass. A later request is read
+       after the pass's last read, so its answer comes up to ``L`` ``clk_seg`` cycles later than without the
+       pass. ``rb_req_ready`` falls at the first ``clk_q`` edge after E1, at which a request can still be taken,
+       and with no request open it rises at the first ``clk_q`` edge after the last read.
    * - History ports A and B on one address
      - Record write and readback
      - A readback of the address written in the same ``clk_seg`` cycle waits one cycle. If a record is written to
@@ -886,9 +898,10 @@ a two-flop synchronizer on ``clk_smp``:
   their budgets.
 
 Hold a domain reset low for at least 5 ``clk_smp`` cycles so that a ``clk_q`` edge sees it. A transfer at the edge
-where a reset takes effect still completes. While a domain is in reset, no port whose transfer would reach it
-accepts anything: valid and ready outputs are low and ``reg_ack`` does not come. In what follows, an edge *after
-the release* is one later than the edge right after which the domain left reset.
+where a reset takes effect still completes, except a register request (see first access after a reset). While a
+domain is in reset, no port whose transfer would reach it accepts anything: valid and ready outputs are low and
+``reg_ack`` does not come. In what follows, an edge *after the release* is one later than the edge right after
+which the domain left reset.
 
 .. list-table::
    :header-rows: 1
@@ -910,19 +923,21 @@ the release* is one later than the edge right after which the domain left reset.
    * - ``rst_seg_n``
      - ``seg_valid``, ``trig_valid``, ``ts_valid`` and ``rb_req_ready`` low, an open readback answer withdrawn,
        ``TEMPLATE`` refused
-     - Records in the segment buffer, the queue and its sequence, a readback in flight, a running evaluation, a
-       running holdoff, fill count, ``QUALIFIED``, ``REJECTED``, ``seg_drop``, ``pass_parity``, ``arm_error``,
-       ``trig_seg`` (0)
+     - Records in the segment buffer, the queue and its sequence, a readback in flight (a withdrawn readback may
+       still set ``rb_parity``), a running evaluation, a running holdoff, fill count, ``QUALIFIED``,
+       ``REJECTED``, ``seg_drop``, ``pass_parity``, ``arm_error``, ``trig_seg`` (0)
      - Front end (its records during the reset are lost), register port, timebase, configuration
      - Records flow again from the next segment closed. ``j0`` is the first record after the release. The trigger
        arms as after a write of ``trig_en = 1`` at the edge right after which the domain left reset.
    * - ``rst_q_n``
      - No ``reg_ack``, ``rb_req_ready``, ``rb_valid`` and ``ts_valid`` low
      - Configuration (all registers to reset values, so the block stops in order and disarms), the template
-       staging word, the queue, a readback in flight, ``rb_parity``, a ``TEMPLATE`` access in flight (the entry
-       then holds its old or its new value)
+       staging word, the queue (also the record of a trigger decided at the edge where the domain enters reset,
+       whose ``trig_valid`` still comes), a readback in flight, ``rb_parity``, a ``TEMPLATE`` access in flight
+       (the entry then holds its old or its new value)
      - Divider, timebase, phase ports, the front end until it has drained, the segment stream until its last
-       record is taken
+       record is taken. Blocks in flight keep the decimation and levels that they started with, so their records
+       are numbered with that ``k``.
      - Run stays 0 until written
    * - ``rst_n``
      - All
@@ -937,8 +952,9 @@ First access after a reset
 --------------------------
 
 - Register port: a request held through ``rst_q_n`` (or ``rst_n``) is sampled and acknowledged at the first
-  ``clk_q`` edge after the release. A ``TEMPLATE`` access sampled at the first ``clk_q`` edge after a ``clk_seg``
-  release is served.
+  ``clk_q`` edge after the release. A request sampled at the edge where ``rst_q_n`` takes effect is not
+  acknowledged. It is sampled again at the first ``clk_q`` edge after the release. A ``TEMPLATE`` access sampled
+  at the first ``clk_q`` edge after a ``clk_seg`` release is served.
 - Readback: ``rb_req_ready`` rises at the first ``clk_q`` edge after both domains are out of reset (with no pass
   running), so a request can be taken at the next edge. It returns the word that is stored at that address.
 - Timestamps: the queue is empty, and the next record carries ``sequence`` 0.
@@ -1005,9 +1021,5 @@ those of the 180 MHz grade.
      - Never meet, 13 addresses apart at ``k = 1``
 
 The qualifier for windows before the trigger follows the rule under decision and timing, ``2*(L + 12)`` ``clk_smp``
-periods after the edge that captures the trigger granule, with the longer ``L``. The template keeps 512 entries.
-
-A readback and a pass meet on port B as follows, on every layout. Count ``clk_seg`` edges from the edge E0 that
-captures the trigger granule. The pass takes port B from E2 on. A readback request that reaches the history before
-E2 is read at once and answered during the pass. A request that reaches it later is read after the pass's last read,
-so its answer comes up to ``L`` ``clk_seg`` cycles later than without the pass.
+periods after the edge that captures the trigger granule, with the longer ``L``. A readback meets a pass as given
+under requests that meet, also with the longer ``L``. The template keeps 512 entries.

@@ -51,6 +51,12 @@ Each channel (``ztu_channel``) holds an input register, a min-max tree, ``LEVELS
 decimator. ``ztu_sample_ctrl`` carries the valid bit, the block number and the granule and segment position flags
 once for all four channels.
 
+The decimation and the levels are kept in local copies beside their users: ``decim_k`` in ``ztu_sample_ctrl``, and
+``level_q`` and ``slope_q`` in each crossing unit. A copy loads from the register file only while the front end
+holds no valid block (``fe_busy`` low). The register file accepts ``DECIM`` and ``LEVEL`` only while the front end
+is stopped, but a ``clk_q`` reset clears them at once. Blocks still in flight then keep the decimation and levels
+that they started with, so their records are numbered with that ``k``, and a segment cut short is never emitted.
+
 The min-max tree (``ztu_minmax_tree``) reduces the 16 samples to one min/max pair in two pipeline stages of two
 compare levels each (16 samples to 4 pairs to 1 pair).
 
@@ -116,17 +122,18 @@ is ``{parity, fine[9:0], cross, max[9:0], min[9:0]}``:
   tested.
 
 The history counts the segments written since the last gap or ``clk_seg`` reset (the *fill*, saturating at 512).
-It restarts at 1 on a record marked first and at 0 on a gap or reset. Decimation and level settings can change
-only while the front end is stopped, and every restart is a gap, so the fill also restarts after every such
-change.
+It restarts at 1 on a record marked first and at 0 on a gap or reset. The front end takes a new decimation or
+level only while it holds no valid block, so a gap comes before the first block that uses it, and the fill
+restarts after every such change.
 
 Trigger
 -------
 
 ``ztu_trigger`` arms when ``CTRL.run`` and ``CTRL.trig_en`` are 1, the history fill covers ``need`` (below),
 ``need`` is at most 500, the timestamp queue is not full, the holdoff has elapsed and no evaluation is
-running. In single mode it also waits until ``trig_en`` is written 0 and then 1 after a qualified trigger. While
-armed, the first crossing in a valid granule of the channel and level selected in ``TRIG_SRC`` is a candidate.
+running. After a trigger that qualifies while ``CTRL.single`` is 1, it also waits until ``trig_en`` is written 0
+and then 1. While armed, the first crossing of the channel and level selected in ``TRIG_SRC`` in a valid granule,
+whose segment has been valid from its first granule on, is a candidate.
 Its granule ``m_t``, position ``p_t``, segment ``j_t = (p_t >> 4) >> k`` and, two cycles later, its fraction are
 kept. One evaluation runs at a time.
 
@@ -205,8 +212,9 @@ re-armed by the host stayed blind for up to 186 ms.
 The trigger reads ``trig_en`` only at ``clk_seg`` edges. Every accepted register write wakes ``clk_seg`` for at
 least three edges, so a write of ``trig_en = 0`` is always seen, also in idle. A ``clk_q`` reset wakes nothing,
 so in idle the trigger sees the cleared ``trig_en`` only at the edges that the first access after the release
-brings. When that access is a write that sets ``trig_en`` to 1, the holdoff runs on with the rest of its count. The interface
-specification gives the exact cycle at which crossings are taken again.
+brings. When that access is a write that sets ``trig_en`` to 1, the holdoff runs on with the rest of its count,
+and a single-trigger state stays set. The interface specification gives the exact cycle at which crossings are
+taken again.
 
 Any gap during the evaluation cancels the candidate with its zone, envelope and pass state, and restarts the
 history fill, so no trigger is qualified on windows that span missing samples. Writing ``trig_en`` or ``run`` to 0
@@ -1955,7 +1963,7 @@ Cases of the breakdown:
   the four channels, 2.98 mW) and the three divider stages and the fraction (288 flops, 2.50 mW). Their values are used only when a crossing
   is found. The copies of the level and slope next to the comparators (44 flops, 0.34 mW) and the zone evaluator's
   earliest zone start (``min_quad``, ``min_start``, ``hist_need``, 106 flops on ``clk_seg``, 0.40 mW) hold their
-  values in every cycle of the workload and load at every edge.
+  values in every cycle of the workload and are clocked at every edge.
 - **Sizing.** Repair added 5,152 buffers (39,070 um2, 1.44 mW: 3,691 rebuffers, 854 hold buffers, 501 fanout
   buffers), and 410 flops were sized up to ``sg13g2_sdfrbpq_2`` (26,781 um2, 3.32 mW, about 0.6 mW more than at size
   1), although the worst setup path has +0.568 ns and most front-end paths more.
@@ -1975,8 +1983,8 @@ Estimated gains are sign-off figures, from the per-cell power of run signoff-18 
      - RTL change ``eco/release_1.6.patch``: each group of four gets a leaf gate on its own ``group_found`` for its
        selected samples and index (22 flops), each divider stage a leaf gate that opens only when its input may have
        changed (20, 22, 24 and 6 flops), and the level and slope copies a leaf gate that opens when the register
-       file's value differs from the copy (11 flops). 36 leaf gates and 16 flops that mark the divider stages, in the
-       four channels.
+       file's value differs from the copy and the front end holds no valid block (11 flops). 36 leaf gates and 16
+       flops that mark the divider stages, in the four channels.
      - 4.5, of which about 3.6 in registers and 0.9 in the leaf buffers behind the new gates. Channel 3 finds a
        crossing in 81 to 97% of cycles and gives back about 0.1 mW.
    * - 2. Zone start gating
@@ -1995,24 +2003,26 @@ Estimated gains are sign-off figures, from the per-cell power of run signoff-18 
      -
      - 5.2 to 5.9, to 51.0 to 51.7 mW, a margin of 0.8 to 1.5 mW
 
-Measures 1 and 2 do exactly what release 1.4 does at the ports, cycle for cycle, because each patched module gives
-the same outputs as release 1.4's in every cycle:
+Measures 1 and 2 do exactly what the ungated RTL does at the ports, cycle for cycle, because each patched module
+gives the same outputs as its ungated copy in every cycle:
 
-- The level, slope and zone-start registers load whenever their next value differs, so they hold the same value in
-  every cycle as registers loaded at every edge.
+- The zone-start registers load whenever their next value differs, so they hold the same value in every cycle as
+  registers loaded at every edge. The level and slope copies load when the register file's value differs from the
+  copy and the front end holds no valid block, so they hold the same value in every cycle as ungated copies, which
+  load at every edge at which the front end holds no valid block.
 - A group's sample pair and index are read only through ``group_found_q``, which loads at the same edge as the
   group's gate opens. ``before_value``, ``after_value`` and the index are therefore the same in every cycle.
 - A divider stage loads only when its mark is set. The first mark is set after an edge at which a group loaded, the
   found groups changed or the level changed, since only then can the stage's input change, and each later stage's
   mark follows the one before it. A stage whose input has not changed would load the value that it holds. The marks
-  reset to 1, so every stage loads once after reset, as at every edge in release 1.4. The fraction is therefore the
-  same in every cycle too, and the lane needs no argument about when it reads it.
+  reset to 1, so every stage loads once after reset, as at every edge in the ungated RTL. The fraction is therefore
+  the same in every cycle too, and the lane needs no argument about when it reads it.
 
-``make power-equivalence`` proves each patched module equal at every output in every cycle to release 1.4's, from
-reset, unbounded, with every input, ``scan_en`` included, free. The clock gate is modelled as the latch and AND of
-the kit's cell. A copy with a defective patch must fail with a counterexample. The locked bench runs on the patched RTL and on its netlists. Each new gate is a
-``ztu_clock_gate`` with ``scan_en`` as its test enable, its enable ORed with the inverted reset like every leaf gate,
-and its flops stay scan flops in their chains.
+``make power-equivalence`` proves each patched module equal at every output in every cycle to its ungated copy,
+from reset, unbounded, with every input, ``scan_en`` included, free. The clock gate is modelled as the latch and AND
+of the kit's cell. A copy with a defective patch must fail with a counterexample. The locked bench runs on the
+patched RTL and on its netlists. Each new gate is a ``ztu_clock_gate`` with ``scan_en`` as its test enable, its
+enable ORed with the inverted reset like every leaf gate, and its flops stay scan flops in their chains.
 
 .. list-table:: Enable paths of the new gates
    :header-rows: 1
@@ -2032,7 +2042,8 @@ and its flops stay scan flops in their chains.
      - a flop on ``clk_fe``
    * - 4 level gates
      - ``level_load``
-     - ``cfg_level`` and ``cfg_slope`` on ``clk_q`` to ``clk_fe``, one ``clk_smp`` period
+     - ``cfg_level`` and ``cfg_slope`` on ``clk_q`` to ``clk_fe``, and ``fe_busy`` on ``clk_fe``, one ``clk_smp``
+       period
    * - 2 zone-start gates
      - ``quad_load``, ``need_load``
      - zone settings on ``clk_q`` and the registers on ``clk_seg``, through the minimum tree and the compare
@@ -2106,7 +2117,7 @@ timebase's upper bits added 1 instead of the low bits' carry, and an edge from t
    * - Level copy
      - ``ztu_crossing`` ``c``, ``u_leaf_gate_level``
      - ``level_q``, ``slope_q``
-     - ``level_load``: ``level != level_q || slope != slope_q``
+     - ``level_load``: ``(level != level_q || slope != slope_q) && !fe_busy``
      - ``clk_fe``
      - 4 × 11
    * - History need
@@ -2141,7 +2152,7 @@ timebase's upper bits added 1 instead of the low bits' carry, and an edge from t
      - 32
 
 43 leaf gates in all. ``make power-equivalence`` proves the register file, the crossing interpolator, the zone
-evaluator, the sample control and the trigger against their release 1.4 copies.
+evaluator, the sample control and the trigger against their ungated copies.
 
 Deep-history derivative
 =======================
@@ -2482,7 +2493,7 @@ pass holds it off, with the request placed on either side of E2; the pass agains
 workload. It runs on the RTL and on the routed netlist. The pass start at ``k = 15`` with ``j_t`` above 511 needs
 93 ms of traffic, so a formal property of the zone evaluator, with the trigger position and ``k`` free, holds the first
 pass address to ``(j_t + h_min) mod 1024``. Each module that release 1.6 gates and the derivative changes is proved
-equal at every output to its ungated copy of the derivative, release 1.4 with the derivative's changes.
+equal at every output to its ungated copy of the derivative.
 
 
 Sizes and margins
@@ -2527,7 +2538,8 @@ At ``k = 1`` the writer moves one address per ``clk_seg`` cycle, as the pass doe
 oldest segment a pass reads lies no more than 499 segments before the trigger segment. Its address is at least
 ``512 - 500 = 12`` addresses ahead of the trigger segment's, less the few records written between the trigger
 segment and the pass's first read. The writer reaches that address only after the pass has left it, so port A
-and port B never meet on one address. A pass lasts at most about 500 cycles (5.6 us), during which readback waits.
+and port B never meet on one address. A pass lasts at most about 500 cycles (5.6 us), during which the readback
+port is held off.
 At larger ``k`` the writer is slower and the lead grows.
 
 Holdoff range
