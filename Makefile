@@ -130,14 +130,16 @@ RELEASE_FLOW := $(addprefix $(BASE_DIR)/,$(shell awk '!/^\#/ {print $$2}' $(RELE
 
 # Sources of release 1.8: rtl/, tb/ and the design description hold release 1.3. The grades take the patches of
 # releases 1.4 and 1.8. The derivatives take the clock gating of release 1.6 after release 1.4, the deep-history
-# derivative its 1024-word banks of release 1.7 after that, and both the change of release 1.8 on those sources.
+# derivative its 1024-word banks of release 1.7 after that, and each the change of release 1.8 in the form that
+# fits its sources.
 ifdef LAID_OUT
 FLOW_DIR := flow
 SOURCE_DIR := $(BUILD)/src
 SYNTH_DESIGN := $(SOURCE_DIR)/$(DESIGN)
-ifdef DERIVATIVE
-SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.6.patch $(if $(filter deep,$(GRADE)),eco/release_1.7.patch) \
-    eco/release_1.8_gated.patch
+ifeq ($(GRADE),deep)
+SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.6.patch eco/release_1.7.patch eco/release_1.8_deep.patch
+else ifeq ($(GRADE),compact)
+SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.6.patch eco/release_1.8_gated.patch
 else
 SOURCE_PATCHES := eco/release_1.4.patch eco/release_1.8.patch
 endif
@@ -586,7 +588,7 @@ endif
 # The whole sign-off of the layout, then the project's own checks of what the command does not measure, and each of
 # them on its bad input
 signoff-layout: all finish gds views reference frozen-start
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff-run
 	$(MAKE) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) own-checks
 
 # The project's own checks. The 200 MHz grade and the derivatives add their abstract against the 180 MHz layout's,
@@ -648,7 +650,8 @@ release: release-layout
 endif
 endif
 
-# Any target of the 200 MHz grade or of a derivative
+# Any target of the 200 MHz grade or of a derivative, from the 180 MHz make
+ifeq ($(GRADE),180)
 grade-%:
 	@$(MAKE) --no-print-directory GRADE=200 THREADS=$(THREADS) $*
 
@@ -657,6 +660,7 @@ compact-%:
 
 deep-%:
 	@$(MAKE) --no-print-directory GRADE=deep THREADS=$(THREADS) $*
+endif
 
 # Reset alignment proof
 # q_aligned and seg_aligned must change only at a clk_smp edge that is also a clk_q edge, because the clear of
