@@ -70,6 +70,20 @@ diff --git a/rtl/ztu_crossing.sv b/rtl/ztu_crossing.sv
  
    ztu_clock_gate u_leaf_gate_level (
      .clk         (clk),
+@@ -87,11 +90,12 @@ module ztu_crossing (
+     .gated_clk   (clk_level)
+   );
+ 
++  // Load the copies, held also while scan_en opens the gate at every edge
+   always_ff @(posedge clk_level or negedge rst_n) begin
+     if (!rst_n) begin
+       level_q <= '0;
+       slope_q <= 1'b0;
+-    end else begin
++    end else if (!cfg_hold) begin
+       level_q <= level;
+       slope_q <= slope;
+     end
 diff --git a/rtl/ztu_front_end.sv b/rtl/ztu_front_end.sv
 --- a/rtl/ztu_front_end.sv
 +++ b/rtl/ztu_front_end.sv
