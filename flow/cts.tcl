@@ -8,10 +8,16 @@ source [file join [file dirname [info script]] modes.tcl]
 # The clock mux and the four root gates stand together at the root, so the branches behind the gates are
 # balanced as one tree and the divided clocks meet the gated clk_smp at every crossing. Clusters of eight
 # keep every tree cell within the kit's fanout limit.
+#
+# The deep-history derivative's tall core gives its branches long trunks, and on the layout of release 1.8 the latest
+# clk_smp sink went through buffers of drive 2 and 4 that took 0.16 to 0.21 ns a level, for 2.78 ns of insertion at
+# this stage against the 2.7 ns limit. Its tree takes only the two strongest buffers, which gave 2.59 ns.
 estimate_parasitics -placement
 set tree_options [expr {[info exists ::env(ZTU_TREE_OPTIONS)] ? $::env(ZTU_TREE_OPTIONS) : {}}]
+set tree_buffers [expr {$::layout_plan eq "deep" ? {sg13g2_buf_8 sg13g2_buf_16}
+  : {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list $tree_buffers \
   -sink_clustering_size 8 \
   {*}$tree_options
 

@@ -15,9 +15,7 @@ load_modes
 # fell depended on small changes of the netlist, and no setting brought it to none. A gcell at most two tracks over
 # its derated capacity still lies within its physical tracks on every layer, because the derates hold back at least
 # 15% of 15 tracks. The derivative goes on to detailed routing with up to 200 such gcells, and the detailed router's
-# violation count decides. The compact derivative of release 1.8 left four gcells one track over at the upper corner
-# of its middle channel's mouth, where the column's traffic turns into the channel, and neither a deeper mouth
-# blockage (it covered the clk_seg root gate) nor thinning the hub there removed them, so it takes the same rule.
+# violation count decides.
 proc stop_on_overflow {report} {
   set overflows 0
   set worst 0
@@ -30,7 +28,7 @@ proc stop_on_overflow {report} {
       set worst [expr {max($worst, $tracks)}]
     }
   }
-  set tolerated [expr {$::derivative && $overflows <= 200 && $worst <= 2}]
+  set tolerated [expr {$::layout_plan eq "deep" && $overflows <= 200 && $worst <= 2}]
   if {$overflows > 0 && !$tolerated} {
     error "global routing overflows in $overflows gcells, see $report"
   }
