@@ -18,10 +18,10 @@ DESIGN := design.json
 FUNC_SDC := constraints/ztu_func.sdc
 SIGNOFF_CONFIG := signoff/ztu.toml
 # The checks' ECO cases name the layout's own spares and nets
-TREE_ECO_CASE := g200_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
-LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+TREE_ECO_CASE := tree_reset_wrong_domain
+TREE_ECO_MESSAGE := spare_0_11_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+LEAF_GATE_ECO_CASE := leaf_gate_eco_wrong_domain
+LEAF_GATE_ECO_MESSAGE := spare_0_11_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := 1.3
 else ifeq ($(GRADE),200)
 BUILD ?= build/g200
@@ -31,9 +31,9 @@ SIGNOFF_CONFIG := signoff/ztu_g200.toml
 # The grade is held to the 180 MHz layout's floorplan, grid and abstract
 REFERENCE_BUILD := build
 TREE_ECO_CASE := g200_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_3_9_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+TREE_ECO_MESSAGE := spare_0_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := g200_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_3_9_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+LEAF_GATE_ECO_MESSAGE := spare_0_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := 1.3
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.3
@@ -46,9 +46,9 @@ SIGNOFF_CONFIG := signoff/ztu_compact.toml
 REFERENCE_BUILD := build
 export ZTU_PLAN := compact
 TREE_ECO_CASE := compact_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_4_12_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_199_out
+TREE_ECO_MESSAGE := spare_0_0_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := compact_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_4_12_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+LEAF_GATE_ECO_MESSAGE := spare_0_0_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
 SPARE_CONTROL_CASE := 3_7
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
@@ -63,9 +63,9 @@ SIGNOFF_CONFIG := signoff/ztu_deep.toml
 REFERENCE_BUILD := build
 export ZTU_PLAN := deep
 TREE_ECO_CASE := deep_tree_reset_wrong_domain
-TREE_ECO_MESSAGE := spare_0_5_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
+TREE_ECO_MESSAGE := spare_0_0_flop .clk_fe. has RESET_B on reset_tree_2_direct_0_0_out
 LEAF_GATE_ECO_CASE := deep_leaf_gate_eco_wrong_domain
-LEAF_GATE_ECO_MESSAGE := spare_0_5_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
+LEAF_GATE_ECO_MESSAGE := spare_0_0_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
 SPARE_CASE_CLUSTER := 2_7
 SPARE_CONTROL_CASE := 1_10
@@ -306,8 +306,9 @@ SPARE_REPORT := scripts/spare_report.py
 SPARE_DEF ?= $(BUILD)/place.def
 SPARE_CASE_CLUSTER ?= 3_7
 SPARE_CONTROL_CASE ?= 3_8
-# The derivative's control tiles are chosen on the layout after global placement, so its report counts them there
-SPARE_GLOBAL := $(if $(filter compact,$(SPARE_PLAN)),--global-def $(BUILD)/spares.def)
+# The control tiles are chosen on the layout after global placement, so the report counts them there. Release 1.1's
+# plan chose them by hand.
+SPARE_GLOBAL := $(if $(filter compact 1.3,$(SPARE_PLAN)),--global-def $(BUILD)/spares.def)
 spare-report: $(SPARE_DEF)
 	@mkdir -p $(CHECK_DIR)
 ifdef SPARE_COMPARE

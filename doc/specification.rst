@@ -1719,6 +1719,28 @@ sign-off time these enables.
 The spare set of the grade is redesigned from the first use of the 180 MHz set and is described under Spare cells.
 Its clusters sit on the same grid, on the grade's own placement.
 
+Layouts from the RTL
+--------------------
+
+Every layout is laid out from its RTL by the scripts in ``flow/``: the 180 MHz and 200 MHz grades from ``rtl/`` with
+the patches of releases 1.4 and 1.8, and the derivatives from their own patches. The 180 MHz grade runs the 200 MHz
+grade's scripts at its own periods, on the floorplan of release 1.1, with every pin where that floorplan has it and
+the grade's spare set. Its earlier layouts, which kept every cell of release 1.1 and took their changes in metal,
+are rebuilt only from the commits of those releases.
+
+A spare stage that leaves a register beyond its reach margin (250 um on the grades, 200 um on the derivatives)
+accepts it when a spare flop of its domain lies within the 300 um that the layout must keep, or else gives the
+nearest free cluster a flop, and prints the register. The spare report on the final layout then decides.
+
+The reset clears are timed by ``make reset-clear-timing`` with the clear arcs on, from ``q_aligned``,
+``seg_aligned`` and the front-end reset chain through every clear or preset pin to its capture. Those two aligned
+resets change only at ``clk_q`` edges, so their clears get two ``clk_smp`` periods into ``clk_seg`` registers and four
+into ``clk_q`` registers, and one period into ``clk_free`` and ``clk_fe`` registers. A register that the same reset
+clears is held at its reset value and is left out. The clear of ``CTRL.run`` reaches ``run_sync`` and the drain
+counter within one period with at least 1.5 ns to spare on every layout. Paths into ``seg_on``, the zone evaluator's
+and envelope's ``clk_seg`` registers, the leaf gate enables of the front end and some macro inputs miss the slow
+corner by up to 1.7 ns, and stay open (``tb/pending``).
+
 Compact derivative
 ==================
 
