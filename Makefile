@@ -68,7 +68,7 @@ LEAF_GATE_ECO_CASE := deep_leaf_gate_eco_wrong_domain
 LEAF_GATE_ECO_MESSAGE := spare_0_0_flop .clk_q. is clocked from u_clock_gen/u_gate_fe/u_cell, not from the clk_q root gate
 SPARE_PLAN := compact
 SPARE_CASE_CLUSTER := 2_7
-SPARE_CONTROL_CASE := 1_10
+SPARE_CONTROL_CASE := 1_8
 SPARE_COMPARE ?= $(REFERENCE_BUILD)/place.def
 SPARE_COMPARE_PLAN := 1.3
 else ifeq ($(GRADE),1.1)

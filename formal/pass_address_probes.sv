@@ -61,6 +61,7 @@ module ztu_trigger_probe #(
   input  logic [1:0]             cfg_trig_level,
   input  logic                   cfg_env_enable,
   input  logic                   live_valid,
+  input  logic                   live_seg_whole,
   input  logic [36:0]            live_gran,
   input  logic [4*LEVELS-1:0]    live_cross_found,
   input  logic [4*LEVELS*5-1:0]  live_cross_pos,
