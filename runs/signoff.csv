@@ -4,19 +4,19 @@ ztu,bench_idle_start_ns,5417
 ztu,bench_mixed_latency_margin,12
 ztu,bench_segment_rate,1
 ztu,bench_trigger_latency,11
-ztu,cell_area_um2,644400
+ztu,cell_area_um2,646193
 ztu,core_area_um2,2.65846e+06
 ztu,die_area_um2,2.72936e+06
 ztu,excepted_endpoints,56
 ztu,exceptions,8
-ztu,hold_slack_ns,0.063901
+ztu,hold_slack_ns,0.056404
 ztu,max_delays_ns,5.555
 ztu,period_ns,5.555
-ztu,power_mw,55.6072
-ztu,setup_slack_ns,0.685693
-ztu,synth_cells,28306
-ztu,timed_endpoints,37386
-ztu,wire_length_um,2.91836e+06
+ztu,power_mw,55.0995
+ztu,setup_slack_ns,0.510429
+ztu,synth_cells,28474
+ztu,timed_endpoints,37421
+ztu,wire_length_um,2.9037e+06
 ztu-disarm,bench_idle_end_ns,22085
 ztu-disarm,bench_idle_start_ns,5417
 ztu-disarm,bench_mixed_latency_margin,12
@@ -58,55 +58,55 @@ ztu_compact,bench_idle_start_ns,5417
 ztu_compact,bench_mixed_latency_margin,12
 ztu_compact,bench_segment_rate,1
 ztu_compact,bench_trigger_latency,11
-ztu_compact,cell_area_um2,663544
+ztu_compact,cell_area_um2,658551
 ztu_compact,core_area_um2,2.11595e+06
 ztu_compact,die_area_um2,2.17925e+06
 ztu_compact,excepted_endpoints,56
 ztu_compact,exceptions,8
-ztu_compact,hold_slack_ns,0.054806
+ztu_compact,hold_slack_ns,0.040306
 ztu_compact,max_delays_ns,5.555
 ztu_compact,period_ns,5.555
-ztu_compact,power_mw,51.7936
-ztu_compact,setup_slack_ns,0.425725
-ztu_compact,synth_cells,28864
-ztu_compact,timed_endpoints,37450
-ztu_compact,wire_length_um,3.26489e+06
+ztu_compact,power_mw,51.0384
+ztu_compact,setup_slack_ns,0.505028
+ztu_compact,synth_cells,28878
+ztu_compact,timed_endpoints,37698
+ztu_compact,wire_length_um,3.30589e+06
 ztu_deep,bench_idle_end_ns,22085
 ztu_deep,bench_idle_start_ns,5417
 ztu_deep,bench_mixed_latency_margin,12
 ztu_deep,bench_segment_rate,1
 ztu_deep,bench_trigger_latency,11
-ztu_deep,cell_area_um2,687616
+ztu_deep,cell_area_um2,695773
 ztu_deep,core_area_um2,2.65588e+06
 ztu_deep,die_area_um2,2.72908e+06
-ztu_deep,excepted_endpoints,58
+ztu_deep,excepted_endpoints,56
 ztu_deep,exceptions,8
-ztu_deep,hold_slack_ns,0.083773
+ztu_deep,hold_slack_ns,0.091256
 ztu_deep,max_delays_ns,5.555
 ztu_deep,period_ns,5.555
-ztu_deep,power_mw,59.2824
-ztu_deep,setup_slack_ns,0.345461
-ztu_deep,synth_cells,28741
-ztu_deep,timed_endpoints,37742
-ztu_deep,wire_length_um,3.78776e+06
+ztu_deep,power_mw,62.0801
+ztu_deep,setup_slack_ns,0.328328
+ztu_deep,synth_cells,28835
+ztu_deep,timed_endpoints,37794
+ztu_deep,wire_length_um,3.77932e+06
 ztu_g200,bench_idle_end_ns,19875
 ztu_g200,bench_idle_start_ns,4875
 ztu_g200,bench_mixed_latency_margin,12
 ztu_g200,bench_segment_rate,1
 ztu_g200,bench_trigger_latency,11
-ztu_g200,cell_area_um2,649827
+ztu_g200,cell_area_um2,648131
 ztu_g200,core_area_um2,2.65846e+06
 ztu_g200,die_area_um2,2.72936e+06
 ztu_g200,excepted_endpoints,56
 ztu_g200,exceptions,8
-ztu_g200,hold_slack_ns,0.042498
+ztu_g200,hold_slack_ns,0.059353
 ztu_g200,max_delays_ns,5
 ztu_g200,period_ns,5
-ztu_g200,power_mw,61.4164
-ztu_g200,setup_slack_ns,0.437427
-ztu_g200,synth_cells,28505
-ztu_g200,timed_endpoints,37405
-ztu_g200,wire_length_um,2.92535e+06
+ztu_g200,power_mw,61.2595
+ztu_g200,setup_slack_ns,0.444494
+ztu_g200,synth_cells,28676
+ztu_g200,timed_endpoints,37430
+ztu_g200,wire_length_um,3.00295e+06
 ztu_g200-disarm,bench_idle_end_ns,19875
 ztu_g200-disarm,bench_idle_start_ns,4875
 ztu_g200-disarm,bench_mixed_latency_margin,12
