@@ -611,12 +611,57 @@ so the block's outline, pins, cells, clock tree and every layer from Metal5 up a
 and only Metal1 to Metal4 and Via1 to Via3 change (``doc/eco_disarm.rst``). ``make disarm-views`` (``make
 grade-disarm-views`` for the grade) writes the same set of views for the changed layouts, into ``build/disarm`` and
 ``build/g200/disarm``, and ``make disarm-lef-compare`` holds each abstract to the released one in outline and pins.
-Use these views for a chip that takes release 1.4. A chip that keeps releases 1.2 or 1.3 keeps their views, which
-``make eco-views`` and ``make grade-views`` still rebuild.
+A checkout of commit 7c6355d rebuilds these views and those of releases 1.2 and 1.3 (``make eco-views``, ``make
+grade-views``).
 
 A ``clk_q`` reset now ends a running holdoff too, since it clears ``trig_en``. If ``clk_seg`` is stopped in idle
 during that reset and the host's first access after the release is a write that sets ``trig_en``, the holdoff runs
 on. Write another register first, as the interface specification advises.
+
+Release 1.8
+===========
+
+Release 1.8 lays out all four layouts anew from the RTL, since its change to the front end (interface
+specification, "Resets", row ``rst_q_n``) and to the arming of candidates cannot be made in metal. Each layout
+keeps the outline, pins, pin order and power grid of its earlier release, and the 180 MHz and 200 MHz grades those of
+release 1.1, so a chip floorplan needs no change. Every cell, wire and clock tree is new, so a chip that takes
+release 1.8 must read its views again: ``make finish gds views`` writes them for each layout (``GRADE=200``,
+``compact`` or ``deep``). The figures that other sections of these notes give with a run name belong to the earlier
+layouts. Those of release 1.8 are in ``doc/release_1.8.rst``. Insertion delay at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_smp``
+     - ``clk_seg``
+     - ``clk_q``
+     - Worst skew in a domain
+   * - 180 MHz grade
+     - 2.14 ns
+     - 2.19 ns
+     - 2.14 ns
+     - 0.44 ns
+   * - 200 MHz grade
+     - 2.07 ns
+     - 2.13 ns
+     - 2.12 ns
+     - 0.45 ns
+   * - Compact derivative
+     - 2.26 ns
+     - 2.31 ns
+     - 2.25 ns
+     - 0.40 ns
+   * - Deep-history derivative
+     - 2.52 ns
+     - 2.49 ns
+     - 2.48 ns
+     - 0.51 ns
+
+A domain reset asserted while the other domains run reaches some registers of those domains through the clear of a
+register in its own domain, and at the slow corner some of those paths end after the capture edge (``tb/pending``).
+Apply ``rst_q_n``, ``rst_seg_n`` and ``rst_smp_n`` with the block idle where you can, or follow a reset in
+mid-traffic with ``rst_n`` if the chip cannot tolerate a register of another domain that settles one cycle late.
 
 Compact derivative
 ==================

@@ -1739,7 +1739,7 @@ into ``clk_q`` registers, and one period into ``clk_free`` and ``clk_fe`` regist
 clears is held at its reset value and is left out. The clear of ``CTRL.run`` reaches ``run_sync`` and the drain
 counter within one period with at least 1.5 ns to spare on every layout. Paths into ``seg_on``, the zone evaluator's
 and envelope's ``clk_seg`` registers, the leaf gate enables of the front end and some macro inputs miss the slow
-corner by up to 1.7 ns, and stay open (``tb/pending``).
+corner by up to 1.76 ns, and stay open (``tb/pending``).
 
 Compact derivative
 ==================

@@ -729,3 +729,48 @@ that decided something is linked in the first column.
      - 17, 38 and 3 gcells
      - 0
      - 680,199
+   * - `r18-1 to r18-4 <release_9.rst>`__ (layouts of release 1.8, working build)
+     - 3f9d677 to 39359b9
+     - sign-off checks
+     - see r18-4
+     - see r18-4
+     - see r18-4
+     - compact 4 (r18-2), deep 20, 16 and 1 (r18-4)
+     - 0
+     - see signoff-23
+   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, 180 MHz grade)
+     - d955ad3
+     - sign-off
+     - +0.510
+     - 0.0
+     - +0.056
+     - 0
+     - 0
+     - 646,193
+   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, 200 MHz grade)
+     - d955ad3
+     - sign-off
+     - +0.444
+     - 0.0
+     - +0.059
+     - 0
+     - 0
+     - 648,131
+   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, compact derivative)
+     - d955ad3
+     - sign-off
+     - +0.505
+     - 0.0
+     - +0.040
+     - 0
+     - 0
+     - 658,551
+   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, deep-history derivative)
+     - d955ad3
+     - sign-off
+     - +0.328
+     - 0.0
+     - +0.091
+     - 20, 16 and 1 gcells
+     - 0
+     - 695,773
