@@ -9,7 +9,8 @@ needs a load enable on the 48 configuration copies of the front end, which no sp
 four layouts are laid out anew from the RTL: the 180 MHz and 200 MHz grades in the outline, pins and power grid of
 release 1.1, and the compact and deep-history derivatives in their own outlines. From a clean checkout of commit
 d955ad3, ``make signoff`` built the four and gave SIGNOFF PASS for each, and the project's own checks passed on
-each and on its bad inputs (run signoff-23, ``runs/release_9.rst``). The reset clears through clear pins miss the
+each and on its bad inputs (run signoff-23, ``runs/release_9.rst``). ``make release`` then gave SIGNOFF PASS under
+the release bars for all four (run release-10). The reset clears through clear pins miss the
 slow corner on every layout and stay open in ``tb/pending``, with the deep-history derivative's global routing.
 
 What changed

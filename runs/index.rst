@@ -738,7 +738,7 @@ that decided something is linked in the first column.
      - compact 4 (r18-2), deep 20, 16 and 1 (r18-4)
      - 0
      - see signoff-23
-   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, 180 MHz grade)
+   * - `signoff-23, release-10 <release_9.rst>`__ (clean checkout, release 1.8, 180 MHz grade)
      - d955ad3
      - sign-off
      - +0.510
@@ -747,7 +747,7 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 646,193
-   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, 200 MHz grade)
+   * - `signoff-23, release-10 <release_9.rst>`__ (clean checkout, release 1.8, 200 MHz grade)
      - d955ad3
      - sign-off
      - +0.444
@@ -756,7 +756,7 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 648,131
-   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, compact derivative)
+   * - `signoff-23, release-10 <release_9.rst>`__ (clean checkout, release 1.8, compact derivative)
      - d955ad3
      - sign-off
      - +0.505
@@ -765,7 +765,7 @@ that decided something is linked in the first column.
      - 0
      - 0
      - 658,551
-   * - `signoff-23 <release_9.rst>`__ (clean checkout, release 1.8, deep-history derivative)
+   * - `signoff-23, release-10 <release_9.rst>`__ (clean checkout, release 1.8, deep-history derivative)
      - d955ad3
      - sign-off
      - +0.328

@@ -238,13 +238,29 @@ The own checks passed on each layout and refused their bad inputs, 18, 19, 21 an
 branches covered 99.4% and 99.5% on the grades and 99.4% and 99.3% on the derivatives; mutants caught 26 of 30 and
 20 of 20 of the control logic on each.
 
-RELEASE10_SECTION
+Run release-10
+==============
+
+``make release`` in the build folder of run signoff-23 took 28 minutes with exit status 0: the four sign-off runs
+under the release bars, side by side with 4 threads each.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 164 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ztu: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ztu_g200: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ztu_compact: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ztu_deep: 32 passed; not applicable: rebuilt, levels
 
 Continuous integration
 ======================
 
 ``.ci/run`` on a clean clone of commit 5d5a2fd passed its 70 steps in about 10 minutes, beside the record runs on
-the same machine.
+the same machine, and on a clean clone of commit a8bf74d its 70 steps in 27 minutes, at low priority beside run
+release-10.
 
 Not run
 =======

@@ -30,11 +30,13 @@ are laid out anew from `rtl/` with the release patches (`eco/release_1.8.patch` 
 power grid of its earlier release. The bench of the patches adds tests of both faults that fail on the RTL of
 releases 1.4, 1.6 and 1.7 and pass on release 1.8. From a clean checkout of commit d955ad3, `make signoff`
 built the four layouts and signed them off side by side (run signoff-23): SIGNOFF PASS for `ztu`, `ztu_g200`,
-`ztu_compact` and `ztu_deep`, and the project's own checks passed on each and on their bad inputs. The reset clears
+`ztu_compact` and `ztu_deep`, and the project's own checks passed on each and on their bad inputs. `make release`
+then gave SIGNOFF PASS under the release bars for all four (run release-10). The reset clears
 miss the slow corner on every layout, by up to 1.76 ns, and stay open in `tb/pending` with their figures, as does
 the deep-history derivative's global routing. The metal-only changes of releases 1.2 and 1.4 and their targets have
 left the build; their scripts and patches stay in the tree and run from a checkout of commit 7c6355d.
-[doc/release_1.8.rst](doc/release_1.8.rst) gives what changed, the figures of the four layouts and what was not run.
+Later commits change only documents and run records. [doc/release_1.8.rst](doc/release_1.8.rst) gives what
+changed, the figures of the four layouts and what was not run.
 
 Release 1.7 is commit 7c6355d. It adds the deep-history derivative, for the mid-range member of the scope family:
 the 180 MHz block with the function of release 1.4 and the clock gating of release 1.6, whose history banks keep the
