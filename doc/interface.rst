@@ -853,11 +853,12 @@ Requests that meet
    * - History port B
      - History pass and readback
      - The pass has strict priority and is never delayed. Count ``clk_seg`` edges from the edge E0 that captures
-       the trigger granule. The pass takes port B from E2 on. A request taken at a ``clk_q`` edge up to E1
-       reaches the history before E2, is read at once and is answered during the pass. A later request is read
-       after the pass's last read, so its answer comes up to ``L`` ``clk_seg`` cycles later than without the
-       pass. ``rb_req_ready`` falls at the first ``clk_q`` edge after E1, at which a request can still be taken,
-       and with no request open it rises at the first ``clk_q`` edge after the last read.
+       the trigger granule. The pass raises its read enable at E2, and its ``L`` reads reach the banks at E3 to
+       E(``L`` + 2). A request taken at a ``clk_q`` edge up to E1 reaches the history before E2, is read at once
+       and is answered during the pass. A later request is read after the pass's last read, from E(``L`` + 3) on,
+       so its answer comes up to ``L`` ``clk_seg`` cycles later than without the pass. ``rb_req_ready`` falls at the
+       first ``clk_q`` edge after E1, at which a request can still be taken, and with no request open it rises at
+       the first ``clk_q`` edge after E(``L`` + 2).
    * - History ports A and B on one address
      - Record write and readback
      - A readback of the address written in the same ``clk_seg`` cycle waits one cycle. If a record is written to

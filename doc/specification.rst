@@ -2237,10 +2237,9 @@ the pass and readback addresses each gain the one bit above.
   so it lasts at most 1011 cycles (11.2 us) after its first read, against 499 cycles (5.5 us) with 512 segments. The
   qualifier for windows before the trigger keeps its rule, at most ``2*(L + 12)`` ``clk_smp`` periods after E0, which
   is now at most 2,046 periods (11.4 us).
-- **Readback during a pass.** Port B serves a readback only while the pass holds no read enable. The pass raises
-  ``STATUS.pass_active`` at E1 and its read enable at E2. A readback that reaches the history before E2 is issued at
-  once and answered during the pass. One that arrives later waits for the pass's last read, up to 1011 ``clk_seg``
-  cycles (11.2 us) more than without the pass. The same rule holds with 512 segments and 499 reads.
+- **Readback during a pass.** A readback meets a pass as the interface specification gives under "Requests that
+  meet", row "History port B", with the longer pass: a request that waits for the pass is answered up to 1011
+  ``clk_seg`` cycles (11.2 us) later than without it.
 - **Readback.** ``rb_req_addr`` is 10 bits wide and reads any address from 0 to 1023. The one new pin,
   ``rb_req_addr[9]``, sits on the north edge beside ``rb_req_addr[8]``. A read of the address that port A writes in
   the same cycle still waits one cycle.
